@@ -1,0 +1,100 @@
+# ============================================================================
+# ecf_tile.limits.toml  Specification limits of the ECF tagger tile
+# ============================================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 92000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+
+[power.macro_mw]
+fakeregfile_128x64 = 1.5
+fakeram7_64x28     = 0.5
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["reg_clk"]
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["clk", "reg_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["jet_in_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name     = ["pass_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = ["pass_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["result_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_jet_interval_cycles"
+max    = 112
+
+[[goal]]
+figure = "bench_result_latency_cycles"
+max    = 220
