@@ -1,0 +1,147 @@
+=============================
+ECF Tagger Tile Design Review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by reviewers who had no part in it. Concrete cases were worked
+through it, its budgets were computed again from the ASAP7 LEF and Liberty
+views, and only faults that could be shown were reported. No requirement was
+eased. A second review, of the register-port reset rules and the pileup
+revision, added rows S1 and S2.
+
+Each finding is listed below with its failing case, its severity, the fix now
+in the ECF Tagger Tile Specification or the reason for none, and what covers
+it. A covering run that has not been made yet is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Fifteen tables of 8.36 um and eight channels of 4 um make 157.4 um
+       against a core about 158 um wide. No room is left for the pass-through
+       columns, and about 108 west pins lie beside the row with no register
+       near them.
+     - high
+     - The row reaches both side edges, the tables are mirrored in pairs on
+       channels of 3 to 4 um, and the pass-through pins and stage columns sit
+       beside the bands only. The first synthesis checks the fit. Six lanes
+       (186 um) need two rows and a new review.
+     - CI floorplan check of pin sides, macro places and orientations
+       (planned). Global route of the trial placement run (planned).
+   * - R2
+     - With the row centred, the south band (4,990 um2) must hold 30,700 of
+       43,500 estimated cells, about 3,900 um2 or 78%, while the north band
+       stays near 31%.
+     - high
+     - The row's lower edge is at about 46% of the core height, which brings
+       both bands to about 55%.
+     - Density map and layout picture of the trial placement run (planned).
+   * - R3
+     - A 16-constituent jet is followed 112 cycles after its header by a
+       3-constituent jet. The second waits for the lanes and leaves 223 cycles
+       after its last constituent, and jets sent back to back reach about 305.
+     - high
+     - A jet that finds the tile idle leaves within 204 cycles (budget 197,
+       with the input writing the pair unit's register file while the pair
+       unit is idle). Every jet whose header comes at least 112 cycles after
+       the previous one then meets 220, whatever its size. Closer jets are
+       queued, and the bound does not apply to them.
+     - Bench latency run with every size from 0 to 16 and the case of 16
+       followed by 3, with the goal on ``bench_result_latency_cycles``
+       (planned).
+   * - R4
+     - At 560 / 5 = 112 triples per lane, starting the next jet only after
+       the lanes finish, with a swap of 2 cycles, gives an interval of 114.
+     - high
+     - The next jet is committed before the last read, the triple counters
+       wrap with the buffer bit toggled in the same cycle, and E3 is handed
+       over in the clearing cycle.
+     - Bench workload run, which asserts a lane read in every cycle, with the
+       goal on ``bench_jet_interval_cycles`` (planned).
+   * - R5
+     - The clock-gate enables are 0 during reset. A lane or the ratio unit
+       that starts with a valid flag at 1 keeps it, and ``result_valid`` rises
+       with no jet sent.
+     - high
+     - Every clock gate is held open while its domain's synchronized reset is
+       asserted.
+     - Four-state reset simulation and bench core_reset run (planned).
+   * - R6
+     - Sign-off adds the specified 1.5 and 0.5 mW to each macro's Liberty
+       power, a placeholder of 1.345 pJ per clock edge (about 2.85 mW per
+       running clock pin), and would see about 137 mW against 54.5 mW. M6 and
+       M8 both run horizontally, so without M7 straps the upper grid meets the
+       lower one only where straps overlap.
+     - high
+     - M7 straps are added. The IR run uses a run-time copy of each macro's
+       typical view without its placeholder power groups, so each macro draws
+       the specified power, and the view stays typical-only so that the 10%
+       derate still applies. The grid is derived from about 90 mA.
+     - IR run on the trial placement (planned). Sign-off power and IR checks
+       on the first routed layout (planned).
+   * - R7
+     - Fixed slices of 112 triples leave triples 448 to 559 undone at four
+       lanes and invent triples 560 to 671 at six. Four lanes give an interval
+       of 140 and a latency of about 225, against goals of 112 and 220.
+     - medium
+     - Each lane takes S = ceil(560 / ``LANES``) triples and the last lane the
+       remainder, with its spare cycles masked. The goals are restated if the
+       first synthesis sets another count. Four lanes cannot meet 220 cycles,
+       and six need two macro rows.
+     - Bench workload, latency and model runs at the chosen count, and the
+       first synthesis record (planned).
+   * - R8
+     - The core performs a write and raises its acknowledge level, then
+       ``rst_n`` falls. Depending on clock phase, ``reg_ack`` rises during the
+       core reset or the write is performed twice.
+     - medium
+     - The core's reset state is synchronized into ``reg_clk``. While it is
+       set, ``reg_ack`` stays low and the request waits, and the request is
+       performed once after the reset ends.
+     - Bench core_reset run (reset during a write, access in the first cycle
+       after) and reg_reset run (access in the first cycle after), both
+       planned.
+   * - R9
+     - 943 less 30, 100 and 35 leaves 778 ps but omits the 5% derate. With it
+       a stage keeps about 720 ps, stage 2 to the east pins 338 ps (not 400)
+       and the result register to its pins 293 ps (not 350).
+     - medium
+     - Every stage and port budget was derived again from the SS views.
+     - Placed timing at SS in the trial placement run, within 5% of the
+       period (planned).
+   * - R10
+     - The locked size figure (``cells = 92000``) lets the size check pass a
+       synthesized netlist of 138,000 cells.
+     - medium
+     - No change. The figure is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by half. The outline is derived
+       from the synthesized netlist at RTL freeze, so the netlist fits it by
+       construction. The target of 46,000 cells is met by the choice of
+       ``LANES`` and tracked by the project's own count.
+     - First synthesis record and the README's table of targets (planned).
+   * - S1
+     - A core reset during a register read clears the core's read-data
+       register, and the read can then be acknowledged with cleared data.
+     - medium
+     - The core read-data register is not reset. After a core reset the core
+       performs no access until it has seen the request level low.
+     - Bench core_reset run with a core reset during a read (planned).
+   * - S2
+     - Writing ``DR2_CUT`` while jets are in flight would let one jet's E2 use
+       one cut and its E3 another.
+     - medium
+     - None in the base, which does not build the cut. In the pileup revision
+       the cut is captured when a jet enters the pair unit and carried with its
+       table buffer, and the rule stands in the specification.
+     - Pileup test plan, case of a cut written during traffic (planned).
+
+The south pin count was corrected from 131 to 130 at the same time.

@@ -1,0 +1,432 @@
+=========================
+ECF Tagger Tile Interface
+=========================
+
+1. Design
+=========
+
+``ecf_tile`` receives jets from the clustering tile on a 32-bit valid/ready
+stream and returns one 32-bit result per jet, in arrival order, on a second
+valid/ready stream to the trigger-decision block. A request/acknowledge
+register port on its own clock sets the pT-bin edges and the D2 thresholds and
+reads the counters. A 320-bit bus from the preprocessor to the global sorter
+passes through the tile in exactly two ``clk`` cycles.
+
+The arithmetic behind each result is defined in the ECF Tagger Tile
+Specification, section 3, and the reference model follows it bit for bit. The
+figures below are for the base revision with ``LANES`` = 5. Fields that only
+the pileup revision uses are reserved here.
+
+
+2. Ports
+========
+
+The ports are listed below. The edges hold 320 pins west, 320 east, 34 north
+and 130 south.
+
+=================  ====  =====  =====  ===========  ===========================================
+Port               Dir   Width  Edge   Clock        Function
+=================  ====  =====  =====  ===========  ===========================================
+``clk``            in    1      south               core clock, 1.06 GHz
+``rst_n``          in    1      south  ``clk``      core reset, active low, asynchronous at
+                                                    the pin
+``reg_clk``        in    1      south               register-port clock, 100 MHz, asynchronous
+                                                    to ``clk``
+``reg_rst_n``      in    1      south  ``reg_clk``  register-port reset, active low,
+                                                    asynchronous at the pin
+``jet_in_valid``   in    1      north  ``clk``      beat offered
+``jet_in_data``    in    32     north  ``clk``      header or constituent beat
+``jet_in_ready``   out   1      north  ``clk``      tile takes the beat
+``result_valid``   out   1      south  ``clk``      result offered
+``result_data``    out   32     south  ``clk``      result word
+``result_ready``   in    1      south  ``clk``      decision block takes the result
+``pass_in``        in    320    west   ``clk``      pass-through input
+``pass_out``       out   320    east   ``clk``      pass-through output
+``reg_req``        in    1      south  ``reg_clk``  request
+``reg_write``      in    1      south  ``reg_clk``  1 for a write, 0 for a read
+``reg_addr``       in    8      south  ``reg_clk``  word address
+``reg_wdata``      in    32     south  ``reg_clk``  write data
+``reg_ack``        out   1      south  ``reg_clk``  acknowledge, one cycle per request
+``reg_rdata``      out   32     south  ``reg_clk``  read data
+``scan_en``        in    1      south  ``clk``      scan shift enable
+``scan_in``        in    8      south  ``clk``      scan chain inputs
+``scan_out``       out   8      south  ``clk``      scan chain outputs
+=================  ====  =====  =====  ===========  ===========================================
+
+
+3. Jet stream
+=============
+
+A beat is transferred at a rising ``clk`` edge at which ``jet_in_valid`` and
+``jet_in_ready`` are both high. Only transferred beats count, so the source may
+lower ``jet_in_valid`` or change ``jet_in_data`` in any cycle without a
+transfer. ``jet_in_ready`` comes straight from a register.
+
+A jet is one header beat followed by as many constituent beats as its count,
+one beat each. Bit 31 tells a header from a constituent. The header holds the
+fields below.
+
+=======  ==========  ===========================================================
+Bits     Field       Meaning
+=======  ==========  ===========================================================
+31       header      1
+30:29    reserved    ignored
+28:24    count       constituents that follow, 0 to 16 valid, 17 to 31 malformed
+23:16    rho         pileup density, unsigned, ignored by the base revision
+15:8     tag         returned in the result
+7:0      reserved    ignored
+=======  ==========  ===========================================================
+
+A constituent beat holds the fields below.
+
+=======  ==========  ===========================================================
+Bits     Field       Meaning
+=======  ==========  ===========================================================
+31       header      0
+30:26    reserved    ignored
+25:16    pt          unsigned, 10 bits
+15:8     eta         signed two's complement, 8 bits
+7:0      phi         unsigned, 256 counts per turn
+=======  ==========  ===========================================================
+
+Constituent c of a jet (counted from 0 in arrival order) is constituent c of
+the arithmetic. pT order is expected but never checked. A jet with a count of 0
+is complete at its header.
+
+The store holds 16 jets, and a jet takes its slot at its header.
+``jet_in_ready`` is low while the store has no free slot for another jet, and it
+may then also fall between the beats of a jet that is still arriving.
+
+
+4. Results
+==========
+
+A result is transferred at a rising ``clk`` edge at which ``result_valid`` and
+``result_ready`` are both high. ``result_valid`` and ``result_data`` come from
+registers, and ``result_ready`` goes straight into a register. Once
+``result_valid`` is high it stays high, with ``result_data`` constant, until
+the result is transferred. Every accepted header gives exactly one result, and
+results leave in the order of their headers. The result word holds the fields
+below.
+
+=======  ==========  ===========================================================
+Bits     Field       Base revision
+=======  ==========  ===========================================================
+31:24    tag         the header's tag
+23:14    d2          signed log2(D2) in units of 1/32
+13:4     c2          reserved, 0 (pileup: signed log2(C2) in units of 1/32)
+3        d2_pass     1 when the jet is not empty and d2 is below the
+                     threshold of its pT bin
+2        c2_pass     reserved, 0
+1        empty       1 when E2 or E3 is 0
+0        error       1 when the count was above 16 or the jet was closed early
+                     by a header
+=======  ==========  ===========================================================
+
+Latency is counted from the ``clk`` edge that transfers a jet's last beat (its
+last constituent, or its header for a count of 0) to the edge that transfers its
+result, with ``result_ready`` high. The figures that verification checks are
+given below.
+
+========================================================  ======================
+Quantity                                                  Value
+========================================================  ======================
+result interval for sustained 16-constituent jets         112 cycles
+latency of a jet that finds the tile idle                 at most 204 cycles
+latency of a jet whose header comes at least 112 cycles   at most 220 cycles
+after the previous header
+result queue                                              4 results
+store                                                     16 jets
+jets held in the tile while ``result_ready`` stays low    at most 20
+========================================================  ======================
+
+Jets that come closer than 112 cycles are queued, and no latency bound applies
+to them. The bounds for four and six lanes are given in the ECF Tagger Tile
+Specification, section 4.
+
+While ``result_ready`` is low, results fill the result queue, jets then wait in
+the store, and ``jet_in_ready`` falls once the store is full. No jet is dropped,
+and the results leave in order once ``result_ready`` rises.
+
+
+5. Register map
+===============
+
+``reg_addr`` is a word address and the data are 32 bits wide. The registers are
+listed below with their reset values.
+
+=============  ================  ========  ==============  ==============================================
+Address        Name              Access    Reset           Content
+=============  ================  ========  ==============  ==============================================
+0x00           ``ID``            RO        0xECF00001      block and revision (pileup revision
+                                                           0xECF00002)
+0x01           ``STATUS``        RO        0               [4:0] jets in the store (0 to 16),
+                                                           [8] busy, set while any jet is in the tile
+0x02           ``JET_COUNT``     RO        0               headers accepted, wraps
+0x03           ``RESULT_COUNT``  RO        0               results transferred, wraps
+0x04           ``ERROR_COUNT``   RO        0               [15:0] malformed jets, [31:16] stray
+                                                           constituent beats, each half saturating
+0x08 to 0x0A   ``BIN_EDGE0`` to  RW        200, 400, 800   [13:0] unsigned pT-sum bin edges
+               ``BIN_EDGE2``
+0x0C to 0x0F   ``D2_THR0`` to    RW        16 each         [9:0] signed D2 threshold of each bin, in
+               ``D2_THR3``                                 units of d2
+0x10 to 0x13   ``C2_THR0`` to    reserved                  pileup revision
+               ``C2_THR3``
+0x14           ``DR2_CUT``       reserved                  pileup revision, [11:0]
+0x20 to 0x2F   ``AREA0`` to      reserved                  pileup revision, area by eta[7:4]
+               ``AREA15``
+others                           none                      read 0
+=============  ================  ========  ==============  ==============================================
+
+Unused bits read 0, so ``D2_THR`` reads back without sign extension. Writes to
+read-only, reserved and unlisted addresses are ignored and still acknowledged,
+and reserved and unlisted addresses read 0. ``JET_COUNT`` counts every accepted
+header, malformed or not, and with ``RESULT_COUNT`` wraps at 2^32. Each half of
+``ERROR_COUNT`` stops at 65,535. Reads have no side effects.
+
+
+6. Register-port protocol
+=========================
+
+``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are sampled on the
+rising edge of ``reg_clk``. An access runs in the steps below.
+
+1. The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. The request starts in the first cycle in which ``reg_req`` is
+   high and the port is idle.
+2. The master holds all four signals constant up to and including the cycle in
+   which ``reg_ack`` is high.
+3. The port captures the write flag, address and data as the request starts and
+   raises its request level. The level is synchronized into ``clk``, and the
+   core performs the access once.
+4. The core raises its acknowledge level, which is synchronized back into
+   ``reg_clk``. The port then raises ``reg_ack`` for exactly one ``reg_clk``
+   cycle and lowers its request level.
+5. For a read, ``reg_rdata`` holds the data in the ``reg_ack`` cycle and keeps
+   them until the next read's ``reg_ack``. A write leaves ``reg_rdata``
+   unchanged.
+6. The core lowers its acknowledge level when it sees the request level low.
+   From the cycle after ``reg_ack``, ``reg_req`` high starts the next request,
+   which the port takes once its handshake is idle.
+
+With both domains out of reset and both clocks at their rated frequency,
+``reg_ack`` comes at most 8 ``reg_clk`` cycles after the request starts.
+
+Because the port captures the fields as the request starts, a change of
+``reg_write``, ``reg_addr`` or ``reg_wdata`` before ``reg_ack`` has no effect on
+that access, and a ``reg_req`` that falls before ``reg_ack`` does not cancel
+it. Such a request is still performed once and acknowledged once, unless a
+core reset meets it. The port then drops it, because it raises a request
+again only from a ``reg_req`` that is high.
+
+
+7. Pass-through and scan
+========================
+
+``pass_out`` equals ``pass_in`` delayed by exactly two ``clk`` cycles. The two
+stages have no reset and keep flowing during a core reset. ``pass_out`` is
+unknown only for the first two cycles after ``clk`` starts, and it is data, not
+a control output.
+
+``scan_en`` must be low in functional operation. In scan shift both clocks run
+at 10 ns with ``scan_en`` high, and eight chains shift from ``scan_in`` to
+``scan_out``. The chains exist in the netlist only. In the RTL ``scan_in`` is
+unread and ``scan_out`` is 0.
+
+
+8. Malformed sequences
+======================
+
+Every sequence on the stream has a defined outcome. The effective count n of a
+jet is the number of constituents actually received, at most 16. The outcome of
+each malformed case is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 16 14
+
+   * - Case
+     - Outcome
+     - Result
+     - Counter
+   * - count above 16 (17 to 31)
+     - The jet takes the next 16 constituent beats. Later constituent beats
+       arrive where a header is due and are stray (next row).
+     - error set, n = 16
+     - malformed jets
+   * - constituent where a header is due
+     - The beat is accepted, since ``jet_in_ready`` is not lowered for it, and
+       then dropped.
+     - none
+     - stray beats
+   * - header where a constituent is due
+     - The open jet is closed with the n constituents received so far. The
+       header then starts a new jet as usual.
+     - error set for the closed jet
+     - malformed jets
+   * - fewer than three constituents (n = 0, 1 or 2)
+     - The jet is processed like any other and takes the same cycles.
+     - empty set, d2 = 0, d2_pass = 0
+     - none
+   * - E2 or E3 equal to 0 with three or more constituents
+     - As for any other jet.
+     - empty set, d2 = 0, d2_pass = 0
+     - none
+
+A malformed jet is counted once, in ``ERROR_COUNT[15:0]``, even when its count
+was above 16 and it was also closed early. A jet closed early with fewer than
+three constituents has both error and empty set. A jet with error set gets its
+d2 and d2_pass like any other. Stray beats are counted in
+``ERROR_COUNT[31:16]`` and are not jets, so ``JET_COUNT`` does not change.
+
+
+9. Resets
+=========
+
+9.1 Reset pins
+--------------
+
+Both resets are active low and asserted asynchronously at the pins. Each is
+synchronized by two registers in its own domain, and every register uses a
+synchronous reset. A domain therefore enters reset at the second or third edge
+of its clock after its pin falls, and leaves it at the second or third edge
+after the pin rises. Each pin must stay low for at least three cycles of its
+own clock, with that clock running.
+
+No port accepts a transfer while the logic behind it is in reset.
+``jet_in_ready`` and ``result_valid`` are low while the core is in reset, and
+``reg_ack`` is low while either domain is in reset. After a core reset
+``jet_in_ready`` rises at most 8 ``clk`` cycles after ``rst_n`` rises. After a
+reset of either domain, a request that is held from the first ``reg_clk`` cycle
+after the pin rises is acknowledged at most 16 ``reg_clk`` cycles after the pin
+rises.
+
+9.2 Core reset alone
+--------------------
+
+A reset of the core alone (``rst_n``) has the outcomes below.
+
+* Every core register returns to its reset value. The counters and
+  ``STATUS`` read 0, and the bin edges and thresholds return to their
+  defaults.
+* The store and every jet in flight are discarded, and no result is given for
+  them. Beats transferred before the core enters reset belong to these jets.
+  After the reset the store is empty, and a constituent beat that arrives
+  first is stray.
+* The core's reset state is synchronized into ``reg_clk``. While the register
+  side sees it, ``reg_ack`` stays low and the register side lowers its request
+  level. The port raises the pending request again from the ``reg_req``
+  that the master holds, and the request is performed once after the reset
+  ends.
+* The core holds its reset state until it has seen the request level low, so
+  the register side sees every core reset that meets a pending request,
+  however short.
+* After its reset, the core performs no access until it has seen the request
+  level low. A request level left high from before the reset is therefore
+  never performed twice.
+* The core read-data register is not reset. An access that the core performed
+  before the reset, and whose acknowledge the register side saw before it saw
+  the reset, is acknowledged normally, with the data read before the reset. A
+  read is never acknowledged with data cleared by the reset.
+* A write that is acknowledged normally in this way is undone by the reset,
+  and the register holds its reset value afterwards. A write that is
+  performed again after the reset is in force when its ``reg_ack`` comes.
+* The register side is not reset, and the pass-through keeps flowing.
+
+9.3 Register-port reset alone
+-----------------------------
+
+A reset of the register side alone (``reg_rst_n``) has the outcomes below.
+
+* The register side returns to idle, with ``reg_ack`` low, ``reg_rdata`` 0 and
+  the request level low. ``reg_ack`` stays low while the register side is in
+  reset.
+* A pending request is dropped and must be sent again. A master that holds
+  ``reg_req`` high through the reset has it taken as a new request.
+* A write that the core has already performed stays performed, exactly once.
+  If the master sends it again, it is performed again with the same value.
+* The core lowers its acknowledge level when it sees the request level low.
+  The core domain is not otherwise affected, and jets and results keep
+  flowing.
+* After the reset the port starts no request until it has seen the core's
+  current state.
+
+9.4 Both resets
+---------------
+
+When both resets overlap, each domain does what it does alone. The pending
+request is dropped, the core discards its jets, and both sides come out idle
+with the request level low, so the core may perform the next request as soon
+as it sees it. Whichever domain leaves reset first, a request held from before
+is performed once, after both have left reset.
+
+9.5 First cycle after a reset
+-----------------------------
+
+Each access offered in the first cycle after a reset ends has the outcome
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Outcome
+   * - header offered from the first ``clk`` cycle after ``rst_n`` rises
+     - Accepted at the first edge with ``jet_in_ready`` high and processed
+       normally.
+   * - register request from the first ``reg_clk`` cycle after ``rst_n`` rises
+     - Waits until the register side sees the core out of reset, then is
+       performed once. A read returns the values after the reset.
+   * - register request from the first ``reg_clk`` cycle after ``reg_rst_n``
+       rises
+     - Waits until the register side has left reset and seen the core's
+       state, then is performed once.
+   * - ``result_ready`` in the first ``clk`` cycle after ``rst_n`` rises
+     - No effect. ``result_valid`` stays low until the first new result.
+   * - stream traffic in the first ``reg_clk`` cycle after ``reg_rst_n`` rises
+     - No effect. The stream does not depend on the register side.
+
+The bounds of section 9.1 apply to each of these.
+
+
+10. Where requests meet
+=======================
+
+Where two requests can meet on one address or resource, the outcome is given
+below, or the statement that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - The input writes a store bank while the loader reads it.
+     - The write wins and the loader retries its read in a later cycle. Results,
+       latency bounds and ``jet_in_ready`` are not affected.
+   * - A bin-edge or threshold write meets a jet that uses these values.
+     - A jet whose last beat is transferred after ``reg_ack`` uses the new
+       value. A jet whose result is transferred before ``reg_req`` rises uses
+       the old one. A jet whose result is transferred more than 16 ``clk``
+       cycles after ``reg_ack``, with ``result_ready`` high in every one of
+       those cycles, uses the new value. Every other jet uses the old or the
+       new value, and the order is free. A jet reads all three bin edges and
+       all four thresholds in one cycle.
+   * - A register access meets a core reset.
+     - The access waits and is performed once after the reset (section 9.2).
+   * - ``result_ready`` stays low with the result queue full.
+     - Back-pressure reaches ``jet_in_ready`` through the store (section 4). No
+       jet is dropped, and results keep their order.
+   * - Both resets are asserted together.
+     - Section 9.4.
+   * - An access comes in the first cycle after a reset.
+     - Section 9.5.
+   * - A counter or ``STATUS`` is read in the cycle in which it changes.
+     - The read returns the value before or after the change, and the order is
+       free. No count is lost.
+   * - The pair unit would write a table buffer that the lanes still read.
+     - It cannot. The pair unit starts a buffer only after the lanes have
+       made their last read of the jet that was last in it.
+   * - A ``DR2_CUT`` write meets a jet entering the pair unit (pileup revision).
+     - The order is free, and the jet uses one cut for both E2 and E3.

@@ -1,0 +1,785 @@
+=============================
+ECF Tagger Tile Specification
+=============================
+
+1. Design
+=========
+
+The ECF tagger tile computes the energy-correlation ratio D2 of every jet
+that the clustering tile sends it. It compares D2 with a threshold chosen by
+the jet's pT bin and sends one 32-bit result per jet to the trigger-decision
+block. The chip carries twelve tiles, one per azimuthal sector. The tile is
+one flat ASAP7 block, ``ecf_tile``, timed at 1.06 GHz (0.943 ns) at the SS
+corner (0.63 V, 100 C) with 5% OCV, and for hold also at FF.
+
+Every jet spends the same number of cycles in the pair unit and the lanes,
+whatever its constituent count. At five lanes the lanes take a new jet every
+112 cycles with no idle cycle between jets. This deadtime-free pipeline of
+fixed latency, and the conversion of energies by table (here a log2 table),
+follow the level-1 trigger described in "The Liquid Argon Jet Trigger of the
+H1 Experiment at HERA", sections II and IV.
+
+Two revisions ship in one outline with identical pins. The base revision is
+built from ``rtl/``. The pileup revision is a patch in ``eco/`` that is applied
+to a copy of the frozen RTL, then placed and routed again inside the frozen
+outline and pins (section 10).
+
+The ports, the stream and result words, the registers and the behaviour under
+reset are specified in the ECF Tagger Tile Interface. This document covers the
+arithmetic, the pipeline, the memories, clocking and the physical design.
+
+The names below are fixed, because the locked limits use them.
+
+=============================  ==============================================
+Item                           Name
+=============================  ==============================================
+top module, sign-off level     ``ecf_tile``
+sign-off configuration         ``signoff/ecf_tile.toml`` (base),
+                               ``signoff/ecf_tile_pileup.toml`` (pileup),
+                               both including ``signoff/ecf_tile.limits.toml``
+core clock, reset              ``clk`` (0.943 ns), ``rst_n`` (active low)
+register-port clock, reset     ``reg_clk`` (10 ns, asynchronous to ``clk``),
+                               ``reg_rst_n`` (active low)
+modes                          ``func`` (functional), ``shift`` (scan shift,
+                               both clocks at 10 ns)
+sizing parameter               ``LANES`` in ``ecf_pkg``, 5 planned, 4 to 6
+                               allowed
+=============================  ==============================================
+
+``LANES`` is set after the first synthesis to the count that comes nearest
+46,000 cells. The block has one level, so its flat timing is its own timing
+and the IR limit of 3% is not shared with an inner level.
+
+
+2. Data flow
+============
+
+2.1 Units
+---------
+
+Each unit below is one module. The SRAMs, clock gates and synchronizers stand
+behind the wrappers ``ecf_pair_table``, ``ecf_bank_ram``, ``ecf_clock_gate``,
+``ecf_sync`` and ``ecf_reset_sync``. The cell counts are estimates at five
+lanes and will be replaced by the first synthesis.
+
+==================  =====================  ======================================  ==========
+Unit                Module                 Function                                Est. cells
+==================  =====================  ======================================  ==========
+input               ``ecf_input``          edge register, beat parsing, pT sum,         1,500
+                                           store write, direct write of the pair
+                                           unit's register file, error flags
+constituent store   ``ecf_store``          four ``fakeram7_64x28`` banks as a           3,000
+                                           16-jet queue, header queue, loader
+pair unit           ``ecf_pair_unit``      constituent register file, two               7,000
+                                           ``ecf_pair_engine``, E2 accumulate,
+                                           table write bus
+lane, each of five  ``ecf_lane``           three pair tables, triple counter,          5,000
+                                           three reads, E3 product and 40-bit
+                                           accumulate
+ratio unit          ``ecf_ratio``          sum of lane partials, three                  3,000
+                                           ``ecf_log2``, D2, pT bin, threshold
+                                           compare, result word
+result              ``ecf_result``         four-entry result queue, skid                  700
+                                           register on the output
+sequencer           ``ecf_sequencer``      jet start, buffer select, lane                 500
+                                           starts, clock-gate enables, result
+                                           credits, per-jet context queue
+registers           ``ecf_regs``,          register bank in the core domain,            1,500
+                    ``ecf_reg_port``       handshake from ``reg_clk``
+pass-through        ``ecf_pass_bus``       two stages of 320 registers                  1,300
+==================  =====================  ======================================  ==========
+
+The total is about 43,000 cells at five lanes, 38,000 at four and 48,000 at
+six. Scan replacement, the clock tree and repair come on top.
+
+2.2 Input and store
+-------------------
+
+The input register takes one beat per cycle. ``ecf_input`` parses the beats,
+sums pT, writes constituents to the store and raises the error flags. The
+store holds 16 jets in four banks. Constituent c of queue slot s is kept in
+bank c mod 4 at address 4s + c/4 (integer division). A write from the input
+always wins a bank, and the loader retries a read that lost, so the input never
+waits for the loader. The loader moves a whole jet into the pair unit's
+16-entry register file in at most 8 cycles. While the pair unit is idle, the
+input writes the register file directly, beside the store, which takes the
+loader out of the path of a jet that finds the tile idle.
+
+2.3 Pair unit
+-------------
+
+Engine e (0 or 1) of the pair unit computes the pairs whose index p
+(section 3.1) is even (e = 0) or odd (e = 1), one pair per cycle. Each table word therefore holds
+two pairs, and 60 words are written per jet, one each cycle, to the same
+address of all 3 x ``LANES`` tables. The pair unit accumulates E2 as the pairs
+pass. Pairs and triples that involve an absent constituent keep their slot and
+are zeroed through the accumulate enable, so every jet takes the same number of
+cycles.
+
+2.4 Lanes
+---------
+
+Lane l handles a slice of S = ceil(560 / ``LANES``) consecutive triples of the
+560 in lexicographic order, one per cycle, from the buffer that the sequencer
+names. When ``LANES`` does not divide 560, the last lane's slice is shorter and
+its spare cycles are masked. A lane reads pairs (i, j), (i, k) and (j, k) from
+its three private table copies in one cycle, which gives it all six factors of
+the triple's term. The read with half-word select and the 40-bit E3 accumulate
+with clear each stay one cycle.
+
+2.5 Jet sequence
+----------------
+
+Jets follow each other through the lanes without a gap. The sequencer commits
+the next jet a few cycles before the lanes make their last read of the
+current one, provided that the pair unit has by then written all 60 words of
+the next jet into the other buffer. The triple counters then wrap to the slice
+start with the buffer bit toggled in the same cycle, the lane clock gates stay
+open, and each lane hands over its final E3 in the cycle that clears its
+accumulator for the next jet.
+
+The pair unit starts writing a buffer only after the lanes have made their
+last read of the jet that was last in it. A table word is therefore never
+written and read in the same buffer at the same time. The per-jet context (E2,
+pT sum, tag, count and flags) travels beside the lanes in a two-entry queue to
+the ratio unit, which adds the lane partials and writes the result queue.
+
+A jet enters the pair unit only when the result queue has room for it and for
+every jet ahead of it. A stalled ``result_ready`` thus fills the result queue,
+then the store, and then lowers ``jet_in_ready``, and no jet is dropped.
+
+
+3. Arithmetic
+=============
+
+The arithmetic below is exact, and the reference model (``model/ecf_model.py``)
+and the RTL agree with it bit for bit. The header, constituent and result words
+are given in the ECF Tagger Tile Interface, sections 3 and 4. Here n is the
+number of constituents actually received for a jet (at most 16). The values of
+absent constituents are never used, because their pairs and triples are
+disabled.
+
+3.1 Pairs
+---------
+
+Each pair of constituents 0 <= i < j < n gives the quantities below. With
+beta = 2 the distance needs no square root.
+
+=========  ===============================================  ==============
+Quantity   Definition                                       Range
+=========  ===============================================  ==============
+deta       eta_i - eta_j, signed                            -255 to 255
+dphi       (phi_i - phi_j) mod 256, read as signed 8 bits   -128 to 127
+r          deta^2 + dphi^2                                  0 to 81,409
+w_ij       min(r, 4095), saturating, in counts squared      12 bits
+p          j(j - 1)/2 + i                                   0 to 119
+word       p >> 1                                           0 to 59
+half       p & 1                                            0 or 1
+=========  ===============================================  ==============
+
+A pair entry is 32 bits wide and holds the fields below. Half 0 of a table word
+is bits 31:0 and half 1 is bits 63:32. The table address is {buffer, word}, one
+buffer bit above six word bits.
+
+=======  ==========  =============================
+Bits     Field       Content
+=======  ==========  =============================
+31:20    w_ij        distance, 12 bits
+19:10    pt_i        pT of constituent i, 10 bits
+9:0      pt_j        pT of constituent j, 10 bits
+=======  ==========  =============================
+
+3.2 E2 and pT sum
+-----------------
+
+E2 is the sum of pt_i x pt_j x w_ij over the enabled pairs. It is exact in 40
+bits and always below 2^39. The accumulate enable of pair (i, j) is j < n. The
+pT sum PT is the sum of pt_c over c < n, in 14 bits.
+
+3.3 E3
+------
+
+The triples 0 <= i < j < k < 16 are numbered t = 0 to 559 in lexicographic
+order, and the term of a triple is enabled when k < n. Its 12-bit operands are
+the three distances. Its 8-bit operands are the pT values scaled to the jet.
+The scale r is taken from PT, and each operand is rounded half up and capped at
+255.
+
+    r = max(0, bitlen(PT) - 8), from 0 to 6
+
+    a_c = min(255, (pt_c + ((1 << r) >> 1)) >> r)
+
+Intermediate products are brought back to 12 bits by N12, which keeps the 12
+leading bits and truncates the rest.
+
+    N12(x) = (x, 0) when x < 4096, otherwise (x >> s, s) with
+    s = bitlen(x) - 12
+
+The term is formed from the values below, in the order listed.
+
+==========  ==================  ============  =====================
+Value       Formula             Operands      Width
+==========  ==================  ============  =====================
+A           w_ij x w_ik         12 x 12 bits  24 bits
+B           a_i x a_j           8 x 8 bits    16 bits
+(mA, eA)    N12(A)                            12 bits, eA 0 to 12
+D           B x a_k             16 x 8 bits   24 bits
+C           mA x w_jk           12 x 12 bits  24 bits
+(mD, eD)    N12(D)                            12 bits, eD 0 to 12
+(mC, eC)    N12(C)                            12 bits, eC 0 to 12
+T           mC x mD             12 x 12 bits  24 bits
+e           eA + eC + eD                      0 to 36
+term        (T << e) >> 18
+==========  ==================  ============  =====================
+
+E3 is the sum of the enabled terms and stays below 2^40, so the 40-bit
+accumulators cannot overflow and need no saturation. The operands add up to
+less than 264, so the sum of a_i x a_j x a_k over all triples is below
+264^3 / 6, which is less than 2^21.6. Each w is below 2^12, and the term drops
+18 bits, so E3 is below 2^(21.6 + 36 - 18). Lane l sums the triples t with
+l x S <= t < min(560, (l + 1) x S), and the ratio unit adds the lane partials.
+
+The scale r keeps soft jets out of EMPTY. With a fixed operand a_c = pt_c >> 2
+and a term shift of 30, about a third of realistic jets with three or more
+constituents gave E3 = 0.
+
+3.4 log2 table
+--------------
+
+``ecf_log2`` converts a value x > 0 of up to 40 bits to L(x) in units of 1/256
+of log2. Here nb = bitlen(x) - 1 and m is the 7 bits below the leading one,
+zero-filled when nb < 7.
+
+    m = ((x << 7) >> nb) & 127
+
+    L(x) = 256 x nb + FRAC[m]
+
+    FRAC[m] = round_half_up(256 x log2(1 + m/128)), m = 0 to 127
+
+FRAC runs from 0 to 255, and L fits 14 bits (at most 10,239). L(0) is 0 and is
+never used, because EMPTY covers it.
+
+3.5 D2 and the decision
+-----------------------
+
+D2 is formed in the log domain in units of 1/256 of log2. The offset counts 18
+from the term's scale and 3r from the operands' scale. The ratio unit derives r
+from L(PT), whose top bits are bitlen(PT) - 1.
+
+    Ld = L(E3) + (18 + 3r) x 256 + 3 x L(PT) - 3 x L(E2)
+
+Ld is signed and fits 17 bits. The result field is
+d2 = clamp(Ld >>> 3, -512, 511), an arithmetic shift that rounds toward minus
+infinity, giving a 10-bit signed value in units of 1/32 of log2.
+
+A jet is EMPTY when E2 or E3 is 0. An empty jet has d2 = 0 and d2_pass = 0.
+The pT bin counts the bin edges that PT reaches.
+
+    bin = (PT >= BIN_EDGE0) + (PT >= BIN_EDGE1) + (PT >= BIN_EDGE2)
+
+Because the edges are counted, edges written out of order still give a bin
+from 0 to 3. The jet passes (d2_pass = 1) when it is not EMPTY and d2 is below
+D2_THR[bin] in a signed compare. The ratio unit reads all three bin edges and
+all four thresholds in one and the same cycle for a jet. A jet with ERROR set
+gets its d2 and d2_pass like any other.
+
+
+4. Latency and interval
+=======================
+
+Latency is counted from the ``clk`` edge that transfers a jet's last beat (its
+last constituent, or its header for a count of 0) to the edge that transfers
+its result, with ``result_ready`` high. The interval is the mean number of
+cycles between the results of sustained 16-constituent jets.
+
+4.1 Cycle budget
+----------------
+
+The budget of a jet that finds the tile idle is given below for the three
+allowed lane counts. Only the lane step depends on the count.
+
+============================================  =======  =======  =======
+Step                                          4 lanes  5 lanes  6 lanes
+============================================  =======  =======  =======
+input register and store write                      2        2        2
+register file written beside the store              2        2        2
+pair unit, 60 words and 4 pipeline                 64       64       64
+lanes, S reads and 10 pipeline                    150      122      104
+ratio unit                                          5        5        5
+result register                                     2        2        2
+total                                             225      197      179
+============================================  =======  =======  =======
+
+4.2 Bounds
+----------
+
+At five lanes the specification's bounds are 204 cycles for a jet that finds
+the tile idle and 220 cycles for a jet whose header comes at least 112 cycles
+after the previous header. The 7 cycles between the budget and the first bound
+are margin. A jet that follows at the rated spacing waits at most 16 cycles for
+the lanes, because the previous jet's last constituent came at most 16 cycles
+after that jet's header. Jets that come closer are queued, and no bound applies
+to them. The table below applies the same margin and wait at four and six
+lanes.
+
+=======================================  ============  ============  ===============
+Item                                     4 lanes       5 lanes       6 lanes
+=======================================  ============  ============  ===============
+triples per lane (S)                     140           112           94 (last 90)
+interval (cycles)                        140           112           94
+idle bound (cycles)                      232           204           186
+bound at header spacing of S or more     248           220           202
+pair tables, all macros                  12, 16        15, 19        18, 22
+estimated cells                          38,000        43,000        48,000
+macro rows                               1             1             2
+=======================================  ============  ============  ===============
+
+Four lanes cannot meet 220 cycles even for an idle jet, and their interval of
+140 misses the goal of 112. Six lanes meet both, but their 18 tables make a row
+of about 186 um, wider than the outline. They need two macro rows with the lane
+logic between them, and the floorplan is then reviewed again. The goals in the
+locked limits are written for five lanes and are restated if the first
+synthesis sets another count.
+
+
+5. Memories
+===========
+
+There are 19 macros at five lanes. Each lane owns three pair tables, so four
+lanes give 16 macros and six give 22. The macros are listed below.
+
+===========  ========================  ===========  ============  =====  ===============================
+Instance     Macro                     Ports        Size (um)     Count  Clocks
+===========  ========================  ===========  ============  =====  ===============================
+pair table   ``fakeregfile_128x64``    1R1W         8.36 x 33.60  15     ``wclk`` on the pair unit's
+                                                                         gated clock, ``rclk`` on the
+                                                                         lane's
+store bank   ``fakeram7_64x28``        single port  14.63 x 6.00  4      ``clk``
+===========  ========================  ===========  ============  =====  ===============================
+
+A pair table uses 120 of its 128 words, two buffers of 60. A store bank holds
+four constituents of each of the 16 queue slots.
+
+Both macros have only a typical timing view, so sign-off derates them by 10%.
+Read data then appear 240 ps after the clock edge (218 ps typical), and every
+input needs 55 ps of setup and of hold (50 ps typical). Every figure in this
+document that rests on these views is an estimate. That covers the macro paths
+of section 9, the power and the IR drop.
+
+All signal pins of both macros lie on one edge, on M4. On the table, the read
+data take the lowest 9.1 um of the pin edge and the write data the next 9.1 um,
+with addresses, enables and clocks above them. Writes therefore arrive from the
+north and reads leave to the south. The table's write mask is tied high. The
+kit ships no matching simulation model for either macro, so the project writes
+both in ``rtl/macros/`` with the module names and ports of the platform LEF.
+
+
+6. Clocks, resets and test
+==========================
+
+6.1 Clocks
+----------
+
+``clk`` and ``reg_clk`` are asynchronous in ``func``, and both run at 10 ns in
+``shift``. The pair unit, each lane and the ratio unit have a clock gate
+(``ecf_clock_gate``, an ``ICGx1_ASAP7_75t_R``) that the sequencer opens one
+cycle before the unit works. The gate's enable is the unit's enable or the
+domain's synchronized reset, and its test enable is ``scan_en``, so every
+register is clocked in ``shift``. The tables take their write clock from the
+pair unit's gated clock and their read clock from their lane's. The store,
+input, sequencer, result queue and register bank run on the ungated ``clk``.
+
+The register port crosses between the domains by a four-phase handshake. Only
+single control bits pass through ``ecf_sync``. Address, write flag and write
+data are held while the request level is high, and the read data while the
+acknowledge level is high, so they cross as qualified data.
+
+6.2 Macro clocking
+------------------
+
+Every macro clock pin is clocked about 60 ps ahead of the registers that drive
+the macro. The early clock covers the macros' derated hold of 55 ps without a
+buffer on every input. Read paths gain the 60 ps and paths into a macro lose it
+(section 9.2). The tree builder puts macro clock pins on a tree of their own,
+so they are taken off their nets before the tree is built and joined to the
+register tree afterwards, at the depth that gives about 60 ps. Hold buffers at
+FF should stay under 2,000.
+
+6.3 Resets
+----------
+
+Each domain has its own two-register reset synchronizer (``ecf_reset_sync``).
+No ASAP7 scan register has an asynchronous reset, so every register uses a
+synchronous reset, named ``rst`` in the core units and ``reg_rst`` in the
+register port. Every clock gate is held open while its domain's synchronized
+reset is asserted, so gated registers see their reset. The pass-through
+registers and the core read-data register of the register port have no reset.
+What each reset does at the ports is specified in the ECF Tagger Tile
+Interface, section 9.
+
+6.4 Scan
+--------
+
+Every register is a scan register (``SDFHx1``) on one of eight chains of equal
+length, stitched by placement after the first global placement. ``SDFHx1`` has
+only an inverting output, so the data invert from cell to cell along a chain,
+and the shift simulation allows for that. A chain that changes clock domain
+passes a lockup latch (``DLLx1``). The pass-through registers and the reset
+synchronizers are in the chains, and no chain ends on a synchronizer's first
+stage. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low. Shift runs
+at 100 MHz on both clocks with ``scan_en`` high.
+
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of about 1.6 to 1 with its long side east-west.
+Utilization is the standard-cell area of the synthesized base netlist divided
+by the core area less the macros' area. The outline is set at RTL freeze so
+that this comes to 50%, and it then holds for both revisions. The estimate
+below assumes 46,000 cells of 0.12 to 0.13 um2 on average and five lanes.
+
+==============================================  ==============  ==============
+Quantity                                        Low             High
+==============================================  ==============  ==============
+standard-cell area (um2)                        5,520           5,980
+free area at 50% (um2)                          11,040          11,960
+macro area, 15 tables and 4 banks (um2)         4,565           4,565
+core area (um2)                                 15,605          16,525
+core width x height at 1.6 to 1 (um)            158.0 x 98.8    162.6 x 101.6
+==============================================  ==============  ==============
+
+The pileup revision's 50,000 cells then sit at about 54% in the same outline.
+
+7.2 Regions
+-----------
+
+The core is divided into a north band, the macro row and a south band.
+
+::
+
+                           north: jet_in pins
+    +-----------------------------------------------------------------+
+    | stage 1   input, store banks (2 x 2), loader, pair unit  stage 2 |
+    |-----------------------------------------------------------------|
+    | fifteen pair tables in mirrored pairs, lanes 0 to 4, west to east |
+    |-----------------------------------------------------------------|
+    | stage 1   lane 0 | lane 1 | lane 2 | lane 3 | lane 4      stage 2 |
+    |           sequencer, ratio unit, result queue, registers          |
+    +-----------------------------------------------------------------+
+           south: result, register port, scan, clock and reset pins
+
+The row's lower edge lies at about 46% of the core height. The bands' contents
+and their estimated utilization at 0.13 um2 a cell are given below for a core
+of 160 by 100 um. A centred row would have put about 78% on the south band.
+
+===========  ============  ========================================  ==========  ===========
+Region       Height (um)   Contents                                  Est. cells  Utilization
+===========  ============  ========================================  ==========  ===========
+north band   about 20      input, store banks, loader, pair unit,        11,900  about 53%
+                           ends of the stage columns
+macro row    33.6          15 tables, 8 channels
+south band   about 46      each lane's logic below its tables,           31,600  about 56%
+                           sequencer, ratio unit, result queue,
+                           registers, ends of the stage columns
+===========  ============  ========================================  ==========  ===========
+
+7.3 Macro row
+-------------
+
+The fifteen tables stand in one row that reaches both side edges of the core,
+grouped by lane from west to east (lane l owns tables 3l to 3l + 2). Tables are
+mirrored in pairs, so that the two pin edges of a pair face one channel of 3 to
+4 um. The western table of a pair is placed MY and the eastern one R0, and the
+back edges of neighbouring pairs abut. The fifteenth table is placed R0 with
+its own channel to its west. Seven pairs and the last table give eight channels
+and a row of 149.4 to 157.4 um (15 x 8.36 um plus the channels).
+
+A channel carries the write bus (72 bits) in from the north, the read data of
+its two tables (2 x 64 bits) out to the south, and their read addresses,
+enables and clocks, about 220 vertical wires. That is about the number of M3,
+M5 and M7 tracks in 3.5 um. The read data therefore also leave over the tables
+on M5 and M7, since the tables block nothing above M4. The channels are covered
+by a soft placement blockage so that they hold only repair buffers, and every
+macro has a keep-out of 1 um on the edges that face a band. Channels are
+checked by global route before detailed routing is started. The first synthesis
+decides whether the row fits the outline.
+
+7.4 Pass-through
+----------------
+
+Stage 1 of the pass-through bus is a column at the west edge and stage 2 a
+column at the east edge. Both stand beside the north and south bands, with
+every register within about 10 um of its pin, so the full cycle between the
+stages is spent crossing the die. The bus runs on M4 and M6 in the bands and on
+M6 over the row.
+
+7.5 Pins
+--------
+
+Pins are placed by a script from the port list alone, so both revisions get
+the same positions. The edges and their counts are given below.
+
+=====  =====  ==============================================  =======
+Edge   Pins   Ports                                           Layers
+=====  =====  ==============================================  =======
+west   320    ``pass_in[319:0]``                              M4, M6
+east   320    ``pass_out[319:0]``                             M4, M6
+north  34     ``jet_in_valid``, ``jet_in_data[31:0]``,        M5
+              ``jet_in_ready``
+south  130    results (34), register port (75), scan (17),    M5
+              clocks and resets (4)
+=====  =====  ==============================================  =======
+
+The pass-through pins lie beside the north and south bands only, because the
+macro row reaches both side edges. They are spread in bit order at an equal
+pitch of about 0.2 um over the two stretches of edge (about 66 um together), and
+``pass_out[b]`` lies opposite ``pass_in[b]``. The south pins are grouped by
+interface in the order of the port list.
+
+7.6 Routing layers
+------------------
+
+Signals use M1 to M7. M8 carries only supply straps and the block's supply
+pins.
+
+
+8. Power grid
+=============
+
+8.1 Load
+--------
+
+The macros' Liberty views carry a placeholder internal power of 1.345 pJ per
+clock edge, whatever the macro's size. The specification sets their power
+instead, so the IR run uses a run-time copy of each macro's typical view
+without its power groups, and each macro then draws exactly 1.5 mW (table) or
+0.5 mW (bank). The copy keeps the view typical-only, so sign-off still derates
+the macros by 10%. The load that the grid is sized for is given below.
+
+==============================  ==============  ===================
+Load                            Power (mW)      Current at 0.7 V
+==============================  ==============  ===================
+15 pair tables at 1.5 mW        22.5            32 mA
+4 store banks at 0.5 mW         2.0             3 mA
+logic (estimate)                30 to 40        43 to 57 mA
+total                           54.5 to 64.5    78 to 92 mA
+==============================  ==============  ===================
+
+The grid is sized for 90 mA. The limit is 3% of 0.7 V, which is 21 mV on each
+rail. The densest current flows in the tables (7.6 uA/um2) and banks
+(8.1 uA/um2), against about 5 uA/um2 in the logic, so every level is sized for
+8 uA/um2.
+
+8.2 Straps
+----------
+
+The grid is made of the layers below. Pitches are per net, and each VDD strap
+has its VSS strap beside it.
+
+==========================  ==========  ===========  ===========================
+Layer                       Direction   Width (um)   Pitch (um)
+==========================  ==========  ===========  ===========================
+M1, M2 rails                along rows  0.018        0.54 (every row edge)
+M5 straps                   vertical    0.24         5.4
+M5 macro grid               vertical    0.24         two per table, three per bank
+M6 straps                   horizontal  0.384        10.8
+M7 straps                   vertical    0.384        10.8
+M8 straps and block pins    horizontal  1.0          10.8
+==========================  ==========  ===========  ===========================
+
+M7 straps are needed because M6 and M8 run the same way. The macro grid joins
+the macros' M4 supply pins by M5 straps and meets the M6 straps above them. The
+M8 straps run the full width of the core, starting half a pitch (5.4 um) from
+its south edge, and are the block's supply pins. Over the row the M6 straps take
+about 40 of the 525 M6 tracks, which leaves room for the pass-through bus.
+
+8.3 Drop budget
+---------------
+
+The drop of each part at its worst point is estimated below with the kit's RC
+figures. Sheet resistances are 1.27 (M1), 0.83 (M2), 0.46 (M5), 0.38 (M6),
+0.40 (M7) and 0.34 (M8) ohm a square. Vias are 17.2 ohm a cut for V2 and V3,
+11.8 for V4 and V5 and 8.2 for V6 and V7. A strap segment fed at both ends
+drops i R L^2 / 8, for a current i and resistance R per um and a span L.
+
+===============================================  ==================  =========
+Part                                             Current             Drop (mV)
+===============================================  ==================  =========
+M1 and M2 rails between M5 straps                4.3 uA/um           0.4
+via stack M2 to M5, one cut a level              23 uA a crossing    1.1
+M5 between M6 straps                             43 uA/um            1.2
+vias M5 to M6, four cuts                         0.47 mA             1.4
+M6 between M7 straps                             86 uA/um            1.3
+vias M6 to M7, four cuts                         0.93 mA             1.9
+M7 between M8 straps                             86 uA/um            1.3
+vias M7 to M8, eight cuts                        0.93 mA             1.0
+M8 between feed points                           86 uA/um            1.5
+total                                                                11.0
+===============================================  ==================  =========
+
+The macro grid over a table drops about 0.9 mV, less than the M5 straps over
+logic. Adding every part at its worst point overstates the drop, since the
+worst points do not coincide. The half of the 21 mV that is left covers the
+logic estimate, the via counts and the feed model. The figure rests on
+typical-only macro views and is an estimate until the IR run on the routed
+layout replaces it.
+
+8.4 Feed points
+---------------
+
+The IR run feeds each supply net only where the chip's M9 straps would cross
+the block's M8 pins of the same net, not along the whole of every M8 strap. The
+chip's M9 straps are taken as 20 um apart for each net, the first 10 um from
+the core's west edge. A core of 160 um thus has eight feed points on each M8
+strap. M9 and everything above it are taken as ideal, so the chip's own drop is
+left to the chip.
+
+
+9. Timing budgets
+=================
+
+9.1 Stages
+----------
+
+The budgets come from the SS views (RVT ``SDFHx1`` clock to output about
+100 ps, setup about 35 ps), the locked uncertainty and the 5% derate. A stage
+has the budget below.
+
+==================================================  =========
+Item                                                ps
+==================================================  =========
+clock period                                        943
+setup uncertainty                                   30
+clock to output                                     100
+setup                                               35
+5% derate on the data path                          about 41
+5% derate on the clock paths not shared             about 17
+logic and wire in one stage                         about 720
+==================================================  =========
+
+A 12 x 12 multiply and a 40-bit add with clear each fit in one stage.
+
+9.2 Macro paths
+---------------
+
+With the macros clocked 60 ps early and derated by 10%, read data reach the
+logic 180 ps after the register clock edge. After a read about 650 ps are left
+for logic and wire to the next register. Into a macro the early clock and the
+derated setup of 55 ps leave about 645 ps from a register. The table write bus,
+which crosses the row to all fifteen tables, has to fit in that.
+
+9.3 Ports
+---------
+
+Port budgets count from the mean clock arrival at the registers. Every input
+is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with
+4 fF. Inside the tile an input keeps (943 less the delay, 30 and 35) / 1.05,
+and an output keeps 943 less the delay, 30 and 105, for logic and wire. Both
+streams are registered at the tile's edge. ``jet_in_ready`` comes straight from
+a register and ``result_ready`` goes straight into one (a skid buffer). The
+budgets are given below.
+
+=========================================  =========  ==============  ==============
+Ports                                      Direction  Delay outside   Budget inside
+=========================================  =========  ==============  ==============
+``jet_in_valid``, ``jet_in_data``          in         380 ps          475 ps
+``jet_in_ready``                           out        380 ps          428 ps
+``pass_in``                                in         425 ps          430 ps
+``pass_out``                               out        470 ps          338 ps
+``result_valid``, ``result_data``          out        515 ps          293 ps
+``result_ready``                           in         515 ps          346 ps
+``scan_en``, ``scan_in`` (``func``)        in         380 ps          475 ps
+``scan_out`` (``func``)                    out        380 ps          428 ps
+register port (``reg_clk``, 10 ns)         in, out    4 ns            5.6 ns
+every port in ``shift`` (10 ns)            in, out    4 ns            5.6 ns
+=========================================  =========  ==============  ==============
+
+9.4 Skew and cells
+------------------
+
+Registers on port paths must lie within the port skew window of the mean
+clock arrival, 5% of the period (47 ps) or 30 ps. The clock tree holds them
+within 30 ps, which meets the window whichever figure binds. Standard cells
+may use SLVT for at most 32% of their count, for the chip's leakage budget.
+RVT is the base flavour for registers and the clock tree, and LVT and SLVT are
+left to timing repair. Hold is met at FF with 8 ps of uncertainty.
+
+
+10. Pileup revision
+===================
+
+Pileup correction awaits the trigger menu group's approval, and first-article
+parts use the base, so both revisions ship. The final RTL drop changes three
+units.
+
+* ``ecf_input`` subtracts rho times the area of the constituent's eta
+  (``AREA0`` to ``AREA15``, chosen by eta[7:4]) from each constituent pT,
+  clipped at zero. Rho comes from the header's bits 23:16.
+* Pairs and triples beyond a programmable dR^2 cut (``DR2_CUT``) are zeroed
+  through the existing accumulate enables. A pair is then enabled when j < n
+  and w_ij <= cut, and a triple when k < n and all three of its distances are
+  at most the cut.
+* ``ecf_ratio`` adds C2 = E3 x PT / E2^2 with its own thresholds
+  (``C2_THR0`` to ``C2_THR3``) and fills the c2 and c2_pass result bits. The ID
+  register reads 0xECF00002.
+
+The base already has what the drop needs at its ports and inside it. That is
+the rho field, which the header queue keeps, the accumulate enables, the
+reserved register addresses and the reserved result bits.
+
+The cut is captured from ``DR2_CUT`` when a jet enters the pair unit and is
+carried with the jet's table buffer to the lanes, so the E2 and E3 of one jet
+always use one cut. A write to ``DR2_CUT`` applies from a later jet. When the
+write meets a jet that is entering the pair unit, the order is free, but that
+jet still uses a single cut. The case of a cut written during traffic is in the
+pileup test plan. The widths and scaling of the area correction and of C2 come
+with the drop and are added to section 3 when it lands.
+
+The drop adds about 8% of logic, to about 50,000 cells at about 54%
+utilization in the same outline. The outline, pins, clocks and targets stay,
+and cells and macros may move. Its sign-off configuration includes the same
+limits and holds the pins and outline frozen against the base layout.
+
+
+11. Figures measured by the project
+===================================
+
+The testbench prints two figures that sign-off compares with the goals in the
+locked limits. ``FIGURE jet_interval_cycles`` comes from the workload run of
+sustained 16-constituent jets. It is the mean number of cycles between results
+after the first, and the run asserts a lane read in every cycle.
+``FIGURE result_latency_cycles`` comes from the latency run, in which jets of
+every size from 0 to 16 constituents arrive with headers at least 112 cycles
+apart, a 16-constituent jet followed by a 3-constituent one among them. It is
+the longest latency seen. The goals are written for five lanes and are
+restated if the first synthesis sets another count.
+
+The project's own scripts measure the rest. No run has been made yet, so every
+expected value below is derived from the estimates in this document and will be
+replaced by the first run that measures it.
+
+=================================  ====================  ======================  ==========================
+Figure                             Target                Measured by             Expected now
+=================================  ====================  ======================  ==========================
+``bench_jet_interval_cycles``      at most 112           workload run            112 (section 4)
+``bench_result_latency_cycles``    at most 220           latency run             213 (197 and a wait of 16)
+cells of the base netlist          about 46,000          first synthesis         43,000 before scan and
+                                                                                 repair
+utilization, base                  50%                   floorplan check         50%, set by the outline
+utilization, pileup                about 54%             floorplan check         54%
+SLVT share                         at most 32%           cell count script       not estimated
+static IR drop, each rail          at most 21 mV (3%)    sign-off                11 mV (section 8)
+power                              no limit              sign-off                55 to 65 mW
+scan chains                        8 of equal length     shift simulation        8
+unknown control outputs            none after reset      four-state simulation   none
+pins, keep-outs, orientations,     section 7             floorplan check in CI   as section 7
+routing layers
+hold buffers at FF                 under 2,000           routed run              not estimated
+=================================  ====================  ======================  ==========================
+
+The IR drop and the power rest on typical-only macro views and stay estimates
+after they are measured.
