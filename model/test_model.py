@@ -1,0 +1,578 @@
+# ============================================================================
+# test_model.py  Known answers and cross-checks of the model
+# ============================================================================
+
+import math
+import random
+import unittest
+
+from model import ecf_model as model
+from model import gen_cases
+from model.ecf_model import Constituent, Counters, Jet, Registers
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+def evaluate(constituents, tag=0, registers=None):
+    return model.evaluate_jet(Jet(tag, 0, len(constituents), list(constituents)), registers)
+
+
+def stream(*groups):
+    beats = []
+    for group in groups:
+        beats.extend(group)
+    return beats
+
+
+def header(count, tag=0):
+    return [model.header_beat(count, tag)]
+
+
+def beats_of(constituents):
+    return [model.constituent_beat(constituent) for constituent in constituents]
+
+
+def triangle():
+    return [Constituent(800, 0, 0), Constituent(400, 20, 10), Constituent(200, -10, 250)]
+
+
+def grid_jet(pts):
+    places = [(eta, phi) for eta in (-128, -64, 0, 64) for phi in (0, 64, 128, 192)]
+    return [Constituent(pt, eta, phi) for pt, (eta, phi) in zip(pts, places)]
+
+
+def exact_log_d2(constituents, scaled=False):
+    pts = [constituent.pt for constituent in constituents]
+    pt_total = sum(pts)
+    e3_pts = pts
+    if scaled:
+        scale = model.pt_scale(pt_total)
+        e3_pts = [model.pt_operand(pt, scale) << scale for pt in pts]
+
+    e3 = 0
+    for i, j, k in model.TRIPLE_LIST:
+        if k < len(constituents):
+            e3 += e3_pts[i] * e3_pts[j] * e3_pts[k] \
+                * model.pair_distance(constituents[i], constituents[j]) \
+                * model.pair_distance(constituents[i], constituents[k]) \
+                * model.pair_distance(constituents[j], constituents[k])
+    e2 = model.e2_sum(constituents)
+    return math.log2(e3) + 3 * math.log2(pt_total) - 3 * math.log2(e2)
+
+
+# ----------------------------------------------------------------------------
+# Hand-worked jets
+# ----------------------------------------------------------------------------
+class HandWorkedJet(unittest.TestCase):
+
+    def test_pairs(self):
+        first, second, third = triangle()
+        self.assertEqual(model.pair_delta(first, second), (-20, -10))
+        self.assertEqual(model.pair_delta(first, third), (10, 6))
+        self.assertEqual(model.pair_delta(second, third), (30, 16))
+        self.assertEqual(model.pair_distance(first, second), 400 + 100)
+        self.assertEqual(model.pair_distance(first, third), 100 + 36)
+        self.assertEqual(model.pair_distance(second, third), 900 + 256)
+
+    def test_e2_and_pt_sum(self):
+        self.assertEqual(model.e2_sum(triangle()), 800 * 400 * 500 + 800 * 200 * 136 + 400 * 200 * 1156)
+        self.assertEqual(model.e2_sum(triangle()), 274240000)
+        self.assertEqual(model.pt_sum(triangle()), 1400)
+
+    def test_operands(self):
+        self.assertEqual(model.pt_scale(1400), 3)
+        self.assertEqual([model.pt_operand(pt, 3) for pt in (800, 400, 200)], [100, 50, 25])
+        self.assertEqual(model.pt_operand(803, 3), 100)
+        self.assertEqual(model.pt_operand(804, 3), 101)
+
+    def test_e3_steps(self):
+        self.assertEqual(model.n12(500 * 136), (2125, 5))
+        self.assertEqual(model.n12(100 * 50 * 25), (3906, 5))
+        self.assertEqual(model.n12(2125 * 1156), (2398, 10))
+        self.assertEqual(2398 * 3906, 9366588)
+        self.assertEqual((9366588 << (5 + 10 + 5)) >> 18, 9366588 << 2)
+        self.assertEqual(model.triple_term(500, 136, 1156, 800, 400, 200, 3), 37466352)
+        self.assertEqual(model.e3_sum(triangle()), 37466352)
+
+    def test_logs_and_ratio(self):
+        self.assertEqual(model.FRACTION_TABLE[14], 38)
+        self.assertEqual(model.FRACTION_TABLE[47], 116)
+        self.assertEqual(model.FRACTION_TABLE[2], 6)
+        self.assertEqual(model.log2_table(37466352), 256 * 25 + 38)
+        self.assertEqual(model.log2_table(1400), 256 * 10 + 116)
+        self.assertEqual(model.log2_table(274240000), 256 * 28 + 6)
+        self.assertEqual(model.d2_offset(1400), (18 + 9) * 256)
+        self.assertEqual(model.d2_log(37466352, 1400, 274240000), 6438 + 6912 + 3 * 2676 - 3 * 7174)
+        self.assertEqual(model.d2_log(37466352, 1400, 274240000), -144)
+        self.assertEqual(model.d2_clamp(-144), -18)
+
+    def test_result_word(self):
+        result = evaluate(triangle(), tag=0x5A)
+        self.assertEqual((result.d2, result.pt_bin, result.d2_pass, result.empty), (-18, 3, True, False))
+        self.assertEqual(result.word, (0x5A << 24) | ((1024 - 18) << 14) | (1 << 3))
+        self.assertEqual(result.word, 0x5AFB8008)
+
+    def test_soft_jet_keeps_its_e3(self):
+        jet = [Constituent(40, 2, 10), Constituent(20, 0, 12), Constituent(12, -1, 9)]
+        self.assertEqual([model.pair_distance(jet[0], jet[1]),
+                          model.pair_distance(jet[0], jet[2]),
+                          model.pair_distance(jet[1], jet[2])], [8, 10, 10])
+        self.assertEqual(model.e2_sum(jet), 40 * 20 * 8 + 40 * 12 * 10 + 20 * 12 * 10)
+        self.assertEqual(model.pt_scale(72), 0)
+        self.assertEqual(model.n12(40 * 20 * 12), (2400, 2))
+        self.assertEqual(model.triple_term(8, 10, 10, 40, 20, 12, 0), ((80 * 10 * 2400) << 2) >> 18)
+        self.assertEqual(model.e3_sum(jet), 29)
+        self.assertEqual([model.log2_table(29), model.log2_table(72), model.log2_table(13600)],
+                         [256 * 4 + 220, 256 * 6 + 44, 256 * 13 + 186])
+        self.assertEqual(model.d2_log(29, 72, 13600), 1244 + 4608 + 3 * 1580 - 3 * 3514)
+        result = evaluate(jet, tag=7)
+        self.assertEqual((result.log_value, result.d2, result.pt_bin, result.d2_pass), (50, 6, 0, True))
+        self.assertEqual(result.word, 0x07018008)
+
+
+# ----------------------------------------------------------------------------
+# Pair quantities
+# ----------------------------------------------------------------------------
+class PairQuantities(unittest.TestCase):
+
+    def test_phi_wrap(self):
+        self.assertEqual(model.pair_delta(Constituent(1, 0, 250), Constituent(1, 0, 5)), (0, -11))
+        self.assertEqual(model.pair_delta(Constituent(1, 0, 5), Constituent(1, 0, 250)), (0, 11))
+        self.assertEqual(model.pair_delta(Constituent(1, 0, 255), Constituent(1, 0, 0)), (0, -1))
+        self.assertEqual(model.pair_delta(Constituent(1, 0, 0), Constituent(1, 0, 128)), (0, -128))
+        self.assertEqual(model.pair_delta(Constituent(1, 0, 128), Constituent(1, 0, 0)), (0, -128))
+        self.assertEqual(model.pair_distance(Constituent(1, 3, 250), Constituent(1, 0, 5)), 9 + 121)
+
+    def test_distance_saturates(self):
+        self.assertEqual(model.pair_delta(Constituent(1, 127, 0), Constituent(1, -128, 0)), (255, 0))
+        self.assertEqual(model.pair_distance(Constituent(1, 127, 0), Constituent(1, -128, 128)), 4095)
+        self.assertEqual(model.pair_distance(Constituent(1, 64, 0), Constituent(1, 0, 0)), 4095)
+        self.assertEqual(model.pair_distance(Constituent(1, 63, 10), Constituent(1, 0, 0)), 4069)
+        self.assertEqual(model.pair_distance(Constituent(1, 63, 0), Constituent(1, 0, 9)), 4050)
+
+    def test_table_layout(self):
+        self.assertEqual(model.pair_location(0, 1), (0, 0))
+        self.assertEqual(model.pair_location(0, 2), (0, 1))
+        self.assertEqual(model.pair_location(1, 2), (1, 0))
+        self.assertEqual(model.pair_location(14, 15), (59, 1))
+        entry = model.pair_entry(Constituent(1023, 0, 0), Constituent(5, 1, 1))
+        self.assertEqual(entry, (2 << 20) | (1023 << 10) | 5)
+        table = model.pair_table([Constituent(index, index, 0) for index in range(16)])
+        self.assertEqual(len(table), model.PAIRS)
+        self.assertEqual({word for word, half in table}, set(range(model.PAIR_WORDS)))
+
+
+# ----------------------------------------------------------------------------
+# Triple terms
+# ----------------------------------------------------------------------------
+class TripleTerms(unittest.TestCase):
+
+    def test_n12(self):
+        self.assertEqual(model.n12(0), (0, 0))
+        self.assertEqual(model.n12(4095), (4095, 0))
+        self.assertEqual(model.n12(4096), (2048, 1))
+        self.assertEqual(model.n12(8191), (4095, 1))
+        self.assertEqual(model.n12((1 << 24) - 1), (4095, 12))
+        self.assertEqual(model.n12(68000), (2125, 5))
+
+    def test_scale(self):
+        self.assertEqual([model.pt_scale(pt) for pt in (0, 1, 255, 256, 511, 512, 8191, 8192, 16368)],
+                         [0, 0, 0, 1, 1, 2, 5, 6, 6])
+
+    def test_operand_rounds_half_up(self):
+        self.assertEqual([model.pt_operand(pt, 6) for pt in (0, 31, 32, 95, 96, 1023)], [0, 0, 1, 1, 2, 16])
+        self.assertEqual([model.pt_operand(pt, 1) for pt in (0, 1, 2, 3, 508, 509)], [0, 1, 1, 2, 254, 255])
+        self.assertEqual([model.pt_operand(pt, 0) for pt in (0, 1, 200, 255)], [0, 1, 200, 255])
+
+    def test_operand_is_capped(self):
+        self.assertEqual([model.pt_operand(pt, 2) for pt in (1017, 1018, 1021, 1022, 1023)],
+                         [254, 255, 255, 255, 255])
+        self.assertEqual(model.pt_operand(511, 1), 255)
+        self.assertEqual(model.triple_term(3000, 3000, 3000, 1023, 1023, 1023, 2),
+                         model.triple_term(3000, 3000, 3000, 1018, 1018, 1018, 2))
+
+    def test_soft_operands(self):
+        self.assertEqual(model.triple_term(4095, 4095, 4095, 1023, 1023, 31, 6), 0)
+        self.assertEqual(model.triple_term(2000, 2000, 2000, 1023, 1023, 32, 6),
+                         model.triple_term(2000, 2000, 2000, 1008, 1000, 95, 6))
+        self.assertNotEqual(model.triple_term(2000, 2000, 2000, 1023, 1023, 96, 6),
+                            model.triple_term(2000, 2000, 2000, 1023, 1023, 95, 6))
+
+    def test_triple_order(self):
+        self.assertEqual(len(model.TRIPLE_LIST), 560)
+        self.assertEqual(model.TRIPLE_LIST[:3], [(0, 1, 2), (0, 1, 3), (0, 1, 4)])
+        self.assertEqual(model.TRIPLE_LIST[14], (0, 2, 3))
+        self.assertEqual(model.TRIPLE_LIST[-1], (13, 14, 15))
+
+
+# ----------------------------------------------------------------------------
+# E3 width
+# ----------------------------------------------------------------------------
+# Rounding adds at most half a step to each operand, so the 16 operands of a
+# jet sum to at most (2**(r + 8) - 1 + 16 * 2**(r - 1)) >> r = 263 (255 at
+# r = 0). The sum of
+# a_i * a_j * a_k over triples is largest for operands as equal as possible,
+# and every w is at most 4095, which bounds E3 below 2**40.
+OPERAND_SUM_LIMIT = 263
+E3_LIMIT          = 1 << 40
+
+
+class E3Width(unittest.TestCase):
+
+    def test_rounding_adds_at_most_half_a_step(self):
+        for scale in range(7):
+            half = (1 << scale) >> 1
+            for pt in range(1024):
+                self.assertLessEqual(model.pt_operand(pt, scale) << scale, pt + half, (pt, scale))
+
+    def test_operand_sum(self):
+        for scale in range(7):
+            largest_pt_total = (1 << (scale + 8)) - 1
+            largest_sum = (largest_pt_total + 16 * ((1 << scale) >> 1)) >> scale
+            self.assertEqual(largest_sum, 255 if scale == 0 else OPERAND_SUM_LIMIT)
+
+    def test_bound(self):
+        operands = [17] * 7 + [16] * 9
+        self.assertEqual(sum(operands), OPERAND_SUM_LIMIT)
+        largest_product_sum = sum(operands[i] * operands[j] * operands[k] for i, j, k in model.TRIPLE_LIST)
+        self.assertEqual(largest_product_sum, 2486659)
+        self.assertLess((largest_product_sum * 4095 ** 3) >> model.TERM_SHIFT, E3_LIMIT)
+
+    def test_sixteen_hardest_constituents(self):
+        grid = grid_jet([1023] * 16)
+        self.assertEqual(model.pt_sum(grid), 16368)
+        self.assertEqual(model.pt_operand(1023, model.pt_scale(16368)), 16)
+        self.assertEqual(model.n12(16 * 16 * 16), (2048, 1))
+        self.assertEqual(model.n12(4095 * 4095), (4094, 12))
+        self.assertEqual(model.n12(4094 * 4095), (4093, 12))
+        self.assertEqual(model.triple_term(4095, 4095, 4095, 1023, 1023, 1023, 6), (4093 * 2048) << 7)
+        self.assertEqual(model.e2_sum(grid), 120 * 1023 * 1023 * 4095)
+        self.assertEqual(model.e3_sum(grid), 560 * ((4093 * 2048) << 7))
+        self.assertEqual(model.e3_sum(grid), 600855019520)
+        self.assertLess(model.e2_sum(grid), 1 << 39)
+        self.assertLess(model.e3_sum(grid), E3_LIMIT)
+
+    def test_largest_operand_sum(self):
+        jet = grid_jet([528] * 7 + [496] * 9)
+        scale = model.pt_scale(model.pt_sum(jet))
+        self.assertEqual((model.pt_sum(jet), scale), (8160, 5))
+        self.assertEqual([model.pt_operand(constituent.pt, scale) for constituent in jet], [17] * 7 + [16] * 9)
+        self.assertEqual(model.e3_sum(jet), 651376130048)
+        self.assertLess(model.e3_sum(jet), E3_LIMIT)
+        self.assertGreater(model.e3_sum(jet), model.e3_sum(grid_jet([1023] * 16)))
+
+    def test_capped_operand_leaves_the_rest_zero(self):
+        capped_scales = set()
+        for scale in range(1, 7):
+            half = (1 << scale) >> 1
+            for pt in range(max(0, (256 << scale) - half), min(1024, 1 << (scale + 8))):
+                rest = (1 << (scale + 8)) - 1 - pt
+                self.assertEqual(model.pt_operand(rest, scale), 0, (pt, scale))
+                capped_scales.add(scale)
+        self.assertEqual(capped_scales, {1, 2})
+
+        jet = grid_jet([1022, 1] + [0] * 14)
+        self.assertEqual(model.pt_operand(1022, model.pt_scale(1023)), 255)
+        self.assertEqual(model.e3_sum(jet), 0)
+        self.assertTrue(evaluate(jet).empty)
+
+    def test_one_constituent_carries_the_jet(self):
+        jet = grid_jet([1018, 2, 2, 1] + [0] * 12)
+        scale = model.pt_scale(model.pt_sum(jet))
+        self.assertEqual((model.pt_sum(jet), scale), (1023, 2))
+        self.assertEqual([model.pt_operand(constituent.pt, scale) for constituent in jet[:4]], [255, 1, 1, 0])
+        self.assertEqual(model.n12(255), (255, 0))
+        self.assertEqual(model.e3_sum(jet), (4093 * 255) << 6)
+        self.assertLess(model.e3_sum(jet), E3_LIMIT)
+
+
+# ----------------------------------------------------------------------------
+# Lane split
+# ----------------------------------------------------------------------------
+class LaneSplit(unittest.TestCase):
+
+    def test_slices_cover_every_triple_once(self):
+        expected = {4: [140] * 4, 5: [112] * 5, 6: [94] * 5 + [90]}
+        for lanes in model.LANES_RANGE:
+            slices = model.lane_slices(lanes)
+            self.assertEqual([len(triples) for triples in slices], expected[lanes])
+            covered = [index for triples in slices for index in triples]
+            self.assertEqual(covered, list(range(model.TRIPLES)))
+
+    def test_sum_does_not_depend_on_lanes(self):
+        rng = random.Random(11)
+        jets = [grid_jet([1023] * 16), grid_jet([528] * 7 + [496] * 9)]
+        for number in range(80):
+            size = 3 + number % 14
+            jets.append(gen_cases.realistic_jet(rng, size, gen_cases.STYLES[number % len(gen_cases.STYLES)]))
+
+        scales = set()
+        for jet in jets:
+            scales.add(model.pt_scale(model.pt_sum(jet)))
+            totals = {lanes: sum(model.e3_lane_partials(jet, lanes)) for lanes in model.LANES_RANGE}
+            self.assertEqual(len(set(totals.values())), 1, totals)
+            self.assertEqual(totals[5], model.e3_sum(jet))
+        self.assertEqual(scales, set(range(7)))
+
+    def test_lanes_use_the_jet_scale(self):
+        term = (4093 * 2048) << 7
+        self.assertEqual(model.e3_lane_partials(grid_jet([1023] * 16), 5), [112 * term] * 5)
+        self.assertEqual(model.e3_lane_partials(grid_jet([1023] * 16), 6), [94 * term] * 5 + [90 * term])
+
+    def test_partials_of_short_jet(self):
+        partials = model.e3_lane_partials(triangle(), 5)
+        self.assertEqual(partials, [37466352, 0, 0, 0, 0])
+
+
+# ----------------------------------------------------------------------------
+# Log tables and ratio
+# ----------------------------------------------------------------------------
+class LogAndRatio(unittest.TestCase):
+
+    def test_fraction_table_ends(self):
+        self.assertEqual(model.FRACTION_TABLE[0], 0)
+        self.assertEqual(model.FRACTION_TABLE[127], 255)
+        self.assertEqual(model.FRACTION_TABLE[64], 150)
+        rounded = [math.floor(256 * math.log2(1 + mantissa / 128) + 0.5) for mantissa in range(128)]
+        self.assertEqual(model.FRACTION_TABLE, rounded)
+
+    def test_log_values(self):
+        self.assertEqual(model.log2_table(0), 0)
+        self.assertEqual(model.log2_table(1), 0)
+        self.assertEqual(model.log2_table(2), 256)
+        self.assertEqual(model.log2_table(3), 256 + 150)
+        self.assertEqual(model.log2_table(128), 7 * 256)
+        self.assertEqual(model.log2_table(255), 7 * 256 + 255)
+        self.assertEqual(model.log2_table(256), 8 * 256)
+        self.assertEqual(model.log2_table(511), 8 * 256 + 255)
+        self.assertEqual(model.log2_table(1 << 39), 39 * 256)
+        self.assertEqual(model.log2_table((1 << 40) - 1), 39 * 256 + 255)
+
+    def test_clamp(self):
+        self.assertEqual(model.d2_clamp(4087), 510)
+        self.assertEqual(model.d2_clamp(4088), 511)
+        self.assertEqual(model.d2_clamp(30204), 511)
+        self.assertEqual(model.d2_clamp(-1), -1)
+        self.assertEqual(model.d2_clamp(-9), -2)
+        self.assertEqual(model.d2_clamp(-4096), -512)
+        self.assertEqual(model.d2_clamp(-4097), -512)
+        self.assertEqual(model.d2_log((1 << 40) - 1, 16368, 1), 10239 + (18 + 18) * 256 + 3 * 3583)
+        self.assertEqual(model.d2_clamp(model.d2_log((1 << 40) - 1, 16368, 1)), 511)
+        self.assertEqual(model.d2_log(1, 1, (1 << 39) - 1), 18 * 256 - 3 * 9983)
+        self.assertEqual(model.d2_clamp(model.d2_log(1, 1, (1 << 39) - 1)), -512)
+
+    def test_clamp_from_a_jet(self):
+        prongs = [Constituent(527, 10, 20)] * 8 + [Constituent(527, 10, 84)] * 7
+        jet = prongs + [Constituent(16, 11, 20)]
+        self.assertEqual((model.pt_sum(jet), model.pt_operand(527, 5), model.pt_operand(16, 5)), (7921, 16, 1))
+        self.assertEqual(model.triple_term(4095, 1, 4095, 527, 527, 16, 5), (4094 * 256) >> 6)
+        self.assertEqual(model.e3_sum(jet), 56 * 16376)
+        self.assertEqual(model.e2_sum(jet), 56 * 527 * 527 * 4095 + 8 * 16 * 527 + 7 * 16 * 527 * 4095)
+        result = evaluate(jet)
+        self.assertEqual(result.log_value, 5069 + (18 + 15) * 256 + 3 * 3315 - 3 * 9189)
+        self.assertEqual(result.log_value >> 3, -514)
+        self.assertEqual(result.d2, -512)
+        self.assertEqual(model.unpack_result(result.word)["d2"], -512)
+
+    def test_bins_and_thresholds(self):
+        self.assertEqual([model.pt_bin(pt, (200, 400, 800)) for pt in (0, 199, 200, 399, 400, 800, 16383)],
+                         [0, 0, 1, 1, 2, 3, 3])
+        registers = Registers((200, 400, 1400), (16, 16, 0x3EE, -17 & 0x3FF))
+        result = evaluate(triangle(), registers=registers)
+        self.assertEqual((result.pt_bin, result.d2, result.d2_pass), (3, -18, True))
+        registers = Registers((200, 400, 1401), (16, 16, 0x3EE, 16))
+        result = evaluate(triangle(), registers=registers)
+        self.assertEqual((result.pt_bin, result.d2_pass), (2, False))
+
+    def test_empty_has_no_d2(self):
+        for jet in ([Constituent(700, -5, 3)] * 5,
+                    [Constituent(0, 0, 0), Constituent(0, 10, 10), Constituent(0, 20, 30)],
+                    [Constituent(600, 5, 5), Constituent(300, 5, 5), Constituent(200, 20, 30)],
+                    [Constituent(1000, 0, 0), Constituent(1000, 40, 0), Constituent(3, 0, 40)]):
+            result = evaluate(jet, registers=Registers(d2_thresholds=(511, 511, 511, 511)))
+            self.assertTrue(result.empty)
+            self.assertEqual(result.word & 0x00FFFFFF, 0b10)
+
+
+# ----------------------------------------------------------------------------
+# Stream rules
+# ----------------------------------------------------------------------------
+class StreamRules(unittest.TestCase):
+
+    def setUp(self):
+        self.jet = triangle()
+
+    def test_ordinary_jets(self):
+        outcome = model.run_stream(stream(header(3, 1), beats_of(self.jet), header(0, 2)))
+        self.assertEqual(outcome.words(), [0x01FB8008, 0x02000002])
+        self.assertEqual((outcome.counters.jet_count, outcome.counters.result_count), (2, 2))
+        self.assertEqual(outcome.counters.error_count(), 0)
+        self.assertIsNone(outcome.open_jet)
+
+    def test_small_counts_are_empty(self):
+        for size in range(3):
+            outcome = model.run_stream(stream(header(size, 9), beats_of(self.jet[:size])))
+            self.assertEqual(outcome.words(), [(9 << 24) | 0b10])
+            self.assertEqual(outcome.counters.error_count(), 0)
+
+    def test_count_above_16(self):
+        sixteen = [Constituent(100 + index, index, 3 * index) for index in range(16)]
+        extra = beats_of(self.jet[:2])
+        outcome = model.run_stream(stream(header(20, 4), beats_of(sixteen), extra, header(3, 5),
+                                          beats_of(self.jet)))
+        self.assertEqual(len(outcome.results), 2)
+        first = outcome.results[0]
+        self.assertEqual((len(first.jet.constituents), first.word & 1), (16, 1))
+        self.assertEqual(first.word, evaluate(sixteen, tag=4).word | 1)
+        self.assertEqual(outcome.results[1].word, 0x05FB8008)
+        self.assertEqual(outcome.counters.error_count(), (2 << 16) | 1)
+
+    def test_stray_constituent(self):
+        outcome = model.run_stream(stream(beats_of(self.jet), header(0, 1), beats_of(self.jet[:1])))
+        self.assertEqual(outcome.words(), [0x01000002])
+        self.assertEqual(outcome.counters.error_count(), 4 << 16)
+        self.assertEqual(outcome.counters.jet_count, 1)
+
+    def test_header_closes_jet(self):
+        outcome = model.run_stream(stream(header(8, 1), beats_of(self.jet), header(3, 2), beats_of(self.jet)))
+        self.assertEqual(outcome.words(), [0x01FB8009, 0x02FB8008])
+        self.assertEqual(outcome.counters.error_count(), 1)
+
+    def test_header_closes_jet_early_with_nothing(self):
+        outcome = model.run_stream(stream(header(5, 1), header(2, 2), beats_of(self.jet[:1]), header(0, 3)))
+        self.assertEqual(outcome.words(), [0x01000003, 0x02000003, 0x03000002])
+        self.assertEqual(outcome.counters.error_count(), 2)
+
+    def test_long_jet_closed_early_counts_once(self):
+        outcome = model.run_stream(stream(header(31, 1), beats_of(self.jet), header(0, 2)))
+        self.assertEqual(outcome.words(), [0x01FB8009, 0x02000002])
+        self.assertEqual(outcome.counters.error_count(), 1)
+
+    def test_reserved_bits_ignored(self):
+        plain = stream(header(3, 6), beats_of(self.jet))
+        noisy = [model.header_beat(3, 6, rho=0xA5, reserved_high=3, reserved_low=0xFF)]
+        noisy += [model.constituent_beat(constituent, 0x1F) for constituent in self.jet]
+        self.assertEqual(model.run_stream(noisy).words(), model.run_stream(plain).words())
+
+    def test_open_jet_at_end(self):
+        outcome = model.run_stream(stream(header(3, 1), beats_of(self.jet[:2])))
+        self.assertEqual(outcome.words(), [])
+        self.assertEqual(outcome.counters.jet_count, 1)
+        self.assertEqual(len(outcome.open_jet.constituents), 2)
+
+    def test_counters_wrap_and_saturate(self):
+        counters = Counters(jet_count=0xFFFFFFFF, result_count=0xFFFFFFFF,
+                            malformed_jets=0xFFFF, stray_beats=0xFFFE)
+        beats = stream(beats_of(self.jet[:2]), header(4, 1), header(0, 2))
+        outcome = model.run_stream(beats, counters=counters)
+        self.assertEqual((outcome.counters.jet_count, outcome.counters.result_count), (1, 1))
+        self.assertEqual(outcome.counters.error_count(), 0xFFFFFFFF)
+
+
+# ----------------------------------------------------------------------------
+# Bench cases
+# ----------------------------------------------------------------------------
+class BenchCases(unittest.TestCase):
+
+    def test_committed_cases_are_current(self):
+        files, outcome = gen_cases.case_files()
+        for name, text in files.items():
+            with open(gen_cases.CASES_FOLDER / name) as handle:
+                self.assertEqual(handle.read(), text, f"{name} is stale, run {gen_cases.GENERATOR}")
+
+    def test_cases_cover_the_rules(self):
+        beats = model.read_memory_file(gen_cases.CASES_FOLDER / gen_cases.BEATS_FILE)
+        results = model.read_memory_file(gen_cases.CASES_FOLDER / gen_cases.RESULTS_FILE)
+        outcome = model.run_stream(beats)
+        self.assertEqual(outcome.words(), results)
+
+        sizes = {len(result.jet.constituents) for result in outcome.results}
+        self.assertEqual(sizes, set(range(17)))
+        self.assertIn(-512, {result.d2 for result in outcome.results})
+        scales = {model.pt_scale(result.pt_total) for result in outcome.results if not result.empty}
+        self.assertEqual(scales, set(range(7)))
+        self.assertGreater(outcome.counters.malformed_jets, 5)
+        self.assertGreater(outcome.counters.stray_beats, 2)
+        self.assertFalse(model.is_header(beats[0]))
+        for bin_index in range(4):
+            outcomes = {result.d2_pass for result in outcome.results
+                        if result.pt_bin == bin_index and not result.empty}
+            self.assertEqual(outcomes, {False, True})
+
+
+# ----------------------------------------------------------------------------
+# Floating-point cross-check
+# ----------------------------------------------------------------------------
+# Bounds in log2 of D2. Against the ratio of the scaled operands, the three N12
+# cuts cost up to 0.002, the term floor up to 560/E3 (0.013 at E3 >= 2**16), the
+# log tables 0.059 down and 0.048 up, and the final shift 0.031 down. Against
+# the exact ratio, operands of at least 8 add a factor within 1 +- 1/16 each.
+SCALED_BOUNDS    = (-0.11, 0.05)
+EXACT_BOUNDS     = (-0.39, 0.32)
+SMALLEST_OPERAND = 8
+SMALLEST_E3      = 1 << 16
+
+# Realistic jets: rounding of the soft constituents dominates. Operands that
+# round to zero drop their triples, and those just above half a step double.
+# Large samples give a median of -0.005 and percentiles of -0.35 (5th) and
+# +0.57 (95th); the limits leave room for the spread of a 1200-jet sample.
+REALISTIC_JETS   = 1200
+EMPTY_SHARE      = 0.02
+MEDIAN_LIMIT     = 0.05
+LOW_PERCENTILE   = (0.05, -0.55)
+HIGH_PERCENTILE  = (0.95, 0.8)
+
+
+def realistic_jets(seed, sizes, count):
+    rng = random.Random(seed)
+    for number in range(count):
+        style = gen_cases.STYLES[number % len(gen_cases.STYLES)]
+        jet = gen_cases.realistic_jet(rng, sizes[number % len(sizes)], style)
+        yield jet, evaluate(jet)
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    return ordered[round(share * (len(ordered) - 1))]
+
+
+class FloatingPointCrossCheck(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.realistic = list(realistic_jets(7, range(3, 17), REALISTIC_JETS))
+
+    def check(self, jets, bounds, scaled):
+        self.assertGreaterEqual(len(jets), 100)
+        for jet, result in jets:
+            error = result.d2 / 32 - exact_log_d2(jet, scaled)
+            self.assertGreaterEqual(error, bounds[0], jet)
+            self.assertLessEqual(error, bounds[1], jet)
+
+    def test_against_scaled_operands(self):
+        jets = [(jet, result) for jet, result in self.realistic
+                if not result.empty and result.e3 >= SMALLEST_E3]
+        self.check(jets, SCALED_BOUNDS, scaled=True)
+
+    def test_against_exact_ratio(self):
+        jets = []
+        for jet, result in realistic_jets(5, range(3, 9), 2000):
+            scale = model.pt_scale(result.pt_total)
+            smallest = min(model.pt_operand(constituent.pt, scale) for constituent in jet)
+            if smallest >= SMALLEST_OPERAND and result.e3 >= SMALLEST_E3:
+                jets.append((jet, result))
+        self.check(jets, EXACT_BOUNDS, scaled=False)
+
+    def test_few_realistic_jets_are_empty(self):
+        empty = sum(1 for jet, result in self.realistic if result.empty)
+        self.assertLessEqual(empty / len(self.realistic), EMPTY_SHARE)
+
+    def test_typical_error(self):
+        errors = [result.d2 / 32 - exact_log_d2(jet) for jet, result in self.realistic if not result.empty]
+        self.assertLessEqual(abs(percentile(errors, 0.5)), MEDIAN_LIMIT)
+        self.assertGreaterEqual(percentile(errors, LOW_PERCENTILE[0]), LOW_PERCENTILE[1])
+        self.assertLessEqual(percentile(errors, HIGH_PERCENTILE[0]), HIGH_PERCENTILE[1])
+
+
+if __name__ == "__main__":
+    unittest.main()
