@@ -29,8 +29,10 @@ package ecf_pkg;
   localparam int E3_W         = 40;
   localparam int LOG_W        = 14;
   localparam int D2_W         = 10;
-  localparam int TERM_SHIFT   = 30;
-  localparam int D2_OFFSET    = 36 * 256;
+  localparam int TERM_SHIFT   = 18;
+  localparam int D2_OFFSET    = TERM_SHIFT * 256;
+  localparam int OPERAND_W    = 8;
+  localparam int PT_SCALE_W   = 3;
 
   // --------------------------------------------------------------------------
   // Register map
