@@ -1,0 +1,119 @@
+# ============================================================================
+# ecf_tile_func.sdc  Functional-mode constraints of the ECF tile
+# ============================================================================
+
+# Times in ps, capacitances in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk     -period 943   [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift is off. scan_en also drives the test enable of every clock gate,
+# so holding it low leaves the gates to their functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Both macros have only a typical view, so they carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
+
+# ----------------------------------------------------------------------------
+# Core clock interfaces
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Constituent stream, north edge
+set jet_inputs [get_ports {jet_in_valid jet_in_data[*]}]
+set_input_delay  {*}$core -max 380 $jet_inputs
+set_input_delay  {*}$core -min 0   $jet_inputs
+set_output_delay {*}$core -max 380 [get_ports jet_in_ready]
+set_output_delay {*}$core -min 0   [get_ports jet_in_ready]
+
+# Pass-through bus, west in and east out
+set_input_delay  {*}$core -max 425 [get_ports {pass_in[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {pass_in[*]}]
+set_output_delay {*}$core -max 470 [get_ports {pass_out[*]}]
+set_output_delay {*}$core -min 0   [get_ports {pass_out[*]}]
+
+# Results, south edge
+set result_outputs [get_ports {result_valid result_data[*]}]
+set_input_delay  {*}$core -max 515 [get_ports result_ready]
+set_input_delay  {*}$core -min 0   [get_ports result_ready]
+set_output_delay {*}$core -max 515 $result_outputs
+set_output_delay {*}$core -min 0   $result_outputs
+
+# Scan ports
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core -max 380 $scan_inputs
+set_input_delay  {*}$core -min 0   $scan_inputs
+set_output_delay {*}$core -max 380 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+
+# Core reset
+set_input_delay  {*}$core -max 0 [get_ports rst_n]
+set_input_delay  {*}$core -min 0 [get_ports rst_n]
+
+# rst_n is asserted at any time and enters a two-register synchronizer, so
+# only its wire to the first register is bounded, to one core period, and it
+# has no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Register port clock interface
+# ----------------------------------------------------------------------------
+
+set registers [at_mean_arrival reg_clk]
+
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] reg_rst_n}]
+set_input_delay  {*}$registers -max 4000 $reg_inputs
+set_input_delay  {*}$registers -min 0    $reg_inputs
+set_output_delay {*}$registers -max 4000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$registers -min 0    [get_ports {reg_ack reg_rdata[*]}]
+
+# reg_rst_n is asynchronous like rst_n and has its own synchronizer. Its
+# bound is one register-port period, from the edge of the port budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and reg_clk
+# ----------------------------------------------------------------------------
+
+# The request and acknowledge levels and the core's reset state each pass a
+# two-register synchronizer, and address, write data and read data are held
+# while their level is up. Every path between the clocks is therefore bounded
+# to one core period, so that data settle before their level is seen, and
+# has no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Same bound and reason from the core back to the register port.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
