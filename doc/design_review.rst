@@ -10,7 +10,9 @@ plan alone, by reviewers who had no part in it. Concrete cases were worked
 through it, its budgets were computed again from the ASAP7 LEF and Liberty
 views, and only faults that could be shown were reported. No requirement was
 eased. A second review, of the register-port reset rules and the pileup
-revision, added rows S1 and S2.
+revision, added rows S1 and S2. The first synthesis set six lanes, so the
+tables now stand in two rows. A review of that floorplan added rows F1 to F4,
+and rows R1, R2 and R7 give the outcome for six lanes.
 
 Each finding is listed below with its failing case, its severity, the fix now
 in the ECF Tagger Tile Specification or the reason for none, and what covers
@@ -31,28 +33,33 @@ it. A covering run that has not been made yet is marked planned.
        columns, and about 108 west pins lie beside the row with no register
        near them.
      - high
-     - The row reaches both side edges, the tables are mirrored in pairs on
-       channels of 3 to 4 um, and the pass-through pins and stage columns sit
-       beside the bands only. The first synthesis checks the fit. Six lanes
-       (186 um) need two rows and a new review.
-     - CI floorplan check of pin sides, macro places and orientations
-       (planned). Global route of the trial placement run (planned).
+     - Six lanes were chosen, and their 18 tables would need a row of about
+       182 um in a core about 155 um wide. The tables stand in two rows of
+       nine with the pair unit between them, and the rows stop about 3.5 um
+       short of both side edges. The stage columns run the full height of the
+       west and east edges, and the pass-through pins are spread over the
+       whole of both edges.
+     - CI floorplan check of pin sides, table rows and orientations, passed on
+       the two-row layout with 9 um side strips. Global route of run r03 with
+       the narrowed strips (planned).
    * - R2
      - With the row centred, the south band (4,990 um2) must hold 30,700 of
        43,500 estimated cells, about 3,900 um2 or 78%, while the north band
        stays near 31%.
      - high
-     - The row's lower edge is at about 46% of the core height, which brings
-       both bands to about 55%.
-     - Density map and layout picture of the trial placement run (planned).
+     - Superseded by two rows. Each lane's logic stands in the gap beside its
+       tables and the band its reads leave to, the pair unit in the middle
+       band, input and store in the north band and the other units in the
+       south band. The split by region was reviewed again (F1, F2).
+     - Density map and layout picture of run r03 (planned).
    * - R3
      - A 16-constituent jet is followed 112 cycles after its header by a
        3-constituent jet. The second waits for the lanes and leaves 223 cycles
        after its last constituent, and jets sent back to back reach about 305.
      - high
-     - A jet that finds the tile idle leaves within 204 cycles (budget 197,
-       with the input writing the pair unit's register file while the pair
-       unit is idle). Every jet whose header comes at least 112 cycles after
+     - A jet that finds the tile idle leaves within 204 cycles (budget 195,
+       177 at six lanes, with the input writing the pair unit's register file
+       while the pair unit is idle). Every jet whose header comes at least 112 cycles after
        the previous one then meets 220, whatever its size. Closer jets are
        queued, and the bound does not apply to them.
      - Bench latency run with every size from 0 to 16 and the case of 16
@@ -85,7 +92,8 @@ it. A covering run that has not been made yet is marked planned.
      - M7 straps are added. The IR run uses a run-time copy of each macro's
        typical view without its placeholder power groups, so each macro draws
        the specified power, and the view stays typical-only so that the 10%
-       derate still applies. The grid is derived from about 90 mA.
+       derate still applies. The grid is derived from 84 to 99 mA at six
+       lanes.
      - IR run on the trial placement (planned). Sign-off power and IR checks
        on the first routed layout (planned).
    * - R7
@@ -94,11 +102,12 @@ it. A covering run that has not been made yet is marked planned.
        of 140 and a latency of about 225, against goals of 112 and 220.
      - medium
      - Each lane takes S = ceil(560 / ``LANES``) triples and the last lane the
-       remainder, with its spare cycles masked. The goals are restated if the
-       first synthesis sets another count. Four lanes cannot meet 220 cycles,
-       and six need two macro rows.
-     - Bench workload, latency and model runs at the chosen count, and the
-       first synthesis record (planned).
+       remainder, with its spare cycles masked. The first synthesis set six
+       lanes, so five lanes take 94 triples and the last 90 with four masked
+       cycles, and the interval is 94. Six lanes need two table rows (R1), and
+       the goals are restated (F4).
+     - First synthesis record (r01). Bench workload, latency and model runs
+       at six lanes (planned).
    * - R8
      - The core performs a write and raises its acknowledge level, then
        ``rst_n`` falls. Depending on clock phase, ``reg_ack`` rises during the
@@ -143,5 +152,50 @@ it. A covering run that has not been made yet is marked planned.
        the cut is captured when a jet enters the pair unit and carried with its
        table buffer, and the rule stands in the specification.
      - Pileup test plan, case of a cut written during traffic (planned).
+   * - F1
+     - At 50% of the core less the macros, the cells fill 68.5% of the
+       placement rows before the clock tree and repair, because halos,
+       channels and the 9 um side strips take 19% of the area outside the
+       macros. The north band is 95% loaded and the lane gaps 99%. After the
+       tree and repair the rows reach 77 to 81%, and the pileup revision
+       (385 um2 more in the same outline) 82 to 86%.
+     - high
+     - The side strips narrow from 9 to about 3.5 um (a stage column of
+       2.4 um at 50% and the keep-out), and the 11 um gained widens the lane
+       gaps from 17.0 to about 20.7 um. Keep-outs on the tables' pin-less
+       back edges shrink where the macro grid allows. Every region is sized
+       against its rows with about 25% kept for the tree and repair, and the
+       placement-row utilization of each region is reported.
+     - Floorplan report of run r03 onward (planned). CI floorplan check of
+       placed density.
+   * - F2
+     - Units scatter. Most of the pair unit lands outside the middle band and
+       the store outside the north band, the ratio unit and the sequencer sit
+       in the lower row's gaps, and lane 1 fills lane 0's gap.
+     - medium
+     - Placement regions, soft where the placer keeps to them and otherwise
+       fences with room to spare. The pair unit goes to the middle band, lane
+       l to the gap that its copy 2 faces and the adjacent band, input and
+       store to the north band, and the sequencer, ratio unit, result queue
+       and registers to the south band.
+     - Density map of run r03 before the clock tree (planned).
+   * - F3
+     - With the side strips at about 3.5 um, their row pieces beside the table
+       rows are about 2.4 um wide. A minimum row width above that for row
+       cutting and taps drops those rows or leaves them without a tap.
+     - low
+     - The minimum row width for row cutting and tap insertion is set to
+       2.4 um or less, and the rule is stated in the flow.
+     - Tap check of the power step, which stops the flow when a row has no
+       tap. Run r03 (planned).
+   * - F4
+     - The locked goals are the specification's five-lane figures, an
+       interval of 112 and a latency of 220. At six lanes a design whose
+       interval grew to 112 cycles, or whose latency grew by 18, would pass.
+     - medium
+     - The sign-off configuration adds goals of 94 cycles for the interval and
+       202 for the latency, and the bench takes the six-lane limits.
+     - Sign-off goals of the base configuration. Bench workload and latency
+       runs at six lanes (planned).
 
 The south pin count was corrected from 131 to 130 at the same time.

@@ -14,7 +14,7 @@ passes through the tile in exactly two ``clk`` cycles.
 
 The arithmetic behind each result is defined in the ECF Tagger Tile
 Specification, section 3, and the reference model follows it bit for bit. The
-figures below are for the base revision with ``LANES`` = 5. Fields that only
+figures below are for the base revision with ``LANES`` = 6. Fields that only
 the pileup revision uses are reserved here.
 
 
@@ -102,12 +102,19 @@ may then also fall between the beats of a jet that is still arriving.
 ==========
 
 A result is transferred at a rising ``clk`` edge at which ``result_valid`` and
-``result_ready`` are both high. ``result_valid`` and ``result_data`` come from
-registers, and ``result_ready`` goes straight into a register. Once
-``result_valid`` is high it stays high, with ``result_data`` constant, until
-the result is transferred. Every accepted header gives exactly one result, and
-results leave in the order of their headers. The result word holds the fields
-below.
+``result_ready`` are both high. ``result_valid`` and ``result_data`` come
+straight from registers. Once ``result_valid`` is high it stays high, with
+``result_data`` constant, until the result is transferred. Every accepted
+header gives exactly one result, and results leave in the order of their
+headers.
+
+``result_ready`` drives only the load enable of the output register and the
+pointers of the result queue, through one gate, and the register that counts
+transfers. It cannot go into a single register, because the output register
+must take the next result at the very edge of a transfer, so ``result_ready``
+has to reach its load enable in the same cycle.
+
+The result word holds the fields below.
 
 =======  ==========  ===========================================================
 Bits     Field       Base revision
@@ -131,18 +138,20 @@ given below.
 ========================================================  ======================
 Quantity                                                  Value
 ========================================================  ======================
-result interval for sustained 16-constituent jets         112 cycles
-latency of a jet that finds the tile idle                 at most 204 cycles
-latency of a jet whose header comes at least 112 cycles   at most 220 cycles
+result interval for sustained 16-constituent jets         94 cycles
+latency of a jet that finds the tile idle                 at most 186 cycles
+latency of a jet whose header comes at least 94 cycles    at most 202 cycles
 after the previous header
 result queue                                              4 results
 store                                                     16 jets
-jets held in the tile while ``result_ready`` stays low    at most 20
+jets accepted and not yet returned while                  at most 21
+``result_ready`` stays low
 ========================================================  ======================
 
-Jets that come closer than 112 cycles are queued, and no latency bound applies
-to them. The bounds for four and six lanes are given in the ECF Tagger Tile
-Specification, section 4.
+The 21 jets are 16 in the store, one in the pair unit's register file and four
+whose results wait in the result queue. Jets that come closer than 94 cycles
+are queued, and no latency bound applies to them. The bounds for four and five
+lanes are given in the ECF Tagger Tile Specification, section 4.
 
 While ``result_ready`` is low, results fill the result queue, jets then wait in
 the store, and ``jet_in_ready`` falls once the store is full. No jet is dropped,
@@ -202,15 +211,36 @@ rising edge of ``reg_clk``. An access runs in the steps below.
 4. The core raises its acknowledge level, which is synchronized back into
    ``reg_clk``. The port then raises ``reg_ack`` for exactly one ``reg_clk``
    cycle and lowers its request level.
-5. For a read, ``reg_rdata`` holds the data in the ``reg_ack`` cycle and keeps
-   them until the next read's ``reg_ack``. A write leaves ``reg_rdata``
-   unchanged.
+5. For a read, ``reg_rdata`` takes the data at the ``reg_clk`` edge that
+   starts the ``reg_ack`` cycle and keeps them until the next read's
+   ``reg_ack``. It changes at no other edge, except that a reset of the
+   register side clears it to 0. A write leaves ``reg_rdata`` unchanged.
 6. The core lowers its acknowledge level when it sees the request level low.
    From the cycle after ``reg_ack``, ``reg_req`` high starts the next request,
    which the port takes once its handshake is idle.
 
-With both domains out of reset and both clocks at their rated frequency,
-``reg_ack`` comes at most 8 ``reg_clk`` cycles after the request starts.
+With both domains out of reset and both clocks at their rated frequency, an
+access takes a fixed number of ``reg_clk`` cycles. When the request starts in
+cycle 0, the core performs it within cycle 1, and ``reg_ack`` is high in
+cycle 4. The acknowledge level is still seen in the ``reg_ack`` cycle and is
+seen low from cycle 6, so a request held from cycle 5 starts in cycle 6.
+Back-to-back accesses therefore take 6 ``reg_clk`` cycles each.
+
+Four levels cross between the domains, each through a two-register
+synchronizer. They are listed below.
+
+====================  ========================  =============================================
+Level                 Direction                 Meaning
+====================  ========================  =============================================
+request               ``reg_clk`` to ``clk``    a request is pending, and the held write
+                                                flag, address and data are valid
+acknowledge           ``clk`` to ``reg_clk``    the core has performed the access, and the
+                                                core read-data register is valid
+core reset state      ``clk`` to ``reg_clk``    the core has left a reset and waits for the
+                                                register side to see it (section 9.2)
+reset echo            ``reg_clk`` to ``clk``    the register side's view of the core reset
+                                                state, returned to the core
+====================  ========================  =============================================
 
 Because the port captures the fields as the request starts, a change of
 ``reg_write``, ``reg_addr`` or ``reg_wdata`` before ``reg_ack`` has no effect on
@@ -294,8 +324,14 @@ after the pin rises. Each pin must stay low for at least three cycles of its
 own clock, with that clock running.
 
 No port accepts a transfer while the logic behind it is in reset.
-``jet_in_ready`` and ``result_valid`` are low while the core is in reset, and
-``reg_ack`` is low while either domain is in reset. After a core reset
+``jet_in_ready`` and ``result_valid`` are low while the core is in reset.
+``reg_ack`` is the registered acknowledge gated by the register side's
+synchronized reset, so it is low from the first cycle of a register-side reset,
+and an acknowledge decided at the edge that asserts that reset is withheld.
+``reg_ack`` is also low while the register side sees the core's reset state,
+and an access that starts during a core reset is acknowledged only after the
+register side has seen that reset. An access that the core performed before a
+core reset can still be acknowledged during it (section 9.2). After a core reset
 ``jet_in_ready`` rises at most 8 ``clk`` cycles after ``rst_n`` rises. After a
 reset of either domain, a request that is held from the first ``reg_clk`` cycle
 after the pin rises is acknowledged at most 16 ``reg_clk`` cycles after the pin
@@ -318,9 +354,10 @@ A reset of the core alone (``rst_n``) has the outcomes below.
   level. The port raises the pending request again from the ``reg_req``
   that the master holds, and the request is performed once after the reset
   ends.
-* The core holds its reset state until it has seen the request level low, so
-  the register side sees every core reset that meets a pending request,
-  however short.
+* The core raises its reset state soon after every reset ends and holds it
+  until its echo has come back from the register side and the request level
+  is low. The register side therefore sees every core reset just after it
+  ends, even the shortest, and the core performs accesses only after that.
 * After its reset, the core performs no access until it has seen the request
   level low. A request level left high from before the reset is therefore
   never performed twice.
@@ -339,8 +376,8 @@ A reset of the core alone (``rst_n``) has the outcomes below.
 A reset of the register side alone (``reg_rst_n``) has the outcomes below.
 
 * The register side returns to idle, with ``reg_ack`` low, ``reg_rdata`` 0 and
-  the request level low. ``reg_ack`` stays low while the register side is in
-  reset.
+  the request level low. ``reg_ack`` is low from the first cycle of the reset
+  and stays low while the register side is in reset.
 * A pending request is dropped and must be sent again. A master that holds
   ``reg_req`` high through the reset has it taken as a new request.
 * A write that the core has already performed stays performed, exactly once.
@@ -350,6 +387,11 @@ A reset of the register side alone (``reg_rst_n``) has the outcomes below.
   flowing.
 * After the reset the port starts no request until it has seen the core's
   current state.
+* The held write flag, address and data have no reset and change only when a
+  request starts, at least three ``reg_clk`` cycles after the reset lowered
+  the request level. The core has then seen the request level low and no
+  longer uses them, provided that ``clk`` runs at least 1.5 times as fast as
+  ``reg_clk``. At the rated clocks the ratio is 10.6.
 
 9.4 Both resets
 ---------------

@@ -13,8 +13,8 @@ one flat ASAP7 block, ``ecf_tile``, timed at 1.06 GHz (0.943 ns) at the SS
 corner (0.63 V, 100 C) with 5% OCV, and for hold also at FF.
 
 Every jet spends the same number of cycles in the pair unit and the lanes,
-whatever its constituent count. At five lanes the lanes take a new jet every
-112 cycles with no idle cycle between jets. This deadtime-free pipeline of
+whatever its constituent count. With six lanes the lanes take a new jet every
+94 cycles with no idle cycle between jets. This deadtime-free pipeline of
 fixed latency, and the conversion of energies by table (here a log2 table),
 follow the level-1 trigger described in "The Liquid Argon Jet Trigger of the
 H1 Experiment at HERA", sections II and IV.
@@ -42,13 +42,12 @@ register-port clock, reset     ``reg_clk`` (10 ns, asynchronous to ``clk``),
                                ``reg_rst_n`` (active low)
 modes                          ``func`` (functional), ``shift`` (scan shift,
                                both clocks at 10 ns)
-sizing parameter               ``LANES`` in ``ecf_pkg``, 5 planned, 4 to 6
-                               allowed
+sizing parameter               ``LANES`` in ``ecf_pkg``, 6 (4 to 6 allowed)
 =============================  ==============================================
 
-``LANES`` is set after the first synthesis to the count that comes nearest
-46,000 cells. The block has one level, so its flat timing is its own timing
-and the IR limit of 3% is not shared with an inner level.
+``LANES`` is 6, the count that came nearest 46,000 cells in the first
+synthesis (section 2.1). The block has one level, so its flat timing is its
+own timing and the IR limit of 3% is not shared with an inner level.
 
 
 2. Data flow
@@ -59,38 +58,36 @@ and the IR limit of 3% is not shared with an inner level.
 
 Each unit below is one module. The SRAMs, clock gates and synchronizers stand
 behind the wrappers ``ecf_pair_table``, ``ecf_bank_ram``, ``ecf_clock_gate``,
-``ecf_sync`` and ``ecf_reset_sync``. The cell counts are estimates at five
-lanes and will be replaced by the first synthesis.
+``ecf_sync`` and ``ecf_reset_sync``.
 
-==================  =====================  ======================================  ==========
-Unit                Module                 Function                                Est. cells
-==================  =====================  ======================================  ==========
-input               ``ecf_input``          edge register, beat parsing, pT sum,         1,500
-                                           store write, direct write of the pair
-                                           unit's register file, error flags
-constituent store   ``ecf_store``          four ``fakeram7_64x28`` banks as a           3,000
-                                           16-jet queue, header queue, loader
-pair unit           ``ecf_pair_unit``      constituent register file, two               7,000
-                                           ``ecf_pair_engine``, E2 accumulate,
-                                           table write bus
-lane, each of five  ``ecf_lane``           three pair tables, triple counter,          5,000
-                                           three reads, E3 product and 40-bit
-                                           accumulate
-ratio unit          ``ecf_ratio``          sum of lane partials, three                  3,000
-                                           ``ecf_log2``, D2, pT bin, threshold
-                                           compare, result word
-result              ``ecf_result``         four-entry result queue, skid                  700
-                                           register on the output
-sequencer           ``ecf_sequencer``      jet start, buffer select, lane                 500
-                                           starts, clock-gate enables, result
-                                           credits, per-jet context queue
-registers           ``ecf_regs``,          register bank in the core domain,            1,500
+==================  =====================  ==============================================
+Unit                Module                 Function
+==================  =====================  ==============================================
+input               ``ecf_input``          edge register, beat parsing, pT sum, store
+                                           write, bypass write of the pair unit's
+                                           register file, error flags
+constituent store   ``ecf_store``          four ``fakeram7_64x28`` banks as a 16-jet
+                                           queue, header queue, loader
+pair unit           ``ecf_pair_unit``      constituent register file, two
+                                           ``ecf_pair_engine``, E2 accumulate, table
+                                           write bus
+lane, each of six   ``ecf_lane``           three pair tables, triple counter, three
+                                           reads, E3 product and 40-bit accumulate
+ratio unit          ``ecf_ratio``          sum of lane partials, three ``ecf_log2``,
+                                           D2, pT bin, threshold compare, result word
+result              ``ecf_result``         four-entry result queue, output register
+sequencer           ``ecf_sequencer``      jet start, buffer select, lane starts,
+                                           clock-gate enables, result credits,
+                                           per-jet context queue
+registers           ``ecf_regs``,          register bank in the core domain,
                     ``ecf_reg_port``       handshake from ``reg_clk``
-pass-through        ``ecf_pass_bus``       two stages of 320 registers                  1,300
-==================  =====================  ======================================  ==========
+pass-through        ``ecf_pass_bus``       two stages of 320 registers
+==================  =====================  ==============================================
 
-The total is about 43,000 cells at five lanes, 38,000 at four and 48,000 at
-six. Scan replacement, the clock tree and repair come on top.
+The first synthesis gave 34,640 cells (4,819 um2) with six lanes and 31,446
+cells (4,378 um2) with five, every unit below its earlier estimate. The split
+by unit stands in the run record of the first synthesis. Scan replacement,
+taps, the clock tree and repair come on top, to about 40,000 cells placed.
 
 2.2 Input and store
 -------------------
@@ -99,50 +96,66 @@ The input register takes one beat per cycle. ``ecf_input`` parses the beats,
 sums pT, writes constituents to the store and raises the error flags. The
 store holds 16 jets in four banks. Constituent c of queue slot s is kept in
 bank c mod 4 at address 4s + c/4 (integer division). A write from the input
-always wins a bank, and the loader retries a read that lost, so the input never
-waits for the loader. The loader moves a whole jet into the pair unit's
-16-entry register file in at most 8 cycles. While the pair unit is idle, the
-input writes the register file directly, beside the store, which takes the
-loader out of the path of a jet that finds the tile idle.
+always wins a bank, and the loader retries a read that lost in the next cycle,
+so the input never waits for the loader.
+
+The loader moves a whole jet from the store into the pair unit's 16-entry
+register file, one constituent per cycle. A jet of 16 constituents takes up to
+19 cycles from the start of the load until it is ready to enter the pair unit,
+and each read that loses its bank to the input adds a cycle. The register file
+is free again 60 cycles after the jet ahead entered the pair unit, and the next
+jet is due 94 cycles after that entry, so the 94-cycle interval hides the load.
+
+A jet that finds the tile idle, with the store empty and the register file
+free when its header arrives, takes the bypass instead. The input writes each
+of its constituents into the register file in the same cycle as into the
+store, which takes the loader out of the path of that jet (section 4.1).
 
 2.3 Pair unit
 -------------
 
 Engine e (0 or 1) of the pair unit computes the pairs whose index p
-(section 3.1) is even (e = 0) or odd (e = 1), one pair per cycle. Each table word therefore holds
-two pairs, and 60 words are written per jet, one each cycle, to the same
-address of all 3 x ``LANES`` tables. The pair unit accumulates E2 as the pairs
-pass. Pairs and triples that involve an absent constituent keep their slot and
-are zeroed through the accumulate enable, so every jet takes the same number of
-cycles.
+(section 3.1) is even (e = 0) or odd (e = 1), one pair per cycle. Each table
+word therefore holds two pairs, and 60 words are written per jet, one each
+cycle, to the same address of all 18 tables (3 x ``LANES``). The pair unit
+accumulates E2 as the pairs pass. Pairs and triples that involve an absent
+constituent keep their slot and are zeroed through the accumulate enable, so
+every jet takes the same number of cycles.
 
 2.4 Lanes
 ---------
 
 Lane l handles a slice of S = ceil(560 / ``LANES``) consecutive triples of the
 560 in lexicographic order, one per cycle, from the buffer that the sequencer
-names. When ``LANES`` does not divide 560, the last lane's slice is shorter and
-its spare cycles are masked. A lane reads pairs (i, j), (i, k) and (j, k) from
-its three private table copies in one cycle, which gives it all six factors of
-the triple's term. The read with half-word select and the 40-bit E3 accumulate
-with clear each stay one cycle.
+names. With six lanes S is 94, so lanes 0 to 4 take 94 triples each and lane 5
+takes the last 90. Every lane spends S cycles on a jet, and the last lane masks
+its four spare cycles (no read and no accumulate), so all lanes finish
+together. The interval is therefore 94 cycles and not 560 / 6 = 93.3, because
+a slice is a whole number of cycles.
+
+A lane reads pairs (i, j), (i, k) and (j, k) from its three private table
+copies in one cycle, which gives it all six factors of the triple's term. The
+read with half-word select and the 40-bit E3 accumulate with clear each stay
+one cycle. A lane hands its partial E3 to the ratio unit 9 cycles after its
+last read.
 
 2.5 Jet sequence
 ----------------
 
 Jets follow each other through the lanes without a gap. The sequencer commits
-the next jet a few cycles before the lanes make their last read of the
-current one, provided that the pair unit has by then written all 60 words of
-the next jet into the other buffer. The triple counters then wrap to the slice
-start with the buffer bit toggled in the same cycle, the lane clock gates stay
-open, and each lane hands over its final E3 in the cycle that clears its
-accumulator for the next jet.
+the next jet in the cycle of the current jet's last read, provided that the
+pair unit has by then written all 60 words of the next jet into the other
+buffer. The triple counters then wrap to the slice start with the buffer bit
+toggled, the lane clock gates stay open, and each lane hands over its final E3
+in the cycle that clears its accumulator for the next jet.
 
 The pair unit starts writing a buffer only after the lanes have made their
 last read of the jet that was last in it. A table word is therefore never
-written and read in the same buffer at the same time. The per-jet context (E2,
-pT sum, tag, count and flags) travels beside the lanes in a two-entry queue to
-the ratio unit, which adds the lane partials and writes the result queue.
+written and read in the same buffer at the same time. The constituent count
+and the pT scale travel with the table buffer to the lanes. The per-jet
+context (E2, pT sum, tag and error flag) travels beside the lanes in a
+four-entry queue to the ratio unit, which adds the lane partials and writes
+the result queue.
 
 A jet enters the pair unit only when the result queue has room for it and for
 every jet ahead of it. A stalled ``result_ready`` thus fills the result queue,
@@ -295,63 +308,72 @@ cycles between the results of sustained 16-constituent jets.
 4.1 Cycle budget
 ----------------
 
-The budget of a jet that finds the tile idle is given below for the three
-allowed lane counts. Only the lane step depends on the count.
+The path of a jet that finds the tile idle is given below, step by step as the
+RTL takes it, for the three allowed lane counts. Only the slice depends on the
+count, and six lanes is the count chosen. The last beat is registered at the
+input, written into the pair unit's register file in the next cycle, and the
+sequencer starts the pair unit from a register two cycles later. The pair unit
+writes its last table word 63 cycles after it starts, and the lanes start in
+the next cycle. RTL simulation gives 177 cycles at six lanes for jets of 0, 3
+and 16 constituents alike.
 
-============================================  =======  =======  =======
-Step                                          4 lanes  5 lanes  6 lanes
-============================================  =======  =======  =======
-input register and store write                      2        2        2
-register file written beside the store              2        2        2
-pair unit, 60 words and 4 pipeline                 64       64       64
-lanes, S reads and 10 pipeline                    150      122      104
-ratio unit                                          5        5        5
-result register                                     2        2        2
-total                                             225      197      179
-============================================  =======  =======  =======
+============================================  =======  =======  ================
+Step                                          4 lanes  5 lanes  6 lanes (chosen)
+============================================  =======  =======  ================
+last beat to the pair unit's start                  4        4                 4
+pair unit, start to the last table word            63       63                63
+lanes start after the last word                     1        1                 1
+slice, start to the last read (S)                 140      112                94
+last read to the E3 hand-over                       9        9                 9
+ratio unit                                          5        5                 5
+output register                                     1        1                 1
+total                                             223      195               177
+============================================  =======  =======  ================
 
 4.2 Bounds
 ----------
 
-At five lanes the specification's bounds are 204 cycles for a jet that finds
+The specification's bounds at five lanes are 204 cycles for a jet that finds
 the tile idle and 220 cycles for a jet whose header comes at least 112 cycles
-after the previous header. The 7 cycles between the budget and the first bound
-are margin. A jet that follows at the rated spacing waits at most 16 cycles for
-the lanes, because the previous jet's last constituent came at most 16 cycles
-after that jet's header. Jets that come closer are queued, and no bound applies
-to them. The table below applies the same margin and wait at four and six
-lanes.
+after the previous header. The bounds at the other counts follow from them.
+The idle bound moves with the slice, so six lanes save the 18 cycles by which
+their slice is shorter. A jet that follows at a spacing of one slice or more
+waits at most 16 cycles for the lanes, because the previous jet's last
+constituent came at most 16 cycles after that jet's header. Jets that come
+closer are queued, and no bound applies to them. The budget of section 4.1
+stays 9 cycles under the idle bound at every count.
 
-=======================================  ============  ============  ===============
-Item                                     4 lanes       5 lanes       6 lanes
-=======================================  ============  ============  ===============
-triples per lane (S)                     140           112           94 (last 90)
+=======================================  ============  ============  =================
+Item                                     4 lanes       5 lanes       6 lanes (chosen)
+=======================================  ============  ============  =================
+triples per lane (S)                     140           112           94 (last lane 90)
 interval (cycles)                        140           112           94
 idle bound (cycles)                      232           204           186
 bound at header spacing of S or more     248           220           202
 pair tables, all macros                  12, 16        15, 19        18, 22
-estimated cells                          38,000        43,000        48,000
-macro rows                               1             1             2
-=======================================  ============  ============  ===============
+synthesized cells                        not run       31,446        34,640
+table rows                               1             1             2
+=======================================  ============  ============  =================
 
 Four lanes cannot meet 220 cycles even for an idle jet, and their interval of
-140 misses the goal of 112. Six lanes meet both, but their 18 tables make a row
-of about 186 um, wider than the outline. They need two macro rows with the lane
-logic between them, and the floorplan is then reviewed again. The goals in the
-locked limits are written for five lanes and are restated if the first
-synthesis sets another count.
+140 misses the goal of 112. Six lanes come nearest 46,000 cells and meet both
+goals with room. Their 18 tables and nine channels would make a row of about
+182 um against a core about 155 um wide, so they stand in two rows with the
+pair unit between them (section 7). The locked goals stay the specification's
+five-lane figures, and the sign-off configuration adds the six-lane goals of
+94 and 202 cycles.
 
 
 5. Memories
 ===========
 
-There are 19 macros at five lanes. Each lane owns three pair tables, so four
-lanes give 16 macros and six give 22. The macros are listed below.
+There are 22 macros, 18 pair tables (three for each lane) and four store
+banks. They are listed below.
 
 ===========  ========================  ===========  ============  =====  ===============================
 Instance     Macro                     Ports        Size (um)     Count  Clocks
 ===========  ========================  ===========  ============  =====  ===============================
-pair table   ``fakeregfile_128x64``    1R1W         8.36 x 33.60  15     ``wclk`` on the pair unit's
+pair table   ``fakeregfile_128x64``    1R1W         8.36 x 33.60  18     ``wclk`` on the pair unit's
                                                                          gated clock, ``rclk`` on the
                                                                          lane's
 store bank   ``fakeram7_64x28``        single port  14.63 x 6.00  4      ``clk``
@@ -366,12 +388,14 @@ input needs 55 ps of setup and of hold (50 ps typical). Every figure in this
 document that rests on these views is an estimate. That covers the macro paths
 of section 9, the power and the IR drop.
 
-All signal pins of both macros lie on one edge, on M4. On the table, the read
-data take the lowest 9.1 um of the pin edge and the write data the next 9.1 um,
-with addresses, enables and clocks above them. Writes therefore arrive from the
-north and reads leave to the south. The table's write mask is tied high. The
-kit ships no matching simulation model for either macro, so the project writes
-both in ``rtl/macros/`` with the module names and ports of the platform LEF.
+All signal pins of both macros lie on one edge, on M4. On the table placed R0,
+the read data take the lowest 9.1 um of the pin edge and the write data the
+next 9.1 um, with addresses, the write mask, enables and clocks above them.
+Writes therefore arrive from the north and reads leave to the south. A table
+flipped about x turns this round (section 7.3). The table's write mask is tied
+high. The kit ships no matching simulation model for either macro, so the
+project writes both in ``rtl/macros/`` with the module names and ports of the
+platform LEF.
 
 
 6. Clocks, resets and test
@@ -390,9 +414,12 @@ pair unit's gated clock and their read clock from their lane's. The store,
 input, sequencer, result queue and register bank run on the ungated ``clk``.
 
 The register port crosses between the domains by a four-phase handshake. Only
-single control bits pass through ``ecf_sync``. Address, write flag and write
-data are held while the request level is high, and the read data while the
-acknowledge level is high, so they cross as qualified data.
+single control bits pass through ``ecf_sync``, four levels in all: the
+request, the acknowledge, the core's reset state and its echo back to the
+core. Address, write flag and write data are held while the request level is
+high, and the read data while the acknowledge level is high, so they cross as
+qualified data. The ECF Tagger Tile Interface, sections 6 and 9, gives the
+handshake and its reset rules.
 
 6.2 Macro clocking
 ------------------
@@ -413,7 +440,8 @@ No ASAP7 scan register has an asynchronous reset, so every register uses a
 synchronous reset, named ``rst`` in the core units and ``reg_rst`` in the
 register port. Every clock gate is held open while its domain's synchronized
 reset is asserted, so gated registers see their reset. The pass-through
-registers and the core read-data register of the register port have no reset.
+registers, the register port's held request and core read-data register, and
+data registers that a valid bit qualifies have no reset.
 What each reset does at the ports is specified in the ECF Tagger Tile
 Interface, section 9.
 
@@ -439,106 +467,148 @@ at 100 MHz on both clocks with ``scan_en`` high.
 The outline is a rectangle of about 1.6 to 1 with its long side east-west.
 Utilization is the standard-cell area of the synthesized base netlist divided
 by the core area less the macros' area. The outline is set at RTL freeze so
-that this comes to 50%, and it then holds for both revisions. The estimate
-below assumes 46,000 cells of 0.12 to 0.13 um2 on average and five lanes.
+that this comes to 50%, and it then holds for both revisions. The derivation
+below starts from the first synthesis with six lanes.
 
-==============================================  ==============  ==============
-Quantity                                        Low             High
-==============================================  ==============  ==============
-standard-cell area (um2)                        5,520           5,980
-free area at 50% (um2)                          11,040          11,960
-macro area, 15 tables and 4 banks (um2)         4,565           4,565
-core area (um2)                                 15,605          16,525
-core width x height at 1.6 to 1 (um)            158.0 x 98.8    162.6 x 101.6
-==============================================  ==============  ==============
+==============================================  ==============
+Quantity                                        Value
+==============================================  ==============
+standard-cell area (um2)                        4,819
+free area at 50% (um2)                          9,638
+macro area, 18 tables and 4 banks (um2)         5,407
+core area (um2)                                 15,045
+core width x height at 1.6 to 1 (um)            155 x 97
+==============================================  ==============
 
-The pileup revision's 50,000 cells then sit at about 54% in the same outline.
+The floorplan script rounds the core height to a whole number of 2.16 um
+macro steps and the width to the site, so the final figures stand in the run
+records. The pileup revision adds about 385 um2 of cells, which sit at about
+54% in the same outline.
 
 7.2 Regions
 -----------
 
-The core is divided into a north band, the macro row and a south band.
+The core is divided into three bands and two table rows, with a strip for the
+pass-through at each side edge.
 
 ::
 
-                           north: jet_in pins
-    +-----------------------------------------------------------------+
-    | stage 1   input, store banks (2 x 2), loader, pair unit  stage 2 |
-    |-----------------------------------------------------------------|
-    | fifteen pair tables in mirrored pairs, lanes 0 to 4, west to east |
-    |-----------------------------------------------------------------|
-    | stage 1   lane 0 | lane 1 | lane 2 | lane 3 | lane 4      stage 2 |
-    |           sequencer, ratio unit, result queue, registers          |
-    +-----------------------------------------------------------------+
-           south: result, register port, scan, clock and reset pins
+                                north: jet_in pins
+           +---+----------------------------------------------+---+
+           |   | north band: input, store banks, loader       |   |
+           |   +----------------------------------------------+   |
+           | s | upper row: lanes 0, 1, 2 (R180, MX, R180)    | s |
+           | t |   T0 | channel | T1 T2 | gap, in each lane   | t |
+    west:  | a +----------------------------------------------+ a |  east:
+    pass   | g | middle band: pair unit                       | g |  pass
+    in     | e +----------------------------------------------+ e |  out
+           |   | lower row: lanes 3, 4, 5 (MY, R0, MY)        |   |
+           | 1 |   T0 | channel | T1 T2 | gap, in each lane   | 2 |
+           |   +----------------------------------------------+   |
+           |   | south band: sequencer, ratio unit, result    |   |
+           |   | queue, registers                             |   |
+           +---+----------------------------------------------+---+
+              south: result, register port, scan, clock and reset pins
 
-The row's lower edge lies at about 46% of the core height. The bands' contents
-and their estimated utilization at 0.13 um2 a cell are given below for a core
-of 160 by 100 um. A centred row would have put about 78% on the south band.
+The regions, their contents and the rows that they leave for standard cells
+are given below for a core of 155 by 97 um. Cells are the areas of the first
+synthesis, about 460 um2 for each lane. Rows stop 1.08 um from the sides of a
+macro and 1.35 um from its top and bottom.
 
-===========  ============  ========================================  ==========  ===========
-Region       Height (um)   Contents                                  Est. cells  Utilization
-===========  ============  ========================================  ==========  ===========
-north band   about 20      input, store banks, loader, pair unit,        11,900  about 53%
-                           ends of the stage columns
-macro row    33.6          15 tables, 8 channels
-south band   about 46      each lane's logic below its tables,           31,600  about 56%
-                           sequencer, ratio unit, result queue,
-                           registers, ends of the stage columns
-===========  ============  ========================================  ==========  ===========
+===========  ===========  ========================================  ===========  ===========
+Region       Height (um)  Contents                                  Cells (um2)  Rows (um2)
+===========  ===========  ========================================  ===========  ===========
+north band   about 9      input, store banks and loader                     368    about 710
+upper row    33.6         tables and gaps of lanes 0 to 2                 1,380  about 1,900
+middle band  about 11     pair unit                                         848  about 1,380
+lower row    33.6         tables and gaps of lanes 3 to 5                 1,380  about 1,900
+south band   about 10     sequencer, ratio unit, result queue,              651  about 1,350
+                          registers, top-level logic
+side strips  3.5 each     stage columns of the pass-through                 201    about 520
+===========  ===========  ========================================  ===========  ===========
 
-7.3 Macro row
--------------
+The cells fill about 62% of the rows before the clock tree and repair. A
+lane's logic alone fills about 73% of its gap, so each lane may spill into the
+band that its reads leave to, the north band for lanes 0 to 2 and the south
+band for lanes 3 to 5. Every region keeps about 25% of its rows for the clock
+tree and repair. Each unit gets a placement region for its place in the table.
+The stage columns are fences. The other regions are soft, and become fences
+with room to spare where the placer does not keep to them.
 
-The fifteen tables stand in one row that reaches both side edges of the core,
-grouped by lane from west to east (lane l owns tables 3l to 3l + 2). Tables are
-mirrored in pairs, so that the two pin edges of a pair face one channel of 3 to
-4 um. The western table of a pair is placed MY and the eastern one R0, and the
-back edges of neighbouring pairs abut. The fifteenth table is placed R0 with
-its own channel to its west. Seven pairs and the last table give eight channels
-and a row of 149.4 to 157.4 um (15 x 8.36 um plus the channels).
+7.3 Table rows
+--------------
 
-A channel carries the write bus (72 bits) in from the north, the read data of
-its two tables (2 x 64 bits) out to the south, and their read addresses,
-enables and clocks, about 220 vertical wires. That is about the number of M3,
-M5 and M7 tracks in 3.5 um. The read data therefore also leave over the tables
-on M5 and M7, since the tables block nothing above M4. The channels are covered
-by a soft placement blockage so that they hold only repair buffers, and every
-macro has a keep-out of 1 um on the edges that face a band. Channels are
-checked by global route before detailed routing is started. The first synthesis
-decides whether the row fits the outline.
+The eighteen tables stand in two rows of nine, grouped by lane from west to
+east. Lane l owns tables 3l to 3l + 2, its copies 0 to 2. In each lane copies
+0 and 1 face each other across a channel of 3.5 um, and copy 2 stands back to
+back with copy 1 and faces a gap of about 20.7 um that holds the lane's own
+logic. A lane thus takes 3 x 8.36 + 3.5 + 20.7, about 49.3 um, and the three
+lanes of a row fill the core width less two side strips of about 3.5 um.
+
+The orientations follow the data flow. The write pins of a table lie above its
+read pins when it is placed R0 (section 5), so the lower row is placed as it
+is and the upper row is flipped about x. The pair unit in the middle band then
+reaches the write pins of every table, and each row's read data leave to its
+outer band. The orientations are given below.
+
+=====  =============  ==================  ==================  ==============
+Row    Lanes          Copies 0, 1, 2      Writes from         Reads to
+=====  =============  ==================  ==================  ==============
+upper  0, 1, 2        R180, MX, R180      middle band, south  north band
+lower  3, 4, 5        MY, R0, MY          middle band, north  south band
+=====  =============  ==================  ==================  ==============
+
+A channel carries the write bus (72 bits) in from the middle band, the read
+data of its two tables (2 x 64 bits) out to the outer band, and their read
+addresses, enables and clocks, about 220 vertical wires. That is about the
+number of M3, M5 and M7 tracks in 3.5 um. The read data therefore also leave
+over the tables on M5 and M7, since the tables block nothing above M4. Less
+the keep-outs, a channel leaves 1.34 um, too narrow for a row piece, so its
+rows are cut and it carries wires only. Channels are checked by global route
+before detailed routing is started.
+
+The four store banks stand in a line flush with the north edge of the core,
+centred under the stream pins. They form two pairs, placed MY and R0, whose
+pin edges face each other across a gap of 6.48 um that holds that pair's part
+of the store logic. The pairs stand 12.96 um apart.
 
 7.4 Pass-through
 ----------------
 
-Stage 1 of the pass-through bus is a column at the west edge and stage 2 a
-column at the east edge. Both stand beside the north and south bands, with
-every register within about 10 um of its pin, so the full cycle between the
-stages is spent crossing the die. The bus runs on M4 and M6 in the bands and on
-M6 over the row.
+Stage 1 of the pass-through bus is a column along the whole west edge and
+stage 2 a column along the whole east edge, beside the ends of the table rows.
+Each column is as wide as its 320 registers need at half density, about
+2.4 um, and with the 1.08 um keep-out of the tables beside it this sets the
+side strips at about 3.5 um. The rest of each strip stays open to other cells.
+Beside the table rows the strip's row pieces are only about 2.4 um wide, so
+the minimum width below which row pieces are cut and left without a tap is
+set under 2.4 um, and every piece keeps its rows and a tap.
+Every register lies within about 10 um of its pin, so the full cycle between
+the stages is spent crossing the die. The bus runs on M4 in the bands and on
+M6 over the table rows, about 115 bits over each row (section 8.2).
 
 7.5 Pins
 --------
 
-Pins are placed by a script from the port list alone, so both revisions get
-the same positions. The edges and their counts are given below.
+Pins are placed by a script from the port list and the outline alone, so both
+revisions get the same positions. The edges and their counts are given below.
 
 =====  =====  ==============================================  =======
-Edge   Pins   Ports                                           Layers
+Edge   Pins   Ports                                           Layer
 =====  =====  ==============================================  =======
-west   320    ``pass_in[319:0]``                              M4, M6
-east   320    ``pass_out[319:0]``                             M4, M6
+west   320    ``pass_in[319:0]``                              M4
+east   320    ``pass_out[319:0]``                             M4
 north  34     ``jet_in_valid``, ``jet_in_data[31:0]``,        M5
               ``jet_in_ready``
 south  130    results (34), register port (75), scan (17),    M5
               clocks and resets (4)
 =====  =====  ==============================================  =======
 
-The pass-through pins lie beside the north and south bands only, because the
-macro row reaches both side edges. They are spread in bit order at an equal
-pitch of about 0.2 um over the two stretches of edge (about 66 um together), and
-``pass_out[b]`` lies opposite ``pass_in[b]``. The south pins are grouped by
-interface in the order of the port list.
+The pass-through pins are spread in bit order at an equal pitch of about
+0.29 um over the whole height of both side edges, 2.16 um clear of the core's
+corners, and ``pass_out[b]`` lies opposite ``pass_in[b]``. The north pins are
+centred at a pitch of 0.96 um. The south pins are grouped by interface and
+centred at an equal pitch over about 80% of the edge.
 
 7.6 Routing layers
 ------------------
@@ -563,39 +633,42 @@ the macros by 10%. The load that the grid is sized for is given below.
 ==============================  ==============  ===================
 Load                            Power (mW)      Current at 0.7 V
 ==============================  ==============  ===================
-15 pair tables at 1.5 mW        22.5            32 mA
-4 store banks at 0.5 mW         2.0             3 mA
+18 pair tables at 1.5 mW        27              39 mA
+4 store banks at 0.5 mW         2               3 mA
 logic (estimate)                30 to 40        43 to 57 mA
-total                           54.5 to 64.5    78 to 92 mA
+total                           59 to 69        84 to 99 mA
 ==============================  ==============  ===================
 
-The grid is sized for 90 mA. The limit is 3% of 0.7 V, which is 21 mV on each
-rail. The densest current flows in the tables (7.6 uA/um2) and banks
-(8.1 uA/um2), against about 5 uA/um2 in the logic, so every level is sized for
-8 uA/um2.
+The limit is 3% of 0.7 V, which is 21 mV on each rail. The densest current
+flows in the tables (7.6 uA/um2) and banks (8.1 uA/um2), against 4.5 to
+6 uA/um2 in the logic (30 to 40 mW over the 9,638 um2 outside the macros), so
+every level is sized for 8 uA/um2. Over the core of 15,045 um2 that is
+120 mA, which covers the total with room.
 
 8.2 Straps
 ----------
 
 The grid is made of the layers below. Pitches are per net, and each VDD strap
-has its VSS strap beside it.
+has its VSS strap beside it at the spacing given.
 
-==========================  ==========  ===========  ===========================
-Layer                       Direction   Width (um)   Pitch (um)
-==========================  ==========  ===========  ===========================
-M1, M2 rails                along rows  0.018        0.54 (every row edge)
-M5 straps                   vertical    0.24         5.4
-M5 macro grid               vertical    0.24         two per table, three per bank
-M6 straps                   horizontal  0.384        10.8
-M7 straps                   vertical    0.384        10.8
-M8 straps and block pins    horizontal  1.0          10.8
-==========================  ==========  ===========  ===========================
+==========================  ==========  ==========  ============  ===========
+Layer                       Direction   Width (um)  Spacing (um)  Pitch (um)
+==========================  ==========  ==========  ============  ===========
+M1, M2 rails                along rows  0.018                     0.54
+M5 straps                   vertical    0.120       0.072         5.4
+M5 macro grid over tables   vertical    0.120       0.072         2.16
+M6 straps                   horizontal  0.288       0.096         5.4
+M7 straps                   vertical    0.544       0.288         10.8
+M8 straps and block pins    horizontal  0.800       0.800         21.6
+==========================  ==========  ==========  ============  ===========
 
-M7 straps are needed because M6 and M8 run the same way. The macro grid joins
-the macros' M4 supply pins by M5 straps and meets the M6 straps above them. The
-M8 straps run the full width of the core, starting half a pitch (5.4 um) from
-its south edge, and are the block's supply pins. Over the row the M6 straps take
-about 40 of the 525 M6 tracks, which leaves room for the pass-through bus.
+M7 straps are needed because M6 and M8 run the same way. The macros' supply
+pins are horizontal M4 bars. Over each table a grid of M5 straps crosses them
+and meets the core's M6 straps. The banks are too short for a grid of their
+own, so the core's M5 straps run over them with vias down to their bars. The
+M8 straps run the full width of the core and are the block's supply pins, five
+of each net on a core about 97 um tall. Over a table row the M6 straps take
+about 75 of the 525 M6 tracks, which leaves room for the pass-through bus.
 
 8.3 Drop budget
 ---------------
@@ -603,25 +676,30 @@ about 40 of the 525 M6 tracks, which leaves room for the pass-through bus.
 The drop of each part at its worst point is estimated below with the kit's RC
 figures. Sheet resistances are 1.27 (M1), 0.83 (M2), 0.46 (M5), 0.38 (M6),
 0.40 (M7) and 0.34 (M8) ohm a square. Vias are 17.2 ohm a cut for V2 and V3,
-11.8 for V4 and V5 and 8.2 for V6 and V7. A strap segment fed at both ends
-drops i R L^2 / 8, for a current i and resistance R per um and a span L.
+11.8 for V4 and V5 and 8.2 for V6 and V7. The cuts at a crossing are those
+that the strap widths allow: three V2, two V3 and two V4 cuts on a rail, two
+bar cuts of V5 (eight cuts each) from M5 to M6, 28 cuts from M6 to M7 and 70
+from M7 to M8. A strap segment fed at both ends drops i R L^2 / 8, for a
+current i and resistance R per um and a span L, and a segment fed at one end
+drops i R L^2 / 2.
 
 ===============================================  ==================  =========
 Part                                             Current             Drop (mV)
 ===============================================  ==================  =========
-M1 and M2 rails between M5 straps                4.3 uA/um           0.4
-via stack M2 to M5, one cut a level              23 uA a crossing    1.1
-M5 between M6 straps                             43 uA/um            1.2
-vias M5 to M6, four cuts                         0.47 mA             1.4
-M6 between M7 straps                             86 uA/um            1.3
-vias M6 to M7, four cuts                         0.93 mA             1.9
-M7 between M8 straps                             86 uA/um            1.3
-vias M7 to M8, eight cuts                        0.93 mA             1.0
-M8 between feed points                           86 uA/um            1.5
-total                                                                11.0
+M1 and M2 rails between M5 straps, 5.4 um        4.3 uA/um           0.44
+via stack M2 to M5                               23 uA a crossing    0.47
+M5 between M6 straps, 5.4 um                     43 uA/um            0.60
+vias M5 to M6                                    0.23 mA             0.17
+M6 between M7 straps, 10.8 um                    43 uA/um            0.83
+vias M6 to M7                                    0.47 mA             0.14
+M7 between M8 straps, 21.6 um                    86 uA/um            3.70
+vias M7 to M8                                    1.87 mA             0.22
+M8 between feed points, 20 um                    173 uA/um           3.67
+total                                                                10.2
 ===============================================  ==================  =========
 
-The macro grid over a table drops about 0.9 mV, less than the M5 straps over
+M7 and M8 take most of the drop, because their spans are the longest. The
+macro grid over a table drops about 0.2 mV, less than the M5 straps over
 logic. Adding every part at its worst point overstates the drop, since the
 worst points do not coincide. The half of the 21 mV that is left covers the
 logic estimate, the via counts and the feed model. The figure rests on
@@ -634,9 +712,11 @@ layout replaces it.
 The IR run feeds each supply net only where the chip's M9 straps would cross
 the block's M8 pins of the same net, not along the whole of every M8 strap. The
 chip's M9 straps are taken as 20 um apart for each net, the first 10 um from
-the core's west edge. A core of 160 um thus has eight feed points on each M8
-strap. M9 and everything above it are taken as ideal, so the chip's own drop is
-left to the chip.
+the core's west edge. A core of about 155 um thus has eight feed points on
+each M8 strap, and no end of a strap lies more than 10 um beyond its last
+feed point, which drops no more than a 20 um span fed at both ends. M9 and
+everything above it are taken as ideal, so the chip's own drop is left to the
+chip.
 
 
 9. Timing budgets
@@ -670,7 +750,7 @@ With the macros clocked 60 ps early and derated by 10%, read data reach the
 logic 180 ps after the register clock edge. After a read about 650 ps are left
 for logic and wire to the next register. Into a macro the early clock and the
 derated setup of 55 ps leave about 645 ps from a register. The table write bus,
-which crosses the row to all fifteen tables, has to fit in that.
+which runs from the middle band to all eighteen tables, has to fit in that.
 
 9.3 Ports
 ---------
@@ -679,9 +759,13 @@ Port budgets count from the mean clock arrival at the registers. Every input
 is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with
 4 fF. Inside the tile an input keeps (943 less the delay, 30 and 35) / 1.05,
 and an output keeps 943 less the delay, 30 and 105, for logic and wire. Both
-streams are registered at the tile's edge. ``jet_in_ready`` comes straight from
-a register and ``result_ready`` goes straight into one (a skid buffer). The
-budgets are given below.
+streams are registered at the tile's edge, and ``jet_in_ready`` comes straight
+from a register. ``result_ready`` cannot go into a single register, because
+``result_valid`` and ``result_data`` come straight from registers and the
+output register must take the next result at the very edge of a transfer. It
+drives only the output register's load enable and the result queue's pointers,
+through one gate, and the register that counts transfers. The budgets are
+given below.
 
 =========================================  =========  ==============  ==============
 Ports                                      Direction  Delay outside   Budget inside
@@ -748,32 +832,35 @@ limits and holds the pins and outline frozen against the base layout.
 11. Figures measured by the project
 ===================================
 
-The testbench prints two figures that sign-off compares with the goals in the
-locked limits. ``FIGURE jet_interval_cycles`` comes from the workload run of
-sustained 16-constituent jets. It is the mean number of cycles between results
-after the first, and the run asserts a lane read in every cycle.
+The testbench prints two figures that sign-off compares with the goals.
+``FIGURE jet_interval_cycles`` comes from the workload run of sustained
+16-constituent jets. It is the mean number of cycles between results after the
+first, and the run asserts a lane read in every cycle.
 ``FIGURE result_latency_cycles`` comes from the latency run, in which jets of
-every size from 0 to 16 constituents arrive with headers at least 112 cycles
+every size from 0 to 16 constituents arrive with headers at least one interval
 apart, a 16-constituent jet followed by a 3-constituent one among them. It is
-the longest latency seen. The goals are written for five lanes and are
-restated if the first synthesis sets another count.
+the longest latency seen. The locked goals are the specification's five-lane
+figures, and the sign-off configuration adds the six-lane goals.
 
-The project's own scripts measure the rest. No run has been made yet, so every
-expected value below is derived from the estimates in this document and will be
-replaced by the first run that measures it.
+The project's own scripts measure the rest. Where no run has measured a figure
+yet, the expected value below is derived in this document and will be replaced
+by the first run that measures it.
 
 =================================  ====================  ======================  ==========================
 Figure                             Target                Measured by             Expected now
 =================================  ====================  ======================  ==========================
-``bench_jet_interval_cycles``      at most 112           workload run            112 (section 4)
-``bench_result_latency_cycles``    at most 220           latency run             213 (197 and a wait of 16)
-cells of the base netlist          about 46,000          first synthesis         43,000 before scan and
-                                                                                 repair
+``bench_jet_interval_cycles``      at most 94 (locked    workload run            94 (section 2.4)
+                                   112)
+``bench_result_latency_cycles``    at most 202 (locked   latency run             193 (177 and a wait of 16)
+                                   220)
+cells of the base netlist          about 46,000          first synthesis         34,640 synthesized, about
+                                                                                 40,000 placed
 utilization, base                  50%                   floorplan check         50%, set by the outline
 utilization, pileup                about 54%             floorplan check         54%
-SLVT share                         at most 32%           cell count script       not estimated
-static IR drop, each rail          at most 21 mV (3%)    sign-off                11 mV (section 8)
-power                              no limit              sign-off                55 to 65 mW
+SLVT share                         at most 32%           cell count script       none in the first
+                                                                                 synthesis
+static IR drop, each rail          at most 21 mV (3%)    sign-off                10 mV (section 8)
+power                              no limit              sign-off                59 to 69 mW
 scan chains                        8 of equal length     shift simulation        8
 unknown control outputs            none after reset      four-state simulation   none
 pins, keep-outs, orientations,     section 7             floorplan check in CI   as section 7

@@ -7,7 +7,7 @@ package ecf_pkg;
   // --------------------------------------------------------------------------
   // Sizing
   // --------------------------------------------------------------------------
-  localparam int LANES        = 5;
+  localparam int LANES        = 6;
   localparam int TRIPLES      = 560;
   localparam int SLICE        = (TRIPLES + LANES - 1) / LANES;
   localparam int PAIRS        = 120;
