@@ -1,5 +1,5 @@
 # ============================================================================
-# verify.mk  Equivalence of the placed netlist with the RTL
+# verify.mk  Equivalence check and simulator commands
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -32,7 +32,7 @@ endef
 # Tools
 # ----------------------------------------------------------------------------
 
-VERIFY_TOOLS := gatesyn laypnr eqcheck
+VERIFY_TOOLS := gatesyn laypnr eqcheck poppy
 
 .PHONY: tools-present
 tools-present:
@@ -101,3 +101,18 @@ equivalence-fault:
 	  { eqcheck --config ecf_tile.job > out/eqcheck.out 2>&1; status=$$?; } ; \
 	  grep -o "Verdict: .*" out/eqcheck.out | cut -c1-160; \
 	  if [ $$status -ne 1 ]; then echo "equivalence-fault: eqcheck ended with $$status, not 1"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Simulator
+# ----------------------------------------------------------------------------
+
+SIM_THREADS := 4
+SIM_SEED    ?= 1
+SIM_LIMIT   := 900
+
+# $(call simulate,FILE_LIST,TOP,PLUSARGS) compiles and runs a four-state
+# simulation, which fails on an error, a failed assertion or the time limit.
+# The cells' timing is left out, so every cell of a netlist switches in zero
+# time and every register starts unknown.
+simulate = timeout $(SIM_LIMIT) poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) \
+             --seed $(SIM_SEED) -f $(1) --top $(2) $(3)
