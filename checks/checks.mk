@@ -42,6 +42,55 @@ check-slvt:
 	$(call own_check,slvt,$(call slvt_check,$(CHECK_DEF)))
 
 # ----------------------------------------------------------------------------
+# Scan shift and reset simulations
+# ----------------------------------------------------------------------------
+
+SCAN_DIR    := $(CI)/scan
+SCAN_STAGES := 6_detail 7_cts 8_grt 9_route 10_fill 11_eco
+RESET_DIR   := $(CI)/reset
+
+# The kit's cell models are read where they lie. They cover the RVT cells
+# only, and the netlist for the shift names the RVT twin of every cell.
+CELL_MODEL_DIR   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS       = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
+CLOCK_GATE_MODEL  = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_*.v)
+MACRO_MODELS     := $(sort $(wildcard rtl/macros/*.sv))
+
+# The shift runs on the newest database of detailed placement or later,
+# unless SCAN_DB names another.
+SCAN_FOUND := $(wildcard $(SCAN_STAGES:%=$(FLOW)/%.odb))
+SCAN_DB    ?= $(if $(SCAN_FOUND),$(firstword $(shell ls -t $(SCAN_FOUND))))
+
+# $(call scan_netlist,DB,DIR) writes the netlist of DB and its traced chains
+scan_netlist = SCAN_DB=$(1) SCAN_NETLIST=$(2)/ecf_tile.v SCAN_CHAINS=$(2)/chains.txt \
+               SCAN_ORDER=$(2)/order.txt $(LAYOUT) checks/scan_netlist.tcl
+scan_files   = tb/ecf_tile_scan_tb.sv $(1) $(MACRO_MODELS) $(CELL_MODELS)
+scan_shift   = $(call simulate,$(1),ecf_tile_scan_tb,+chains=$(2))
+reset_files  = tb/ecf_tile_reset_tb.sv $(1) $(MACRO_MODELS) $(CLOCK_GATE_MODEL)
+reset_run    = $(call simulate,$(1),ecf_tile_reset_tb,+first=$(2))
+
+.PHONY: check-scan check-reset
+check-scan:
+	@test -n "$(SCAN_DB)" || { echo "check-scan: no database of $(firstword $(SCAN_STAGES)) or later in $(FLOW)"; exit 1; }
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)
+	@echo "check-scan: chains of $(SCAN_DB)"
+	$(call own_check,scan_trace,$(call scan_netlist,$(SCAN_DB),$(SCAN_DIR)))
+	@printf "%s\n" $(call scan_files,$(SCAN_DIR)/ecf_tile.v) > $(SCAN_DIR)/files.f
+	@date +%s > $(SCAN_DIR)/start
+	$(call own_check,scan_shift,$(call scan_shift,$(SCAN_DIR)/files.f,$(SCAN_DIR)/chains.txt))
+	@echo "check-scan: shift simulation $$(( $$(date +%s) - $$(cat $(SCAN_DIR)/start) )) s"
+	@echo $(SCAN_DB) > $(SCAN_DIR)/passed
+
+check-reset:
+	@rm -rf $(RESET_DIR)
+	@mkdir -p $(RESET_DIR)
+	@printf "%s\n" $(call reset_files,$(RTL)) > $(RESET_DIR)/files.f
+	$(call own_check,reset_both,$(call reset_run,$(RESET_DIR)/files.f,both))
+	$(call own_check,reset_core,$(call reset_run,$(RESET_DIR)/files.f,core))
+	$(call own_check,reset_register,$(call reset_run,$(RESET_DIR)/files.f,register))
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
@@ -76,11 +125,87 @@ check-faults:
 	fi
 	@grep "^FAIL  SLVT share" $(FAULTS)/slvt_over.log | sed "s/^/fault slvt_over caught: /"
 
+# A copy of the last shifted database in which one flop of chain
+# SCAN_FAULT_CHAIN takes its scan input from logic. The trace of the copy
+# must fail on that chain, and so must its shift against the intact chains,
+# while every other chain still shifts.
+SCAN_FAULT       := $(CI)/scan_fault
+SCAN_FAULT_CHAIN := 3
+
+.PHONY: check-scan-fault check-reset-fault
+check-scan-fault:
+	@test -f $(SCAN_DIR)/passed || { echo "check-scan-fault: no passing shift in $(SCAN_DIR), run make check-scan first"; exit 1; }
+	@rm -rf $(SCAN_FAULT)
+	@mkdir -p $(SCAN_FAULT)
+	@FAULT_IN=$$(cat $(SCAN_DIR)/passed) FAULT_OUT=$(SCAN_FAULT)/broken.odb FAULT_ORDER=$(SCAN_DIR)/order.txt \
+	  FAULT_CHAIN=$(SCAN_FAULT_CHAIN) $(LAYOUT) checks/faults/scan_break.tcl > $(SCAN_FAULT)/damage.log 2>&1 || \
+	  { tail -20 $(SCAN_FAULT)/damage.log; echo "check-scan-fault: no damaged copy"; exit 1; }
+	@grep "^fault:" $(SCAN_FAULT)/damage.log
+	@if $(call scan_netlist,$(SCAN_FAULT)/broken.odb,$(SCAN_FAULT)) > $(SCAN_FAULT)/trace.log 2>&1; then \
+	  echo "check-scan-fault: the trace passed the broken chain"; exit 1; \
+	fi
+	@grep -q "^FAIL  chain $(SCAN_FAULT_CHAIN) " $(SCAN_FAULT)/trace.log || \
+	  { tail -20 $(SCAN_FAULT)/trace.log; echo "check-scan-fault: the trace did not fail on chain $(SCAN_FAULT_CHAIN)"; exit 1; }
+	@grep "^FAIL" $(SCAN_FAULT)/trace.log | sed "s/^/check-scan-fault caught by the trace: /"
+	@printf "%s\n" $(call scan_files,$(SCAN_FAULT)/ecf_tile.v) > $(SCAN_FAULT)/files.f
+	@if $(call scan_shift,$(SCAN_FAULT)/files.f,$(SCAN_DIR)/chains.txt) > $(SCAN_FAULT)/shift.log 2>&1; then \
+	  echo "check-scan-fault: the shift passed the broken chain"; exit 1; \
+	fi
+	@test "$$(grep -c '^PASS  shift' $(SCAN_FAULT)/shift.log)" -eq "$$(( $$(wc -l < $(SCAN_DIR)/chains.txt) - 1 ))" && \
+	  grep -q "^FAIL  shift $(SCAN_FAULT_CHAIN) " $(SCAN_FAULT)/shift.log || \
+	  { tail -20 $(SCAN_FAULT)/shift.log; echo "check-scan-fault: the shift did not fail on chain $(SCAN_FAULT_CHAIN) alone"; exit 1; }
+	@grep "^FAIL" $(SCAN_FAULT)/shift.log | sed "s/^/check-scan-fault caught by the shift: /"
+
+# A copy of the RTL in which the result queue's output valid loses its
+# reset must fail the reset check on result_valid.
+RESET_FAULT := $(CI)/reset_fault
+
+check-reset-fault:
+	@rm -rf $(RESET_FAULT)
+	@mkdir -p $(RESET_FAULT)
+	@sed "/out_valid_q <= 1'b0;/d" rtl/ecf_result.sv > $(RESET_FAULT)/ecf_result.sv
+	@! cmp -s rtl/ecf_result.sv $(RESET_FAULT)/ecf_result.sv || \
+	  { echo "check-reset-fault: rtl/ecf_result.sv has no reset of out_valid_q to remove"; exit 1; }
+	@printf "%s\n" $(call reset_files,$(patsubst rtl/ecf_result.sv,$(RESET_FAULT)/ecf_result.sv,$(RTL))) > $(RESET_FAULT)/files.f
+	@if $(call reset_run,$(RESET_FAULT)/files.f,both) > $(RESET_FAULT)/reset.log 2>&1; then \
+	  echo "check-reset-fault: the reset check passed a result_valid without reset"; exit 1; \
+	fi
+	@grep -q "^FAIL .*result_valid unknown" $(RESET_FAULT)/reset.log || \
+	  { tail -20 $(RESET_FAULT)/reset.log; echo "check-reset-fault: result_valid was not found unknown"; exit 1; }
+	@grep "^FAIL" $(RESET_FAULT)/reset.log | sed "s/^/check-reset-fault caught: /"
+
 # The sign-off faults run in a copy of the project and its build, where
 # each damages the DEF in place: make damage-NAME DAMAGE_DEF=FILE.
 damage-%:
 	@test -n "$(DAMAGE_DEF)" || { echo "damage-$*: give DAMAGE_DEF, the DEF to damage in place"; exit 1; }
 	FAULT_IN=$(DAMAGE_DEF) FAULT_OUT=$(DAMAGE_DEF) $(LAYOUT) checks/faults/$*.tcl > $(DAMAGE_DEF).$*.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Own sign-off scripts
+# ----------------------------------------------------------------------------
+
+# The floorplan, SLVT and scan checks read the final database. Every check
+# runs even when an earlier one fails, and any failure fails the target.
+FINAL_STAGE    ?= 11_eco
+SIGNOFF_CHECKS := floorplan slvt scan reset
+
+.PHONY: signoff-checks
+signoff-checks: $(FLOW)/$(FINAL_STAGE).odb
+	@mkdir -p $(CI)
+	@: > $(CI)/signoff_checks.txt
+	@failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff-checks: $$check"; \
+	  start=$$(date +%s); \
+	  if $(CI_MAKE) check-$$check CHECK_DEF=$(FLOW)/$(FINAL_STAGE).def SCAN_DB=$(FLOW)/$(FINAL_STAGE).odb; then \
+	    result=passed; \
+	  else \
+	    result=failed; failed=1; \
+	  fi; \
+	  printf "%-12s %-8s %5d s\n" $$check $$result $$(( $$(date +%s) - start )) >> $(CI)/signoff_checks.txt; \
+	done; \
+	echo; cat $(CI)/signoff_checks.txt; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # CI
@@ -90,7 +215,7 @@ damage-%:
 verdict = awk '/^(FAIL|ERROR) /{shown = 1; print; next} /^ /{if (shown) print; next} {shown = 0}' $(1); \
           tail -1 $(1); tail -1 $(1) | grep -qE "^SIGNOFF (PASS|PARTIAL) "
 
-.PHONY: ci ci-tools ci-model ci-signoff ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-faults
+.PHONY: ci ci-tools ci-model ci-signoff ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults
 ci-tools: tools-present
 
 ci-model:
@@ -100,6 +225,8 @@ ci-signoff:
 	@mkdir -p $(CI)
 	signoff run signoff/ecf_tile.toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_ONLY) --out $(CI)/signoff > $(CI)/signoff.log 2>&1 || true
 	@$(call verdict,$(CI)/signoff.log)
+
+ci-reset: check-reset
 
 ci-flow: global
 
@@ -114,12 +241,16 @@ ci-floorplan: $(FLOW)/5_global.odb check-floorplan
 
 ci-slvt: $(FLOW)/5_global.odb check-slvt
 
-ci-faults: $(FLOW)/5_global.odb check-faults equivalence-fault
+# CI places no further than global placement, where the chains are stitched
+ci-scan: SCAN_DB = $(FLOW)/5_global.odb
+ci-scan: $(FLOW)/5_global.odb check-scan
+
+ci-faults: $(FLOW)/5_global.odb check-faults equivalence-fault check-scan-fault check-reset-fault
 
 # The steps after the flow read what it placed, so they are left out when
 # the flow fails, to avoid judging a DEF of an earlier run.
-CI_FIRST := tools model signoff flow
-CI_AFTER := equivalence early floorplan slvt faults
+CI_FIRST := tools model signoff reset flow
+CI_AFTER := equivalence early floorplan slvt scan faults
 
 # Each step is a make call of its own on the makefile that ci was run from
 CI_MAKE   = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
