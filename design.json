@@ -23,28 +23,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ecf_tile_tb",
-    "files": ["tb/ecf_ref_pkg.sv", "tb/ecf_tile_tb.sv"],
+    "files": [
+      "tb/ecf_ref_pkg.sv",
+      "tb/ecf_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/model_beats.hex", "tests/cases/model_results.hex"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases/model_beats.hex",
+      "tests/cases/model_results.hex"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=malformed",
+      "+test=regs",
+      "+test=thresholds",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=model"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 3
   },
   "spec": "doc/spec.rst",
   "model": "model/ecf_model.py",
   "macros": [
-    {"name": "fakeram7_64x28", "model": "rtl/macros/fakeram7_64x28.sv"},
-    {"name": "fakeregfile_128x64", "model": "rtl/macros/fakeregfile_128x64.sv"}
+    {
+      "name": "fakeram7_64x28",
+      "model": "rtl/macros/fakeram7_64x28.sv"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "rtl/macros/fakeregfile_128x64.sv"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/ecf_tile_func.sdc"]},
-  "goal": {"figure": "bench_jet_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/ecf_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_jet_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

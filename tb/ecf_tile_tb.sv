@@ -1,0 +1,1607 @@
+// ============================================================================
+// ecf_tile_tb.sv  Self-checking top-level testbench of the tile
+// ============================================================================
+
+module ecf_tile_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ecf_ref_pkg::*;
+
+  // ==========================================================================
+  // Ports and the design
+  // ==========================================================================
+
+  logic         clk          = 1'b0;
+  logic         rst_n        = 1'b0;
+  logic         reg_clk      = 1'b0;
+  logic         reg_rst_n    = 1'b0;
+  logic         jet_in_valid = 1'b0;
+  logic [31:0]  jet_in_data  = '0;
+  logic         jet_in_ready;
+  logic         result_valid;
+  logic [31:0]  result_data;
+  logic         result_ready = 1'b0;
+  logic [319:0] pass_in      = '0;
+  logic [319:0] pass_out;
+  logic         reg_req      = 1'b0;
+  logic         reg_write    = 1'b0;
+  logic [7:0]   reg_addr     = '0;
+  logic [31:0]  reg_wdata    = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en      = 1'b0;
+  logic [7:0]   scan_in      = '0;
+  logic [7:0]   scan_out;
+
+  ecf_tile dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .jet_in_valid (jet_in_valid),
+    .jet_in_data  (jet_in_data),
+    .jet_in_ready (jet_in_ready),
+    .result_valid (result_valid),
+    .result_data  (result_data),
+    .result_ready (result_ready),
+    .pass_in      (pass_in),
+    .pass_out     (pass_out),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Options, errors and random streams
+  // ==========================================================================
+
+  // The specification's bounds are stated for a slice of 112 cycles, and
+  // every cycle of a shorter slice comes off them
+  localparam int FIVE_LANE_SLICE     = 112;
+  localparam int RATED_SPACING       = ecf_pkg::SLICE;
+  localparam int INTERVAL_LIMIT      = ecf_pkg::SLICE;
+  localparam int IDLE_LATENCY_LIMIT  = 204 - FIVE_LANE_SLICE + ecf_pkg::SLICE;
+  localparam int RATED_LATENCY_LIMIT = 220 - FIVE_LANE_SLICE + ecf_pkg::SLICE;
+  localparam int STORE_JETS          = 16;
+
+  string       test_name   = "workload";
+  int unsigned seed        = 1;
+  real         period_ns   = 0.943;
+  real         clk_high_ns = 0.472;
+  real         clk_low_ns  = 0.471;
+  real         reg_phase_ns;
+  real         watchdog_us = 100.0;
+
+  int          error_count = 0;
+
+  function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR at %s: %s", now_text(), message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("INFO  %s", message);
+  endfunction
+
+  function automatic int unsigned text_hash(string text);
+    int unsigned hash = 2166136261;
+    for (int index = 0; index < text.len(); index++)
+      hash = (hash ^ text[index]) * 16777619;
+    return hash;
+  endfunction
+
+  task automatic read_options();
+    int unsigned hash;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns  = period_ns - clk_high_ns;
+
+    // The register clock starts at a phase that differs from run to run
+    hash         = text_hash(test_name) + seed * 7919;
+    reg_phase_ns = 0.113 + real'(hash % 9731) / 1000.0;
+
+    random_seed(STREAM_JET, seed, text_hash(test_name));
+    random_seed(STREAM_BEAT, seed, 0);
+    random_seed(STREAM_READY, seed, 0);
+    random_seed(STREAM_PASS, seed, 0);
+    random_seed(STREAM_REGISTER, seed, 0);
+    random_seed(STREAM_PATTERN, seed, 0);
+    random_seed(STREAM_NOISE, seed, 0);
+
+    note($sformatf("test %s, seed %0d, clk %0.3f ns, reg_clk phase %0.3f ns",
+                   test_name, seed, period_ns, reg_phase_ns));
+  endtask
+
+  // ==========================================================================
+  // Clocks and watchdog
+  // ==========================================================================
+
+  task automatic drive_core_clock();
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  endtask
+
+  task automatic drive_register_clock();
+    #(reg_phase_ns);
+    forever begin
+      reg_clk = 1'b1;
+      #5.0;
+      reg_clk = 1'b0;
+      #5.0;
+    end
+  endtask
+
+  task automatic watchdog();
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog expired after %0.1f us", watchdog_us));
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Scoreboard state
+  // ==========================================================================
+
+  typedef struct packed {
+    jet_t            jet;
+    sums_t           sums;
+    longint unsigned last_beat;
+    logic            idle;
+    logic            rated;
+  } expected_t;
+
+  typedef struct packed {
+    int unsigned jets;
+    int unsigned results;
+    int unsigned malformed;
+    int unsigned strays;
+  } counts_t;
+
+  typedef struct packed {
+    int unsigned     id;
+    logic [7:0]      address;
+    logic [31:0]     data;
+    longint unsigned issued;
+    longint unsigned acked;
+    logic            has_ack;
+    logic            dropped;
+  } write_record_t;
+
+  longint unsigned cycle = 0;
+
+  expected_t       expected_queue[$];
+  counts_t         counts             = '0;
+  int unsigned     outstanding        = 0;
+
+  bit              jet_open           = 1'b0;
+  jet_t            open_jet           = '0;
+  int unsigned     open_expected      = 0;
+  int unsigned     open_received      = 0;
+  logic            open_idle          = 1'b0;
+  logic            open_rated         = 1'b0;
+  bit              previous_rated     = 1'b0;
+  longint unsigned last_header_cycle  = 0;
+
+  limits_t         settled_limits     = DEFAULT_LIMITS;
+  write_record_t   write_log[$];
+  int unsigned     next_write_id      = 1;
+
+  bit              latency_checks     = 1'b0;
+  int unsigned     latency_max        = 0;
+  longint unsigned first_result_cycle = 0;
+  longint unsigned last_result_cycle  = 0;
+  int unsigned     results_seen       = 0;
+  int unsigned     ambiguous_results  = 0;
+  logic [31:0]     result_log[$];
+
+  int              core_low_edges     = 0;
+  int              core_high_edges    = 0;
+  bit              core_reset_seen    = 1'b0;
+  bit              core_quiet_window  = 1'b0;
+  bit              ready_fell         = 1'b0;
+  int unsigned     blocked_edges      = 0;
+
+  // ==========================================================================
+  // Reference bookkeeping
+  // ==========================================================================
+
+  function automatic limits_t apply_write(limits_t limits, write_record_t record);
+    if (record.address >= ADDR_BIN_EDGE0 && record.address <= ADDR_BIN_EDGE0 + 2)
+      limits.bin_edge[record.address - ADDR_BIN_EDGE0] = record.data[13:0];
+    else if (record.address >= ADDR_D2_THR0 && record.address <= ADDR_D2_THR0 + 3)
+      limits.d2_threshold[record.address - ADDR_D2_THR0] = record.data[9:0];
+    return limits;
+  endfunction
+
+  // Writes become part of the settled state 16 cycles after their reg_ack
+  function automatic void fold_write_log(longint unsigned edge_index);
+    while (write_log.size() != 0 && write_log[0].has_ack && edge_index > write_log[0].acked + 16) begin
+      settled_limits = apply_write(settled_limits, write_log[0]);
+      void'(write_log.pop_front());
+    end
+  endfunction
+
+  function automatic void close_jet(longint unsigned edge_index);
+    expected_t entry;
+    open_jet.count  = 5'(open_received);
+    entry.jet       = open_jet;
+    entry.sums      = jet_sums(open_jet);
+    entry.last_beat = edge_index;
+    entry.idle      = open_idle;
+    entry.rated     = open_rated;
+    expected_queue.push_back(entry);
+    if (open_jet.error && counts.malformed < 65535)
+      counts.malformed++;
+    jet_open = 1'b0;
+  endfunction
+
+  function automatic void accept_beat(logic [31:0] data, longint unsigned edge_index);
+    int unsigned header_count;
+    if (data[31]) begin
+      if (jet_open) begin
+        open_jet.error = 1'b1;
+        close_jet(edge_index);
+      end
+      header_count   = data[28:24];
+      open_jet       = '0;
+      open_jet.tag   = data[15:8];
+      open_jet.error = header_count > MAX_CONSTITUENTS;
+      open_expected  = (header_count > MAX_CONSTITUENTS) ? MAX_CONSTITUENTS : header_count;
+      open_received  = 0;
+      open_idle      = (outstanding == 0);
+      open_rated     = open_idle || (previous_rated && edge_index - last_header_cycle >= RATED_SPACING);
+      previous_rated    = open_rated;
+      last_header_cycle = edge_index;
+      outstanding++;
+      counts.jets++;
+      jet_open = 1'b1;
+      if (open_expected == 0)
+        close_jet(edge_index);
+    end else if (!jet_open) begin
+      if (counts.strays < 65535)
+        counts.strays++;
+    end else begin
+      open_jet.pt[open_received]  = data[25:16];
+      open_jet.eta[open_received] = data[15:8];
+      open_jet.phi[open_received] = data[7:0];
+      open_received++;
+      if (open_received == open_expected)
+        close_jet(edge_index);
+    end
+  endfunction
+
+  function automatic string describe_result(logic [31:0] word);
+    return $sformatf("%08h (tag %02h d2 %0d pass %0d empty %0d error %0d reserved %03h)", word, word[31:24],
+                     $signed(word[23:14]), word[3], word[1], word[0], {word[13:4], word[2]});
+  endfunction
+
+  function automatic void check_result(logic [31:0] word, longint unsigned edge_index);
+    expected_t   entry;
+    limits_t     limits;
+    logic [31:0] oldest;
+    logic [31:0] newest;
+    bit          matched;
+    int unsigned latency;
+
+    results_seen++;
+    counts.results++;
+    if (first_result_cycle == 0)
+      first_result_cycle = edge_index;
+    last_result_cycle = edge_index;
+    result_log.push_back(word);
+
+    if (expected_queue.size() == 0) begin
+      fail($sformatf("result %s with no complete jet outstanding", describe_result(word)));
+      return;
+    end
+    entry = expected_queue.pop_front();
+    outstanding--;
+
+    fold_write_log(edge_index);
+    limits  = settled_limits;
+    oldest  = result_word(entry.jet, entry.sums, limits);
+    newest  = oldest;
+    matched = (word === oldest);
+    foreach (write_log[index]) begin
+      if (matched || write_log[index].issued >= edge_index)
+        break;
+      limits = apply_write(limits, write_log[index]);
+      newest = result_word(entry.jet, entry.sums, limits);
+      if (word === newest) begin
+        matched = 1'b1;
+        ambiguous_results++;
+      end
+    end
+    if (!matched)
+      fail($sformatf("result %s, expected %s%s (n %0d, E2 %0d, E3 %0d, pT sum %0d)", describe_result(word),
+                     describe_result(newest), (newest !== oldest) ? $sformatf(" or %08h", oldest) : "",
+                     entry.jet.count, entry.sums.e2, entry.sums.e3, entry.sums.pt_sum));
+
+    latency = int'(edge_index - entry.last_beat);
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency_checks) begin
+      if (entry.idle && latency > IDLE_LATENCY_LIMIT)
+        fail($sformatf("jet tag %02h (n %0d) found the tile idle and took %0d cycles", entry.jet.tag,
+                       entry.jet.count, latency));
+      else if (entry.rated && latency > RATED_LATENCY_LIMIT)
+        fail($sformatf("jet tag %02h (n %0d) at the rated spacing took %0d cycles", entry.jet.tag,
+                       entry.jet.count, latency));
+    end
+  endfunction
+
+  // Every core register, the parser and the jets in flight start again
+  function automatic void core_reset_released();
+    expected_queue.delete();
+    jet_open       = 1'b0;
+    outstanding    = 0;
+    previous_rated = 1'b0;
+    counts         = '0;
+    settled_limits = DEFAULT_LIMITS;
+    for (int index = write_log.size() - 1; index >= 0; index--)
+      if (write_log[index].has_ack)
+        write_log.delete(index);
+  endfunction
+
+  // ==========================================================================
+  // Core-side monitor
+  // ==========================================================================
+
+  logic [319:0] pass_previous = '0;
+  logic [319:0] pass_earlier  = '0;
+  int unsigned  pass_edges = 0;
+
+  always @(posedge clk) begin : core_monitor
+    longint unsigned edge_index;
+    edge_index = cycle + 1;
+    cycle <= edge_index;
+
+    // reset windows
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges >= 4)
+        core_reset_seen = 1'b1;
+    end else begin
+      if (core_low_edges != 0)
+        core_reset_released();
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    core_quiet_window = (core_low_edges >= 4) || (core_reset_seen && core_high_edges >= 1 && core_high_edges <= 3);
+
+    // unknown and reset-state outputs
+    if (core_reset_seen) begin
+      if ($isunknown(jet_in_ready) || $isunknown(result_valid))
+        fail($sformatf("jet_in_ready %b or result_valid %b unknown", jet_in_ready, result_valid));
+      else if (result_valid && $isunknown(result_data))
+        fail($sformatf("result_data %h unknown while valid", result_data));
+    end
+    if (core_quiet_window && (jet_in_ready === 1'b1 || result_valid === 1'b1))
+      fail($sformatf("jet_in_ready %b, result_valid %b while the core is in reset", jet_in_ready, result_valid));
+
+    // input stream
+    if (core_reset_seen && jet_in_valid && jet_in_ready === 1'b1 && rst_n && !core_quiet_window)
+      accept_beat(jet_in_data, edge_index);
+
+    if (core_reset_seen && rst_n && core_high_edges > 8) begin
+      if (jet_in_ready === 1'b0 && outstanding + 1 < STORE_JETS)
+        fail($sformatf("jet_in_ready low with %0d jets in the tile", outstanding));
+      if (jet_in_valid && jet_in_ready === 1'b0) begin
+        ready_fell = 1'b1;
+        blocked_edges++;
+      end else begin
+        blocked_edges = 0;
+      end
+    end else begin
+      blocked_edges = 0;
+    end
+
+    // result stream
+    if (core_reset_seen && result_valid === 1'b1 && result_ready && !core_quiet_window)
+      check_result(result_data, edge_index);
+
+    // pass-through, two stages
+    if (pass_edges >= 2 && pass_out !== pass_earlier)
+      fail($sformatf("pass_out differs from pass_in two cycles earlier in bits %h", pass_out ^ pass_earlier));
+    pass_earlier = pass_previous;
+    pass_previous = pass_in;
+    pass_edges++;
+  end
+
+  // ==========================================================================
+  // Stream drivers
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [31:0]     data;
+    int unsigned     gap;
+    longint unsigned at_cycle;
+  } beat_t;
+
+  beat_t       beat_queue[$];
+  bit          presenting    = 1'b0;
+  bit          gap_loaded    = 1'b0;
+  int unsigned gap_left      = 0;
+  bit          flush_beats   = 1'b0;
+  bit          idle_noise    = 1'b0;
+  int          ready_percent = 100;
+  bit          ready_hold    = 1'b0;
+
+  always @(posedge clk) begin : jet_driver
+    if (jet_in_valid && jet_in_ready === 1'b1) begin
+      void'(beat_queue.pop_front());
+      presenting = 1'b0;
+      gap_loaded = 1'b0;
+    end
+    if (flush_beats) begin
+      beat_queue.delete();
+      presenting  = 1'b0;
+      gap_loaded  = 1'b0;
+      flush_beats = 1'b0;
+    end
+    if (!presenting && beat_queue.size() != 0) begin
+      if (!gap_loaded) begin
+        gap_left   = beat_queue[0].gap;
+        gap_loaded = 1'b1;
+      end
+      if (gap_left != 0)
+        gap_left--;
+      else if (cycle + 1 >= beat_queue[0].at_cycle)
+        presenting = 1'b1;
+    end
+    jet_in_valid <= presenting;
+    if (presenting)
+      jet_in_data <= beat_queue[0].data;
+    else if (idle_noise)
+      jet_in_data <= 32'(random_next(STREAM_NOISE));
+  end
+
+  always @(posedge clk) begin : result_driver
+    if (ready_hold)
+      result_ready <= 1'b0;
+    else if (ready_percent >= 100)
+      result_ready <= 1'b1;
+    else
+      result_ready <= random_chance(STREAM_READY, ready_percent);
+  end
+
+  // About a quarter of the bus toggles in each cycle
+  always @(posedge clk) begin : pass_driver
+    logic [319:0] next_pass;
+    next_pass = pass_in;
+    for (int lane = 0; lane < 10; lane++)
+      if (random_chance(STREAM_PASS, 50))
+        next_pass[lane * 32 +: 32] = 32'(random_next(STREAM_PASS));
+    pass_in <= next_pass;
+  end
+
+  task automatic queue_beat(logic [31:0] data, int unsigned gap, longint unsigned at_cycle);
+    beat_t beat;
+    beat.data     = data;
+    beat.gap      = gap;
+    beat.at_cycle = at_cycle;
+    beat_queue.push_back(beat);
+  endtask
+
+  // The header may announce a count other than the beats that follow
+  task automatic queue_jet(jet_t jet, int header_count, int beats, int unsigned gap, longint unsigned at_cycle,
+                           int gap_percent = 0, int gap_max = 0);
+    queue_beat(header_beat(STREAM_BEAT, header_count, jet.tag), gap, at_cycle);
+    for (int c = 0; c < beats; c++)
+      queue_beat(constituent_beat(STREAM_BEAT, jet, c % MAX_CONSTITUENTS),
+                 random_chance(STREAM_BEAT, gap_percent) ? random_range(STREAM_BEAT, 1, gap_max) : 0, 0);
+  endtask
+
+  task automatic queue_stray(int unsigned gap);
+    jet_t jet;
+    jet = make_jet(STREAM_JET, 1, SHAPE_UNIFORM, 1023);
+    queue_beat(constituent_beat(STREAM_BEAT, jet, 0), gap, 0);
+  endtask
+
+  function automatic shape_t random_shape(stream_t stream);
+    int draw;
+    draw = random_range(stream, 0, 99);
+    if (draw < 70)
+      return SHAPE_REALISTIC;
+    if (draw < 80)
+      return SHAPE_UNIFORM;
+    if (draw < 85)
+      return SHAPE_WIDE;
+    if (draw < 89)
+      return SHAPE_EXTREME;
+    if (draw < 93)
+      return SHAPE_COLLINEAR;
+    if (draw < 97)
+      return SHAPE_TWO_HARD;
+    return SHAPE_NEEDLE;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_drained(int limit);
+    int settled = 0;
+    int waited  = 0;
+    while (settled < 2) begin
+      @(posedge clk);
+      if (beat_queue.size() == 0 && !presenting && expected_queue.size() == 0 && !jet_open)
+        settled++;
+      else
+        settled = 0;
+      if (++waited > limit) begin
+        fail($sformatf("tile not drained after %0d cycles: %0d beats unsent, %0d results missing", limit,
+                       beat_queue.size(), expected_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  realtime         reg_edge_time   = -1.0;
+  realtime         busy_since      = 1.0e15;
+  realtime         busy_until      = -1.0;
+  realtime         previous_since  = 1.0e15;
+  realtime         previous_until  = -1.0;
+  counts_t         issue_counts    = '0;
+  counts_t         ack_counts      = '0;
+  realtime         ack_time        = 0.0;
+
+  int              reg_low_edges       = 0;
+  int              core_low_reg_edges  = 0;
+  bit              reg_reset_seen      = 1'b0;
+
+  task automatic reg_edge();
+    @(posedge reg_clk);
+    reg_edge_time = $realtime;
+  endtask
+
+  task automatic reg_wait(int count);
+    repeat (count) reg_edge();
+  endtask
+
+  function automatic int find_write(int unsigned id);
+    foreach (write_log[index])
+      if (write_log[index].id == id)
+        return index;
+    return -1;
+  endfunction
+
+  // Inputs change right after a reg_clk edge, so the next access may follow
+  // in the cycle after reg_ack
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit acked);
+    int            waited;
+    int            index;
+    write_record_t record;
+
+    if ($realtime != reg_edge_time)
+      reg_edge();
+    while (!reg_rst_n)
+      reg_edge();
+
+    reg_req   <= 1'b1;
+    reg_write <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+
+    previous_since = busy_since;
+    previous_until = busy_until;
+    busy_since     = $realtime;
+    busy_until     = 1.0e15;
+    issue_counts   = counts;
+    if (write) begin
+      record         = '0;
+      record.id      = next_write_id++;
+      record.address = address;
+      record.data    = data;
+      record.issued  = cycle;
+      write_log.push_back(record);
+    end
+
+    acked     = 1'b0;
+    read_data = 'x;
+    waited    = 0;
+    while (!acked) begin
+      reg_edge();
+      if (!reg_rst_n)
+        break;
+      if (reg_ack === 1'b1) begin
+        acked        = 1'b1;
+        read_data    = reg_rdata;
+        ack_counts   = counts;
+        ack_time     = $realtime;
+      end else if (++waited > 3000) begin
+        fail($sformatf("access to %02h never acknowledged", address));
+        break;
+      end
+    end
+    busy_until = $realtime;
+
+    if (write) begin
+      index = find_write(record.id);
+      if (index >= 0) begin
+        if (acked) begin
+          write_log[index].has_ack = 1'b1;
+          write_log[index].acked   = cycle;
+        end else begin
+          write_log[index].dropped = 1'b1;
+        end
+      end
+    end
+
+    reg_req   <= 1'b0;
+    reg_write <= 1'(random_next(STREAM_REGISTER));
+    reg_addr  <= 8'(random_next(STREAM_REGISTER));
+    reg_wdata <= 32'(random_next(STREAM_REGISTER));
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    bit acked;
+    reg_access(1'b0, address, '0, data, acked);
+  endtask
+
+  task automatic reg_write_word(logic [7:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit          acked;
+    reg_access(1'b1, address, data, unused, acked);
+  endtask
+
+  // A write dropped by a register-port reset was performed or not
+  function automatic void resolve_dropped(bit performed);
+    for (int index = write_log.size() - 1; index >= 0; index--)
+      if (write_log[index].dropped) begin
+        if (performed) begin
+          write_log[index].dropped = 1'b0;
+          write_log[index].has_ack = 1'b1;
+          write_log[index].acked   = cycle;
+        end else begin
+          write_log.delete(index);
+        end
+      end
+  endfunction
+
+  function automatic void check_read(logic [7:0] address, logic [31:0] data, logic [31:0] expected);
+    if (data !== expected)
+      fail($sformatf("read of %02h gave %08h, expected %08h", address, data, expected));
+  endfunction
+
+  always @(posedge reg_clk) begin : register_monitor
+    if (!reg_rst_n) begin
+      reg_low_edges++;
+      if (reg_low_edges >= 4)
+        reg_reset_seen = 1'b1;
+    end else begin
+      reg_low_edges = 0;
+    end
+    if (!rst_n)
+      core_low_reg_edges++;
+    else
+      core_low_reg_edges = 0;
+
+    if (reg_reset_seen) begin
+      if ($isunknown(reg_ack)) begin
+        fail($sformatf("reg_ack %b unknown", reg_ack));
+      end else if (reg_ack) begin
+        if (reg_low_edges >= 4)
+          fail("reg_ack high in the register-port reset");
+        else if (core_low_reg_edges >= 6)
+          fail("reg_ack high while the core is in reset");
+        else if (reg_low_edges == 0 &&
+                 !($realtime > busy_since && $realtime <= busy_until) &&
+                 !($realtime > previous_since && $realtime <= previous_until))
+          fail("reg_ack with no request");
+        if ($isunknown(reg_rdata))
+          fail($sformatf("reg_rdata %h unknown with reg_ack", reg_rdata));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register expectations
+  // ==========================================================================
+
+  logic [31:0] register_image [0:255];
+
+  function automatic void image_reset();
+    for (int address = 0; address < 256; address++)
+      register_image[address] = '0;
+    register_image[ADDR_ID]            = ID_BASE;
+    register_image[ADDR_BIN_EDGE0]     = 32'd200;
+    register_image[ADDR_BIN_EDGE0 + 1] = 32'd400;
+    register_image[ADDR_BIN_EDGE0 + 2] = 32'd800;
+    for (int index = 0; index < 4; index++)
+      register_image[ADDR_D2_THR0 + index] = 32'd16;
+  endfunction
+
+  function automatic void image_write(logic [7:0] address, logic [31:0] data);
+    if (address >= ADDR_BIN_EDGE0 && address <= ADDR_BIN_EDGE0 + 2)
+      register_image[address] = {18'd0, data[13:0]};
+    else if (address >= ADDR_D2_THR0 && address <= ADDR_D2_THR0 + 3)
+      register_image[address] = {22'd0, data[9:0]};
+  endfunction
+
+  function automatic logic [31:0] counter_value(logic [7:0] address, counts_t snapshot);
+    case (address)
+      ADDR_JET_COUNT:    return snapshot.jets;
+      ADDR_RESULT_COUNT: return snapshot.results;
+      ADDR_ERROR_COUNT:  return {snapshot.strays[15:0], snapshot.malformed[15:0]};
+      default:           return '0;
+    endcase
+  endfunction
+
+  // A counter read while traffic flows lies between its values at the request and at reg_ack
+  function automatic void check_counter_window(logic [7:0] address, logic [31:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    bit          in_range;
+    low  = counter_value(address, issue_counts);
+    high = counter_value(address, ack_counts);
+    if (address == ADDR_ERROR_COUNT)
+      in_range = data[15:0] >= low[15:0] && data[15:0] <= high[15:0] &&
+               data[31:16] >= low[31:16] && data[31:16] <= high[31:16];
+    else
+      in_range = data >= low && data <= high;
+    if (!in_range)
+      fail($sformatf("read of %02h gave %08h, outside %08h to %08h", address, data, low, high));
+  endfunction
+
+  function automatic void check_status_shape(logic [31:0] data);
+    if (data[31:9] != 0 || data[7:5] != 0 || data[4:0] > STORE_JETS)
+      fail($sformatf("STATUS %08h has bits outside its fields", data));
+  endfunction
+
+  task automatic check_idle_registers();
+    logic [31:0] data;
+    reg_read(ADDR_STATUS, data);
+    check_read(ADDR_STATUS, data, 32'd0);
+    reg_read(ADDR_JET_COUNT, data);
+    check_read(ADDR_JET_COUNT, data, counts.jets);
+    reg_read(ADDR_RESULT_COUNT, data);
+    check_read(ADDR_RESULT_COUNT, data, counts.results);
+    reg_read(ADDR_ERROR_COUNT, data);
+    check_read(ADDR_ERROR_COUNT, data, {counts.strays[15:0], counts.malformed[15:0]});
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = 0.0;
+
+  task automatic release_resets();
+    reg_wait(3);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    wait_cycles(6);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_rise_time = $realtime;
+    wait_cycles(12);
+  endtask
+
+  task automatic core_reset_pulse(int low_cycles);
+    @(negedge clk);
+    rst_n          = 1'b0;
+    core_fall_time = $realtime;
+    repeat (low_cycles) @(negedge clk);
+    rst_n          = 1'b1;
+    core_rise_time = $realtime;
+  endtask
+
+  task automatic register_reset_pulse(int low_edges);
+    reg_rst_n = 1'b0;
+    reg_wait(low_edges);
+    #(2.0 + 0.37 * real'(low_edges));
+    reg_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    jet_t        jet;
+    int unsigned jets = 40;
+    int unsigned interval;
+
+    latency_checks = 1'b1;
+    for (int index = 0; index < jets; index++) begin
+      jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, random_range(STREAM_JET, 150, 1023));
+      queue_jet(jet, 16, 16, 0, 0);
+    end
+    wait_drained(jets * 200 + 2000);
+
+    if (results_seen < 2) begin
+      fail("fewer than two results, no interval measured");
+      return;
+    end
+    interval = int'((last_result_cycle - first_result_cycle + results_seen - 2) / (results_seen - 1));
+    $display("FIGURE jet_interval_cycles %0d", interval);
+    if (interval > INTERVAL_LIMIT)
+      fail($sformatf("mean interval %0d cycles exceeds %0d", interval, INTERVAL_LIMIT));
+  endtask
+
+  // ==========================================================================
+  // Test: latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    jet_t            jet;
+    int              sizes[$];
+    int              rated[$];
+    int              swap_index;
+    int              held;
+    longint unsigned at_cycle;
+
+    latency_checks = 1'b1;
+
+    // every size from an idle tile
+    for (int size = 0; size <= 16; size++)
+      sizes.push_back(size);
+    for (int index = sizes.size() - 1; index > 0; index--) begin
+      swap_index        = random_range(STREAM_JET, 0, index);
+      held              = sizes[index];
+      sizes[index]      = sizes[swap_index];
+      sizes[swap_index] = held;
+    end
+    foreach (sizes[index]) begin
+      wait_drained(2000);
+      wait_cycles(random_range(STREAM_JET, 2, 40));
+      jet = make_jet(STREAM_JET, sizes[index], SHAPE_REALISTIC, random_range(STREAM_JET, 100, 1023));
+      queue_jet(jet, sizes[index], sizes[index], 0, 0);
+    end
+    wait_drained(2000);
+
+    // headers at the rated spacing
+    rated = '{16, 3, 16, 3, 16, 0, 16, 1, 16, 2, 3, 16, 16, 16, 3};
+    foreach (sizes[index])
+      rated.push_back(sizes[sizes.size() - 1 - index]);
+    rated.push_back(16);
+    rated.push_back(3);
+    at_cycle = cycle + 20;
+    foreach (rated[index]) begin
+      jet = make_jet(STREAM_JET, rated[index], SHAPE_REALISTIC, random_range(STREAM_JET, 100, 1023));
+      queue_jet(jet, rated[index], rated[index], 0, at_cycle);
+      at_cycle += RATED_SPACING;
+    end
+    wait_drained(int'(at_cycle - cycle) + 2000);
+
+    $display("FIGURE result_latency_cycles %0d", latency_max);
+  endtask
+
+  // ==========================================================================
+  // Test: random traffic with stalls
+  // ==========================================================================
+
+  bit traffic_done = 1'b0;
+
+  task automatic ready_pattern();
+    while (!traffic_done) begin
+      ready_percent = random_range(STREAM_PATTERN, 30, 95);
+      repeat (random_range(STREAM_PATTERN, 200, 1200)) begin
+        if (!traffic_done)
+          @(posedge clk);
+      end
+      if (traffic_done)
+        break;
+      ready_hold = 1'b1;
+      wait_cycles(random_range(STREAM_PATTERN, 1800, 3000));
+      ready_hold = 1'b0;
+    end
+    ready_hold    = 1'b0;
+    ready_percent = 100;
+  endtask
+
+  task automatic status_during_stalls();
+    logic [31:0] data;
+    int unsigned blocked_before;
+    int unsigned cycles_before;
+    int unsigned full_reads = 0;
+    while (!traffic_done) begin
+      reg_edge();
+      if (ready_hold && blocked_edges > 300) begin
+        blocked_before = blocked_edges;
+        cycles_before  = cycle;
+        reg_read(ADDR_STATUS, data);
+        if (blocked_edges >= blocked_before + (cycle - cycles_before)) begin
+          full_reads++;
+          if (data !== 32'h0000_0110)
+            fail($sformatf("STATUS %08h with the store full, expected 00000110", data));
+        end
+        while (ready_hold && !traffic_done)
+          reg_edge();
+      end else if (random_chance(STREAM_REGISTER, 3)) begin
+        reg_read(ADDR_JET_COUNT, data);
+        check_counter_window(ADDR_JET_COUNT, data);
+        reg_read(ADDR_ERROR_COUNT, data);
+        check_counter_window(ADDR_ERROR_COUNT, data);
+      end
+    end
+    if (full_reads == 0)
+      fail("no STATUS read found the store full");
+  endtask
+
+  task automatic test_random();
+    jet_t jet;
+    int   size;
+    int   kind;
+    int   jets = 64;
+
+    idle_noise = 1'b1;
+    for (int index = 0; index < jets; index++) begin
+      size = random_chance(STREAM_JET, 50) ? 16 : random_range(STREAM_JET, 0, 15);
+      jet  = make_jet(STREAM_JET, 16, random_shape(STREAM_JET), random_range(STREAM_JET, 20, 1023));
+      kind = random_range(STREAM_JET, 0, 99);
+      if (index == jets - 1)
+        kind = 99;
+      if (kind < 4)
+        queue_jet(jet, random_range(STREAM_JET, 17, 31), random_range(STREAM_JET, 16, 19),
+                  random_range(STREAM_JET, 0, 20), 0, 20, 4);
+      else if (kind < 8)
+        begin
+        size = random_range(STREAM_JET, 1, 16);
+        queue_jet(jet, size, random_range(STREAM_JET, 0, size - 1), random_range(STREAM_JET, 0, 20), 0, 20, 4);
+      end
+      else if (kind < 11) begin
+        queue_stray(random_range(STREAM_JET, 0, 8));
+        queue_jet(jet, size, size, 0, 0, 20, 4);
+      end else
+        queue_jet(jet, size, size, random_chance(STREAM_JET, 20) ? random_range(STREAM_JET, 1, 60) : 0, 0, 20, 4);
+    end
+
+    fork
+      ready_pattern();
+      status_during_stalls();
+    join_none
+    while (beat_queue.size() != 0)
+      @(posedge clk);
+    traffic_done = 1'b1;
+    wait_drained(30000);
+    if (!ready_fell)
+      fail("jet_in_ready never fell");
+    check_idle_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: malformed sequences
+  // ==========================================================================
+
+  task automatic test_malformed();
+    jet_t jet;
+
+    latency_checks = 1'b1;
+
+    // constituents where a header is due
+    queue_stray(0);
+    queue_stray(3);
+
+    // fewer than three constituents, then one of three
+    for (int size = 0; size <= 3; size++) begin
+      jet = make_jet(STREAM_JET, size, SHAPE_REALISTIC, 900);
+      queue_jet(jet, size, size, 5, 0);
+    end
+    for (int index = 0; index < 4; index++) begin
+      jet = make_jet(STREAM_JET, 0, SHAPE_REALISTIC, 900);
+      queue_jet(jet, 0, 0, 0, 0);
+    end
+
+    // count above 16
+    jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, 800);
+    queue_jet(jet, 17, 17, 3, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_UNIFORM, 1023);
+    queue_jet(jet, 20, 20, 3, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, 600);
+    queue_jet(jet, 31, 16, 3, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, 600);
+    queue_jet(jet, 25, 7, 3, 0);
+
+    // headers where a constituent is due
+    jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, 1000);
+    queue_jet(jet, 10, 4, 3, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, 1000);
+    queue_jet(jet, 16, 15, 3, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, 1000);
+    queue_jet(jet, 3, 0, 3, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, 1000);
+    queue_jet(jet, 5, 2, 3, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, 1000);
+    queue_jet(jet, 16, 16, 3, 0);
+
+    // zero E2 or E3, saturated distances, phi wrap
+    jet = make_jet(STREAM_JET, 16, SHAPE_COLLINEAR, 1000);
+    queue_jet(jet, 9, 9, 3, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_TWO_HARD, 1023);
+    queue_jet(jet, 12, 12, 3, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_NEEDLE, 1023);
+    queue_jet(jet, 3, 3, 3, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_NEEDLE, 1023);
+    queue_jet(jet, 7, 7, 3, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_EXTREME, 1023);
+    queue_jet(jet, 16, 16, 3, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_WIDE, 1023);
+    queue_jet(jet, 16, 16, 3, 0);
+    jet.phi[0] = 8'd250;
+    jet.phi[1] = 8'd4;
+    jet.phi[2] = 8'd128;
+    jet.eta[0] = 8'h80;
+    jet.eta[1] = 8'h7F;
+    queue_jet(jet, 6, 6, 3, 0);
+
+    // a stray between jets, then more malformed jets with gaps
+    queue_stray(2);
+    for (int index = 0; index < 12; index++) begin
+      jet = make_jet(STREAM_JET, 16, random_shape(STREAM_JET), random_range(STREAM_JET, 10, 1023));
+      case (index % 4)
+        0: queue_jet(jet, random_range(STREAM_JET, 17, 31), random_range(STREAM_JET, 16, 18), 40, 0, 30, 3);
+        1: queue_jet(jet, random_range(STREAM_JET, 2, 16), 1, 40, 0, 30, 3);
+        2: queue_jet(jet, random_range(STREAM_JET, 0, 2), 0, 40, 0);
+        default: begin
+          queue_jet(jet, 16, 16, 40, 0, 30, 3);
+          queue_stray(0);
+        end
+      endcase
+      if (index % 4 == 2)
+        queue_jet(jet, 2, 2, 0, 0);
+    end
+    jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, 700);
+    queue_jet(jet, 16, 16, 10, 0);
+
+    wait_drained(20000);
+    check_idle_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: registers
+  // ==========================================================================
+
+  task automatic sweep_reads(string label);
+    logic [31:0] data;
+    for (int address = 0; address < 256; address++) begin
+      reg_read(8'(address), data);
+      if (data !== register_image[address])
+        fail($sformatf("%s: read of %02h gave %08h, expected %08h", label, address, data, register_image[address]));
+    end
+  endtask
+
+  task automatic traffic_accesses(int accesses);
+    logic [31:0] data;
+    logic [7:0]  address;
+    int          choice;
+    for (int index = 0; index < accesses; index++) begin
+      choice = random_range(STREAM_REGISTER, 0, 9);
+      case (choice)
+        0, 1: begin
+          address = 8'(random_range(STREAM_REGISTER, ADDR_JET_COUNT, ADDR_ERROR_COUNT));
+          reg_read(address, data);
+          check_counter_window(address, data);
+        end
+        2: begin
+          reg_read(ADDR_STATUS, data);
+          check_status_shape(data);
+        end
+        3: begin
+          reg_read(ADDR_ID, data);
+          check_read(ADDR_ID, data, ID_BASE);
+        end
+        4, 5, 6: begin
+          address = random_chance(STREAM_REGISTER, 50) ? 8'(ADDR_D2_THR0 + random_range(STREAM_REGISTER, 0, 3))
+                                                  : 8'(ADDR_BIN_EDGE0 + random_range(STREAM_REGISTER, 0, 2));
+          data = 32'(random_next(STREAM_REGISTER));
+          if (address >= ADDR_D2_THR0)
+            data[9:0] = 10'(random_range(STREAM_REGISTER, -60, 60));
+          else
+            data[13:0] = 14'(random_range(STREAM_REGISTER, 0, 3000));
+          reg_write_word(address, data);
+          image_write(address, data);
+        end
+        default: begin
+          address = 8'(random_range(STREAM_REGISTER, ADDR_BIN_EDGE0, ADDR_D2_THR0 + 3));
+          reg_read(address, data);
+          check_read(address, data, register_image[address]);
+        end
+      endcase
+      if (random_chance(STREAM_REGISTER, 40))
+        reg_wait(random_range(STREAM_REGISTER, 1, 12));
+    end
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    jet_t        jet;
+    int          mapped[$];
+
+    latency_checks = 1'b1;
+    image_reset();
+
+    // reset values, then every address written and read
+    sweep_reads("reset value");
+    for (int address = 0; address < 256; address++) begin
+      data = 32'(random_next(STREAM_REGISTER));
+      reg_write_word(8'(address), data);
+      image_write(8'(address), data);
+      if (address % 5 == 0)
+        reg_wait(address % 3);
+    end
+    sweep_reads("after writes");
+
+    // all ones and all zeros, accesses back to back
+    mapped = '{0, 1, 2, 3, 4, 5, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 20, 32, 47, 48, 255};
+    foreach (mapped[index]) begin
+      reg_write_word(8'(mapped[index]), 32'hFFFF_FFFF);
+      image_write(8'(mapped[index]), 32'hFFFF_FFFF);
+      reg_read(8'(mapped[index]), data);
+      check_read(8'(mapped[index]), data, register_image[mapped[index]]);
+    end
+    foreach (mapped[index]) begin
+      reg_write_word(8'(mapped[index]), 32'h0000_0000);
+      image_write(8'(mapped[index]), 32'h0000_0000);
+    end
+    foreach (mapped[index]) begin
+      reg_read(8'(mapped[index]), data);
+      check_read(8'(mapped[index]), data, register_image[mapped[index]]);
+    end
+
+    // defaults back, then accesses while jets flow
+    for (int index = 0; index < 3; index++) begin
+      reg_write_word(8'(ADDR_BIN_EDGE0 + index), DEFAULT_LIMITS.bin_edge[index]);
+      image_write(8'(ADDR_BIN_EDGE0 + index), DEFAULT_LIMITS.bin_edge[index]);
+    end
+    for (int index = 0; index < 4; index++) begin
+      reg_write_word(8'(ADDR_D2_THR0 + index), 32'd16);
+      image_write(8'(ADDR_D2_THR0 + index), 32'd16);
+    end
+    check_idle_registers();
+
+    for (int index = 0; index < 30; index++) begin
+      jet = make_jet(STREAM_JET, 16, random_shape(STREAM_JET), random_range(STREAM_JET, 20, 1023));
+      if (index % 7 == 3)
+        queue_jet(jet, 19, 19, random_range(STREAM_JET, 40, 160), 0);
+      else
+        queue_jet(jet, random_range(STREAM_JET, 0, 16), 16, random_range(STREAM_JET, 40, 160), 0);
+    end
+    jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, 600);
+    queue_jet(jet, 16, 16, 50, 0);
+    while (beat_queue.size() != 0 || expected_queue.size() != 0)
+      traffic_accesses(1);
+    wait_drained(5000);
+    check_idle_registers();
+    reg_read(ADDR_ID, data);
+    check_read(ADDR_ID, data, ID_BASE);
+  endtask
+
+  // ==========================================================================
+  // Test: thresholds and bin edges under traffic
+  // ==========================================================================
+
+  // Thresholds equal to a jet's d2 and bin edges equal to its pT sum, with the
+  // other bins set the opposite way
+  task automatic boundary_jets();
+    jet_t        jet;
+    sums_t       sums;
+    logic [31:0] word;
+    logic [31:0] edge_value;
+    int          d2;
+    int          count;
+    int          bin;
+    bit          pass;
+
+    for (int index = 0; index < 8; index++) begin
+      do begin
+        count = random_range(STREAM_JET, 3, 16);
+        jet   = make_jet(STREAM_JET, count, SHAPE_REALISTIC, random_range(STREAM_JET, 60, 1023));
+        sums  = jet_sums(jet);
+        word  = result_word(jet, sums, DEFAULT_LIMITS);
+        d2    = int'($signed(word[23:14]));
+      end while (word[1] || d2 >= 510);
+
+      bin        = (index % 2 == 1) ? 3 : 0;
+      pass       = (index / 2) % 2 == 1;
+      edge_value = (bin == 3) ? sums.pt_sum : sums.pt_sum + 1;
+      for (int edge_index = 0; edge_index < 3; edge_index++)
+        reg_write_word(8'(ADDR_BIN_EDGE0 + edge_index), edge_value);
+      for (int threshold_bin = 0; threshold_bin < 4; threshold_bin++)
+        reg_write_word(8'(ADDR_D2_THR0 + threshold_bin), 32'(((threshold_bin == bin) == pass) ? d2 + 1 : d2));
+      wait_cycles(20);
+      queue_jet(jet, count, count, 0, 0);
+      wait_drained(1000);
+    end
+  endtask
+
+  task automatic test_thresholds();
+    jet_t        jet;
+    logic [31:0] data;
+    logic [7:0]  address;
+    int          scales[5] = '{20, 60, 140, 400, 1023};
+    int          writes = 0;
+
+    latency_checks = 1'b1;
+    image_reset();
+    for (int index = 0; index < 90; index++) begin
+      jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, scales[random_range(STREAM_JET, 0, 4)]);
+      queue_jet(jet, random_chance(STREAM_JET, 75) ? 16 : random_range(STREAM_JET, 3, 15), 16,
+                random_range(STREAM_JET, 30, 120), 0);
+    end
+
+    while (beat_queue.size() != 0 || expected_queue.size() != 0) begin
+      address = 8'(random_chance(STREAM_REGISTER, 65) ? ADDR_D2_THR0 + random_range(STREAM_REGISTER, 0, 3)
+                                                 : ADDR_BIN_EDGE0 + random_range(STREAM_REGISTER, 0, 2));
+      data = 32'(random_next(STREAM_REGISTER));
+
+      // Thresholds mostly swing between the extremes, so that old and new values give different results
+      if (address >= ADDR_D2_THR0) begin
+        case (random_range(STREAM_REGISTER, 0, 4))
+          0, 1:    data[9:0] = register_image[address][9] ? 10'h1FF : 10'h200;
+          2:       data[9:0] = 10'h200;
+          default: data[9:0] = 10'(random_range(STREAM_REGISTER, -80, 80));
+        endcase
+      end else begin
+        case (random_range(STREAM_REGISTER, 0, 3))
+          0:       data[13:0] = 14'd0;
+          1:       data[13:0] = 14'h3FFF;
+          default: data[13:0] = 14'(random_range(STREAM_REGISTER, 0, 5000));
+        endcase
+      end
+      reg_write_word(address, data);
+      image_write(address, data);
+      writes++;
+      if (writes % 6 == 0) begin
+        reg_read(address, data);
+        check_read(address, data, register_image[address]);
+      end
+      if (random_chance(STREAM_REGISTER, 30))
+        reg_wait(random_range(STREAM_REGISTER, 1, 6));
+    end
+    wait_drained(5000);
+    note($sformatf("%0d writes, %0d results matched only after a recent write", writes, ambiguous_results));
+    boundary_jets();
+    if (ambiguous_results == 0)
+      fail("no write met a jet in the ratio unit");
+  endtask
+
+  // ==========================================================================
+  // Test: core reset
+  // ==========================================================================
+
+  task automatic access_after_core_reset();
+    logic [31:0] data;
+    @(negedge rst_n);
+    @(posedge rst_n);
+    reg_edge();
+    reg_read(ADDR_JET_COUNT, data);
+    if (data > ack_counts.jets)
+      fail($sformatf("JET_COUNT %08h read first after the core reset, at most %0d jets since", data,
+                     ack_counts.jets));
+    reg_write_word(ADDR_D2_THR0 + 1, 32'd40);
+    reg_read(ADDR_D2_THR0 + 1, data);
+    check_read(ADDR_D2_THR0 + 1, data, 32'd40);
+    reg_read(ADDR_BIN_EDGE0, data);
+    check_read(ADDR_BIN_EDGE0, data, 32'd200);
+  endtask
+
+  task automatic queue_after_reset(int jets);
+    jet_t jet;
+    flush_beats = 1'b1;
+    while (flush_beats)
+      @(posedge clk);
+    for (int index = 0; index < jets; index++) begin
+      jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, random_range(STREAM_JET, 100, 1023));
+      queue_jet(jet, random_range(STREAM_JET, 0, 16), 16, (index == 0) ? 0 : random_range(STREAM_JET, 0, 30), 0);
+    end
+  endtask
+
+  int phase_outcomes[2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+
+  function automatic void tally_phase(int kind, realtime acknowledged);
+    if (acknowledged < core_fall_time)
+      phase_outcomes[kind][0]++;
+    else if (acknowledged > core_rise_time)
+      phase_outcomes[kind][2]++;
+    else
+      phase_outcomes[kind][1]++;
+  endfunction
+
+  task automatic sweep_write_phase(int step);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          acked;
+    realtime     delay;
+    realtime     write_ack_time;
+    int          low_cycles;
+
+    value      = 32'(1000 + step * 37);
+    delay      = 2.9 * real'(step) + 0.31;
+    low_cycles = 64 + (step * 5) % 29;
+    reg_edge();
+    fork
+      reg_access(1'b1, ADDR_BIN_EDGE0 + 1, value, data, acked);
+      begin
+        #(delay);
+        fork
+          core_reset_pulse(low_cycles);
+          begin
+            @(negedge rst_n);
+            queue_after_reset(1);
+          end
+        join
+      end
+    join
+    write_ack_time = ack_time;
+    tally_phase(0, write_ack_time);
+    wait_cycles(8);
+    reg_edge();
+    reg_read(ADDR_BIN_EDGE0 + 1, data);
+    if (write_ack_time < core_fall_time && data !== 32'd400)
+      fail($sformatf("phase %0d: write acknowledged before the reset survived it (%08h)", step, data));
+    else if (write_ack_time > core_rise_time && data !== value)
+      fail($sformatf("phase %0d: write acknowledged after the reset reads %08h, expected %08h", step, data, value));
+    else if (data !== 32'd400 && data !== value)
+      fail($sformatf("phase %0d: write across the reset reads %08h, expected %08h or 00000190", step, data, value));
+  endtask
+
+  task automatic sweep_read_phase(int step);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          acked;
+    realtime     delay;
+    int          low_cycles;
+
+    value      = 32'(3000 + step * 53);
+    delay      = 2.9 * real'(step) + 0.77;
+    low_cycles = 64 + (step * 7) % 31;
+    reg_write_word(ADDR_BIN_EDGE0 + 2, value);
+    reg_edge();
+    fork
+      reg_access(1'b0, ADDR_BIN_EDGE0 + 2, '0, data, acked);
+      begin
+        #(delay);
+        core_reset_pulse(low_cycles);
+      end
+    join
+    tally_phase(1, ack_time);
+    if (ack_time < core_fall_time && data !== value)
+      fail($sformatf("phase %0d: read finished before the reset gave %08h, expected %08h", step, data, value));
+    else if (ack_time > core_rise_time && data !== 32'd800)
+      fail($sformatf("phase %0d: read after the reset gave %08h, expected 00000320", step, data));
+    else if (data !== value && data !== 32'd800)
+      fail($sformatf("phase %0d: read across the reset gave %08h, expected %08h or 00000320", step, data, value));
+    wait_cycles(8);
+  endtask
+
+  task automatic test_core_reset();
+    jet_t jet;
+
+    latency_checks = 1'b1;
+
+    // mid-traffic, results flowing
+    for (int index = 0; index < 30; index++) begin
+      jet = make_jet(STREAM_JET, 16, random_shape(STREAM_JET), random_range(STREAM_JET, 50, 1023));
+      queue_jet(jet, random_range(STREAM_JET, 0, 16), 16, random_range(STREAM_JET, 0, 20), 0);
+    end
+    wait_cycles(1200);
+    if (expected_queue.size() == 0)
+      fail("no jet in flight when the core reset was applied");
+    fork
+      core_reset_pulse(50);
+      begin
+        wait_cycles(10);
+        queue_after_reset(4);
+      end
+      access_after_core_reset();
+    join
+    wait_drained(3000);
+
+    // mid-traffic, results stalled and the store full
+    ready_hold = 1'b1;
+    for (int index = 0; index < 26; index++) begin
+      jet = make_jet(STREAM_JET, 16, random_shape(STREAM_JET), random_range(STREAM_JET, 50, 1023));
+      queue_jet(jet, 16, 16, 0, 0);
+    end
+    while (blocked_edges <= 200)
+      @(posedge clk);
+    fork
+      core_reset_pulse(40);
+      begin
+        wait_cycles(5);
+        queue_after_reset(3);
+      end
+    join
+    wait_cycles(30);
+    ready_hold = 1'b0;
+    wait_drained(3000);
+
+    // resets across register accesses at many phases
+    for (int step = 0; step < 28; step++) begin
+      sweep_write_phase(step);
+      sweep_read_phase(step);
+    end
+    note($sformatf("writes acknowledged before, during and after the reset: %0d, %0d, %0d",
+                   phase_outcomes[0][0], phase_outcomes[0][1], phase_outcomes[0][2]));
+    note($sformatf("reads acknowledged before, during and after the reset: %0d, %0d, %0d",
+                   phase_outcomes[1][0], phase_outcomes[1][1], phase_outcomes[1][2]));
+    wait_drained(3000);
+    check_idle_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: register-port reset
+  // ==========================================================================
+
+  task automatic test_reg_reset();
+    jet_t        jet;
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] value;
+    logic [31:0] current = 32'd200;
+    bit          acked;
+    bit          write;
+    realtime     delay;
+    int          dropped = 0;
+
+    latency_checks = 1'b1;
+    for (int index = 0; index < 70; index++) begin
+      jet = make_jet(STREAM_JET, 16, random_shape(STREAM_JET), random_range(STREAM_JET, 50, 1023));
+      queue_jet(jet, random_range(STREAM_JET, 0, 16), 16, random_range(STREAM_JET, 60, 150), 0);
+    end
+
+    // alone, with no request
+    reg_wait(20);
+    register_reset_pulse(5);
+    reg_edge();
+    reg_read(ADDR_ID, data);
+    check_read(ADDR_ID, data, ID_BASE);
+
+    // across requests at many phases
+    for (int step = 0; step < 24; step++) begin
+      write = step % 2 == 0;
+      value = 32'(2000 + step * 41);
+      delay = 3.3 * real'(step) + 0.37;
+      reg_edge();
+      fork
+        reg_access(write, write ? ADDR_BIN_EDGE0 : ADDR_ID, value, data, acked);
+        begin
+          #(delay);
+          register_reset_pulse(3 + step % 4);
+        end
+      join
+      dropped += !acked;
+      if (acked) begin
+        if (write)
+          current = value;
+        else
+          check_read(ADDR_ID, data, ID_BASE);
+      end
+      reg_edge();
+      reg_read(ADDR_BIN_EDGE0, first);
+      if (first !== current && !(write && first === value))
+        fail($sformatf("phase %0d: BIN_EDGE0 reads %08h after the reset, expected %08h%s", step, first, current,
+                       write ? $sformatf(" or %08h", value) : ""));
+      resolve_dropped(write && first === value);
+      reg_wait(12);
+      reg_read(ADDR_BIN_EDGE0, data);
+      check_read(ADDR_BIN_EDGE0, data, first);
+      current = first;
+      reg_read(ADDR_ID, data);
+      check_read(ADDR_ID, data, ID_BASE);
+      reg_read(ADDR_JET_COUNT, data);
+      check_counter_window(ADDR_JET_COUNT, data);
+    end
+    note($sformatf("%0d of 24 requests dropped by the reset", dropped));
+    wait_drained(8000);
+    check_idle_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: model vectors
+  // ==========================================================================
+
+  logic [31:0] model_beats   [0:65535];
+  logic [31:0] model_results [0:65535];
+
+  task automatic test_model();
+    int unsigned beats;
+    int unsigned results;
+
+    for (int index = 0; index < 65536; index++) begin
+      model_beats[index]   = 32'hFFFF_FFFF;
+      model_results[index] = 32'hFFFF_FFFF;
+    end
+    $readmemh("tests/cases/model_beats.hex", model_beats);
+    $readmemh("tests/cases/model_results.hex", model_results);
+    beats   = model_beats[0];
+    results = model_results[0];
+    if (beats == 0 || beats > 65535 || results == 0 || results > 65535) begin
+      fail($sformatf("model vectors missing or empty (%0d beats, %0d results)", beats, results));
+      return;
+    end
+    note($sformatf("model vectors: %0d beats, %0d results", beats, results));
+
+    for (int index = 1; index <= beats; index++)
+      queue_beat(model_beats[index], 0, 0);
+    wait_drained(int'(results) * 200 + 4000);
+
+    if (result_log.size() != results)
+      fail($sformatf("%0d results, the model expects %0d", result_log.size(), results));
+    foreach (result_log[index])
+      if (index < results && result_log[index] !== model_results[index + 1])
+        fail($sformatf("result %0d is %s, the model gives %s", index, describe_result(result_log[index]),
+                       describe_result(model_results[index + 1])));
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  task automatic finish_test();
+    ready_hold    = 1'b0;
+    ready_percent = 100;
+    wait_drained(30000);
+    wait_cycles(300);
+    note($sformatf("%0d jets, %0d results, longest latency %0d cycles", counts.jets, results_seen, latency_max));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  initial begin : main
+    read_options();
+    case (test_name)
+      "workload":   watchdog_us = 15.0;
+      "latency":    watchdog_us = 30.0;
+      "random":     watchdog_us = 60.0;
+      "regs":       watchdog_us = 120.0;
+      "core_reset": watchdog_us = 80.0;
+      "reg_reset":  watchdog_us = 60.0;
+      "model":      watchdog_us = 200.0;
+      default:      watchdog_us = 40.0;
+    endcase
+    fork
+      drive_core_clock();
+      drive_register_clock();
+      watchdog();
+    join_none
+
+    release_resets();
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "random":     test_random();
+      "malformed":  test_malformed();
+      "regs":       test_regs();
+      "thresholds": test_thresholds();
+      "core_reset": test_core_reset();
+      "reg_reset":  test_reg_reset();
+      "model":      test_model();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
