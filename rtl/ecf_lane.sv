@@ -374,36 +374,45 @@ module ecf_lane
   // --------------------------------------------------------------------------
   // Protocol checks
   // --------------------------------------------------------------------------
+  // Registers start unknown, so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Start only to an idle lane or in the last read of a slice
-  a_start_legal: assert property (@(posedge clk) disable iff (rst)
+  a_start_legal: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     start |-> !reading || last_read);
 
-  a_start_count: assert property (@(posedge clk) disable iff (rst)
+  a_start_count: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     start |-> start_count <= 5'(MAX_COUNT));
 
   // Back-to-back slices alternate buffers
-  a_buffer_toggle: assert property (@(posedge clk) disable iff (rst)
+  a_buffer_toggle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     start && reading |-> start_buffer != buffer);
 
   // A started slice reads in every cycle up to its last read
-  a_first_read: assert property (@(posedge clk) disable iff (rst)
+  a_first_read: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     start |=> reading && slot == '0);
 
-  a_no_gap: assert property (@(posedge clk) disable iff (rst)
+  a_no_gap: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     reading && !last_read |=> reading);
 
-  a_slice_length: assert property (@(posedge clk) disable iff (rst)
+  a_slice_length: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     last_read |-> reading && 32'(slot) == SLICE - 1);
 
   // E3 leaves a fixed time after the last read, never while a term of its own slice still arrives
-  a_handover_delay: assert property (@(posedge clk) disable iff (rst)
+  a_handover_delay: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     e3_valid |-> $past(last_read, RESULT_DELAY));
 
-  a_handover_clear: assert property (@(posedge clk) disable iff (rst)
+  a_handover_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     e3_valid |-> !stage_valid[7] || stage_first[7]);
 
   // The pair unit never writes the buffer being read
-  a_buffer_apart: assert property (@(posedge clk) disable iff (rst)
+  a_buffer_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     read_enable && table_write_enable |-> read_address[0][6] != table_write_address[6]);
 
 endmodule

@@ -223,14 +223,23 @@ module ecf_pair_unit
   // --------------------------------------------------------------------------
   // Protocol checks
   // --------------------------------------------------------------------------
+  // Registers start unknown, so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The file must not change while the engines still read it
-  a_load_free: assert property (@(posedge clk) disable iff (rst)
+  a_load_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     load_valid |-> file_free);
 
-  a_start_free: assert property (@(posedge clk) disable iff (rst)
+  a_start_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     start |-> file_free);
 
-  a_start_count: assert property (@(posedge clk) disable iff (rst)
+  a_start_count: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     start |-> start_count <= 5'(MAX_COUNT));
 
 endmodule

@@ -96,6 +96,15 @@ module ecf_result (
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  a_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> (count_q != 2'(WAITING)) || pop);
+  // Registers start unknown, so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) push |-> (count_q != 2'(WAITING)) || pop);
 
 endmodule

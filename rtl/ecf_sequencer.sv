@@ -277,38 +277,47 @@ module ecf_sequencer
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // Registers start unknown, so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The lanes never wait while the next jet's words are all written
-  a_lanes_never_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_lanes_never_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     (next_full && lanes_free) |-> lane_start);
 
   // Every slice ends exactly SLICE reads after its start, and the lanes stay
   // busy while the sequencer counts them as reading
-  a_slice_length: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_slice_length: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     lane_last_read[0] |-> $past(lane_start, SLICE));
 
-  a_lanes_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_lanes_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     lanes_reading_q |-> lane_busy[0]);
 
   // Back to back, the first read of the next jet follows the last read
-  a_no_gap: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_no_gap: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     (lanes_finish && next_full) |=> lanes_reading_q);
 
-  a_lanes_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_lanes_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     (lane_last_read == {LANES{lane_last_read[0]}}) && (lane_e3_valid == {LANES{lane_e3_valid[0]}}));
 
-  a_credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     credits_q <= 3'(RESULT_SLOTS));
 
-  a_context_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_context_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     pair_start |-> (|push_here));
 
-  a_context_e2: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_context_e2: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     pair_e2_valid |-> e2_pending_q && (|e2_here));
 
-  a_context_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_context_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     ratio_in_valid |-> context_valid_q[0]);
 
-  a_words_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_words_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     pair_words_done |-> words_pending_q);
 
 endmodule

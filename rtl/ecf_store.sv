@@ -286,10 +286,19 @@ module ecf_store
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) open_valid |-> (queued_q != 5'(QUEUE_JETS)) || pop);
-  a_one_completion: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(loader_begin && bypass_done));
-  a_one_file_writer: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(bypass_write && fill_valid_q));
-  a_pop_when_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> !jet_loaded_q);
-  a_file_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) jet_start |=> !file_free);
+  // Registers start unknown, so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) open_valid |-> (queued_q != 5'(QUEUE_JETS)) || pop);
+  a_one_completion: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(loader_begin && bypass_done));
+  a_one_file_writer: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(bypass_write && fill_valid_q));
+  a_pop_when_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) pop |-> !jet_loaded_q);
+  a_file_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) jet_start |=> !file_free);
 
 endmodule

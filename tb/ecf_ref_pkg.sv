@@ -322,6 +322,52 @@ package ecf_ref_pkg;
   endfunction
 
   // ==========================================================================
+  // Single triples
+  // ==========================================================================
+
+  // Triple t of the lexicographic order, as {i, j, k}
+  function automatic void triple_indices(input int number, output int i, output int j, output int k);
+    int position = 0;
+    for (int first = 0; first < MAX_CONSTITUENTS; first++)
+      for (int second = first + 1; second < MAX_CONSTITUENTS; second++)
+        for (int third = second + 1; third < MAX_CONSTITUENTS; third++) begin
+          if (position == number) begin
+            i = first;
+            j = second;
+            k = third;
+          end
+          position++;
+        end
+  endfunction
+
+  // Only constituents i, j and k carry pT, so E3 is the term of triple t
+  // alone and every bit of its product shows in d2
+  function automatic jet_t triple_jet(stream_t stream, input int number);
+    jet_t jet;
+    int   i, j, k;
+    int   spreads[7]   = '{1, 2, 2, 3, 5, 12, 40};
+    int   pt_limits[3] = '{15, 255, 1023};
+    int   spread;
+    int   axis_eta;
+    int   axis_phi;
+
+    triple_indices(number, i, j, k);
+    jet       = '0;
+    jet.count = 5'(random_range(stream, k + 1, MAX_CONSTITUENTS));
+    jet.tag   = 8'(random_next(stream));
+    spread    = spreads[random_range(stream, 0, 6)];
+    axis_eta  = random_range(stream, -80, 80);
+    axis_phi  = random_range(stream, 0, 255);
+    for (int c = 0; c < MAX_CONSTITUENTS; c++) begin
+      jet.eta[c] = clip_eta(axis_eta + random_range(stream, -spread, spread));
+      jet.phi[c] = 8'(axis_phi + random_range(stream, -spread, spread));
+      if (c == i || c == j || c == k)
+        jet.pt[c] = 10'(random_range(stream, 1, pt_limits[random_range(stream, 0, 2)]));
+    end
+    return jet;
+  endfunction
+
+  // ==========================================================================
   // Beat encoding
   // ==========================================================================
 

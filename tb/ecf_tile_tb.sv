@@ -71,12 +71,14 @@ module ecf_tile_tb;
   localparam int IDLE_LATENCY_LIMIT  = 204 - FIVE_LANE_SLICE + ecf_pkg::SLICE;
   localparam int RATED_LATENCY_LIMIT = 220 - FIVE_LANE_SLICE + ecf_pkg::SLICE;
   localparam int STORE_JETS          = 16;
+  localparam int ACCESS_CYCLES       = 4;
 
   string       test_name   = "workload";
   int unsigned seed        = 1;
   real         period_ns   = 0.943;
   real         clk_high_ns = 0.472;
   real         clk_low_ns  = 0.471;
+  bit          slow_core   = 1'b0;
   real         reg_phase_ns;
   real         watchdog_us = 100.0;
 
@@ -109,8 +111,7 @@ module ecf_tile_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
 
-    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    clk_low_ns  = period_ns - clk_high_ns;
+    set_core_period(period_ns);
 
     // The register clock starts at a phase that differs from run to run
     hash         = text_hash(test_name) + seed * 7919;
@@ -131,6 +132,13 @@ module ecf_tile_tb;
   // ==========================================================================
   // Clocks and watchdog
   // ==========================================================================
+
+  // The core clock may be slowed for a while, to 1.6 times the frequency of reg_clk
+  function automatic void set_core_period(real period);
+    clk_high_ns  = $floor(period * 500.0 + 0.5) / 1000.0;
+    clk_low_ns   = period - clk_high_ns;
+    slow_core    = period > period_ns * 1.01;
+  endfunction
 
   task automatic drive_core_clock();
     forever begin
@@ -369,7 +377,9 @@ module ecf_tile_tb;
 
   logic [319:0] pass_previous = '0;
   logic [319:0] pass_earlier  = '0;
-  int unsigned  pass_edges = 0;
+  int unsigned  pass_edges    = 0;
+  bit           result_held   = 1'b0;
+  logic [31:0]  result_before = '0;
 
   always @(posedge clk) begin : core_monitor
     longint unsigned edge_index;
@@ -417,7 +427,12 @@ module ecf_tile_tb;
       blocked_edges = 0;
     end
 
-    // result stream
+    // result stream, held until it is transferred
+    if (result_held && rst_n && (result_valid !== 1'b1 || result_data !== result_before))
+      fail($sformatf("result %08h withdrawn or changed to %08h (valid %b) before its transfer", result_before,
+                     result_data, result_valid));
+    result_held   = core_reset_seen && rst_n && !core_quiet_window && result_valid === 1'b1 && !result_ready;
+    result_before = result_data;
     if (core_reset_seen && result_valid === 1'b1 && result_ready && !core_quiet_window)
       check_result(result_data, edge_index);
 
@@ -572,13 +587,23 @@ module ecf_tile_tb;
   realtime         ack_time        = 0.0;
 
   int              reg_low_edges       = 0;
+  int              reg_high_edges      = 0;
+  int              reg_reset_length    = 0;
   int              core_low_reg_edges  = 0;
   bit              reg_reset_seen      = 1'b0;
+  longint unsigned last_ack_edge       = 0;
+  longint unsigned quiet_since         = 0;
+  logic [31:0]     rdata_before        = '0;
 
   task automatic reg_edge();
     @(posedge reg_clk);
     reg_edge_time = $realtime;
   endtask
+
+  // Number of the latest reg_clk edge, from the time
+  function automatic longint unsigned reg_edge_number();
+    return longint'($floor(($realtime - reg_phase_ns) / 10.0 + 0.001));
+  endfunction
 
   task automatic reg_wait(int count);
     repeat (count) reg_edge();
@@ -592,22 +617,32 @@ module ecf_tile_tb;
   endfunction
 
   // Inputs change right after a reg_clk edge, so the next access may follow
-  // in the cycle after reg_ack
+  // in the cycle after reg_ack. With release_after set, reg_req falls and the
+  // fields change at the falling edge that many cycles after the request
+  // starts. A change made just after a rising edge can reach the design's
+  // registers at that very edge in some simulators.
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit acked);
-    int            waited;
-    int            index;
-    write_record_t record;
+                            output logic [31:0] read_data, output bit acked, input int release_after = -1);
+    int              waited;
+    int              index;
+    write_record_t   record;
+    longint unsigned issue_edge;
+    longint unsigned start_edge;
+    logic [31:0]     rdata_issued;
+    bit              quiet;
 
     if ($realtime != reg_edge_time)
       reg_edge();
     while (!reg_rst_n)
       reg_edge();
 
-    reg_req   <= 1'b1;
-    reg_write <= write;
-    reg_addr  <= address;
-    reg_wdata <= data;
+    reg_req      <= 1'b1;
+    reg_write    <= write;
+    reg_addr     <= address;
+    reg_wdata    <= data;
+    issue_edge    = reg_edge_number();
+    rdata_issued  = reg_rdata;
+    quiet         = reg_reset_seen && issue_edge > quiet_since + 24;
 
     previous_since = busy_since;
     previous_until = busy_until;
@@ -639,8 +674,28 @@ module ecf_tile_tb;
         fail($sformatf("access to %02h never acknowledged", address));
         break;
       end
+      if (waited == release_after) begin
+        @(negedge reg_clk);
+        reg_req   <= 1'b0;
+        reg_write <= 1'(random_next(STREAM_REGISTER));
+        reg_addr  <= 8'(random_next(STREAM_REGISTER));
+        reg_wdata <= 32'(random_next(STREAM_REGISTER));
+      end
     end
     busy_until = $realtime;
+    if (acked && write && reg_rdata !== rdata_issued && reg_low_edges == 0)
+      fail($sformatf("write to %02h changed reg_rdata from %08h to %08h", address, rdata_issued, reg_rdata));
+
+    // At the rated clocks reg_ack comes four reg_clk cycles after the request
+    // starts, and the next request starts two cycles after the last reg_ack
+    if (acked && quiet && quiet_since < issue_edge && !slow_core) begin
+      start_edge = (issue_edge + 1 > last_ack_edge + 2) ? issue_edge + 1 : last_ack_edge + 2;
+      if (reg_edge_number() != start_edge + ACCESS_CYCLES)
+        fail($sformatf("access to %02h acknowledged %0d reg_clk cycles after it started, not %0d", address,
+                       int'(reg_edge_number() - start_edge), ACCESS_CYCLES));
+    end
+    if (acked)
+      last_ack_edge = reg_edge_number();
 
     if (write) begin
       index = find_write(record.id);
@@ -671,6 +726,20 @@ module ecf_tile_tb;
     reg_access(1'b1, address, data, unused, acked);
   endtask
 
+  // reg_req falls and the fields change in the cycle after the request
+  // starts, and the access still runs once with the fields it started with
+  task automatic reg_released(input bit write, input logic [7:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data);
+    bit acked;
+    reg_wait(3);
+    reg_access(write, address, data, read_data, acked, 1);
+    if (!acked)
+      fail($sformatf("released access to %02h never acknowledged", address));
+    reg_wait(12);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("released access to %02h acknowledged again", address));
+  endtask
+
   // A write dropped by a register-port reset was performed or not
   function automatic void resolve_dropped(bit performed);
     for (int index = write_log.size() - 1; index >= 0; index--)
@@ -693,15 +762,28 @@ module ecf_tile_tb;
   always @(posedge reg_clk) begin : register_monitor
     if (!reg_rst_n) begin
       reg_low_edges++;
-      if (reg_low_edges >= 4)
+      reg_high_edges = 0;
+      if (reg_low_edges >= 3)
         reg_reset_seen = 1'b1;
     end else begin
+      if (reg_low_edges != 0)
+        reg_reset_length = reg_low_edges;
       reg_low_edges = 0;
+      reg_high_edges++;
     end
     if (!rst_n)
       core_low_reg_edges++;
     else
       core_low_reg_edges = 0;
+    if (reg_low_edges != 0 || !rst_n)
+      quiet_since = reg_edge_number();
+
+    // reg_rdata changes only with reg_ack, and a reset of the register side clears it
+    if (reg_reset_seen && reg_high_edges == 2 && reg_reset_length >= 3 && reg_rdata !== '0)
+      fail($sformatf("reg_rdata %08h after the register-port reset", reg_rdata));
+    if (reg_reset_seen && reg_high_edges > 2 && reg_rdata !== rdata_before && reg_ack !== 1'b1)
+      fail($sformatf("reg_rdata changed from %08h to %08h without reg_ack", rdata_before, reg_rdata));
+    rdata_before = reg_rdata;
 
     if (reg_reset_seen) begin
       if ($isunknown(reg_ack)) begin
@@ -793,6 +875,17 @@ module ecf_tile_tb;
 
   realtime core_fall_time = 0.0;
   realtime core_rise_time = 0.0;
+  realtime reg_rise_time  = 0.0;
+
+  // A request held from the first reg_clk cycle after a reset pin rises is
+  // acknowledged at most 16 reg_clk cycles after the rise
+  function automatic void check_ack_after_reset(string domain, realtime rise_time);
+    int cycles;
+    cycles = int'($ceil((ack_time - rise_time) / 10.0));
+    note($sformatf("first access after the %s reset acknowledged in cycle %0d after the rise", domain, cycles));
+    if (cycles > 16)
+      fail($sformatf("first access after the %s reset acknowledged only in cycle %0d", domain, cycles));
+  endfunction
 
   task automatic release_resets();
     reg_wait(3);
@@ -818,7 +911,8 @@ module ecf_tile_tb;
     reg_rst_n = 1'b0;
     reg_wait(low_edges);
     #(2.0 + 0.37 * real'(low_edges));
-    reg_rst_n = 1'b1;
+    reg_rst_n     = 1'b1;
+    reg_rise_time = $realtime;
   endtask
 
   // ==========================================================================
@@ -947,6 +1041,32 @@ module ecf_tile_tb;
       fail("no STATUS read found the store full");
   endtask
 
+  // Jets whose E3 is the term of one triple, in the slice of every lane,
+  // first and last triples included
+  task automatic single_triples(int per_lane);
+    jet_t        jet;
+    logic [31:0] word;
+    int          first;
+    int          last;
+    int          triple;
+    int          d2;
+
+    for (int lane = 0; lane < ecf_pkg::LANES; lane++) begin
+      first = lane * ecf_pkg::SLICE;
+      last  = (first + ecf_pkg::SLICE < ecf_pkg::TRIPLES) ? first + ecf_pkg::SLICE - 1 : ecf_pkg::TRIPLES - 1;
+      for (int index = 0; index < per_lane; index++) begin
+        triple = (index == 0) ? first : (index == 1) ? last : random_range(STREAM_JET, first, last);
+        do begin
+          jet  = triple_jet(STREAM_JET, triple);
+          word = result_word(jet, jet_sums(jet), DEFAULT_LIMITS);
+          d2   = int'($signed(word[23:14]));
+        end while (word[1] || d2 <= -512 || d2 >= 511);
+        queue_jet(jet, jet.count, jet.count, random_range(STREAM_JET, 0, 40), 0);
+      end
+    end
+    wait_drained(ecf_pkg::LANES * per_lane * 200 + 2000);
+  endtask
+
   task automatic test_random();
     jet_t jet;
     int   size;
@@ -985,6 +1105,7 @@ module ecf_tile_tb;
     wait_drained(30000);
     if (!ready_fell)
       fail("jet_in_ready never fell");
+    single_triples(12);
     check_idle_registers();
   endtask
 
@@ -1074,6 +1195,14 @@ module ecf_tile_tb;
 
     wait_drained(20000);
     check_idle_registers();
+
+    // stray beats up to the saturation of ERROR_COUNT[31:16] and beyond
+    for (int index = counts.strays; index < 65540; index++)
+      queue_beat({1'b0, 31'(random_next(STREAM_BEAT))}, 0, 0);
+    jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, 700);
+    queue_jet(jet, 20, 16, 10, 0);
+    wait_drained(80000);
+    check_idle_registers();
   endtask
 
   // ==========================================================================
@@ -1131,6 +1260,49 @@ module ecf_tile_tb;
     end
   endtask
 
+  // With the results held back, four wait in the result queue, one jet waits
+  // in the pair unit's register file and the rest wait in the store
+  task automatic status_with_results_held();
+    jet_t        jet;
+    logic [31:0] data;
+    int          held[5] = '{1, 4, 5, 6, 9};
+    int          size;
+
+    latency_checks = 1'b0;
+    foreach (held[index]) begin
+      ready_hold = 1'b1;
+      for (int count = 0; count < held[index]; count++) begin
+        size = random_range(STREAM_JET, 0, 16);
+        jet  = make_jet(STREAM_JET, size, random_shape(STREAM_JET), random_range(STREAM_JET, 20, 1023));
+        queue_jet(jet, size, size, 0, 0);
+      end
+      wait_cycles(((held[index] < 5) ? held[index] : 5) * 100 + 400);
+      reg_read(ADDR_STATUS, data);
+      check_read(ADDR_STATUS, data, {23'd0, 1'b1, 3'd0, 5'((held[index] > 5) ? held[index] - 5 : 0)});
+      ready_hold = 1'b0;
+      wait_drained(3000);
+      reg_read(ADDR_STATUS, data);
+      check_read(ADDR_STATUS, data, 32'd0);
+    end
+    latency_checks = 1'b1;
+  endtask
+
+  task automatic released_accesses();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [7:0]  address;
+    for (int index = 0; index < 14; index++) begin
+      address = 8'((index % 2 == 0) ? ADDR_BIN_EDGE0 + index % 3 : ADDR_D2_THR0 + index % 4);
+      value   = 32'(random_next(STREAM_REGISTER));
+      reg_released(1'b1, address, value, data);
+      image_write(address, value);
+      reg_released(1'b0, address, '0, data);
+      check_read(address, data, register_image[address]);
+    end
+    reg_released(1'b0, ADDR_ID, '0, data);
+    check_read(ADDR_ID, data, ID_BASE);
+  endtask
+
   task automatic test_regs();
     logic [31:0] data;
     jet_t        jet;
@@ -1166,6 +1338,18 @@ module ecf_tile_tb;
       reg_read(8'(mapped[index]), data);
       check_read(8'(mapped[index]), data, register_image[mapped[index]]);
     end
+
+    // requests released early, at the rated clocks and with the core clock
+    // slowed, so that the core performs them after the fields have changed
+    released_accesses();
+    wait_cycles(10);
+    set_core_period(6.25);
+    reg_wait(4);
+    released_accesses();
+    sweep_reads("slow core clock");
+    set_core_period(period_ns);
+    reg_wait(4);
+    status_with_results_held();
 
     // defaults back, then accesses while jets flow
     for (int index = 0; index < 3; index++) begin
@@ -1294,6 +1478,7 @@ module ecf_tile_tb;
     @(posedge rst_n);
     reg_edge();
     reg_read(ADDR_JET_COUNT, data);
+    check_ack_after_reset("core", core_rise_time);
     if (data > ack_counts.jets)
       fail($sformatf("JET_COUNT %08h read first after the core reset, at most %0d jets since", data,
                      ack_counts.jets));
@@ -1475,6 +1660,7 @@ module ecf_tile_tb;
     reg_edge();
     reg_read(ADDR_ID, data);
     check_read(ADDR_ID, data, ID_BASE);
+    check_ack_after_reset("register-port", reg_rise_time);
 
     // across requests at many phases
     for (int step = 0; step < 24; step++) begin
@@ -1578,6 +1764,7 @@ module ecf_tile_tb;
       "random":     watchdog_us = 60.0;
       "regs":       watchdog_us = 120.0;
       "core_reset": watchdog_us = 80.0;
+      "malformed":  watchdog_us = 120.0;
       "reg_reset":  watchdog_us = 60.0;
       "model":      watchdog_us = 200.0;
       default:      watchdog_us = 40.0;
