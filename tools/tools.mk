@@ -16,8 +16,12 @@ export SYNTH_EFFORT := medium
 LAYOUT := laypnr -exit
 export FLOW_HOOKS := tools/layout_hooks.tcl
 
-# laypnr draws no pictures, so openroad renders them from the DEF
-PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit
+# laypnr draws no pictures, so openroad renders them from the DEF. Its heat
+# maps are filled only with the GUI started, offscreen here.
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -gui
+
+# The GDS is merged by KLayout's Python module
+MERGE_GDS := $(PYTHON_EXE)
 
 TOOL_FILES    := tools/tools.mk tools/synthesize.tcl tools/layout_hooks.tcl
 TOOL_SETTINGS  = $(SYNTH_EFFORT)
