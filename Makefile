@@ -1,8 +1,9 @@
 # ============================================================================
-# Makefile  Build of the ECF tile from RTL through placement
+# Makefile  Build of the ECF tile from RTL to GDS
 # ============================================================================
 
 include tools/tools.mk
+include tools/verify.mk
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -13,7 +14,10 @@ REPORTS := $(FLOW)/reports
 LOGS    := $(FLOW)/logs
 
 RTL      := rtl/ecf_pkg.sv $(filter-out rtl/ecf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FUNC_SDC := constraints/ecf_tile_func.sdc
+FUNC_SDC  := constraints/ecf_tile_func.sdc
+SHIFT_SDC := constraints/ecf_tile_shift.sdc
+FINAL_GDS := $(FLOW)/ecf_tile.gds
+PICTURES  := runs/ecf_tile_layout.png runs/ecf_tile_density.png runs/ecf_tile_congestion.png
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS      := 8
@@ -21,7 +25,7 @@ export VT_FLAVOURS  := R L
 export FLOW_DIR     := $(FLOW)
 export REPORT_DIR   := $(REPORTS)
 export NETLIST      := $(FLOW)/1_synth.v
-export FUNC_SDC
+export FUNC_SDC SHIFT_SDC
 
 # Cells that neither synthesis nor repair may choose: weak cells that crowd
 # the pins, scan flops and clock gates (the scan swap and the RTL place
@@ -40,8 +44,8 @@ endif
 SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power scan global detail pictures clean-flow FORCE
-all: detail pictures
+.PHONY: all synth floorplan power scan global detail cts groute route fill eco gds pictures clean-flow FORCE
+all: gds pictures
 
 synth:     $(NETLIST)
 floorplan: $(FLOW)/2_floorplan.odb
@@ -49,7 +53,13 @@ power:     $(FLOW)/3_power.odb
 scan:      $(FLOW)/4_scan.odb
 global:    $(FLOW)/5_global.odb
 detail:    $(FLOW)/6_detail.odb
-pictures:  runs/ecf_tile_layout.png runs/ecf_tile_density.png
+cts:       $(FLOW)/7_cts.odb
+groute:    $(FLOW)/8_grt.odb
+route:     $(FLOW)/9_route.odb
+fill:      $(FLOW)/10_fill.odb
+eco:       $(FLOW)/11_eco.odb
+gds:       $(FINAL_GDS)
+pictures:  $(PICTURES)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -101,13 +111,14 @@ $(FLOW)/2_floorplan.stamp: $(NETLIST) flow/floorplan.tcl flow/pins.tcl $(FLOW_SE
 
 $(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.stamp
 	$(call run,floorplan,$(LAYOUT) flow/floorplan.tcl)
-	@grep -E "^(floorplan|table row|pins):" $(LOGS)/floorplan.log
+	@grep -E "^(floorplan|table rows|pins):" $(LOGS)/floorplan.log
 
 $(FLOW)/3_power.stamp: $(FLOW)/2_floorplan.odb flow/power.tcl $(FLOW_SETUP) FORCE
 	$(stamp)
 
 $(FLOW)/3_power.odb: $(FLOW)/3_power.stamp
 	$(call run,power,$(LAYOUT) flow/power.tcl)
+	@grep -E "^(taps|power):" $(LOGS)/power.log
 
 $(FLOW)/4_scan.stamp: $(FLOW)/3_power.odb flow/scan.tcl $(FLOW_SETUP) FORCE
 	$(stamp)
@@ -126,26 +137,116 @@ $(FLOW)/5_global.stamp: $(FLOW)/4_scan.odb flow/place_global.tcl flow/stitch.tcl
 $(FLOW)/5_global.odb: $(FLOW)/5_global.stamp
 	$(call run,global,$(LAYOUT) flow/place_global.tcl)
 	@grep "^stitch:" $(LOGS)/global.log
+	@cat $(REPORTS)/regions.txt
 
 $(FLOW)/6_detail.stamp: $(FLOW)/5_global.odb flow/place_detail.tcl flow/report.tcl $(FLOW_SETUP) FORCE
 	$(stamp)
 
 $(FLOW)/6_detail.odb: $(FLOW)/6_detail.stamp
 	$(call run,detail,$(LAYOUT) flow/place_detail.tcl)
-	@cat $(REPORTS)/timing_summary.txt $(REPORTS)/pass_distance.txt $(REPORTS)/flavours.txt
+	@cat $(REPORTS)/detail_timing_summary.txt $(REPORTS)/detail_pass_distance.txt $(REPORTS)/detail_flavours.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(FLOW)/7_cts.stamp: $(FLOW)/6_detail.odb flow/cts.tcl flow/hold_shift.tcl flow/report.tcl \
+                     $(SHIFT_SDC) $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/7_cts.odb: $(FLOW)/7_cts.stamp
+	$(call run,cts,$(LAYOUT) flow/cts.tcl)
+	$(call run,cts_shift,HOLD_STAGE=7_cts $(LAYOUT) flow/hold_shift.tcl)
+	@grep "^cts:" $(LOGS)/cts.log
+	@grep "^shift:" $(LOGS)/cts_shift.log
+	@cat $(REPORTS)/cts_timing_summary.txt $(REPORTS)/port_skew.txt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(FLOW)/8_grt.stamp: $(FLOW)/7_cts.odb flow/route_global.tcl flow/report.tcl $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/8_grt.odb: $(FLOW)/8_grt.stamp
+	$(call run,grt,$(LAYOUT) flow/route_global.tcl)
+	@grep -E "^grt:|GRT-9010|GRT-9011" $(LOGS)/grt.log
+	@cat $(REPORTS)/grt_timing_summary.txt
+
+$(FLOW)/9_route.stamp: $(FLOW)/8_grt.odb flow/route_detail.tcl flow/report.tcl $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/9_route.odb: $(FLOW)/9_route.stamp
+	$(call run,route,$(LAYOUT) flow/route_detail.tcl)
+	@grep "^route:" $(LOGS)/route.log
+	@cat $(REPORTS)/route_timing_summary.txt
+
+# ----------------------------------------------------------------------------
+# Fill, ECO and GDS
+# ----------------------------------------------------------------------------
+
+$(FLOW)/10_fill.stamp: $(FLOW)/9_route.odb flow/fill.tcl $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/10_fill.odb: $(FLOW)/10_fill.stamp
+	$(call run,fill,$(LAYOUT) flow/fill.tcl)
+	@grep "^fill:" $(LOGS)/fill.log
+
+$(FLOW)/11_eco.stamp: $(FLOW)/10_fill.odb flow/eco.tcl flow/report.tcl $(SHIFT_SDC) $(FLOW_SETUP) FORCE
+	$(stamp)
+
+# One round a mode, the functional one first
+$(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp
+	$(call run,eco_func,ECO_MODE=func ECO_SDC=$(FUNC_SDC) ECO_FROM=10_fill $(LAYOUT) flow/eco.tcl)
+	$(call run,eco_shift,ECO_MODE=shift ECO_SDC=$(SHIFT_SDC) ECO_FROM=11_eco $(LAYOUT) flow/eco.tcl)
+	@grep -h "^eco:" $(LOGS)/eco_func.log $(LOGS)/eco_shift.log
+	@cat $(REPORTS)/eco_func_timing_summary.txt $(REPORTS)/eco_shift_timing_summary.txt
+
+$(FLOW)/gds.stamp: $(FLOW)/11_eco.odb flow/merge_gds.py FORCE
+	$(stamp)
+
+$(FINAL_GDS): $(FLOW)/gds.stamp
+	$(call run,gds,$(MERGE_GDS) flow/merge_gds.py $(FLOW)/11_eco.def $@)
+	@grep "^merge_gds:" $(LOGS)/gds.log
 
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
-$(FLOW)/pictures.stamp: $(FLOW)/6_detail.odb flow/picture.tcl FORCE
+# The layout picture shows the final routed design, the density map the
+# legal placement and the congestion map the global route.
+$(FLOW)/pictures.stamp: $(FLOW)/6_detail.odb $(FLOW)/8_grt.odb $(FLOW)/11_eco.odb flow/picture.tcl FORCE
 	$(stamp)
 
-runs/ecf_tile_layout.png runs/ecf_tile_density.png &: $(FLOW)/pictures.stamp
+$(PICTURES) &: $(FLOW)/pictures.stamp
 	@mkdir -p runs
-	$(call run,pictures,PICTURE_DEF=$(FLOW)/6_detail.def \
-	  PICTURE_LAYOUT=runs/ecf_tile_layout.png PICTURE_DENSITY=runs/ecf_tile_density.png \
-	  $(PICTURE) flow/picture.tcl)
+	$(call run,picture_layout,PICTURE_DEF=$(FLOW)/11_eco.def \
+	  PICTURE_LAYOUT=runs/ecf_tile_layout.png $(PICTURE) flow/picture.tcl)
+	$(call run,picture_density,PICTURE_DEF=$(FLOW)/6_detail.def \
+	  PICTURE_DENSITY=runs/ecf_tile_density.png $(PICTURE) flow/picture.tcl)
+	$(call run,picture_congestion,PICTURE_DEF=$(FLOW)/8_grt.def \
+	  PICTURE_CONGESTION=runs/ecf_tile_congestion.png $(PICTURE) flow/picture.tcl)
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM
+VIEWS      := build/views/fakeregfile_128x64.lib build/views/fakeram7_64x28.lib
+
+.PHONY: views signoff
+views: $(VIEWS)
+
+build/views/%.lib: $(MACRO_LIBS)/%.lib flow/macro_views.py
+	python3 flow/macro_views.py $< $@
+
+# The whole sign-off run on the final layout, then the project's own
+# sign-off scripts. A run empties its folder first.
+signoff: gds $(VIEWS)
+	signoff run signoff/ecf_tile.toml --out build/signoff/ecf_tile
+	$(MAKE) --no-print-directory signoff-checks FINAL_STAGE=11_eco
+
+include checks/checks.mk

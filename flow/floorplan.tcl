@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl  Outline, macro row, store banks and pins
+# floorplan.tcl  Outline, two table rows, store banks and pins
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -25,29 +25,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-set tables [lsort -dictionary [names [get_cells -filter "ref_name == fakeregfile_128x64" *]]]
-set banks  [lsort -dictionary [names [get_cells -filter "ref_name == fakeram7_64x28" *]]]
-lassign [master_size fakeregfile_128x64] table_width table_height
-lassign [master_size fakeram7_64x28] bank_width bank_height
-
-# Tables face each other in pairs across a channel, and an odd one out gets
-# a channel of its own, so the row has one channel for every two tables.
-set channels [expr {([llength $tables] + 1) / 2}]
-set row_tables [expr {[llength $tables] * $table_width}]
-
-# The core is sized for 50% utilization outside the macros, about 1.6:1.
-# Its width is then held to a row with channels of 3 to 4 um, which the
-# table row spans edge to edge.
+# The core is sized for 50% utilization outside the macros at about 1.6:1.
+# Its height is a whole number of macro steps.
 set site_width 0.054
-set row_height 0.27
 if {[info exists ::env(CORE_SIZE)]} {
   lassign $::env(CORE_SIZE) core_width core_height
 } else {
-  set core_area [expr {$cell_area / 0.5 + $macro_area}]
-  set core_width [expr {sqrt(1.6 * $core_area)}]
-  set core_width [expr {max($row_tables + 3.0 * $channels, min($row_tables + 4.0 * $channels, $core_width))}]
-  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-  set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+  set core_area   [expr {$cell_area / 0.5 + $macro_area}]
+  set core_height [expr {round(sqrt($core_area / 1.6) / $macro_step) * $macro_step}]
+  set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 }
 
 set margin 1.08
@@ -67,61 +53,118 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, u
   [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 
 # ----------------------------------------------------------------------------
-# Table row
+# Table rows
 # ----------------------------------------------------------------------------
 
-# Read pins lie low on the pin edge and write pins above them, so writes come
-# down the channels from the north band and reads leave to the south. The
-# tables are grouped by lane from west to east: MY puts the pins on the east
-# edge and R0 on the west edge, so each pair faces its channel.
-set channel [expr {($core_width - $row_tables) / $channels}]
-set row_bottom [table_row_bottom $core_bottom $core_height]
-set x $core_left
-set index 0
-foreach table $tables {
-  if {$index % 2 == 0 && $index == [llength $tables] - 1} {
-    set x [expr {$x + $channel}]
-    set orientation R0
-  } elseif {$index % 2 == 0} {
-    set orientation MY
-  } else {
-    set x [expr {$x + $channel}]
-    set orientation R0
+# Tables are grouped by lane from their names. The first half of the lanes
+# forms the upper row and the rest the lower row, each west to east.
+lassign [master_size fakeregfile_128x64] table_width table_height
+set lanes [dict create]
+foreach table [get_cells -filter "ref_name == fakeregfile_128x64" *] {
+  set name [get_full_name $table]
+  if {![regexp {u_lane\[(\d+)\].*gen_table\[(\d+)\]} $name -> lane copy]} {
+    error "floorplan: no lane in the table name $name"
   }
-  place_macro -macro_name $table -location [list [format %.3f $x] $row_bottom] -orientation $orientation
-  set x [expr {$x + $table_width}]
-  incr index
+  dict set lanes $lane $copy $name
+}
+set lane_count [dict size $lanes]
+set row_lanes  [expr {($lane_count + 1) / 2}]
+
+# Each lane stands as [T0 | channel | T1 T2 | gap]: T0 and T1 face each
+# other across the channel, and T2 faces the gap that holds the lane's own
+# logic. A side strip holds a pass-through stage column and the tables' halo.
+set side_strip [expr {[pass_column_width] + [lindex $row_halo 0]}]
+set lane_width [expr {($core_width - 2 * $side_strip) / $row_lanes}]
+set gap [expr {$lane_width - 3 * $table_width - $channel_width}]
+
+# The lower row's read pins lie at the bottom of the pin edge, toward the
+# south band, and its write pins face the pair unit above. The upper row is
+# flipped about x, so that its writes come from the pair unit below and its
+# reads leave to the north band. The bands take about 10 um (sequencer,
+# ratio unit, result queue, registers) and 11 um (pair unit); the north band
+# keeps the rest for the input and the store. place_macro puts each pin
+# edge on the M4 tracks.
+set south_band  10.0
+set middle_band 11.0
+set row_l_bottom [expr {$core_bottom + $south_band}]
+set row_u_bottom [expr {$row_l_bottom + $table_height + $middle_band}]
+set orientations {
+  lower {MY R0 MY}
+  upper {R180 MX R180}
 }
 
-puts [format "table row: %d tables, %d channels of %.3f um, from y %.3f to %.3f" \
-  [llength $tables] $channels $channel $row_bottom [expr {$row_bottom + $table_height}]]
+# Macro pins are M4 stubs 24 nm wide at the pin edge, and the macros' M4
+# supply bars end 24 nm further in. A via dropped on a pin from an M5 track
+# that crosses the pin reaches past it toward a bar and breaks the spacing.
+# Each macro therefore stands so that an M5 track (offset 12 nm, pitch
+# 48 nm) runs 12 nm outside its pin edge: a via there covers the outer half
+# of the pin, and the next track lies over the bars, where no via fits. M3 is
+# obstructed over the macros and gives no such via.
+proc on_pin_tracks {x master orientation {round round}} {
+  set width [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]
+  set edge [expr {$orientation in {R0 MX} ? 0.0 : $width}]
+  set outside [expr {$orientation in {R0 MX} ? -0.012 : 0.012}]
+  set track [expr {$x + $edge + $outside}]
+  expr {[tcl::mathfunc::$round [expr {($track - 0.012) / 0.048}]] * 0.048 + 0.012 - $outside - $edge}
+}
+
+# Tables side by side keep a gap of at least the spacing of M1 to M3 between
+# their obstructions, or abut exactly.
+set macro_spacing 0.036
+
+dict for {lane copies} $lanes {
+  set slot [expr {$lane % $row_lanes}]
+  set row [expr {$lane < $row_lanes ? "upper" : "lower"}]
+  set y [expr {$row eq "upper" ? $row_u_bottom : $row_l_bottom}]
+  set left [expr {$side_strip + $core_left + $slot * $lane_width}]
+  lassign [dict get $orientations $row] first second third
+  set t0 [on_pin_tracks $left fakeregfile_128x64 $first]
+  set t1 [on_pin_tracks [expr {$t0 + $table_width + $channel_width}] fakeregfile_128x64 $second]
+  set t2 [on_pin_tracks [expr {$t1 + $table_width + $macro_spacing}] fakeregfile_128x64 $third ceil]
+  foreach copy {0 1 2} x [list $t0 $t1 $t2] orientation [list $first $second $third] {
+    place_macro -macro_name [dict get $copies $copy] -location [list $x $y] -orientation $orientation
+  }
+}
+
+puts [format "table rows: %d lanes, %d a row, lane %.3f um (channel %.3f, gap %.3f), side strips %.3f um" \
+  $lane_count $row_lanes $lane_width $channel_width $gap $side_strip]
+set placed_rows {}
+foreach table [get_cells -filter "ref_name == fakeregfile_128x64" *] {
+  dict set placed_rows [ord::dbu_to_microns [[[sta::sta_to_db_inst $table] getBBox] yMin]] 1
+}
+lassign [lsort -real [dict keys $placed_rows]] lower upper
+puts [format "table rows: lower from y %.3f, upper from y %.3f; bands south %.3f, middle %.3f, north %.3f um" \
+  $lower $upper [expr {$lower - $core_bottom}] [expr {$upper - $lower - $table_height}] \
+  [expr {$core_top - $upper - $table_height}]]
 
 # ----------------------------------------------------------------------------
 # Store banks
 # ----------------------------------------------------------------------------
 
-# Two columns back to back in the middle of the north band, with the pins
-# facing out to the loader and input logic on either side.
-set bank_left [expr {round(($core_left + $core_right) / 2.0 / $site_width) * $site_width - $bank_width}]
-set bank_bottom [expr {floor(($core_top - 2 * $bank_height) / $macro_step) * $macro_step}]
-set index 0
-foreach bank $banks {
-  set column [expr {$index % 2}]
-  set level  [expr {$index / 2}]
-  place_macro -macro_name $bank \
-    -location [list [format %.3f [expr {$bank_left + $column * $bank_width}]] [expr {$bank_bottom + $level * $bank_height}]] \
-    -orientation [expr {$column == 0 ? "R0" : "MY"}]
-  incr index
+# Flush with the north edge of the core, so that no short row is left above
+# them, and centred under the stream pins. Each pair faces a gap that holds
+# its part of the store logic.
+set banks [lsort -dictionary [names [get_cells -filter "ref_name == fakeram7_64x28" *]]]
+lassign [master_size fakeram7_64x28] bank_width bank_height
+set bank_gap   [expr {3 * $macro_step}]
+set pair_gap   [expr {6 * $macro_step}]
+set bank_span  [expr {4 * $bank_width + 2 * $bank_gap + $pair_gap}]
+set bank_left  [expr {($core_left + $core_right - $bank_span) / 2.0}]
+set m4_pitch   0.048
+set bank_y     [expr {floor(($core_top - $bank_height) / $m4_pitch) * $m4_pitch}]
+set offsets [list 0 [expr {$bank_width + $bank_gap}] \
+  [expr {2 * $bank_width + $bank_gap + $pair_gap}] [expr {3 * $bank_width + 2 * $bank_gap + $pair_gap}]]
+foreach bank $banks offset $offsets orientation {MY R0 MY R0} {
+  set x [on_pin_tracks [expr {$bank_left + $offset}] fakeram7_64x28 $orientation]
+  place_macro -macro_name $bank -location [list $x $bank_y] -orientation $orientation
 }
 
 # ----------------------------------------------------------------------------
 # Halos
 # ----------------------------------------------------------------------------
 
-# Row pieces under 14 um, the channels among them, would get no tap, so they
-# are left to routing.
 cut_rows -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1] -row_min_width 14
+  -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1] -row_min_width $row_min_width
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -61,35 +61,16 @@ proc centred {count pitch} {
 # Pass-through bus, west in and east out
 # ----------------------------------------------------------------------------
 
-# The bus pins stand beside the north and south bands only, since the table
-# row reaches both side edges. Bit i leaves east at the height at which it
-# entered west.
-lassign [master_size fakeregfile_128x64] table_width table_height
-set row_bottom [table_row_bottom $pin_bottom [expr {$pin_top - $pin_bottom}]]
-set row_top    [expr {$row_bottom + $table_height}]
-set keep_off   2.16
-set spans [list \
-  [list [expr {$pin_bottom + $keep_off}] [expr {$row_bottom - $keep_off}]] \
-  [list [expr {$row_top + $keep_off}] [expr {$pin_top - $keep_off}]]]
-
+# The bus is spread evenly over the whole height of both side edges, and
+# bit i leaves east at the height at which it entered west.
+set keep_off 2.16
 set pass_in  [bits {pass_in*}]
 set pass_out [bits {pass_out*}]
-set length 0.0
-foreach span $spans {
-  set length [expr {$length + [lindex $span 1] - [lindex $span 0]}]
-}
-
-# Each band gets its share of the bits, evenly spaced
+set low   [expr {$pin_bottom + $keep_off}]
+set pitch [expr {($pin_top - $keep_off - $low) / [llength $pass_in]}]
 set heights {}
-set left [llength $pass_in]
-foreach span $spans {
-  lassign $span low high
-  set count [expr {$span eq [lindex $spans end] ? $left : round([llength $pass_in] * ($high - $low) / $length)}]
-  set pitch [expr {($high - $low) / $count}]
-  for {set index 0} {$index < $count} {incr index} {
-    lappend heights [on_track [expr {$low + ($index + 0.5) * $pitch}]]
-  }
-  set left [expr {$left - $count}]
+for {set index 0} {$index < [llength $pass_in]} {incr index} {
+  lappend heights [on_track [expr {$low + ($index + 0.5) * $pitch}]]
 }
 place_row $pass_in  M4 west $heights
 place_row $pass_out M4 east $heights

@@ -26,4 +26,5 @@ write_stage 6_detail
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+set report_stage detail
 source [file join [file dirname [info script]] report.tcl]

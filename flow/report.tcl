@@ -1,9 +1,11 @@
 # ============================================================================
-# report.tcl  Placed timing by unit and pass-bus distances
+# report.tcl  Stage timing by unit and pass-bus distances
 # ============================================================================
 
+# Sourced by a stage with report_stage set; its files begin with that name.
 set reports $::env(REPORT_DIR)
 file mkdir $reports
+set prefix $reports/${report_stage}_
 
 proc pin_unit {pin} {
   if {[get_property $pin is_port]} {
@@ -27,6 +29,9 @@ set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -36,18 +41,20 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
-set summary [open $reports/timing_summary.txt w]
-puts $summary [format "core %.3f x %.3f um, cells %.1f um2, utilization %.1f%% outside the macros" \
+set summary [open ${prefix}timing_summary.txt w]
+puts $summary [format "core %.3f x %.3f um, cells and taps %.1f um2, utilization %.1f%% outside the macros" \
   [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] $cell_area \
   [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
-puts $summary [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
-puts $summary [format "failing setup endpoints %d" \
-  [llength [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0]]]
+puts $summary [format "setup SS WNS %.1f ps, TNS %.1f ps; hold FF WNS %.1f ps, TNS %.1f ps; hold SS WNS %.1f ps" \
+  [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
+  [worst_slack -min -scene fast] [total_negative_slack -min -scene fast] [worst_slack -min -scene slow]]
+puts $summary [format "failing setup endpoints %d, failing hold endpoints %d" \
+  [llength [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0]] \
+  [llength [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 0]]]
 close $summary
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-  > $reports/timing_paths.txt
+  > ${prefix}timing_paths.txt
 
 # ----------------------------------------------------------------------------
 # Worst endpoints by the units that their paths pass
@@ -76,7 +83,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 5000 -sort_by_s
     [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
 }
 
-set table [open $reports/timing_units.txt w]
+set table [open ${prefix}timing_units.txt w]
 puts $table [format "Endpoints with under %.1f ps of slack, by start and end unit" $near]
 puts $table ""
 puts $table [format "%8s %6s  %-24s %-24s %s" slack ends from to "worst path"]
@@ -100,7 +107,7 @@ proc pin_distance {cell port} {
   ord::dbu_to_microns [expr {$dx + $dy}]
 }
 
-set distances [open $reports/pass_distance.txt w]
+set distances [open ${prefix}pass_distance.txt w]
 foreach {stage port} {stage1_q pass_in stage2_q pass_out} {
   set worst 0.0
   set worst_cell ""
@@ -128,7 +135,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr placed
   }
 }
-set shares [open $reports/flavours.txt w]
+set shares [open ${prefix}flavours.txt w]
 dict for {flavour count} $flavours {
   puts $shares [format "%-4s %8d cells %6.1f%%" $flavour $count [expr {100.0 * $count / $placed}]]
 }

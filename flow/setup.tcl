@@ -1,5 +1,5 @@
 # ============================================================================
-# setup.tcl  Libraries, corner and wire models of the flow
+# setup.tcl  Libraries, corners and wire models of the flow
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
@@ -9,10 +9,23 @@ set_thread_count $::env(THREADS)
 # Settings that the hooks of the layout tool may extend
 set repair_design_options {}
 set global_placement_options {}
+set clock_tree_options {}
+set hold_repair_options {}
+
+# Check and mending of the detailed routes, which the hooks give for the
+# tool at hand. Without a check a routed stage fails.
+proc check_routing {file} {
+  error "no check of the detailed routes is defined for this layout tool"
+}
+proc mend_routing {} {}
 
 # ----------------------------------------------------------------------------
-# Libraries at the SS corner
+# Libraries at the SS and FF corners
 # ----------------------------------------------------------------------------
+
+# Setup is repaired at the slow corner and hold at the fast one. The macros
+# have a typical view only, which serves both corners.
+define_corners slow fast
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour $::env(VT_FLAVOURS) {
@@ -22,13 +35,20 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeram7_64x28.lef
 
 foreach flavour $::env(VT_FLAVOURS) {
+  set slow_files {}
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz]
+    lappend slow_files [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz]
   }
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_*.lib]
+  lappend slow_files [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_*.lib]
+  foreach file $slow_files {
+    read_liberty -corner slow $file
+    read_liberty -corner fast [string map {_SS_ _FF_} $file]
+  }
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x28.lib
+foreach macro {fakeregfile_128x64 fakeram7_64x28} {
+  read_liberty -corner slow $platform/lib/NLDM/$macro.lib
+  read_liberty -corner fast $platform/lib/NLDM/$macro.lib
+}
 
 set_dont_use $::env(DONT_USE)
 
@@ -40,10 +60,16 @@ if {[info exists ::env(FLOW_HOOKS)]} {
 # Stages
 # ----------------------------------------------------------------------------
 
-proc read_stage {name} {
+# Clock wires are estimated on M5, where the tree is routed, instead of the
+# platform's average of all layers, which is twice as resistive. Stages
+# behind the tree read the constraints with it built, so that port delays
+# count from the mean clock arrival.
+proc read_stage {name {clock_tree_built 0} {sdc ""}} {
   read_db $::flow_dir/$name.odb
-  read_sdc $::env(FUNC_SDC)
   source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built $clock_tree_built
+  read_sdc [expr {$sdc eq "" ? $::env(FUNC_SDC) : $sdc}]
 }
 
 proc write_stage {name} {
@@ -55,18 +81,36 @@ proc write_stage {name} {
 # Floorplan figures shared by the floorplan and the pins
 # ----------------------------------------------------------------------------
 
-# Macro places are kept on a 2.16 um step, which is eight rows and 45 tracks
-# of M4, so that the macros' M4 pins stay on track.
+# Outline and gaps between macros go in steps of 2.16 um, eight rows and 45
+# tracks of M4.
 set macro_step 2.16
 
 # Rows stop this far from every macro (x, y). The macro grids keep the core
 # straps 1.08 um away, so the last rail beside a macro still meets a strap.
 set row_halo {1.08 1.35}
 
-# The lower edge of the table row lies at about 46% of the core height.
-proc table_row_bottom {core_bottom core_height} {
-  set step $::macro_step
-  expr {round(($core_bottom + 0.46 * $core_height) / $step) * $step}
+# Channels between facing tables are 3.5 um wide and left to routing: less
+# the halos, their row pieces are 1.34 um wide. Row pieces under 2.16 um are
+# cut, and every wider one keeps its rows, the side strips' 2.4 um pieces
+# beside the tables among them. tapcell puts a tap at both ends of every
+# piece and every 25 um along it, so each cell lies within the 30 um of a
+# tap that the kit's rule allows, along both of its wells.
+set channel_width 3.5
+set row_min_width 2.16
+
+# A pass-through stage column is as wide as its registers need at half
+# density over the core's height, counted with their scan twins.
+proc pass_column_width {} {
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach cell [get_cells u_pass.stage1_q*] {
+    set master [get_property $cell ref_name]
+    regsub {^DFF([HL])QNx} $master {SDF\1x} master
+    lassign [master_size $master] width height
+    set area [expr {$area + $width * $height}]
+  }
+  set height [ord::dbu_to_microns [[$block getCoreArea] dy]]
+  expr {ceil($area / 0.5 / $height / 0.054) * 0.054}
 }
 
 proc names {objects} {
@@ -81,6 +125,31 @@ proc unit_of {name} {
     return $unit
   }
   return ""
+}
+
+# Markers that the router's checker finds on the routed design, written to
+# a file, and their count
+proc markers {file} {
+  check_routing $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  regexp -all {violation type} $text
+}
+
+# Parasitics of the routed wires for the timer, kept beside the stage
+proc extract_stage {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::flow_dir/$name.spef
+  read_spef $::flow_dir/$name.spef
+}
+
+proc fillers {} {
+  set masters {}
+  foreach flavour $::env(VT_FLAVOURS) {
+    lappend masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  return $masters
 }
 
 proc master_size {name} {
