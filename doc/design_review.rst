@@ -41,7 +41,7 @@ it. A covering run that has not been made yet is marked planned.
        whole of both edges.
      - CI floorplan check of pin sides, table rows and orientations, passed on
        the two-row layout with 9 um side strips. Global route of run r03 with
-       the narrowed strips (planned).
+       the narrowed strips (r03).
    * - R2
      - With the row centred, the south band (4,990 um2) must hold 30,700 of
        43,500 estimated cells, about 3,900 um2 or 78%, while the north band
@@ -51,7 +51,7 @@ it. A covering run that has not been made yet is marked planned.
        tables and the band its reads leave to, the pair unit in the middle
        band, input and store in the north band and the other units in the
        south band. The split by region was reviewed again (F1, F2).
-     - Density map and layout picture of run r03 (planned).
+     - Density map and layout picture of run r03.
    * - R3
      - A 16-constituent jet is followed 112 cycles after its header by a
        3-constituent jet. The second waits for the lanes and leaves 223 cycles
@@ -64,7 +64,7 @@ it. A covering run that has not been made yet is marked planned.
        queued, and the bound does not apply to them.
      - Bench latency run with every size from 0 to 16 and the case of 16
        followed by 3, with the goal on ``bench_result_latency_cycles``
-       (planned).
+       (r04, 193 cycles at the rated spacing).
    * - R4
      - At 560 / 5 = 112 triples per lane, starting the next jet only after
        the lanes finish, with a swap of 2 cycles, gives an interval of 114.
@@ -73,7 +73,7 @@ it. A covering run that has not been made yet is marked planned.
        wrap with the buffer bit toggled in the same cycle, and E3 is handed
        over in the clearing cycle.
      - Bench workload run, which asserts a lane read in every cycle, with the
-       goal on ``bench_jet_interval_cycles`` (planned).
+       goal on ``bench_jet_interval_cycles`` (r04, 94 cycles).
    * - R5
      - The clock-gate enables are 0 during reset. A lane or the ratio unit
        that starts with a valid flag at 1 keeps it, and ``result_valid`` rises
@@ -81,7 +81,7 @@ it. A covering run that has not been made yet is marked planned.
      - high
      - Every clock gate is held open while its domain's synchronized reset is
        asserted.
-     - Four-state reset simulation and bench core_reset run (planned).
+     - Four-state reset check and bench core_reset run (r04), gate-level runs from random starts (r05).
    * - R6
      - Sign-off adds the specified 1.5 and 0.5 mW to each macro's Liberty
        power, a placeholder of 1.345 pJ per clock edge (about 2.85 mW per
@@ -94,8 +94,8 @@ it. A covering run that has not been made yet is marked planned.
        the specified power, and the view stays typical-only so that the 10%
        derate still applies. The grid is derived from 84 to 99 mA at six
        lanes.
-     - IR run on the trial placement (planned). Sign-off power and IR checks
-       on the first routed layout (planned).
+     - Sign-off power and IR checks on the routed layout (r03, 1.26%). No IR
+       run was made on the trial placement.
    * - R7
      - Fixed slices of 112 triples leave triples 448 to 559 undone at four
        lanes and invent triples 560 to 671 at six. Four lanes give an interval
@@ -107,7 +107,7 @@ it. A covering run that has not been made yet is marked planned.
        cycles, and the interval is 94. Six lanes need two table rows (R1), and
        the goals are restated (F4).
      - First synthesis record (r01). Bench workload, latency and model runs
-       at six lanes (planned).
+       at six lanes (r04).
    * - R8
      - The core performs a write and raises its acknowledge level, then
        ``rst_n`` falls. Depending on clock phase, ``reg_ack`` rises during the
@@ -117,8 +117,7 @@ it. A covering run that has not been made yet is marked planned.
        set, ``reg_ack`` stays low and the request waits, and the request is
        performed once after the reset ends.
      - Bench core_reset run (reset during a write, access in the first cycle
-       after) and reg_reset run (access in the first cycle after), both
-       planned.
+       after) and reg_reset run (access in the first cycle after), r04.
    * - R9
      - 943 less 30, 100 and 35 leaves 778 ps but omits the 5% derate. With it
        a stage keeps about 720 ps, stage 2 to the east pins 338 ps (not 400)
@@ -126,7 +125,7 @@ it. A covering run that has not been made yet is marked planned.
      - medium
      - Every stage and port budget was derived again from the SS views.
      - Placed timing at SS in the trial placement run, within 5% of the
-       period (planned).
+       period (r02, +42.7 ps; routed r03, +25.3 ps).
    * - R10
      - The locked size figure (``cells = 92000``) lets the size check pass a
        synthesized netlist of 138,000 cells.
@@ -136,14 +135,14 @@ it. A covering run that has not been made yet is marked planned.
        from the synthesized netlist at RTL freeze, so the netlist fits it by
        construction. The target of 46,000 cells is met by the choice of
        ``LANES`` and tracked by the project's own count.
-     - First synthesis record and the README's table of targets (planned).
+     - First synthesis record (r01) and the README's table of targets.
    * - S1
      - A core reset during a register read clears the core's read-data
        register, and the read can then be acknowledged with cleared data.
      - medium
      - The core read-data register is not reset. After a core reset the core
        performs no access until it has seen the request level low.
-     - Bench core_reset run with a core reset during a read (planned).
+     - Bench core_reset run with a core reset during a read (r04).
    * - S2
      - Writing ``DR2_CUT`` while jets are in flight would let one jet's E2 use
        one cut and its E3 another.
@@ -166,7 +165,7 @@ it. A covering run that has not been made yet is marked planned.
        back edges shrink where the macro grid allows. Every region is sized
        against its rows with about 25% kept for the tree and repair, and the
        placement-row utilization of each region is reported.
-     - Floorplan report of run r03 onward (planned). CI floorplan check of
+     - Floorplan report of run r03. CI floorplan check of
        placed density.
    * - F2
      - Units scatter. Most of the pair unit lands outside the middle band and
@@ -178,7 +177,7 @@ it. A covering run that has not been made yet is marked planned.
        l to the gap that its copy 2 faces and the adjacent band, input and
        store to the north band, and the sequencer, ratio unit, result queue
        and registers to the south band.
-     - Density map of run r03 before the clock tree (planned).
+     - Density map of run r03 before the clock tree.
    * - F3
      - With the side strips at about 3.5 um, their row pieces beside the table
        rows are about 2.4 um wide. A minimum row width above that for row
@@ -187,7 +186,7 @@ it. A covering run that has not been made yet is marked planned.
      - The minimum row width for row cutting and tap insertion is set to
        2.4 um or less, and the rule is stated in the flow.
      - Tap check of the power step, which stops the flow when a row has no
-       tap. Run r03 (planned).
+       tap. Run r03.
    * - F4
      - The locked goals are the specification's five-lane figures, an
        interval of 112 and a latency of 220. At six lanes a design whose
@@ -196,6 +195,6 @@ it. A covering run that has not been made yet is marked planned.
      - The sign-off configuration adds goals of 94 cycles for the interval and
        202 for the latency, and the bench takes the six-lane limits.
      - Sign-off goals of the base configuration. Bench workload and latency
-       runs at six lanes (planned).
+       runs at six lanes (r04).
 
 The south pin count was corrected from 131 to 130 at the same time.
