@@ -3,7 +3,6 @@
 # ============================================================================
 
 include tools/tools.mk
-include tools/verify.mk
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -249,4 +248,5 @@ signoff: gds $(VIEWS)
 	signoff run signoff/ecf_tile.toml --out build/signoff/ecf_tile
 	$(MAKE) --no-print-directory signoff-checks FINAL_STAGE=11_eco
 
+include tools/verify.mk
 include checks/checks.mk

@@ -232,7 +232,7 @@ ci-flow: global
 
 ci-equivalence: equivalence
 
-ci-early: $(FLOW)/5_global.odb
+ci-early: $(FLOW)/5_global.odb views
 	@mkdir -p $(CI)
 	signoff run signoff/ecf_tile.toml -j $(SIGNOFF_JOBS) --early $(FLOW)/5_global.def --out $(CI)/early > $(CI)/early.log 2>&1 || true
 	@$(call verdict,$(CI)/early.log)
