@@ -74,8 +74,14 @@ The first routed run missed hold in ``shift`` by 118.6 ps on a path from the
 core reset synchronizer's last stage to the scan input of the echo
 synchronizer in the ``reg_clk`` domain, and by 69.5 ps at ``scan_out[0]``. In
 ``shift`` both clocks are one, but the ``clk`` tree is about 200 ps longer
-than the ``reg_clk`` tree. Hold repair now runs in ``shift`` too
-(``flow/hold_shift.tcl``), after the ``func`` repair.
+than the ``reg_clk`` tree. The ``reg_clk`` root now gets nine delay buffers,
+and hold repair also runs under the ``shift`` constraints
+(``flow/hold_shift.tcl``) after the ``func`` repair, with 12 more buffers.
+
+Most tables are clocked 42 to 63 ps ahead of the registers that drive them, as
+planned. The write clocks of the first two tables of the outer lanes arrive 5
+to 9 ps late, because the pair unit's clock gate lies about 60 um away, and
+hold buffers cover those inputs.
 
 The first run's static drop was 3.08% on VSS beside a store bank, above the
 specification's 3%. Sign-off had counted the macros' placeholder internal
@@ -89,8 +95,10 @@ copies of the macro views without their power groups
 ================
 
 The die is 156.978 x 99.360 um and the core 154.818 x 97.200 um (1.59 to 1).
-The layout holds 38,502 placed cells besides fill, 22 macros and 732 hold
-buffers, against the plan's ceiling of 2,000. Clock skew at the registers is
-75.6 ps and the port-register skew 44.1 ps against 47.15 ps. Global route left
-an overflow of 47 tracks near lane 5 and the east stage column before detailed
-routing, which then reached zero markers on its second seed.
+The layout holds 38,502 placed cells besides fill, 22 macros and 744 hold
+buffers (732 after the tree and 12 for shift), against the plan's ceiling of 2,000. Clock skew at the registers is
+75.6 ps and the port-register skew 44.1 ps against 47.15 ps. Global route
+ended with no overflow. Its incremental pass left 47 tracks over the derated
+capacity near lane 5 and the east stage column, and its reroute brought that
+to 8 gcell edges over the derated capacity, all with free tracks. Detailed
+routing then reached zero markers on its second seed.

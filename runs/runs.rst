@@ -16,7 +16,7 @@ Run    Commit    Stage reached    WNS (ps)    TNS     Hold      Overflow   DRC  
 r01    7fd1502   synthesis        n/a         n/a     n/a       n/a        n/a    4,378 (5 l.)  ``r01_first_synthesis.rst``
                                                                                   4,819 (6 l.)
 r02    8c1fc41   detailed place   +42.7       0       +22.4     0 (trial)  n/a    5,072 cells   ``r02_trial_placement.rst``
-r03    124ee8d   GDS, sign-off    +25.3       0       +1.9      47 (GR)    0      5,655 cells   ``r03_routed_six_lanes.rst``
+r03    124ee8d   GDS, sign-off    +25.3       0       +1.9      0          0      5,655 cells   ``r03_routed_six_lanes.rst``
 r04    3b23289   function         n/a         n/a     n/a       n/a        n/a    n/a           ``r04_function_signoff.rst``
 r05    124ee8d   logic, decks     n/a         n/a     n/a       n/a        0      n/a           ``r05_logic_and_decks.rst``
 =====  ========  ===============  ==========  ======  ========  =========  =====  ============  ==============================
