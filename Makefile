@@ -33,9 +33,10 @@ export FUNC_SDC SHIFT_SDC
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* \
                    DHLx* DLLx* DFF*_ASAP7_75t_*L
 
-# The outline is derived from the synthesized area until it is frozen here
-# as "WIDTH HEIGHT" of the core in um.
-CORE_SIZE ?=
+# The outline, frozen at RTL freeze as "WIDTH HEIGHT" of the core in um:
+# the base netlist's cells at 50% of the core less the tables, 1.6 to 1
+# (runs/r06_rtl_freeze.rst). An empty value derives it from synthesis again.
+CORE_SIZE ?= 154.818 97.2
 ifneq ($(strip $(CORE_SIZE)),)
 export CORE_SIZE
 endif
@@ -244,9 +245,15 @@ build/views/%.lib: $(MACRO_LIBS)/%.lib flow/macro_views.py
 
 # The whole sign-off run on the final layout, then the project's own
 # sign-off scripts. A run empties its folder first.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+# Both run whatever the other's result, and either failing fails the target.
 signoff: gds $(VIEWS)
-	signoff run signoff/ecf_tile.toml --out build/signoff/ecf_tile
-	$(MAKE) --no-print-directory signoff-checks FINAL_STAGE=11_eco
+	@status=0; \
+	signoff run signoff/ecf_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ecf_tile || status=1; \
+	$(MAKE) --no-print-directory signoff-checks FINAL_STAGE=11_eco || status=1; \
+	exit $$status
 
 include tools/verify.mk
 include checks/checks.mk

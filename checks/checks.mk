@@ -12,8 +12,8 @@ FAULTS        := $(CI)/faults
 CHECK_DEF     ?= $(FLOW)/5_global.def
 CHECK_NETLIST ?= $(NETLIST)
 
-# Sign-off groups that CI runs on every landing; coverage joins at RTL freeze
-SIGNOFF_ONLY  ?= lock,design,bench,mutants
+# Sign-off groups that CI runs on every landing
+SIGNOFF_ONLY  ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS  ?= $(THREADS)
 
 # $(call own_check,NAME,COMMAND) keeps the whole log and prints the items
