@@ -38,6 +38,17 @@ max    = 94
 figure = "bench_result_latency_cycles"
 max    = 202
 
+# Frozen outline
+[[goal]]
+figure = "die_width_um"
+min    = 156.978
+max    = 156.978
+
+[[goal]]
+figure = "die_height_um"
+min    = 99.36
+max    = 99.36
+
 # ----------------------------------------------------------------------------
 # Faults of the own checks
 # ----------------------------------------------------------------------------
