@@ -9,13 +9,15 @@ ECF Tagger Tile Interface
 stream and returns one 32-bit result per jet, in arrival order, on a second
 valid/ready stream to the trigger-decision block. A request/acknowledge
 register port on its own clock sets the pT-bin edges and the D2 thresholds and
-reads the counters. A 320-bit bus from the preprocessor to the global sorter
-passes through the tile in exactly two ``clk`` cycles.
+reads the counters. In the pileup revision it also sets the C2 thresholds, the
+dR^2 cut and the area table. A 320-bit bus from the preprocessor to the global
+sorter passes through the tile in exactly two ``clk`` cycles.
 
 The arithmetic behind each result is defined in the ECF Tagger Tile
 Specification, section 3, and the reference model follows it bit for bit. The
-figures below are for the base revision with ``LANES`` = 6. Fields that only
-the pileup revision uses are reserved here.
+figures below are for ``LANES`` = 6 and hold for both revisions. Fields and
+registers that only the pileup revision uses are marked as such, and the base
+revision keeps them reserved.
 
 
 2. Ports
@@ -72,7 +74,7 @@ Bits     Field       Meaning
 31       header      1
 30:29    reserved    ignored
 28:24    count       constituents that follow, 0 to 16 valid, 17 to 31 malformed
-23:16    rho         pileup density, unsigned, ignored by the base revision
+23:16    rho         pileup density, unsigned, used only by the pileup revision
 15:8     tag         returned in the result
 7:0      reserved    ignored
 =======  ==========  ===========================================================
@@ -114,21 +116,34 @@ transfers. It cannot go into a single register, because the output register
 must take the next result at the very edge of a transfer, so ``result_ready``
 has to reach its load enable in the same cycle.
 
-The result word holds the fields below.
+The result word holds the fields below. The two revisions differ only in c2
+and c2_pass.
 
-=======  ==========  ===========================================================
-Bits     Field       Base revision
-=======  ==========  ===========================================================
-31:24    tag         the header's tag
-23:14    d2          signed log2(D2) in units of 1/32
-13:4     c2          reserved, 0 (pileup: signed log2(C2) in units of 1/32)
-3        d2_pass     1 when the jet is not empty and d2 is below the
+=======  ==========  ==============================  ==============================
+Bits     Field       Base revision                   Pileup revision
+=======  ==========  ==============================  ==============================
+31:24    tag         the header's tag                as base
+23:14    d2          signed log2(D2) in units of     as base
+                     1/32
+13:4     c2          reserved, 0                     signed log2(C2) in units of
+                                                     1/32, 0 when empty
+3        d2_pass     1 when the jet is not empty     as base
+                     and d2 is below the D2
                      threshold of its pT bin
-2        c2_pass     reserved, 0
-1        empty       1 when E2 or E3 is 0
-0        error       1 when the count was above 16 or the jet was closed early
-                     by a header
-=======  ==========  ===========================================================
+2        c2_pass     reserved, 0                     1 when the jet is not empty
+                                                     and c2 is below the C2
+                                                     threshold of its pT bin
+1        empty       1 when E2 or E3 is 0            as base
+0        error       1 when the count was above 16   as base
+                     or the jet was closed early by
+                     a header
+=======  ==========  ==============================  ==============================
+
+In the pileup revision the pT sum, E2 and E3 are formed from the corrected
+constituent pT, and E2 and E3 only from the pairs and triples within the dR^2
+cut (ECF Tagger Tile Specification, section 3.6). The pT bin, d2, d2_pass and
+empty follow from these. With the pileup registers at their reset values, every
+field but c2 and c2_pass equals that of the base revision.
 
 Latency is counted from the ``clk`` edge that transfers a jet's last beat (its
 last constituent, or its header for a count of 0) to the edge that transfers its
@@ -162,36 +177,40 @@ and the results leave in order once ``result_ready`` rises.
 ===============
 
 ``reg_addr`` is a word address and the data are 32 bits wide. The registers are
-listed below with their reset values.
+listed below with their reset values. Those marked pileup exist only in the
+pileup revision, and the base revision keeps their addresses reserved.
 
-=============  ================  ========  ==============  ==============================================
-Address        Name              Access    Reset           Content
-=============  ================  ========  ==============  ==============================================
-0x00           ``ID``            RO        0xECF00001      block and revision (pileup revision
-                                                           0xECF00002)
-0x01           ``STATUS``        RO        0               [4:0] jets in the store (0 to 16),
-                                                           [8] busy, set while any jet is in the tile
-0x02           ``JET_COUNT``     RO        0               headers accepted, wraps
-0x03           ``RESULT_COUNT``  RO        0               results transferred, wraps
-0x04           ``ERROR_COUNT``   RO        0               [15:0] malformed jets, [31:16] stray
-                                                           constituent beats, each half saturating
-0x08 to 0x0A   ``BIN_EDGE0`` to  RW        200, 400, 800   [13:0] unsigned pT-sum bin edges
+=============  ================  ============  ==============  ==============================================
+Address        Name              Access        Reset           Content
+=============  ================  ============  ==============  ==============================================
+0x00           ``ID``            RO            0xECF00001      block and revision (pileup revision
+                                                               0xECF00002)
+0x01           ``STATUS``        RO            0               [4:0] jets in the store (0 to 16),
+                                                               [8] busy, set while any jet is in the tile
+0x02           ``JET_COUNT``     RO            0               headers accepted, wraps
+0x03           ``RESULT_COUNT``  RO            0               results transferred, wraps
+0x04           ``ERROR_COUNT``   RO            0               [15:0] malformed jets, [31:16] stray
+                                                               constituent beats, each half saturating
+0x08 to 0x0A   ``BIN_EDGE0`` to  RW            200, 400, 800   [13:0] unsigned pT-sum bin edges
                ``BIN_EDGE2``
-0x0C to 0x0F   ``D2_THR0`` to    RW        16 each         [9:0] signed D2 threshold of each bin, in
-               ``D2_THR3``                                 units of d2
-0x10 to 0x13   ``C2_THR0`` to    reserved                  pileup revision
-               ``C2_THR3``
-0x14           ``DR2_CUT``       reserved                  pileup revision, [11:0]
-0x20 to 0x2F   ``AREA0`` to      reserved                  pileup revision, area by eta[7:4]
-               ``AREA15``
-others                           none                      read 0
-=============  ================  ========  ==============  ==============================================
+0x0C to 0x0F   ``D2_THR0`` to    RW            16 each         [9:0] signed D2 threshold of each bin, in
+               ``D2_THR3``                                     units of d2
+0x10 to 0x13   ``C2_THR0`` to    RW, pileup    16 each         [9:0] signed C2 threshold of each bin, in
+               ``C2_THR3``                                     units of c2
+0x14           ``DR2_CUT``       RW, pileup    4095            [11:0] unsigned dR^2 cut in counts squared,
+                                                               compared with w
+0x20 to 0x2F   ``AREA0`` to      RW, pileup    0 each          [7:0] unsigned area of eta band n
+               ``AREA15``                                      (n = eta[7:4]), the correction being
+                                                               (rho x ``AREAn``) >> 6
+others                           none                          read 0
+=============  ================  ============  ==============  ==============================================
 
-Unused bits read 0, so ``D2_THR`` reads back without sign extension. Writes to
-read-only, reserved and unlisted addresses are ignored and still acknowledged,
-and reserved and unlisted addresses read 0. ``JET_COUNT`` counts every accepted
-header, malformed or not, and with ``RESULT_COUNT`` wraps at 2^32. Each half of
-``ERROR_COUNT`` stops at 65,535. Reads have no side effects.
+Unused bits read 0, so ``D2_THR`` and ``C2_THR`` read back without sign
+extension. Writes to read-only, reserved and unlisted addresses are ignored and
+still acknowledged, and reserved and unlisted addresses read 0. ``JET_COUNT``
+counts every accepted header, malformed or not, and with ``RESULT_COUNT`` wraps
+at 2^32. Each half of ``ERROR_COUNT`` stops at 65,535. Reads have no side
+effects.
 
 
 6. Register-port protocol
@@ -309,6 +328,12 @@ three constituents has both error and empty set. A jet with error set gets its
 d2 and d2_pass like any other. Stray beats are counted in
 ``ERROR_COUNT[31:16]`` and are not jets, so ``JET_COUNT`` does not change.
 
+In the pileup revision an empty jet also has c2 = 0 and c2_pass = 0, and a jet
+with error set gets its c2 and c2_pass like any other. Each constituent is
+corrected with the rho of the jet in which it is counted. A jet is also empty
+when the area correction leaves fewer than three constituents with a pT above
+0, or when the dR^2 cut leaves its E2 or E3 at 0.
+
 
 9. Resets
 =========
@@ -343,8 +368,8 @@ rises.
 A reset of the core alone (``rst_n``) has the outcomes below.
 
 * Every core register returns to its reset value. The counters and
-  ``STATUS`` read 0, and the bin edges and thresholds return to their
-  defaults.
+  ``STATUS`` read 0, and the bin edges and thresholds (and in the pileup
+  revision the cut and the area table) return to their defaults.
 * The store and every jet in flight are discarded, and no result is given for
   them. Beats transferred before the core enters reset belong to these jets.
   After the reset the store is empty, and a constituent beat that arrives
@@ -470,5 +495,16 @@ below, or the statement that the order is free.
    * - The pair unit would write a table buffer that the lanes still read.
      - It cannot. The pair unit starts a buffer only after the lanes have
        made their last read of the jet that was last in it.
+   * - A ``C2_THR`` write meets a jet that uses these values (pileup
+       revision).
+     - The order is free, and the jet uses the old or the new value. A jet
+       reads all four C2 thresholds in the same cycle as the bin edges and
+       the D2 thresholds.
+   * - An ``AREA`` write meets constituents in the input (pileup revision).
+     - The order is free, and a constituent is corrected with the old or the
+       new area. To keep every constituent of a jet on one table, write
+       ``AREA`` only while ``STATUS[8]`` (busy) is 0.
    * - A ``DR2_CUT`` write meets a jet entering the pair unit (pileup revision).
-     - The order is free, and the jet uses one cut for both E2 and E3.
+     - The order is free, and the jet uses the old or the new cut for both its
+       E2 and every E3 partial. Every jet that enters the pair unit after
+       ``reg_ack`` uses the new cut.

@@ -296,6 +296,76 @@ D2_THR[bin] in a signed compare. The ratio unit reads all three bin edges and
 all four thresholds in one and the same cycle for a jet. A jet with ERROR set
 gets its d2 and d2_pass like any other.
 
+3.6 Pileup revision
+-------------------
+
+The pileup revision (section 10) corrects each constituent pT for pileup,
+limits the pairs and triples to a programmable dR^2 cut and adds the ratio C2.
+Everything else in sections 3.1 to 3.5 stays as it is. With its new registers
+at their reset values, the pileup revision gives the base revision's result
+word in every field except c2 and c2_pass.
+
+``ecf_input`` subtracts a correction from the pT of every constituent beat. The
+correction is rho, taken from the header of the jet in which the constituent
+is counted, times the area of the constituent's eta band. The band is
+eta[7:4], the top four bits of the eta field read as unsigned, so bands 0 to 7
+cover eta 0 to 127 and bands 8 to 15 cover eta -128 to -1. The quantities are
+listed below.
+
+===========  ================================================  ==============
+Quantity     Definition                                        Range
+===========  ================================================  ==============
+band         eta[7:4], unsigned                                0 to 15
+rho          header bits 23:16, unsigned                       0 to 255
+area         ``AREA0`` to ``AREA15``, chosen by the band       0 to 255
+correction   (rho x area) >> 6                                 0 to 1,016
+pt'          pt - correction when pt > correction, else 0      0 to 1,023
+===========  ================================================  ==============
+
+The product is 8 x 8 bits and the shift truncates. pt' replaces pt everywhere
+after the input: in the pair entries (fields pt_i and pt_j), in E2, in the pT
+sum PT, in the scale r and in the operands a_c, and through PT in the pT bin.
+The rules for malformed sequences are unchanged. A jet whose constituents all
+clip to 0 has PT = 0 and E2 = 0, and a jet with fewer than three non-zero pt'
+has E3 = 0, so both are EMPTY. With every area at its reset value of 0,
+pt' = pt.
+
+``DR2_CUT`` is captured when a jet enters the pair unit and travels with the
+jet's table buffer to the lanes, beside n and r, so E2 and every lane partial
+of one jet use one cut. The accumulate enables become those below, with w the
+saturated 12-bit distance of section 3.1.
+
+=====================  ===================================================
+Accumulate             Enabled when
+=====================  ===================================================
+pair (i, j) in E2      j < n and w_ij <= cut
+triple (i, j, k)       k < n and w_ij <= cut and w_ik <= cut and
+in E3                  w_jk <= cut
+=====================  ===================================================
+
+The cut is ``DR2_CUT[11:0]``, from 0 to 4095. Every w is at most 4095, so the
+reset value 4095 enables every pair and triple, as in the base. The pair unit
+still writes an entry for every pair in the format of section 3.1, and every
+pair and triple keeps its slot, so the interval stays 94 cycles.
+
+C2 = E3 x PT / E2^2 is formed in the ratio unit in the log domain, with the
+same L(), r, EMPTY and bin as D2 (section 3.5).
+
+    Lc = L(E3) + (18 + 3r) x 256 + L(PT) - 2 x L(E2)
+
+Lc is signed and fits 16 bits, as it lies between -15,358 and 23,038. The
+result field is c2 = clamp(Lc >>> 3, -512, 511), an arithmetic shift that
+rounds toward minus infinity, giving a 10-bit signed value in units of 1/32 of
+log2. An EMPTY jet has c2 = 0 and c2_pass = 0. Otherwise the jet passes
+(c2_pass = 1) when c2 is below C2_THR[bin] in a signed compare. The ratio unit
+reads the three bin edges, the four D2 thresholds and the four C2 thresholds in
+one and the same cycle for a jet. A jet with ERROR set gets its c2 and c2_pass
+like any other.
+
+Unlike D2, C2 keeps the unit of one distance (counts squared). Realistic jets
+spread over more than one count, so their c2 is mostly positive, and the C2
+thresholds are set in the same units.
+
 
 4. Latency and interval
 =======================
@@ -804,9 +874,7 @@ units.
   (``AREA0`` to ``AREA15``, chosen by eta[7:4]) from each constituent pT,
   clipped at zero. Rho comes from the header's bits 23:16.
 * Pairs and triples beyond a programmable dR^2 cut (``DR2_CUT``) are zeroed
-  through the existing accumulate enables. A pair is then enabled when j < n
-  and w_ij <= cut, and a triple when k < n and all three of its distances are
-  at most the cut.
+  through the existing accumulate enables.
 * ``ecf_ratio`` adds C2 = E3 x PT / E2^2 with its own thresholds
   (``C2_THR0`` to ``C2_THR3``) and fills the c2 and c2_pass result bits. The ID
   register reads 0xECF00002.
@@ -815,13 +883,10 @@ The base already has what the drop needs at its ports and inside it. That is
 the rho field, which the header queue keeps, the accumulate enables, the
 reserved register addresses and the reserved result bits.
 
-The cut is captured from ``DR2_CUT`` when a jet enters the pair unit and is
-carried with the jet's table buffer to the lanes, so the E2 and E3 of one jet
-always use one cut. A write to ``DR2_CUT`` applies from a later jet. When the
-write meets a jet that is entering the pair unit, the order is free, but that
-jet still uses a single cut. The case of a cut written during traffic is in the
-pileup test plan. The widths and scaling of the area correction and of C2 come
-with the drop and are added to section 3 when it lands.
+Section 3.6 gives the arithmetic of the area correction, the cut and C2, and
+the ECF Tagger Tile Interface gives the new registers, the result bits and the
+outcome of register writes during traffic. The case of a cut written during
+traffic is in the pileup test plan.
 
 The drop adds about 8% of logic, to about 50,000 cells at about 54%
 utilization in the same outline. The outline, pins, clocks and targets stay,

@@ -21,6 +21,10 @@ OPERAND_BITS = 8
 OPERAND_MAX  = 255
 D2_MIN       = -512
 D2_MAX       = 511
+C2_MIN       = -512
+C2_MAX       = 511
+AREA_ENTRIES = 16
+AREA_SHIFT   = 6
 LANES        = 5
 LANES_RANGE  = range(4, 7)
 
@@ -28,10 +32,28 @@ WORD_MASK    = 0xFFFFFFFF
 HALF_MASK    = 0xFFFF
 
 # ----------------------------------------------------------------------------
-# Register reset values
+# Revisions and register map
 # ----------------------------------------------------------------------------
+BASE   = "base"
+PILEUP = "pileup"
+BLOCK_IDS = {BASE: 0xECF00001, PILEUP: 0xECF00002}
+
+ADDRESS_ID           = 0x00
+ADDRESS_STATUS       = 0x01
+ADDRESS_JET_COUNT    = 0x02
+ADDRESS_RESULT_COUNT = 0x03
+ADDRESS_ERROR_COUNT  = 0x04
+ADDRESS_BIN_EDGE0    = 0x08
+ADDRESS_D2_THR0      = 0x0C
+ADDRESS_C2_THR0      = 0x10
+ADDRESS_DR2_CUT      = 0x14
+ADDRESS_AREA0        = 0x20
+
 BIN_EDGES_RESET     = (200, 400, 800)
 D2_THRESHOLDS_RESET = (16, 16, 16, 16)
+C2_THRESHOLDS_RESET = (16, 16, 16, 16)
+DR2_CUT_RESET       = 4095
+AREAS_RESET         = (0,) * AREA_ENTRIES
 
 
 def to_signed(value, width):
@@ -111,17 +133,40 @@ def pair_table(constituents):
     return table
 
 
-def e2_sum(constituents):
+def e2_sum(constituents, cut=W_MAX):
     total = 0
     for j in range(len(constituents)):
         for i in range(j):
             first, second = constituents[i], constituents[j]
-            total += first.pt * second.pt * pair_distance(first, second)
+            distance = pair_distance(first, second)
+            if distance <= cut:
+                total += first.pt * second.pt * distance
     return total
 
 
 def pt_sum(constituents):
     return sum(constituent.pt for constituent in constituents)
+
+
+# ----------------------------------------------------------------------------
+# Area correction
+# ----------------------------------------------------------------------------
+def area_index(eta):
+    return (eta & 0xFF) >> 4
+
+
+def area_correction(rho, area):
+    return (rho * area) >> AREA_SHIFT
+
+
+def corrected_constituent(constituent, rho, areas):
+    correction = area_correction(rho, areas[area_index(constituent.eta)])
+    pt = constituent.pt - correction if constituent.pt > correction else 0
+    return constituent._replace(pt=pt)
+
+
+def corrected_constituents(constituents, rho, areas):
+    return [corrected_constituent(constituent, rho, areas) for constituent in constituents]
 
 
 # ----------------------------------------------------------------------------
@@ -172,7 +217,7 @@ def lane_slices(lanes):
             for lane in range(lanes)]
 
 
-def e3_lane_partials(constituents, lanes=LANES):
+def e3_lane_partials(constituents, lanes=LANES, cut=W_MAX):
     count = len(constituents)
     scale = pt_scale(pt_sum(constituents))
     partials = []
@@ -183,16 +228,18 @@ def e3_lane_partials(constituents, lanes=LANES):
             if k >= count:
                 continue
             first, second, third = constituents[i], constituents[j], constituents[k]
-            partial += triple_term(pair_distance(first, second),
-                                   pair_distance(first, third),
-                                   pair_distance(second, third),
-                                   first.pt, second.pt, third.pt, scale)
+            w_ij = pair_distance(first, second)
+            w_ik = pair_distance(first, third)
+            w_jk = pair_distance(second, third)
+            if max(w_ij, w_ik, w_jk) > cut:
+                continue
+            partial += triple_term(w_ij, w_ik, w_jk, first.pt, second.pt, third.pt, scale)
         partials.append(partial)
     return partials
 
 
-def e3_sum(constituents, lanes=LANES):
-    return sum(e3_lane_partials(constituents, lanes))
+def e3_sum(constituents, lanes=LANES, cut=W_MAX):
+    return sum(e3_lane_partials(constituents, lanes, cut))
 
 
 # ----------------------------------------------------------------------------
@@ -228,13 +275,21 @@ def d2_clamp(log_value):
     return max(D2_MIN, min(D2_MAX, log_value >> 3))
 
 
+def c2_log(e3, pt_total, e2):
+    return log2_table(e3) + d2_offset(pt_total) + log2_table(pt_total) - 2 * log2_table(e2)
+
+
+def c2_clamp(log_value):
+    return max(C2_MIN, min(C2_MAX, log_value >> 3))
+
+
 def pt_bin(pt_total, bin_edges):
     return sum(1 for edge in bin_edges if pt_total >= edge)
 
 
-def result_word(tag, d2, d2_pass, empty, error):
-    return ((tag & 0xFF) << 24) | ((d2 & 0x3FF) << 14) | (int(d2_pass) << 3) \
-        | (int(empty) << 1) | int(error)
+def result_word(tag, d2, d2_pass, empty, error, c2=0, c2_pass=False):
+    return ((tag & 0xFF) << 24) | ((d2 & 0x3FF) << 14) | ((c2 & 0x3FF) << 4) \
+        | (int(d2_pass) << 3) | (int(c2_pass) << 2) | (int(empty) << 1) | int(error)
 
 
 def unpack_result(word):
@@ -252,16 +307,103 @@ def unpack_result(word):
 # ----------------------------------------------------------------------------
 # Registers and counters
 # ----------------------------------------------------------------------------
+class RegisterField(NamedTuple):
+    name: str
+    first: int
+    count: int
+    mask: int
+    pileup_only: bool
+
+
+REGISTER_FIELDS = (
+    RegisterField("bin_edges",     ADDRESS_BIN_EDGE0, 3,            0x3FFF, False),
+    RegisterField("d2_thresholds", ADDRESS_D2_THR0,   4,            0x3FF,  False),
+    RegisterField("c2_thresholds", ADDRESS_C2_THR0,   4,            0x3FF,  True),
+    RegisterField("dr2_cut",       ADDRESS_DR2_CUT,   1,            0xFFF,  True),
+    RegisterField("areas",         ADDRESS_AREA0,     AREA_ENTRIES, 0xFF,   True),
+)
+
+
 @dataclass
 class Registers:
     bin_edges: tuple = BIN_EDGES_RESET
     d2_thresholds: tuple = D2_THRESHOLDS_RESET
+    c2_thresholds: tuple = C2_THRESHOLDS_RESET
+    dr2_cut: int = DR2_CUT_RESET
+    areas: tuple = AREAS_RESET
+    revision: str = BASE
+
+    def pileup(self):
+        return self.revision == PILEUP
 
     def edges(self):
         return tuple(edge & 0x3FFF for edge in self.bin_edges)
 
     def thresholds(self):
         return tuple(to_signed(threshold, 10) for threshold in self.d2_thresholds)
+
+    def c2_limits(self):
+        return tuple(to_signed(threshold, 10) for threshold in self.c2_thresholds)
+
+    # The base revision has no cut and no area table, which gives pt' = pt
+    # and enables every pair.
+    def cut(self):
+        return self.dr2_cut & 0xFFF if self.pileup() else W_MAX
+
+    def area_values(self):
+        if not self.pileup():
+            return AREAS_RESET
+        return tuple(area & 0xFF for area in self.areas)
+
+    # Register port
+    def locate(self, address):
+        for register in REGISTER_FIELDS:
+            if register.first <= address < register.first + register.count:
+                if register.pileup_only and not self.pileup():
+                    return None
+                return register, address - register.first
+        return None
+
+    def write(self, address, data):
+        located = self.locate(address & 0xFF)
+        if located is None:
+            return
+        register, index = located
+        value = data & register.mask
+        if register.count == 1:
+            setattr(self, register.name, value)
+            return
+        values = list(getattr(self, register.name))
+        values[index] = value
+        setattr(self, register.name, tuple(values))
+
+    def read(self, address, counters=None):
+        address &= 0xFF
+        counters = counters or Counters()
+        if address == ADDRESS_ID:
+            return BLOCK_IDS[self.revision]
+        if address == ADDRESS_JET_COUNT:
+            return counters.jet_count
+        if address == ADDRESS_RESULT_COUNT:
+            return counters.result_count
+        if address == ADDRESS_ERROR_COUNT:
+            return counters.error_count()
+
+        # STATUS reads 0 because the model has no timing and sees the tile idle
+        located = self.locate(address)
+        if located is None:
+            return 0
+        register, index = located
+        value = getattr(self, register.name)
+        if register.count > 1:
+            value = value[index]
+        return value & register.mask
+
+
+def apply_writes(registers, writes):
+    for address, data in writes:
+        registers.write(address, data)
+    return registers
 
 
 @dataclass
@@ -314,14 +456,19 @@ class JetResult:
     d2_pass: bool
     empty: bool
     word: int
+    constituents: List[Constituent] = field(default_factory=list)
+    c2_log_value: int = 0
+    c2: int = 0
+    c2_pass: bool = False
 
 
 def evaluate_jet(jet, registers=None, lanes=LANES):
     registers = registers or Registers()
-    constituents = jet.constituents
+    cut = registers.cut()
+    constituents = corrected_constituents(jet.constituents, jet.rho, registers.area_values())
 
-    e2 = e2_sum(constituents)
-    e3 = e3_sum(constituents, lanes)
+    e2 = e2_sum(constituents, cut)
+    e3 = e3_sum(constituents, lanes, cut)
     pt_total = pt_sum(constituents)
     empty = e2 == 0 or e3 == 0
 
@@ -330,8 +477,18 @@ def evaluate_jet(jet, registers=None, lanes=LANES):
     bin_index = pt_bin(pt_total, registers.edges())
     d2_pass = not empty and d2 < registers.thresholds()[bin_index]
 
-    word = result_word(jet.tag, d2, d2_pass, empty, jet.error)
-    return JetResult(jet, e2, e3, pt_total, log_value, d2, bin_index, d2_pass, empty, word)
+    # C2 of the pileup revision
+    c2_log_value = 0
+    c2 = 0
+    c2_pass = False
+    if registers.pileup() and not empty:
+        c2_log_value = c2_log(e3, pt_total, e2)
+        c2 = c2_clamp(c2_log_value)
+        c2_pass = c2 < registers.c2_limits()[bin_index]
+
+    word = result_word(jet.tag, d2, d2_pass, empty, jet.error, c2, c2_pass)
+    return JetResult(jet, e2, e3, pt_total, log_value, d2, bin_index, d2_pass, empty, word,
+                     constituents=constituents, c2_log_value=c2_log_value, c2=c2, c2_pass=c2_pass)
 
 
 # ----------------------------------------------------------------------------
@@ -407,6 +564,27 @@ def format_memory_file(name, description, words, notes=()):
     return "\n".join(lines) + "\n"
 
 
+def read_config_file(path):
+    writes = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("//")[0].strip()
+            if not text:
+                continue
+            address, data = text.split()
+            if len(address) != 2 or len(data) != 8:
+                raise ValueError(f"{path}: expected AA DDDDDDDD, got {text!r}")
+            writes.append((int(address, 16), int(data, 16)))
+    return writes
+
+
+def format_config_file(name, description, writes):
+    rule = "// " + "=" * 76
+    lines = [rule, f"// {name}  {description}", rule]
+    lines += [f"{address & 0xFF:02x} {data & WORD_MASK:08x}" for address, data in writes]
+    return "\n".join(lines) + "\n"
+
+
 # ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
@@ -419,14 +597,20 @@ def describe_result(result):
     fields = unpack_result(result.word)
     return (f"{result.word:08x}  tag {fields['tag']:3d}  n {len(result.jet.constituents):2d}"
             f"  pt {result.pt_total:5d}  bin {result.pt_bin}  d2 {result.d2:4d}"
-            f"  pass {fields['d2_pass']}  empty {fields['empty']}  error {fields['error']}")
+            f"  pass {fields['d2_pass']}  c2 {result.c2:4d}  pass {fields['c2_pass']}"
+            f"  empty {fields['empty']}  error {fields['error']}")
 
 
 def main(arguments=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.ecf_model",
                                      description="Reference model of ecf_tile.")
+    parser.add_argument("--revision", choices=(BASE, PILEUP), default=BASE)
     parser.add_argument("--bin-edges", type=int, nargs=3, default=BIN_EDGES_RESET)
     parser.add_argument("--thresholds", type=int, nargs=4, default=D2_THRESHOLDS_RESET)
+    parser.add_argument("--c2-thresholds", type=int, nargs=4, default=C2_THRESHOLDS_RESET)
+    parser.add_argument("--dr2-cut", type=int, default=DR2_CUT_RESET)
+    parser.add_argument("--areas", type=int, nargs=AREA_ENTRIES, default=AREAS_RESET)
+    parser.add_argument("--config", help="register writes (AA DDDDDDDD) applied after the options")
     parser.add_argument("--lanes", type=int, choices=LANES_RANGE, default=LANES)
     commands = parser.add_subparsers(dest="command", required=True)
 
@@ -437,22 +621,28 @@ def main(arguments=None):
     jet_command = commands.add_parser("jet", help="evaluate one jet given as PT,ETA,PHI")
     jet_command.add_argument("constituents", nargs="*", type=parse_constituent_text)
     jet_command.add_argument("--tag", type=lambda text: int(text, 0), default=0)
+    jet_command.add_argument("--rho", type=lambda text: int(text, 0), default=0)
 
     options = parser.parse_args(arguments)
-    registers = Registers(tuple(options.bin_edges), tuple(options.thresholds))
+    registers = Registers(tuple(options.bin_edges), tuple(options.thresholds),
+                          tuple(options.c2_thresholds), options.dr2_cut, tuple(options.areas),
+                          options.revision)
+    if options.config:
+        apply_writes(registers, read_config_file(options.config))
 
     # Single jet
     if options.command == "jet":
-        jet = Jet(options.tag, 0, len(options.constituents), list(options.constituents))
+        jet = Jet(options.tag, options.rho & 0xFF, len(options.constituents), list(options.constituents))
         if jet.count > MAX_COUNT:
             parser.error("at most 16 constituents")
         result = evaluate_jet(jet, registers, options.lanes)
-        partials = e3_lane_partials(jet.constituents, options.lanes)
+        partials = e3_lane_partials(result.constituents, options.lanes, registers.cut())
+        print(f"pt'       {' '.join(str(constituent.pt) for constituent in result.constituents)}")
         print(f"E2        {result.e2}")
         print(f"E3        {result.e3}  lanes {' '.join(str(part) for part in partials)}")
         print(f"PT        {result.pt_total}  scale {pt_scale(result.pt_total)}")
         print(f"L         E3 {log2_table(result.e3)}  PT {log2_table(result.pt_total)}"
-              f"  E2 {log2_table(result.e2)}  Ld {result.log_value}")
+              f"  E2 {log2_table(result.e2)}  Ld {result.log_value}  Lc {result.c2_log_value}")
         print(f"result    {describe_result(result)}")
         return 0
 

@@ -22,6 +22,23 @@ BEATS_FILE    = "model_beats.hex"
 RESULTS_FILE  = "model_results.hex"
 GENERATOR     = "python3 -m model.gen_cases"
 
+PILEUP_SEED         = 0xECF2
+PILEUP_CONFIG_FILE  = "pileup_config.hex"
+PILEUP_BEATS_FILE   = "pileup_beats.hex"
+PILEUP_RESULTS_FILE = "pileup_results.hex"
+
+# ----------------------------------------------------------------------------
+# Pileup registers
+# ----------------------------------------------------------------------------
+# The area grows toward both ends of eta. AREA8 (eta -128 to -113) is set to
+# 255 so that rho 255 reaches the largest correction, 1016.
+PILEUP_AREAS         = (6, 6, 7, 8, 10, 12, 16, 24, 255, 24, 16, 12, 10, 8, 7, 6)
+PILEUP_DR2_CUT       = 1600
+
+# Each threshold equals the c2 of some jet in its bin, which checks that the
+# compare is strict
+PILEUP_C2_THRESHOLDS = (-8, 120, 143, 136)
+
 
 # ----------------------------------------------------------------------------
 # Realistic jets
@@ -122,8 +139,11 @@ class StreamBuilder:
         self.beats = []
         self.tag = 0
 
-    def header(self, count, reserved=False):
-        rho = self.rng.randrange(256)
+    def draw_rho(self):
+        return self.rng.randrange(256)
+
+    def header(self, count, reserved=False, rho=None):
+        rho = self.draw_rho() if rho is None else rho
         high = self.rng.randrange(4) if reserved else 0
         low = self.rng.randrange(256) if reserved else 0
         self.beats.append(model.header_beat(count, self.tag, rho, high, low))
@@ -134,9 +154,66 @@ class StreamBuilder:
             bits = self.rng.randrange(32) if reserved else 0
             self.beats.append(model.constituent_beat(constituent, bits))
 
-    def jet(self, constituents, count=None, reserved=False):
-        self.header(len(constituents) if count is None else count, reserved)
+    def jet(self, constituents, count=None, reserved=False, rho=None):
+        self.header(len(constituents) if count is None else count, reserved, rho)
         self.constituents(constituents, reserved)
+
+
+class PileupStreamBuilder(StreamBuilder):
+
+    # Mostly moderate rho, with some headers at 0 and some high enough to
+    # clip whole soft jets
+    def draw_rho(self):
+        draw = self.rng.random()
+        if draw < 0.06:
+            return 0
+        if draw < 0.18:
+            return self.rng.randint(100, 255)
+        return min(255, 1 + round(self.rng.expovariate(1.0 / 30.0)))
+
+
+def pileup_special_jets():
+    # rho 255 with AREA8 = 255 takes 1016 from every pT
+    largest = [Constituent(1023, -128, 10), Constituent(1023, -120, 14), Constituent(1023, -114, 12),
+               Constituent(1017, -125, 8), Constituent(1016, -116, 16), Constituent(900, -119, 9)]
+
+    # rho 64 takes exactly AREAn, so a pT equal to it clips to 0 and one above leaves 1
+    boundary = [Constituent(300, 50, 100), Constituent(200, 56, 104), Constituent(150, 60, 97),
+                Constituent(9, 52, 99), Constituent(8, 55, 101), Constituent(7, -3, 102),
+                Constituent(7, -10, 96), Constituent(6, 5, 100)]
+
+    # A soft forward jet loses every constituent (PT = 0)
+    soft_forward = [Constituent(pt, 112 + 3 * rank, 200 + rank) for rank, pt in enumerate((60, 40, 25, 12, 5))]
+
+    # Two constituents survive, so E2 stays and E3 is 0
+    two_left = [Constituent(400, 64, 30), Constituent(300, 70, 36), Constituent(39, 66, 28),
+                Constituent(30, 72, 33), Constituent(20, 68, 31)]
+
+    # Pairs at the cut and one count beyond it
+    at_cut = [Constituent(500, 0, 0), Constituent(400, 40, 0), Constituent(300, 0, 40),
+              Constituent(200, 40, 1), Constituent(100, 20, 0)]
+
+    # Two prongs across the phi wrap, 50 counts apart, keep only their inner pairs
+    prongs = [Constituent(350, -20, 250), Constituent(300, -18, 44), Constituent(200, -22, 252),
+              Constituent(150, -16, 41), Constituent(90, -19, 247), Constituent(60, -21, 46)]
+
+    # Every pair beyond the cut leaves E2 = 0
+    spread = [Constituent(400, 0, 0), Constituent(300, 0, 64), Constituent(200, 64, 0), Constituent(100, 64, 64)]
+
+    return [(largest, 255), (boundary, 64), (soft_forward, 200), (two_left, 255),
+            (at_cut, 0), (prongs, 40), (spread, 30)]
+
+
+def pileup_writes():
+    writes = [(model.ADDRESS_C2_THR0 + index, threshold & model.WORD_MASK)
+              for index, threshold in enumerate(PILEUP_C2_THRESHOLDS)]
+    writes.append((model.ADDRESS_DR2_CUT, PILEUP_DR2_CUT))
+    writes += [(model.ADDRESS_AREA0 + index, area) for index, area in enumerate(PILEUP_AREAS)]
+    return writes
+
+
+def pileup_registers():
+    return model.apply_writes(model.Registers(revision=model.PILEUP), pileup_writes())
 
 
 def malformed_sequences(builder, rng):
@@ -162,9 +239,9 @@ def malformed_sequences(builder, rng):
     builder.jet([])
 
 
-def build_stream(seed=SEED):
+def build_stream(seed=SEED, builder_type=StreamBuilder, extra_specials=()):
     rng = random.Random(seed)
-    builder = StreamBuilder(rng)
+    builder = builder_type(rng)
 
     # A stray beat is the first beat after reset
     builder.constituents(realistic_jet(rng, 1, "core"))
@@ -173,14 +250,15 @@ def build_stream(seed=SEED):
             for size in range(model.MAX_COUNT + 1) for number in range(JETS_PER_SIZE)]
     rng.shuffle(plan)
 
-    specials = special_jets()
+    specials = [(jet, None) for jet in special_jets()] + list(extra_specials)
     special_every = len(plan) // (len(specials) + 1)
     malformed_at = len(plan) // 2
 
     for position, (size, style) in enumerate(plan):
         builder.jet(realistic_jet(rng, size, style), reserved=position % 7 == 3)
         if position % special_every == special_every - 1 and specials:
-            builder.jet(specials.pop(0))
+            constituents, rho = specials.pop(0)
+            builder.jet(constituents, rho=rho)
         if position == malformed_at:
             malformed_sequences(builder, rng)
 
@@ -209,19 +287,38 @@ def case_files(seed=SEED):
     return {BEATS_FILE: beats_text, RESULTS_FILE: results_text}, outcome
 
 
+def pileup_case_files(seed=PILEUP_SEED):
+    beats = build_stream(seed, PileupStreamBuilder, pileup_special_jets())
+    writes = pileup_writes()
+    outcome = model.run_stream(beats, pileup_registers())
+    if outcome.open_jet is not None:
+        raise RuntimeError("stream ends inside a jet")
+
+    counters = outcome.counters
+    notes = [f"JET_COUNT {counters.jet_count:08x}  RESULT_COUNT {counters.result_count:08x}"
+             f"  ERROR_COUNT {counters.error_count():08x} after the stream"]
+    config_text = model.format_config_file(
+        PILEUP_CONFIG_FILE, f"Pileup register writes, generated by {GENERATOR}", writes)
+    beats_text = model.format_memory_file(
+        PILEUP_BEATS_FILE, f"Pileup stream beats, generated by {GENERATOR}", beats)
+    results_text = model.format_memory_file(
+        PILEUP_RESULTS_FILE, f"Pileup expected results, generated by {GENERATOR}", outcome.words(), notes)
+    return {PILEUP_CONFIG_FILE: config_text, PILEUP_BEATS_FILE: beats_text,
+            PILEUP_RESULTS_FILE: results_text}, outcome
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(prog=GENERATOR, description="Write the bench's model cases.")
     parser.add_argument("--folder", type=Path, default=CASES_FOLDER)
     options = parser.parse_args(arguments)
 
-    files, outcome = case_files()
     options.folder.mkdir(parents=True, exist_ok=True)
-    for name, text in files.items():
-        (options.folder / name).write_text(text)
-
-    counters = outcome.counters
-    print(f"{len(outcome.results)} results, JET_COUNT {counters.jet_count},"
-          f" ERROR_COUNT {counters.error_count():08x}")
+    for revision, (files, outcome) in ((model.BASE, case_files()), (model.PILEUP, pileup_case_files())):
+        for name, text in files.items():
+            (options.folder / name).write_text(text)
+        counters = outcome.counters
+        print(f"{revision}: {len(outcome.results)} results, JET_COUNT {counters.jet_count},"
+              f" ERROR_COUNT {counters.error_count():08x}")
     return 0
 
 

@@ -574,5 +574,447 @@ class FloatingPointCrossCheck(unittest.TestCase):
         self.assertLessEqual(percentile(errors, HIGH_PERCENTILE[0]), HIGH_PERCENTILE[1])
 
 
+
+# ----------------------------------------------------------------------------
+# Pileup revision: helpers
+# ----------------------------------------------------------------------------
+def pileup(**fields):
+    return Registers(revision=model.PILEUP, **fields)
+
+
+def evaluate_pileup(constituents, rho=0, tag=0, registers=None):
+    jet = Jet(tag, rho, len(constituents), list(constituents))
+    return model.evaluate_jet(jet, registers or pileup())
+
+
+def areas_with(entries):
+    return tuple(entries.get(index, 0) for index in range(model.AREA_ENTRIES))
+
+
+def low_c2_jet():
+    return [Constituent(300, 0, 0), Constituent(200, 1, 0), Constituent(100, 0, 2)]
+
+
+C2_FIELDS = (0x3FF << 4) | (1 << 2)
+
+
+# ----------------------------------------------------------------------------
+# Pileup revision: reset values give the base results
+# ----------------------------------------------------------------------------
+class PileupAtReset(unittest.TestCase):
+
+    def test_stream_matches_base_but_for_c2(self):
+        for name in (gen_cases.BEATS_FILE, gen_cases.PILEUP_BEATS_FILE):
+            beats = model.read_memory_file(gen_cases.CASES_FOLDER / name)
+            base = model.run_stream(beats)
+            revised = model.run_stream(beats, pileup())
+            self.assertEqual([word & ~C2_FIELDS for word in revised.words()], base.words(), name)
+            self.assertEqual([word & C2_FIELDS for word in base.words()], [0] * len(base.words()))
+            self.assertEqual(revised.counters, base.counters)
+
+            filled = [result for result in revised.results if not result.empty]
+            self.assertTrue(any(result.c2 > 16 for result in filled))
+            self.assertTrue(any(result.c2_pass for result in filled))
+
+    def test_base_ignores_pileup_fields(self):
+        registers = Registers(c2_thresholds=(511,) * 4, dr2_cut=0, areas=(255,) * 16)
+        jet = Jet(1, 255, 3, triangle())
+        self.assertEqual(model.evaluate_jet(jet, registers).word, 0x01FB8008)
+
+
+# ----------------------------------------------------------------------------
+# Pileup revision: area correction
+# ----------------------------------------------------------------------------
+class AreaCorrection(unittest.TestCase):
+
+    def test_index_is_top_of_eta(self):
+        self.assertEqual([model.area_index(eta) for eta in (0, 15, 16, 127, -128, -113, -112, -17, -16, -1)],
+                         [0, 0, 1, 7, 8, 8, 9, 14, 15, 15])
+
+    def test_correction_width(self):
+        self.assertEqual(model.area_correction(255, 255), 1016)
+        self.assertEqual(model.area_correction(64, 10), 10)
+        self.assertEqual(model.area_correction(3, 21), 0)
+        self.assertEqual(model.area_correction(65, 1), 1)
+        self.assertEqual(model.area_correction(0, 255), 0)
+
+    def test_clips_to_zero(self):
+        areas = areas_with({3: 10, 8: 255})
+        corrected = [model.corrected_constituent(Constituent(pt, 50, 0), 64, areas).pt
+                     for pt in (0, 1, 9, 10, 11, 1023)]
+        self.assertEqual(corrected, [0, 0, 0, 0, 1, 1013])
+        corrected = [model.corrected_constituent(Constituent(pt, -120, 0), 255, areas).pt
+                     for pt in (1023, 1017, 1016, 500)]
+        self.assertEqual(corrected, [7, 1, 0, 0])
+        self.assertEqual(model.corrected_constituent(Constituent(600, 0, 0), 255, areas).pt, 600)
+
+    def test_corrected_pt_reaches_every_sum(self):
+        areas = areas_with({0: 32, 1: 64, 15: 8})
+        result = evaluate_pileup(triangle(), rho=100, registers=pileup(areas=areas))
+        self.assertEqual([constituent.pt for constituent in result.constituents], [750, 300, 188])
+        self.assertEqual(result.pt_total, 1238)
+        self.assertEqual(result.e2, 750 * 300 * 500 + 750 * 188 * 136 + 300 * 188 * 1156)
+        self.assertEqual(result.e3, model.triple_term(500, 136, 1156, 750, 300, 188, 3))
+        self.assertEqual(model.pair_table(result.constituents)[(0, 0)], (500 << 20) | (750 << 10) | 300)
+
+    def test_clipping_makes_jets_empty(self):
+        areas = areas_with({0: 32, 1: 64, 15: 128})
+        result = evaluate_pileup(triangle(), rho=100, tag=3, registers=pileup(areas=areas))
+        self.assertEqual([constituent.pt for constituent in result.constituents], [750, 300, 0])
+        self.assertEqual((result.e2, result.e3, result.pt_total), (750 * 300 * 500, 0, 1050))
+        self.assertTrue(result.empty)
+        self.assertEqual(result.word, 0x03000002)
+
+        result = evaluate_pileup(triangle(), rho=255, tag=4, registers=pileup(areas=(255,) * 16))
+        self.assertEqual((result.e2, result.e3, result.pt_total, result.pt_bin), (0, 0, 0, 0))
+        self.assertEqual(result.word, 0x04000002)
+
+    def test_constituents_use_the_rho_of_their_jet(self):
+        areas = (16,) * 16
+        beats = stream(header(5, 1), beats_of(triangle()),
+                       [model.header_beat(3, 2, rho=128)], beats_of(triangle()),
+                       [model.header_beat(3, 3, rho=64)], beats_of(triangle()))
+        outcome = model.run_stream(beats, pileup(areas=areas))
+        self.assertEqual([[constituent.pt for constituent in result.constituents] for result in outcome.results],
+                         [[800, 400, 200], [768, 368, 168], [784, 384, 184]])
+        self.assertEqual(outcome.results[0].word & 1, 1)
+
+
+# ----------------------------------------------------------------------------
+# Pileup revision: dR^2 cut
+# ----------------------------------------------------------------------------
+def cut_jet():
+    return [Constituent(500, 0, 0), Constituent(400, -4, 0), Constituent(300, 0, 3),
+            Constituent(200, 4, 0), Constituent(100, 0, -3)]
+
+
+class DistanceCut(unittest.TestCase):
+
+    def test_cut_removes_one_pair_and_its_triples(self):
+        jet = cut_jet()
+        distances = {(i, j): model.pair_distance(jet[i], jet[j]) for j in range(5) for i in range(j)}
+        self.assertEqual(sorted(distances.values())[-2:], [36, 64])
+        self.assertEqual(distances[(1, 3)], 64)
+
+        result = evaluate_pileup(jet, registers=pileup(dr2_cut=50))
+        full = evaluate_pileup(jet)
+        self.assertEqual(result.e2, full.e2 - 400 * 200 * 64)
+
+        # (1, 3) is pair ij of (1, 3, 4), ik of (1, 2, 3) and jk of (0, 1, 3)
+        scale = model.pt_scale(model.pt_sum(jet))
+        kept = 0
+        for i, j, k in model.TRIPLE_LIST:
+            if k < 5 and (1, 3) not in ((i, j), (i, k), (j, k)):
+                kept += model.triple_term(distances[(i, j)], distances[(i, k)], distances[(j, k)],
+                                          jet[i].pt, jet[j].pt, jet[k].pt, scale)
+        self.assertEqual(result.e3, kept)
+        self.assertLess(result.e3, full.e3)
+        self.assertFalse(result.empty)
+
+    def test_far_pair_in_each_place(self):
+        near = [Constituent(500, 0, 0), Constituent(400, 3, 0), Constituent(300, 0, 3)]
+        far = Constituent(300, 30, 30)
+        for place in range(3):
+            jet = near[:place] + [far] + near[place + 1:]
+            full = evaluate_pileup(jet)
+            result = evaluate_pileup(jet, registers=pileup(dr2_cut=100))
+            i, j = [pair for pair in ((0, 1), (0, 2), (1, 2)) if place not in pair][0]
+            self.assertGreater(full.e3, 0)
+            self.assertEqual(result.e2, jet[i].pt * jet[j].pt * model.pair_distance(jet[i], jet[j]))
+            self.assertEqual(result.e3, 0, place)
+            self.assertTrue(result.empty)
+
+    def test_cut_is_inclusive(self):
+        jet = [Constituent(500, 0, 0), Constituent(400, 40, 0), Constituent(300, 0, 40),
+               Constituent(200, 40, 1), Constituent(100, 20, 0)]
+        self.assertEqual(model.pair_distance(jet[0], jet[1]), 1600)
+        self.assertEqual(model.pair_distance(jet[0], jet[3]), 1601)
+        kept = evaluate_pileup(jet, registers=pileup(dr2_cut=1600))
+        self.assertEqual(kept.e2, 500 * 400 * 1600 + 500 * 300 * 1600 + 500 * 100 * 400
+                         + 400 * 200 * 1 + 400 * 100 * 400 + 200 * 100 * 401)
+        self.assertEqual(model.e2_sum(jet, 1599), 500 * 100 * 400 + 400 * 200 * 1 + 400 * 100 * 400
+                         + 200 * 100 * 401)
+
+    def test_cut_zero_and_reset(self):
+        grid = grid_jet([1023] * 16)
+        self.assertEqual(evaluate_pileup(grid).word & ~C2_FIELDS, evaluate(grid).word)
+        self.assertEqual(evaluate_pileup(grid, registers=pileup(dr2_cut=4094)).word, 0x00000002)
+        same_place = [Constituent(300, 5, 5), Constituent(200, 5, 5), Constituent(100, 5, 5)]
+        self.assertEqual(model.e2_sum(same_place, 0), 0)
+        self.assertEqual(model.e2_sum(cut_jet(), 0), 0)
+
+    def test_lanes_share_the_cut(self):
+        jet = gen_cases.realistic_jet(random.Random(3), 16, "wide")
+        for cut in (0, 500, 1600, 4094, 4095):
+            totals = {sum(model.e3_lane_partials(jet, lanes, cut)) for lanes in model.LANES_RANGE}
+            self.assertEqual(totals, {model.e3_sum(jet, cut=cut)})
+
+
+# ----------------------------------------------------------------------------
+# Pileup revision: C2 and its decision
+# ----------------------------------------------------------------------------
+class C2Ratio(unittest.TestCase):
+
+    def test_hand_worked(self):
+        self.assertEqual(model.c2_log(37466352, 1400, 274240000), 6438 + 6912 + 2676 - 2 * 7174)
+        self.assertEqual(model.c2_log(37466352, 1400, 274240000), 1678)
+        result = evaluate_pileup(triangle(), tag=0x5A)
+        self.assertEqual((result.c2_log_value, result.c2, result.c2_pass), (1678, 209, False))
+        self.assertEqual(result.word, 0x5AFB8008 | (209 << 4))
+        self.assertEqual(result.word, 0x5AFB8D18)
+
+    def test_negative_c2_rounds_down(self):
+        jet = low_c2_jet()
+        self.assertEqual((model.e2_sum(jet), model.pt_sum(jet), model.pt_scale(600)), (280000, 600, 2))
+        self.assertEqual(model.triple_term(1, 4, 5, 300, 200, 100, 2), (20 * 2929 << 5) >> 18)
+        self.assertEqual(model.e3_sum(jet), 7)
+        self.assertEqual([model.log2_table(7), model.log2_table(600), model.log2_table(280000)], [719, 2363, 4630])
+        result = evaluate_pileup(jet, tag=1)
+        self.assertEqual((result.c2_log_value, result.c2, result.pt_bin), (719 + 6144 + 2363 - 2 * 4630, -5, 2))
+        self.assertEqual(result.c2_log_value, -34)
+        self.assertEqual(model.unpack_result(result.word)["c2"], -5)
+        self.assertEqual(result.word & C2_FIELDS, (1019 << 4) | (1 << 2))
+
+    def test_clamp(self):
+        self.assertEqual(model.c2_clamp(4087), 510)
+        self.assertEqual(model.c2_clamp(4088), 511)
+        self.assertEqual(model.c2_clamp(-4096), -512)
+        self.assertEqual(model.c2_clamp(-4097), -512)
+        self.assertEqual(model.c2_clamp(-1), -1)
+
+        highest = model.c2_log((1 << 40) - 1, 16368, 1)
+        lowest = model.c2_log(1, 1, (1 << 39) - 1)
+        self.assertEqual(highest, 10239 + (18 + 18) * 256 + 3583)
+        self.assertEqual(lowest, 18 * 256 - 2 * 9983)
+        self.assertLess(highest, 1 << 15)
+        self.assertGreaterEqual(lowest, -(1 << 15))
+        self.assertEqual((model.c2_clamp(highest), model.c2_clamp(lowest)), (511, -512))
+
+        for c2 in (511, -512):
+            word = model.result_word(0xFF, -512, True, False, True, c2, True)
+            self.assertEqual(model.unpack_result(word)["c2"], c2)
+            self.assertEqual(model.unpack_result(word)["d2"], -512)
+
+    def test_pass_in_each_bin(self):
+        edges_for_bin = {0: (1401, 1402, 1403), 1: (1400, 1401, 1402), 2: (1, 1400, 1401), 3: (1, 2, 1400)}
+        for bin_index, edges in edges_for_bin.items():
+            for threshold, passes in ((209, False), (210, True)):
+                thresholds = [511 if not passes else -512 & 0x3FF] * 4
+                thresholds[bin_index] = threshold
+                registers = pileup(bin_edges=edges, c2_thresholds=tuple(thresholds))
+                result = evaluate_pileup(triangle(), registers=registers)
+                self.assertEqual((result.pt_bin, result.c2, result.c2_pass), (bin_index, 209, passes))
+                self.assertEqual((result.word >> 2) & 1, int(passes))
+                self.assertEqual(result.d2_pass, True)
+
+    def test_signed_threshold(self):
+        for threshold, passes in ((-5, False), (-4, True), (-512, False), (16, True)):
+            registers = pileup()
+            registers.write(model.ADDRESS_C2_THR0 + 2, threshold & 0xFFFFFFFF)
+            result = evaluate_pileup(low_c2_jet(), registers=registers)
+            self.assertEqual((result.c2, result.c2_pass), (-5, passes), threshold)
+
+    def test_empty_jets_have_no_c2(self):
+        registers = pileup(c2_thresholds=(511,) * 4)
+        for jet in ([Constituent(700, -5, 3)] * 5, triangle()[:2], []):
+            result = evaluate_pileup(jet, registers=registers)
+            self.assertTrue(result.empty)
+            self.assertEqual((result.c2, result.c2_pass), (0, False))
+
+    def test_error_jets_get_c2(self):
+        beats = stream(header(20, 9), beats_of(low_c2_jet()), header(0, 10))
+        outcome = model.run_stream(beats, pileup(c2_thresholds=(511,) * 4))
+        self.assertEqual(outcome.words()[0], 0x09000000 | (7 << 14) | (1 << 3) | (1019 << 4) | (1 << 2) | 1)
+        self.assertEqual(outcome.words()[1], 0x0A000002)
+
+
+# ----------------------------------------------------------------------------
+# Pileup revision: registers
+# ----------------------------------------------------------------------------
+BASE_READS = {0x00: 0xECF00001, 0x08: 200, 0x09: 400, 0x0A: 800,
+              0x0C: 16, 0x0D: 16, 0x0E: 16, 0x0F: 16}
+PILEUP_READS = {**BASE_READS, 0x00: 0xECF00002, 0x10: 16, 0x11: 16, 0x12: 16, 0x13: 16, 0x14: 4095}
+BASE_MASKS = {0x00: 0xECF00001, 0x08: 0x3FFF, 0x09: 0x3FFF, 0x0A: 0x3FFF,
+              0x0C: 0x3FF, 0x0D: 0x3FF, 0x0E: 0x3FF, 0x0F: 0x3FF}
+PILEUP_MASKS = {**BASE_MASKS, 0x00: 0xECF00002, 0x10: 0x3FF, 0x11: 0x3FF, 0x12: 0x3FF, 0x13: 0x3FF,
+                0x14: 0xFFF, **{address: 0xFF for address in range(0x20, 0x30)}}
+
+
+class PileupRegisters(unittest.TestCase):
+
+    def reads(self, registers, counters=None):
+        return {address: registers.read(address, counters) for address in range(256)
+                if registers.read(address, counters)}
+
+    def test_reset_values(self):
+        self.assertEqual(self.reads(Registers()), BASE_READS)
+        self.assertEqual(self.reads(pileup()), PILEUP_READS)
+
+    def test_read_back_masks(self):
+        for registers, masks in ((Registers(), BASE_MASKS), (pileup(), PILEUP_MASKS)):
+            for address in range(256):
+                registers.write(address, 0xFFFFFFFF)
+            self.assertEqual(self.reads(registers), masks)
+            for address in range(256):
+                registers.write(address, 0)
+            self.assertEqual(self.reads(registers), {0x00: masks[0x00]})
+
+    def test_fields_land_in_their_place(self):
+        registers = pileup()
+        for index in range(16):
+            registers.write(model.ADDRESS_AREA0 + index, 0x100 | (index * 16 + 1))
+        registers.write(model.ADDRESS_DR2_CUT, 0x1234)
+        registers.write(model.ADDRESS_C2_THR0 + 1, 0xFFFFFE00)
+        self.assertEqual(registers.area_values(), tuple(index * 16 + 1 for index in range(16)))
+        self.assertEqual(registers.cut(), 0x234)
+        self.assertEqual(registers.c2_limits(), (16, -512, 16, 16))
+        self.assertEqual(registers.read(model.ADDRESS_C2_THR0 + 1), 0x200)
+        self.assertEqual(registers.read(0x30), 0)
+        self.assertEqual(registers.read(0x1F), 0)
+
+    def test_counters_read_in_both_revisions(self):
+        counters = Counters(jet_count=7, result_count=6, malformed_jets=2, stray_beats=3)
+        for registers in (Registers(), pileup()):
+            self.assertEqual([registers.read(address, counters) for address in range(1, 5)],
+                             [0, 7, 6, (3 << 16) | 2])
+
+
+# ----------------------------------------------------------------------------
+# Pileup revision: bench cases
+# ----------------------------------------------------------------------------
+class PileupBenchCases(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        folder = gen_cases.CASES_FOLDER
+        cls.writes = model.read_config_file(folder / gen_cases.PILEUP_CONFIG_FILE)
+        cls.beats = model.read_memory_file(folder / gen_cases.PILEUP_BEATS_FILE)
+        cls.results = model.read_memory_file(folder / gen_cases.PILEUP_RESULTS_FILE)
+        cls.registers = model.apply_writes(pileup(), cls.writes)
+        cls.outcome = model.run_stream(cls.beats, cls.registers)
+
+    def test_committed_cases_are_current(self):
+        files, outcome = gen_cases.pileup_case_files()
+        for name, text in files.items():
+            with open(gen_cases.CASES_FOLDER / name) as handle:
+                self.assertEqual(handle.read(), text, f"{name} is stale, run {gen_cases.GENERATOR}")
+
+    def test_results_follow_from_the_files(self):
+        self.assertEqual(self.outcome.words(), self.results)
+        self.assertEqual(self.registers, gen_cases.pileup_registers())
+        self.assertEqual(len(self.writes), 21)
+        self.assertLess(abs(len(self.results) - 262), 20)
+
+    def test_area_correction_is_covered(self):
+        results = self.outcome.results
+        self.assertGreater(sum(1 for result in results if result.jet.rho), 0.8 * len(results))
+        self.assertIn(0, {result.jet.rho for result in results})
+        self.assertIn(255, {result.jet.rho for result in results})
+        clipped = sum(1 for result in results
+                      for raw, corrected in zip(result.jet.constituents, result.constituents)
+                      if raw.pt and not corrected.pt)
+        self.assertGreater(clipped, 100)
+        emptied = [result for result in results if result.jet.constituents and result.pt_total == 0]
+        self.assertGreaterEqual(len(emptied), 2)
+        self.assertTrue(all(result.empty for result in emptied))
+        areas = self.registers.area_values()
+        corrections = {model.area_correction(result.jet.rho, areas[model.area_index(constituent.eta)])
+                       for result in results for constituent in result.jet.constituents}
+        self.assertIn(1016, corrections)
+
+    def test_cut_is_covered(self):
+        uncut = model.apply_writes(pileup(), self.writes)
+        uncut.dr2_cut = 4095
+        whole = model.run_stream(self.beats, uncut).results
+        e2_changed = sum(1 for cut, full in zip(self.outcome.results, whole) if cut.e2 != full.e2)
+        e3_changed = sum(1 for cut, full in zip(self.outcome.results, whole) if 0 < cut.e3 < full.e3)
+        emptied = sum(1 for cut, full in zip(self.outcome.results, whole) if cut.empty and not full.empty)
+        self.assertGreater(e2_changed, 20)
+        self.assertGreater(e3_changed, 20)
+        self.assertGreater(emptied, 0)
+
+    def test_c2_pass_in_every_bin(self):
+        limits = self.registers.c2_limits()
+        self.assertLess(min(limits), 0)
+        for bin_index in range(4):
+            filled = [result for result in self.outcome.results
+                      if result.pt_bin == bin_index and not result.empty]
+            self.assertEqual({result.c2_pass for result in filled}, {False, True})
+            self.assertIn(limits[bin_index], {result.c2 for result in filled})
+
+    def test_malformed_sequences_are_kept(self):
+        counters = self.outcome.counters
+        self.assertGreater(counters.malformed_jets, 5)
+        self.assertGreater(counters.stray_beats, 2)
+        self.assertFalse(model.is_header(self.beats[0]))
+        sizes = {len(result.jet.constituents) for result in self.outcome.results}
+        self.assertEqual(sizes, set(range(17)))
+
+
+# ----------------------------------------------------------------------------
+# Pileup revision: floating-point cross-check of C2
+# ----------------------------------------------------------------------------
+# Bounds in log2 of C2 against the scaled operands. E3 loses up to 0.002 to
+# the N12 cuts and up to 0.013 to the term floor (E3 >= 2**16). Each table
+# log is 0.0132 low to 0.002 high, so L(E3) + L(PT) - 2 L(E2) is within
+# 0.0304 either way, and the final shift takes up to 0.031 more.
+C2_BOUNDS        = (-0.077, 0.031)
+CROSS_CHECK_JETS = 400
+AREAS_BY_ETA     = (6, 6, 7, 8, 10, 12, 16, 24, 40, 24, 16, 12, 10, 8, 7, 6)
+CUTS             = (4095, 2500, 1600, 900)
+
+
+def float_log_c2(constituents, rho, areas, cut):
+    # Correction, distances and enables are formed here again to stay apart from the model
+    pts = []
+    for constituent in constituents:
+        correction = rho * areas[(constituent.eta % 256) // 16] // 64
+        pts.append(max(constituent.pt - correction, 0))
+    count = len(pts)
+
+    def distance(i, j):
+        delta_phi = (constituents[i].phi - constituents[j].phi + 128) % 256 - 128
+        return min((constituents[i].eta - constituents[j].eta) ** 2 + delta_phi ** 2, 4095)
+
+    enabled = {(i, j): distance(i, j) for j in range(count) for i in range(j) if distance(i, j) <= cut}
+    pt_total = sum(pts)
+    scale = max(0, pt_total.bit_length() - 8)
+    operands = [min(255, math.floor(pt / 2 ** scale + 0.5)) * 2 ** scale for pt in pts]
+
+    e2 = sum(pts[i] * pts[j] * w for (i, j), w in enabled.items())
+    e3 = 0
+    for k in range(count):
+        for j in range(k):
+            for i in range(j):
+                if (i, j) in enabled and (i, k) in enabled and (j, k) in enabled:
+                    e3 += operands[i] * operands[j] * operands[k] \
+                        * enabled[(i, j)] * enabled[(i, k)] * enabled[(j, k)]
+    return math.log2(e3) + math.log2(pt_total) - 2 * math.log2(e2)
+
+
+class C2FloatingPointCrossCheck(unittest.TestCase):
+
+    def test_against_scaled_operands(self):
+        rng = random.Random(23)
+        registers = {cut: pileup(dr2_cut=cut, areas=AREAS_BY_ETA) for cut in CUTS}
+        checked = 0
+        cuts_seen = set()
+        for number in range(CROSS_CHECK_JETS):
+            style = gen_cases.STYLES[number % len(gen_cases.STYLES)]
+            jet = gen_cases.realistic_jet(rng, 3 + number % 14, style)
+            rho = rng.randrange(64)
+            cut = CUTS[number % len(CUTS)]
+            result = evaluate_pileup(jet, rho=rho, registers=registers[cut])
+            if result.empty or result.e3 < SMALLEST_E3:
+                continue
+            error = result.c2 / 32 - float_log_c2(jet, rho, AREAS_BY_ETA, cut)
+            self.assertGreaterEqual(error, C2_BOUNDS[0], (jet, rho, cut))
+            self.assertLessEqual(error, C2_BOUNDS[1], (jet, rho, cut))
+            checked += 1
+            cuts_seen.add(cut)
+        self.assertGreater(checked, 200)
+        self.assertEqual(cuts_seen, set(CUTS))
+
+
 if __name__ == "__main__":
     unittest.main()
