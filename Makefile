@@ -8,15 +8,38 @@ include tools/tools.mk
 # Settings
 # ----------------------------------------------------------------------------
 
-FLOW    := build/flow
+# The pileup revision is built from a copy of the frozen RTL and testbench
+# with the patches of eco/pileup applied, in a flow folder of its own, inside
+# the same outline and pins.
+REVISION ?= base
+PILEUP   := build/pileup
+
+ifeq ($(REVISION),pileup)
+RTL_DIR           := $(PILEUP)/source/rtl
+FLOW              := $(PILEUP)/flow
+PICTURE_STEM      := runs/ecf_tile_pileup
+SIGNOFF_CONFIG    := signoff/ecf_tile_pileup.toml
+CHECK_UTILIZATION := 54
+else ifeq ($(REVISION),base)
+RTL_DIR           := rtl
+FLOW              := build/flow
+PICTURE_STEM      := runs/ecf_tile
+SIGNOFF_CONFIG    := signoff/ecf_tile.toml
+CHECK_UTILIZATION := 50
+else
+$(error REVISION is base or pileup, not $(REVISION))
+endif
+
 REPORTS := $(FLOW)/reports
 LOGS    := $(FLOW)/logs
 
-RTL      := rtl/ecf_pkg.sv $(filter-out rtl/ecf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL       := $(RTL_DIR)/ecf_pkg.sv $(filter-out $(RTL_DIR)/ecf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 FUNC_SDC  := constraints/ecf_tile_func.sdc
 SHIFT_SDC := constraints/ecf_tile_shift.sdc
 FINAL_GDS := $(FLOW)/ecf_tile.gds
-PICTURES  := runs/ecf_tile_layout.png runs/ecf_tile_density.png runs/ecf_tile_congestion.png
+HANDOFF   := $(FLOW)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ecf_tile,.lef .v .spef .gds _slow.lib _fast.lib _func.sdc _shift.sdc)
+PICTURES  := $(PICTURE_STEM)_layout.png $(PICTURE_STEM)_density.png $(PICTURE_STEM)_congestion.png
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS      := 8
@@ -44,8 +67,8 @@ endif
 SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power scan global detail cts groute route fill eco gds pictures clean-flow FORCE
-all: gds pictures
+.PHONY: all synth floorplan power scan global detail cts groute route fill eco gds handoff pictures clean-flow FORCE
+all: gds handoff pictures
 
 synth:     $(NETLIST)
 floorplan: $(FLOW)/2_floorplan.odb
@@ -59,6 +82,7 @@ route:     $(FLOW)/9_route.odb
 fill:      $(FLOW)/10_fill.odb
 eco:       $(FLOW)/11_eco.odb
 gds:       $(FINAL_GDS)
+handoff:   $(HANDOFF_VIEWS)
 pictures:  $(PICTURES)
 
 # ----------------------------------------------------------------------------
@@ -210,6 +234,21 @@ $(FINAL_GDS): $(FLOW)/gds.stamp
 	@grep "^merge_gds:" $(LOGS)/gds.log
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Abstract, netlist without fill and taps, parasitics, constraints, GDS, and
+# a timing view of each corner written in a session of its own
+$(FLOW)/handoff.stamp: $(FLOW)/11_eco.odb $(FINAL_GDS) flow/handoff.tcl $(SHIFT_SDC) $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(HANDOFF_VIEWS) &: $(FLOW)/handoff.stamp
+	$(call run,handoff_slow,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow $(LAYOUT) flow/handoff.tcl)
+	$(call run,handoff_fast,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast $(LAYOUT) flow/handoff.tcl)
+	cp $(FINAL_GDS) $(HANDOFF)/ecf_tile.gds
+	@ls $(HANDOFF_VIEWS)
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
@@ -221,11 +260,11 @@ $(FLOW)/pictures.stamp: $(FLOW)/6_detail.odb $(FLOW)/8_grt.odb $(FLOW)/11_eco.od
 $(PICTURES) &: $(FLOW)/pictures.stamp
 	@mkdir -p runs
 	$(call run,picture_layout,PICTURE_DEF=$(FLOW)/11_eco.def \
-	  PICTURE_LAYOUT=runs/ecf_tile_layout.png $(PICTURE) flow/picture.tcl)
+	  PICTURE_LAYOUT=$(PICTURE_STEM)_layout.png $(PICTURE) flow/picture.tcl)
 	$(call run,picture_density,PICTURE_DEF=$(FLOW)/6_detail.def \
-	  PICTURE_DENSITY=runs/ecf_tile_density.png $(PICTURE) flow/picture.tcl)
+	  PICTURE_DENSITY=$(PICTURE_STEM)_density.png $(PICTURE) flow/picture.tcl)
 	$(call run,picture_congestion,PICTURE_DEF=$(FLOW)/8_grt.def \
-	  PICTURE_CONGESTION=runs/ecf_tile_congestion.png $(PICTURE) flow/picture.tcl)
+	  PICTURE_CONGESTION=$(PICTURE_STEM)_congestion.png $(PICTURE) flow/picture.tcl)
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -249,11 +288,39 @@ build/views/%.lib: $(MACRO_LIBS)/%.lib flow/macro_views.py
 SIGNOFF_FLAGS ?=
 
 # Both run whatever the other's result, and either failing fails the target.
-signoff: gds $(VIEWS)
+signoff: gds handoff $(VIEWS)
 	@status=0; \
-	signoff run signoff/ecf_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ecf_tile || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks FINAL_STAGE=11_eco || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pileup revision
+# ----------------------------------------------------------------------------
+
+# The copy is made again whenever the frozen sources or the patches change.
+PILEUP_PATCHES := eco/pileup/rtl.patch eco/pileup/tb.patch
+PILEUP_INPUTS  := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)) $(PILEUP_PATCHES)
+
+.PHONY: pileup-source pileup pileup-signoff
+pileup-source: $(PILEUP)/source/applied
+
+$(PILEUP)/source.stamp: $(PILEUP_INPUTS) FORCE
+	$(stamp)
+
+$(PILEUP)/source/applied: $(PILEUP)/source.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)
+	for patch in $(PILEUP_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; done
+	touch $@
+
+pileup: pileup-source
+	$(MAKE) --no-print-directory REVISION=pileup all
+
+pileup-signoff: pileup-source
+	$(MAKE) --no-print-directory REVISION=pileup signoff
 
 include tools/verify.mk
 include checks/checks.mk

@@ -6,7 +6,7 @@
 # Settings
 # ----------------------------------------------------------------------------
 
-CI            := build/ci
+CI            := $(if $(filter pileup,$(REVISION)),$(PILEUP)/ci,build/ci)
 CHECKS        := $(CI)/checks
 FAULTS        := $(CI)/faults
 CHECK_DEF     ?= $(FLOW)/5_global.def
@@ -25,7 +25,8 @@ if [ $$status -ne 0 ]; then echo "$(1): failed with $$status, see $(CHECKS)/$(1)
 exit $$status
 endef
 
-floorplan_check = CHECK_DEF=$(1) CHECK_NETLIST=$(CHECK_NETLIST) $(LAYOUT) checks/floorplan.tcl
+floorplan_check = CHECK_DEF=$(1) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_UTILIZATION=$(CHECK_UTILIZATION) \
+                  $(LAYOUT) checks/floorplan.tcl
 slvt_check      = SLVT_INPUT=$(1) $(LAYOUT) checks/slvt_share.tcl
 
 # ----------------------------------------------------------------------------

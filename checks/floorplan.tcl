@@ -42,7 +42,8 @@ proc first_few {names} {
 set aspect_target    1.6
 set aspect_tolerance 0.1
 set placed_limit     65.0
-set netlist_range    {48.0 52.0}
+set netlist_target   [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 50.0}]
+set netlist_range    [list [expr {$netlist_target - 2.0}] [expr {$netlist_target + 2.0}]]
 set chain_count      8
 set wanted_layers    {M1 M7}
 
@@ -85,13 +86,14 @@ item [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] outline \
 set macros {}
 set macro_area 0.0
 set cell_area  0.0
+# Fillers take whatever room is left after routing, so they are not counted
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set area [expr {[um [$box dx]] * [um [$box dy]]}]
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
