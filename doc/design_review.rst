@@ -41,7 +41,8 @@ it. A covering run that has not been made yet is marked planned.
        whole of both edges.
      - CI floorplan check of pin sides, table rows and orientations, passed on
        the two-row layout with 9 um side strips. Global route of run r03 with
-       the narrowed strips (r03).
+       the narrowed strips (r03). Frozen outline with both rows (r06), and the
+       floorplan check on the routed layout in ``make signoff`` (r07).
    * - R2
      - With the row centred, the south band (4,990 um2) must hold 30,700 of
        43,500 estimated cells, about 3,900 um2 or 78%, while the north band
@@ -51,7 +52,9 @@ it. A covering run that has not been made yet is marked planned.
        tables and the band its reads leave to, the pair unit in the middle
        band, input and store in the north band and the other units in the
        south band. The split by region was reviewed again (F1, F2).
-     - Density map and layout picture of run r03.
+     - Density map and layout picture of run r03. Placed density of 59.5%
+       on the routed layout and sign-off's routing check with no violation
+       (r07).
    * - R3
      - A 16-constituent jet is followed 112 cycles after its header by a
        3-constituent jet. The second waits for the lanes and leaves 223 cycles
@@ -81,7 +84,8 @@ it. A covering run that has not been made yet is marked planned.
      - high
      - Every clock gate is held open while its domain's synchronized reset is
        asserted.
-     - Four-state reset check and bench core_reset run (r04), gate-level runs from random starts (r05).
+     - Four-state reset check and bench core_reset run (r04), gate-level
+       runs from random starts (r05), both again in ``make signoff`` (r07).
    * - R6
      - Sign-off adds the specified 1.5 and 0.5 mW to each macro's Liberty
        power, a placeholder of 1.345 pJ per clock edge (about 2.85 mW per
@@ -94,8 +98,9 @@ it. A covering run that has not been made yet is marked planned.
        the specified power, and the view stays typical-only so that the 10%
        derate still applies. The grid is derived from 84 to 99 mA at six
        lanes.
-     - Sign-off power and IR checks on the routed layout (r03, 1.26%). No IR
-       run was made on the trial placement.
+     - Sign-off power and IR checks on the routed layout (r03, 1.26%), and
+       in the whole sign-off run (r07, 47.5 mW with 29.1 mW in the macros,
+       1.26%). No IR run was made on the trial placement.
    * - R7
      - Fixed slices of 112 triples leave triples 448 to 559 undone at four
        lanes and invent triples 560 to 671 at six. Four lanes give an interval
@@ -125,7 +130,8 @@ it. A covering run that has not been made yet is marked planned.
      - medium
      - Every stage and port budget was derived again from the SS views.
      - Placed timing at SS in the trial placement run, within 5% of the
-       period (r02, +42.7 ps; routed r03, +25.3 ps).
+       period (r02, +42.7 ps; routed r03, +25.3 ps). Port budgets and skew in
+       both modes at every corner in the whole sign-off run (r07).
    * - R10
      - The locked size figure (``cells = 92000``) lets the size check pass a
        synthesized netlist of 138,000 cells.

@@ -19,4 +19,6 @@ r02    8c1fc41   detailed place   +42.7       0       +22.4     0 (trial)  n/a  
 r03    124ee8d   GDS, sign-off    +25.3       0       +1.9      0          0      5,655 cells   ``r03_routed_six_lanes.rst``
 r04    3b23289   function         n/a         n/a     n/a       n/a        n/a    n/a           ``r04_function_signoff.rst``
 r05    124ee8d   logic, decks     n/a         n/a     n/a       n/a        0      n/a           ``r05_logic_and_decks.rst``
+r06    480232e   RTL freeze       n/a         n/a     n/a       n/a        n/a    4,819 synth.  ``r06_rtl_freeze.rst``
+r07    0e6ea35   make signoff     +25.3       0       +1.9      0          0      5,658 cells   ``r07_make_signoff.rst``
 =====  ========  ===============  ==========  ======  ========  =========  =====  ============  ==============================

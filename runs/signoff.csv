@@ -1,0 +1,16 @@
+name,figure,value
+ecf_tile,bench_jet_interval_cycles,94
+ecf_tile,bench_result_latency_cycles,193
+ecf_tile,cell_area_um2,5657.81
+ecf_tile,core_area_um2,15048.3
+ecf_tile,die_area_um2,15597.3
+ecf_tile,excepted_endpoints,312
+ecf_tile,exceptions,12
+ecf_tile,hold_slack_ns,0.001869
+ecf_tile,max_delays_ns,10.943
+ecf_tile,period_ns,0.943
+ecf_tile,power_mw,47.5174
+ecf_tile,setup_slack_ns,0.025301
+ecf_tile,synth_cells,34640
+ecf_tile,timed_endpoints,28674
+ecf_tile,wire_length_um,291449
