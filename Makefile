@@ -287,12 +287,36 @@ build/views/%.lib: $(MACRO_LIBS)/%.lib flow/macro_views.py
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Both run whatever the other's result, and either failing fails the target.
-signoff: gds handoff $(VIEWS)
+# One revision: both run whatever the other's result, and either failing
+# fails the target.
+.PHONY: signoff-revision
+signoff-revision: gds handoff $(VIEWS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks FINAL_STAGE=11_eco || status=1; \
+	exit $$status
+
+# Every revision. The base is built first, because the pileup layout is held
+# to its pins and outline, and the two sign-off runs then go side by side.
+REVISION_JOBS ?= 7
+
+signoff: $(VIEWS)
+	@status=0; \
+	$(MAKE) --no-print-directory REVISION=base gds handoff || status=1; \
+	$(MAKE) --no-print-directory pileup-source || status=1; \
+	$(MAKE) --no-print-directory REVISION=pileup gds handoff || status=1; \
+	mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory REVISION=base signoff-revision SIGNOFF_JOBS=$(REVISION_JOBS) \
+	  > build/signoff/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory REVISION=pileup signoff-revision SIGNOFF_JOBS=$(REVISION_JOBS) \
+	  > build/signoff/pileup.log 2>&1 & pileup=$$!; \
+	wait $$base || status=1; \
+	wait $$pileup || status=1; \
+	for revision in base pileup; do \
+	  echo "$$revision:"; \
+	  grep -E "^(SIGNOFF|FAIL|ERROR) |^[a-z]+ +(passed|failed) " build/signoff/$$revision.log; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -320,7 +344,7 @@ pileup: pileup-source
 	$(MAKE) --no-print-directory REVISION=pileup all
 
 pileup-signoff: pileup-source
-	$(MAKE) --no-print-directory REVISION=pileup signoff
+	$(MAKE) --no-print-directory REVISION=pileup signoff-revision
 
 include tools/verify.mk
 include checks/checks.mk

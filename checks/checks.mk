@@ -216,7 +216,7 @@ signoff-checks: $(FLOW)/$(FINAL_STAGE).odb
 verdict = awk '/^(FAIL|ERROR) /{shown = 1; print; next} /^ /{if (shown) print; next} {shown = 0}' $(1); \
           tail -1 $(1); tail -1 $(1) | grep -qE "^SIGNOFF (PASS|PARTIAL) "
 
-.PHONY: ci ci-tools ci-model ci-signoff ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults
+.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults
 ci-tools: tools-present
 
 ci-model:
@@ -228,6 +228,12 @@ ci-signoff:
 	@$(call verdict,$(CI)/signoff.log)
 
 ci-reset: check-reset
+
+# The pileup revision's sources and bench, from the patched copy
+ci-pileup: pileup-source
+	@mkdir -p $(CI)
+	signoff run signoff/ecf_tile_pileup.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI)/pileup > $(CI)/pileup.log 2>&1 || true
+	@$(call verdict,$(CI)/pileup.log)
 
 ci-flow: global
 
@@ -250,7 +256,7 @@ ci-faults: $(FLOW)/5_global.odb check-faults equivalence-fault check-scan-fault 
 
 # The steps after the flow read what it placed, so they are left out when
 # the flow fails, to avoid judging a DEF of an earlier run.
-CI_FIRST := tools model signoff reset flow
+CI_FIRST := tools model signoff pileup reset flow
 CI_AFTER := equivalence early floorplan slvt scan faults
 
 # Each step is a make call of its own on the makefile that ci was run from
