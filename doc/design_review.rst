@@ -155,8 +155,10 @@ it. A covering run that has not been made yet is marked planned.
      - medium
      - None in the base, which does not build the cut. In the pileup revision
        the cut is captured when a jet enters the pair unit and carried with its
-       table buffer, and the rule stands in the specification.
-     - Pileup test plan, case of a cut written during traffic (planned).
+       table buffer to the lanes, and the rule stands in the specification.
+     - Pileup bench's cut_traffic run, in which every result must equal
+       the reference with one cut for both E2 and E3, and the lanes taking the
+       live cut instead of the carried one were caught (r08, r09).
    * - F1
      - At 50% of the core less the macros, the cells fill 68.5% of the
        placement rows before the clock tree and repair, because halos,
@@ -172,7 +174,8 @@ it. A covering run that has not been made yet is marked planned.
        against its rows with about 25% kept for the tree and repair, and the
        placement-row utilization of each region is reported.
      - Floorplan report of run r03. CI floorplan check of
-       placed density.
+       placed density. The pileup revision's regions after global placement
+       (r08, north band 97%, south band 87%).
    * - F2
      - Units scatter. Most of the pair unit lands outside the middle band and
        the store outside the north band, the ratio unit and the sequencer sit

@@ -21,4 +21,7 @@ r04    3b23289   function         n/a         n/a     n/a       n/a        n/a  
 r05    124ee8d   logic, decks     n/a         n/a     n/a       n/a        0      n/a           ``r05_logic_and_decks.rst``
 r06    480232e   RTL freeze       n/a         n/a     n/a       n/a        n/a    4,819 synth.  ``r06_rtl_freeze.rst``
 r07    0e6ea35   make signoff     +25.3       0       +1.9      0          0      5,658 cells   ``r07_make_signoff.rst``
+r08    72b275f   pileup, groups   +22.3       0       +5.0      0          0      6,018 cells   ``r08_pileup_layout.rst``
+r09    da9a442   make signoff,    +25.3       0       +1.9      0          0      5,658 cells   ``r09_make_signoff_both.rst``
+                 both revisions   +22.3 (p.)          +5.0 (p.)                    6,018 (p.)
 =====  ========  ===============  ==========  ======  ========  =========  =====  ============  ==============================

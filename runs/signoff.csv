@@ -14,3 +14,18 @@ ecf_tile,setup_slack_ns,0.025301
 ecf_tile,synth_cells,34640
 ecf_tile,timed_endpoints,28674
 ecf_tile,wire_length_um,291449
+ecf_tile-pileup,bench_jet_interval_cycles,94
+ecf_tile-pileup,bench_result_latency_cycles,193
+ecf_tile-pileup,cell_area_um2,6017.53
+ecf_tile-pileup,core_area_um2,15048.3
+ecf_tile-pileup,die_area_um2,15597.3
+ecf_tile-pileup,excepted_endpoints,676
+ecf_tile-pileup,exceptions,12
+ecf_tile-pileup,hold_slack_ns,0.00496
+ecf_tile-pileup,max_delays_ns,10.943
+ecf_tile-pileup,period_ns,0.943
+ecf_tile-pileup,power_mw,48.2657
+ecf_tile-pileup,setup_slack_ns,0.022253
+ecf_tile-pileup,synth_cells,37037
+ecf_tile-pileup,timed_endpoints,30422
+ecf_tile-pileup,wire_length_um,327225
