@@ -907,30 +907,31 @@ apart, a 16-constituent jet followed by a 3-constituent one among them. It is
 the longest latency seen. The locked goals are the specification's five-lane
 figures, and the sign-off configuration adds the six-lane goals.
 
-The project's own scripts measure the rest. Where no run has measured a figure
-yet, the expected value below is derived in this document and will be replaced
-by the first run that measures it.
+The project's own scripts measure the rest. Each figure below is given as
+measured by the whole sign-off runs of both revisions (run r09 of the run
+records), base first and pileup second.
 
 =================================  ====================  ======================  ==========================
-Figure                             Target                Measured by             Expected now
+Figure                             Target                Measured by             Measured
 =================================  ====================  ======================  ==========================
-``bench_jet_interval_cycles``      at most 94 (locked    workload run            94 (section 2.4)
+``bench_jet_interval_cycles``      at most 94 (locked    workload run            94, 94
                                    112)
-``bench_result_latency_cycles``    at most 202 (locked   latency run             193 (177 and a wait of 16)
+``bench_result_latency_cycles``    at most 202 (locked   latency run             193, 193
                                    220)
-cells of the base netlist          about 46,000          first synthesis         34,640 synthesized, about
-                                                                                 40,000 placed
-utilization, base                  50%                   floorplan check         50%, set by the outline
-utilization, pileup                about 54%             floorplan check         54%
-SLVT share                         at most 32%           cell count script       none in the first
-                                                                                 synthesis
-static IR drop, each rail          at most 21 mV (3%)    sign-off                10 mV (section 8)
-power                              no limit              sign-off                59 to 69 mW
-scan chains                        8 of equal length     shift simulation        8
-unknown control outputs            none after reset      four-state simulation   none
-pins, keep-outs, orientations,     section 7             floorplan check in CI   as section 7
+cells of the netlist               about 46,000, pileup  synthesis               34,640 and 37,037
+                                   about 50,000                                  synthesized, 38,502 and
+                                                                                 41,265 placed
+utilization                        50%, pileup about     floorplan check         50.0%, 53.2%
+                                   54%
+SLVT share                         at most 32%           cell count script       0%, 0%
+static IR drop, each rail          at most 21 mV (3%)    sign-off                8.8 mV, 8.5 mV
+power                              no limit              sign-off                47.5 mW, 48.3 mW
+scan chains                        8 of equal length     shift simulation        8 of 773 to 774 flops,
+                                                                                 8 of 827 to 828 flops
+unknown control outputs            none after reset      four-state simulation   none, none
+pins, keep-outs, orientations,     section 7             floorplan check in CI   as section 7, both
 routing layers
-hold buffers at FF                 under 2,000           routed run              not estimated
+hold buffers at FF                 under 2,000           routed run              744, 728
 =================================  ====================  ======================  ==========================
 
 The IR drop and the power rest on typical-only macro views and stay estimates
