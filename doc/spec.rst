@@ -429,9 +429,8 @@ Four lanes cannot meet 220 cycles even for an idle jet, and their interval of
 140 misses the goal of 112. Six lanes come nearest 46,000 cells and meet both
 goals with room. Their 18 tables and nine channels would make a row of about
 182 um against a core about 155 um wide, so they stand in two rows with the
-pair unit between them (section 7). The locked goals stay the specification's
-five-lane figures, and the sign-off configuration adds the six-lane goals of
-94 and 202 cycles.
+pair unit between them (section 7). The specification's limits hold the
+six-lane goals of 94 and 202 cycles.
 
 
 5. Memories
@@ -537,8 +536,11 @@ at 100 MHz on both clocks with ``scan_en`` high.
 The outline is a rectangle of about 1.6 to 1 with its long side east-west.
 Utilization is the standard-cell area of the synthesized base netlist divided
 by the core area less the macros' area. The outline is set at RTL freeze so
-that this comes to 50%, and it then holds for both revisions. The derivation
-below starts from the first synthesis with six lanes.
+that this comes to 50%, and it then holds for both revisions. The
+specification's limits bound the die at 15,598 um2, the 156.978 x 99.36 um
+die of the frozen outline, and the sign-off configurations also hold its width
+and height. The derivation below starts from the first synthesis with six
+lanes.
 
 ==============================================  ==============
 Quantity                                        Value

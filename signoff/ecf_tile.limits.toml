@@ -4,7 +4,8 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 92000
+# Ceiling on synthesized cells: twice the pileup revision's 37,037
+cells = 74000
 
 [limits]
 ir_drop_pct = 3.0
@@ -91,10 +92,18 @@ load_ff = 4.0
 # Goals
 # ----------------------------------------------------------------------------
 
+# Six lanes: one jet per ceil(560 / 6) cycles, and the five-lane bound of
+# 220 cycles less the 18 cycles of the shorter slice.
 [[goal]]
 figure = "bench_jet_interval_cycles"
-max    = 112
+max    = 94
 
 [[goal]]
 figure = "bench_result_latency_cycles"
-max    = 220
+max    = 202
+
+# Outline frozen at RTL freeze: 156.978 x 99.36 um die, 50% utilization of
+# the base netlist, shared by both revisions.
+[[goal]]
+figure = "die_area_um2"
+max    = 15598

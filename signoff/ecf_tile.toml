@@ -24,21 +24,11 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 lib   = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 # ----------------------------------------------------------------------------
-# Six-lane goals
+# Outline
 # ----------------------------------------------------------------------------
 
-# The locked goals are the specification's five-lane figures. At six lanes
-# the interval is one slice (94 cycles) and the latency bound drops by the 18
-# cycles that the shorter slice saves.
-[[goal]]
-figure = "bench_jet_interval_cycles"
-max    = 94
-
-[[goal]]
-figure = "bench_result_latency_cycles"
-max    = 202
-
-# Frozen outline
+# The specification's limits bound the die's area. Its width and height are
+# held as well, since both revisions share the one slot.
 [[goal]]
 figure = "die_width_um"
 min    = 156.978
