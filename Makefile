@@ -238,15 +238,48 @@ $(FINAL_GDS): $(FLOW)/gds.stamp
 # ----------------------------------------------------------------------------
 
 # Abstract, netlist without fill and taps, parasitics, constraints, GDS, and
-# a timing view of each corner written in a session of its own
-$(FLOW)/handoff.stamp: $(FLOW)/11_eco.odb $(FINAL_GDS) flow/handoff.tcl $(SHIFT_SDC) $(FLOW_SETUP) FORCE
+# a timing view and the clock arrivals of each corner written in a session of
+# its own, then a manifest of the folder that names the commit and the run
+HANDOFF_CLOCKS   := $(HANDOFF)/ecf_tile_slow_clocks.txt $(HANDOFF)/ecf_tile_fast_clocks.txt
+HANDOFF_MANIFEST := $(HANDOFF)/manifest.txt
+
+handoff: $(HANDOFF_CLOCKS) $(HANDOFF_MANIFEST)
+
+$(FLOW)/handoff.stamp: $(FLOW)/11_eco.odb $(FINAL_GDS) flow/handoff.tcl flow/manifest.py $(SHIFT_SDC) $(FLOW_SETUP) FORCE
 	$(stamp)
 
-$(HANDOFF_VIEWS) &: $(FLOW)/handoff.stamp
+# The SPEF and SDC copies keep their sources' dates, which are older than the
+# stamp, so every view is touched to avoid redoing the step on every call.
+$(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) $(HANDOFF_MANIFEST) &: $(FLOW)/handoff.stamp
 	$(call run,handoff_slow,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow $(LAYOUT) flow/handoff.tcl)
 	$(call run,handoff_fast,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast $(LAYOUT) flow/handoff.tcl)
 	cp $(FINAL_GDS) $(HANDOFF)/ecf_tile.gds
-	@ls $(HANDOFF_VIEWS)
+	@touch $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS)
+	python3 flow/manifest.py $(HANDOFF) --out $(HANDOFF_MANIFEST) --revision $(REVISION) \
+	  --layout $(FLOW)/11_eco.def --run "make $(strip $(MAKEOVERRIDES) $(MAKECMDGOALS))"
+	@ls $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS)
+
+# Both revisions drop into one slot, so their abstracts must agree pin for
+# pin. The check reads the views that are there and builds none.
+HANDOFF_LEFS := build/flow/handoff/ecf_tile.lef $(PILEUP)/flow/handoff/ecf_tile.lef
+
+.PHONY: handoff-check handoff-check-fault
+handoff-check:
+	python3 checks/handoff_pins.py $(HANDOFF_LEFS)
+
+# A copy of a short abstract with pass_out[0] one track up must fail the
+# check on that pin, and the abstract itself must pass.
+handoff-check-fault:
+	@mkdir -p $(CI)
+	@python3 checks/handoff_pins.py tests/cases/handoff_pins.lef tests/cases/handoff_pins.lef > /dev/null || \
+	  { echo "handoff-check-fault: tests/cases/handoff_pins.lef does not pass against itself"; exit 1; }
+	@if python3 checks/handoff_pins.py tests/cases/handoff_pins.lef tests/cases/handoff_pins_moved.lef \
+	  > $(CI)/handoff_pins_fault.log 2>&1; then \
+	  echo "handoff-check-fault: the check passed a moved pin"; exit 1; \
+	fi
+	@grep -q "^FAIL  pin pass_out\[0\] shape" $(CI)/handoff_pins_fault.log || \
+	  { cat $(CI)/handoff_pins_fault.log; echo "handoff-check-fault: pass_out[0] was not found moved"; exit 1; }
+	@grep "^FAIL" $(CI)/handoff_pins_fault.log | sed "s/^/handoff-check-fault caught: /"
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -306,6 +339,7 @@ signoff: $(VIEWS)
 	$(MAKE) --no-print-directory REVISION=base gds handoff || status=1; \
 	$(MAKE) --no-print-directory pileup-source || status=1; \
 	$(MAKE) --no-print-directory REVISION=pileup gds handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory REVISION=base signoff-revision SIGNOFF_JOBS=$(REVISION_JOBS) \
 	  > build/signoff/base.log 2>&1 & base=$$!; \

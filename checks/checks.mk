@@ -252,7 +252,7 @@ ci-slvt: $(FLOW)/5_global.odb check-slvt
 ci-scan: SCAN_DB = $(FLOW)/5_global.odb
 ci-scan: $(FLOW)/5_global.odb check-scan
 
-ci-faults: $(FLOW)/5_global.odb check-faults equivalence-fault check-scan-fault check-reset-fault
+ci-faults: $(FLOW)/5_global.odb check-faults equivalence-fault check-scan-fault check-reset-fault handoff-check-fault
 
 # The steps after the flow read what it placed, so they are left out when
 # the flow fails, to avoid judging a DEF of an earlier run.

@@ -60,3 +60,82 @@ read_spef $flow_dir/11_eco.spef
 write_timing_model -library_name ecf_tile_$corner $out_dir/ecf_tile_$corner.lib
 file delete $out_dir/handoff_$corner.sdc
 puts "handoff: $corner view written"
+
+# ----------------------------------------------------------------------------
+# Clock arrivals of one corner
+# ----------------------------------------------------------------------------
+
+# Arrivals count from an ideal edge at the clock pin, as in the timing view,
+# midway between the early and the late edge. Registers are the rising-edge
+# sinks of the tree, without macros and clock gates, as sign-off counts them.
+proc arrival {pin clock} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  if {[regexp [format {\(%s \^\) r ([-\d.]+):([-\d.]+)} $clock] $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc spread {times} {
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  list [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]
+}
+
+set inputs [get_ports -filter "direction == input" \
+  {jet_in* pass_in* result_ready reg_req reg_write reg_addr* reg_wdata* scan_in*}]
+set port_registers {}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  lappend port_registers [get_full_name [get_property $pin instance]]
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  lappend port_registers [get_full_name [get_property $pin instance]]
+}
+set port_registers [lsort -unique $port_registers]
+
+set report [open $out_dir/ecf_tile_${corner}_clocks.txt w]
+puts $report "Clock arrival from an ideal edge at the pin, $corner corner ($suffix), ps"
+puts $report ""
+puts $report [format "%-8s %-16s %6s %8s %8s %8s %12s" clock sinks count first mean last "port worst"]
+foreach clock {clk reg_clk} {
+  set registers [dict create]
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set time [arrival $pin $clock]
+    if {$time ne ""} {
+      dict set registers [get_full_name $cell] $time
+    }
+  }
+  lassign [spread [dict values $registers]] count first mean last
+  set worst 0.0
+  foreach name $port_registers {
+    if {[dict exists $registers $name]} {
+      set offset [expr {[dict get $registers $name] - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+  }
+  puts $report [format "%-8s %-16s %6d %8.1f %8.1f %8.1f %+12.1f" $clock registers $count $first $mean $last $worst]
+
+  set macro_times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "is_clock == 1"] {
+        set time [arrival $pin $clock]
+        if {$time ne ""} {
+          lappend macro_times $time
+        }
+      }
+    }
+  }
+  if {[llength $macro_times]} {
+    lassign [spread $macro_times] count first mean last
+    puts $report [format "%-8s %-16s %6d %8.1f %8.1f %8.1f" $clock "macro clock pins" $count $first $mean $last]
+  }
+}
+close $report
+puts "handoff: $corner clock arrivals written"
