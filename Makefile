@@ -67,7 +67,7 @@ endif
 SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power scan global detail cts groute route fill eco gds handoff pictures clean-flow FORCE
+.PHONY: all synth floorplan power scan global detail cts groute droute route fill eco gds handoff pictures clean-flow FORCE
 all: gds handoff pictures
 
 synth:     $(NETLIST)
@@ -78,6 +78,7 @@ global:    $(FLOW)/5_global.odb
 detail:    $(FLOW)/6_detail.odb
 cts:       $(FLOW)/7_cts.odb
 groute:    $(FLOW)/8_grt.odb
+droute:    $(FLOW)/9_detail.odb
 route:     $(FLOW)/9_route.odb
 fill:      $(FLOW)/10_fill.odb
 eco:       $(FLOW)/11_eco.odb
@@ -135,7 +136,7 @@ $(FLOW)/2_floorplan.stamp: $(NETLIST) flow/floorplan.tcl flow/pins.tcl $(FLOW_SE
 
 $(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.stamp
 	$(call run,floorplan,$(LAYOUT) flow/floorplan.tcl)
-	@grep -E "^(floorplan|table rows|pins):" $(LOGS)/floorplan.log
+	@grep -E "^(floorplan|bands|table rows|pins):" $(LOGS)/floorplan.log
 
 $(FLOW)/3_power.stamp: $(FLOW)/2_floorplan.odb flow/power.tcl $(FLOW_SETUP) FORCE
 	$(stamp)
@@ -160,7 +161,7 @@ $(FLOW)/5_global.stamp: $(FLOW)/4_scan.odb flow/place_global.tcl flow/stitch.tcl
 
 $(FLOW)/5_global.odb: $(FLOW)/5_global.stamp
 	$(call run,global,$(LAYOUT) flow/place_global.tcl)
-	@grep "^stitch:" $(LOGS)/global.log
+	@grep -E "^(regions|stitch):" $(LOGS)/global.log
 	@cat $(REPORTS)/regions.txt
 
 $(FLOW)/6_detail.stamp: $(FLOW)/5_global.odb flow/place_detail.tcl flow/report.tcl $(FLOW_SETUP) FORCE
@@ -197,12 +198,21 @@ $(FLOW)/8_grt.odb: $(FLOW)/8_grt.stamp
 	@grep -E "^grt:|GRT-9010|GRT-9011" $(LOGS)/grt.log
 	@cat $(REPORTS)/grt_timing_summary.txt
 
-$(FLOW)/9_route.stamp: $(FLOW)/8_grt.odb flow/route_detail.tcl flow/report.tcl $(FLOW_SETUP) FORCE
+$(FLOW)/9_detail.stamp: $(FLOW)/8_grt.odb flow/route_detail.tcl $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/9_detail.odb: $(FLOW)/9_detail.stamp
+	$(call run,route,$(LAYOUT) flow/route_detail.tcl)
+	@grep "^route:" $(LOGS)/route.log
+	@cat $(REPORTS)/route_markers.txt
+
+# The markers that the first route leaves are repaired on the routed design
+$(FLOW)/9_route.stamp: $(FLOW)/9_detail.odb flow/route_repair.tcl flow/report.tcl $(FLOW_SETUP) FORCE
 	$(stamp)
 
 $(FLOW)/9_route.odb: $(FLOW)/9_route.stamp
-	$(call run,route,$(LAYOUT) flow/route_detail.tcl)
-	@grep "^route:" $(LOGS)/route.log
+	$(call run,repair,$(LAYOUT) flow/route_repair.tcl)
+	@grep "^repair:" $(LOGS)/repair.log
 	@cat $(REPORTS)/route_timing_summary.txt
 
 # ----------------------------------------------------------------------------

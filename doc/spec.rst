@@ -582,30 +582,46 @@ pass-through at each side edge.
            +---+----------------------------------------------+---+
               south: result, register port, scan, clock and reset pins
 
-The regions, their contents and the rows that they leave for standard cells
-are given below for a core of 155 by 97 um. Cells are the areas of the first
-synthesis, about 460 um2 for each lane. Rows stop 1.08 um from the sides of a
-macro and 1.35 um from its top and bottom.
+The bands share the core's height less the two table rows, 30.0 um. Each
+band's height follows from the area of the units that it holds: the pair
+unit in the middle band, the input and the store beside the banks in the
+north band, and the sequencer, ratio unit, result queue, registers and reset
+logic in the south band. A cell of the top level counts in the band of most
+of its neighbours, as in placement. Flops count at the size of their scan
+twins. The areas count 5% more in the bands and 1% more in the lanes, which is
+what repair during global placement added in the first such run. A lane's
+logic fills its gap first and spills into the band that its reads leave to.
+The heights are those at which every band fills its rows to one common fill.
+The floorplan script solves for that fill, places the macros, measures the
+rows that the keep-outs and the banks leave, and corrects its estimate of them
+twice.
 
-===========  ===========  ========================================  ===========  ===========
-Region       Height (um)  Contents                                  Cells (um2)  Rows (um2)
-===========  ===========  ========================================  ===========  ===========
-north band   about 9      input, store banks and loader                     368    about 710
-upper row    33.6         tables and gaps of lanes 0 to 2                 1,380  about 1,900
-middle band  about 11     pair unit                                         848  about 1,380
-lower row    33.6         tables and gaps of lanes 3 to 5                 1,380  about 1,900
-south band   about 10     sequencer, ratio unit, result queue,              651  about 1,350
-                          registers, top-level logic
-side strips  3.5 each     stage columns of the pass-through                 201    about 520
-===========  ===========  ========================================  ===========  ===========
+The revisions' units and the bands that follow are given below. Areas are in
+um2, and rows are the standard-cell rows inside each band.
 
-The cells fill about 62% of the rows before the clock tree and repair. A
-lane's logic alone fills about 73% of its gap, so each lane may spill into the
-band that its reads leave to, the north band for lanes 0 to 2 and the south
-band for lanes 3 to 5. Every region keeps about 25% of its rows for the clock
-tree and repair. Each unit gets a placement region for its place in the table.
-The stage columns are fences. The other regions are soft, and become fences
-with room to spare where the placer does not keep to them.
+=====================================  ==============  ==============
+Quantity                               Base            Pileup
+=====================================  ==============  ==============
+north band units (um2)                 439             486
+middle band units (um2)                974             988
+south band units (um2)                 752             930
+one lane (um2)                         about 498       about 518
+common fill                            71.7%           77.2%
+north band height, rows (um, um2)      9.94, 824       9.65, 764
+middle band height, rows (um, um2)     10.78, 1,329    10.49, 1,289
+south band height, rows (um, um2)      9.29, 1,252     9.86, 1,333
+=====================================  ==============  ==============
+
+Global placement holds each unit to a region. The stage columns are fences.
+A lane's region is its gap and a slice of its band along the whole lane, and
+the slices of one table row and their band fill their rows alike. Each slice
+ends on a row boundary, so that no row is split between regions, and the
+bands start at the lanes' west edge, so that the strip beside the west stage
+column keeps rows for cells of no region. The regions are taken off after
+global placement. Every region keeps about 25% of its rows for the clock
+tree and repair where the outline allows it. The pileup revision's fill of
+77% leaves it 20 to 23%, since its cells grow by 6.5% in the frozen outline.
+The regions' use after global placement stands in the run records.
 
 7.3 Table rows
 --------------
@@ -616,6 +632,12 @@ east. Lane l owns tables 3l to 3l + 2, its copies 0 to 2. In each lane copies
 back with copy 1 and faces a gap of about 20.7 um that holds the lane's own
 logic. A lane thus takes 3 x 8.36 + 3.5 + 20.7, about 49.3 um, and the three
 lanes of a row fill the core width less two side strips of about 3.5 um.
+
+Each table stands so that an M5 track runs 12 nm outside its pin edge, and
+the lanes start a whole number of 144 nm steps apart, so that the M3 and M5
+tracks lie alike beside every table's pin edge. Where the third lane's M3
+tracks ran 3 nm inside the pin edge, the router's vias there reached the
+tables' M4 supply bars in both revisions.
 
 The orientations follow the data flow. The write pins of a table lie above its
 read pins when it is placed R0 (section 5), so the lower row is placed as it
@@ -655,8 +677,10 @@ side strips at about 3.5 um. The rest of each strip stays open to other cells.
 Beside the table rows the strip's row pieces are only about 2.4 um wide, so
 the minimum width below which row pieces are cut and left without a tap is
 set under 2.4 um, and every piece keeps its rows and a tap.
-Every register lies within about 10 um of its pin, so the full cycle between
-the stages is spent crossing the die. The bus runs on M4 in the bands and on
+After global placement each register is moved to the row of its pin within
+its column, since the fence alone let the placer shuffle them along the
+column. Every register then lies within about 4 um of its pin, so the full
+cycle between the stages is spent crossing the die. The bus runs on M4 in the bands and on
 M6 over the table rows, about 115 bits over each row (section 8.2).
 
 7.5 Pins

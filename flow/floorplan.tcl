@@ -80,14 +80,8 @@ set gap [expr {$lane_width - 3 * $table_width - $channel_width}]
 # The lower row's read pins lie at the bottom of the pin edge, toward the
 # south band, and its write pins face the pair unit above. The upper row is
 # flipped about x, so that its writes come from the pair unit below and its
-# reads leave to the north band. The bands take about 10 um (sequencer,
-# ratio unit, result queue, registers) and 11 um (pair unit); the north band
-# keeps the rest for the input and the store. place_macro puts each pin
-# edge on the M4 tracks.
-set south_band  10.0
-set middle_band 11.0
-set row_l_bottom [expr {$core_bottom + $south_band}]
-set row_u_bottom [expr {$row_l_bottom + $table_height + $middle_band}]
+# reads leave to the north band. place_macro puts each pin edge on the M4
+# tracks.
 set orientations {
   lower {MY R0 MY}
   upper {R180 MX R180}
@@ -112,30 +106,12 @@ proc on_pin_tracks {x master orientation {round round}} {
 # their obstructions, or abut exactly.
 set macro_spacing 0.036
 
-dict for {lane copies} $lanes {
-  set slot [expr {$lane % $row_lanes}]
-  set row [expr {$lane < $row_lanes ? "upper" : "lower"}]
-  set y [expr {$row eq "upper" ? $row_u_bottom : $row_l_bottom}]
-  set left [expr {$side_strip + $core_left + $slot * $lane_width}]
-  lassign [dict get $orientations $row] first second third
-  set t0 [on_pin_tracks $left fakeregfile_128x64 $first]
-  set t1 [on_pin_tracks [expr {$t0 + $table_width + $channel_width}] fakeregfile_128x64 $second]
-  set t2 [on_pin_tracks [expr {$t1 + $table_width + $macro_spacing}] fakeregfile_128x64 $third ceil]
-  foreach copy {0 1 2} x [list $t0 $t1 $t2] orientation [list $first $second $third] {
-    place_macro -macro_name [dict get $copies $copy] -location [list $x $y] -orientation $orientation
-  }
-}
-
-puts [format "table rows: %d lanes, %d a row, lane %.3f um (channel %.3f, gap %.3f), side strips %.3f um" \
-  $lane_count $row_lanes $lane_width $channel_width $gap $side_strip]
-set placed_rows {}
-foreach table [get_cells -filter "ref_name == fakeregfile_128x64" *] {
-  dict set placed_rows [ord::dbu_to_microns [[[sta::sta_to_db_inst $table] getBBox] yMin]] 1
-}
-lassign [lsort -real [dict keys $placed_rows]] lower upper
-puts [format "table rows: lower from y %.3f, upper from y %.3f; bands south %.3f, middle %.3f, north %.3f um" \
-  $lower $upper [expr {$lower - $core_bottom}] [expr {$upper - $lower - $table_height}] \
-  [expr {$core_top - $upper - $table_height}]]
+# Lanes start 144 nm apart, a whole number of M3 (36 nm) and M5 (48 nm)
+# tracks, so that every table's pin edge has the same tracks beside it. In
+# the third lane's channel an M3 track otherwise ran 3 nm inside the pin
+# edge, and the router's vias there reached the macros' M4 supply bars
+# (runs/r11_first_route.rst).
+set lane_step 0.144
 
 # ----------------------------------------------------------------------------
 # Store banks
@@ -154,17 +130,88 @@ set m4_pitch   0.048
 set bank_y     [expr {floor(($core_top - $bank_height) / $m4_pitch) * $m4_pitch}]
 set offsets [list 0 [expr {$bank_width + $bank_gap}] \
   [expr {2 * $bank_width + $bank_gap + $pair_gap}] [expr {3 * $bank_width + 2 * $bank_gap + $pair_gap}]]
-foreach bank $banks offset $offsets orientation {MY R0 MY R0} {
-  set x [on_pin_tracks [expr {$bank_left + $offset}] fakeram7_64x28 $orientation]
-  place_macro -macro_name $bank -location [list $x $bank_y] -orientation $orientation
+
+# ----------------------------------------------------------------------------
+# Band heights
+# ----------------------------------------------------------------------------
+
+# The bands' heights follow from the units' areas (band_plan). Its estimate
+# of each band's rows is corrected by what the last round measured once the
+# macros stood and the rows were cut, and three rounds settle the heights.
+set left_edge  [expr {$core_left + [pass_column_width]}]
+set right_edge [expr {$core_right - [pass_column_width]}]
+set losses [dict create north 0.0 middle 0.0 south 0.0]
+foreach round {1 2 3} {
+  if {$round > 1} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} {
+        odb::dbInst_destroy $inst
+      } elseif {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus UNPLACED
+      }
+    }
+    initialize_floorplan \
+      -die_area  [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+      -core_area [list $core_left $core_bottom $core_right $core_top] \
+      -site asap7sc7p5t
+    source $platform/openRoad/make_tracks.tcl
+  }
+  set bands [band_plan $losses]
+  set row_l_bottom [expr {$core_bottom + [dict get $bands south]}]
+  set row_u_bottom [expr {$row_l_bottom + $table_height + [dict get $bands middle]}]
+
+  dict for {lane copies} $lanes {
+    set slot [expr {$lane % $row_lanes}]
+    set row [expr {$lane < $row_lanes ? "upper" : "lower"}]
+    set y [expr {$row eq "upper" ? $row_u_bottom : $row_l_bottom}]
+    set left [expr {$side_strip + $core_left + round($slot * $lane_width / $lane_step) * $lane_step}]
+    lassign [dict get $orientations $row] first second third
+    set t0 [on_pin_tracks $left fakeregfile_128x64 $first]
+    set t1 [on_pin_tracks [expr {$t0 + $table_width + $channel_width}] fakeregfile_128x64 $second]
+    set t2 [on_pin_tracks [expr {$t1 + $table_width + $macro_spacing}] fakeregfile_128x64 $third ceil]
+    foreach copy {0 1 2} x [list $t0 $t1 $t2] orientation [list $first $second $third] {
+      place_macro -macro_name [dict get $copies $copy] -location [list $x $y] -orientation $orientation
+    }
+  }
+
+  foreach bank $banks offset $offsets orientation {MY R0 MY R0} {
+    set x [on_pin_tracks [expr {$bank_left + $offset}] fakeram7_64x28 $orientation]
+    place_macro -macro_name $bank -location [list $x $bank_y] -orientation $orientation
+  }
+
+  cut_rows -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1] -row_min_width $row_min_width
+
+  set placed_rows {}
+  foreach table [get_cells -filter "ref_name == fakeregfile_128x64" *] {
+    dict set placed_rows [ord::dbu_to_microns [[[sta::sta_to_db_inst $table] getBBox] yMin]] 1
+  }
+  lassign [lsort -real [dict keys $placed_rows]] lower upper
+  set heights [dict create south [expr {$lower - $core_bottom}] \
+    middle [expr {$upper - $lower - $table_height}] north [expr {$core_top - $upper - $table_height}]]
+  set boxes [dict create \
+    south  [list $left_edge $core_bottom $right_edge $lower] \
+    middle [list $left_edge [expr {$lower + $table_height}] $right_edge $upper] \
+    north  [list $left_edge [expr {$upper + $table_height}] $right_edge $core_top]]
+  set measured [dict create]
+  foreach band {north middle south} {
+    set rows [row_area [list [lmap value [dict get $boxes $band] { ord::microns_to_dbu $value }]]]
+    set estimate [expr {[dict get $bands capacity $band]
+                        + ([dict get $heights $band] - [dict get $bands $band]) * [dict get $bands width]}]
+    dict set losses $band [expr {[dict get $losses $band] + $estimate - $rows}]
+    dict set measured $band $rows
+  }
 }
 
-# ----------------------------------------------------------------------------
-# Halos
-# ----------------------------------------------------------------------------
-
-cut_rows -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1] -row_min_width $row_min_width
+puts [format "bands: fill %.1f%% of the rows, units %s" [expr {100.0 * [dict get $bands fill]}] \
+  [join [concat [lmap band {north middle south} { format "%s %.1f" $band [dict get $bands areas $band] }] \
+    [lmap {lane area} [dict get $bands lanes] { format "lane %d %.1f" $lane $area }]] ", "]]
+puts [format "bands: rows north %.1f, middle %.1f, south %.1f um2" \
+  [dict get $measured north] [dict get $measured middle] [dict get $measured south]]
+puts [format "table rows: %d lanes, %d a row, lane %.3f um (channel %.3f, gap %.3f), side strips %.3f um" \
+  $lane_count $row_lanes $lane_width $channel_width $gap $side_strip]
+puts [format "table rows: lower from y %.3f, upper from y %.3f; bands south %.3f, middle %.3f, north %.3f um" \
+  $lower $upper [dict get $heights south] [dict get $heights middle] [dict get $heights north]]
 
 # ----------------------------------------------------------------------------
 # Pins

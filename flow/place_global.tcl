@@ -49,22 +49,6 @@ proc cell_area {insts} {
   return $area
 }
 
-# Rows inside a set of boxes, in um2
-proc row_area {boxes} {
-  set area 0.0
-  foreach row [$::block getRows] {
-    set row_box [$row getBBox]
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      set width [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
-      if {$width > 0 && [$row_box yMin] >= $y0 && [$row_box yMax] <= $y1} {
-        set area [expr {$area + [ord::dbu_to_microns $width] * [ord::dbu_to_microns [$row_box dy]]}]
-      }
-    }
-  }
-  return $area
-}
-
 # Outline of the table rows and lanes
 set tables [dict create]
 set row_tops [dict create]
@@ -94,8 +78,12 @@ region pair [list [list $left $lower_top $right $upper_bottom]] [get_cells u_pai
 
 # A lane's logic lies in the gap that its third table faces, and spills into
 # a slice of the band that its reads leave to, along the whole lane. The
-# slice is as tall as the spill needs at 75%, in whole rows.
-set slices [dict create]
+# lanes of a row and their band fill their rows alike: each slice grows from
+# the tables' edge, a row at a time, while that brings its lane nearer the
+# rows that this fill needs.
+set plan [band_plan]
+set gaps  [dict create]
+set spans [dict create]
 dict for {lane copies} $tables {
   set first [dict get $copies 0]
   set third [dict get $copies 2]
@@ -106,37 +94,86 @@ dict for {lane copies} $tables {
       set gap_end $next
     }
   }
-  set gap [list [$third xMax] [$first yMin] $gap_end [$first yMax]]
+  dict set gaps  $lane [list [$third xMax] [$first yMin] $gap_end [$first yMax]]
+  dict set spans $lane [list [$first xMin] $gap_end]
+}
+
+# A slice of some rows beyond the tables' keep-out, which ends on a row
+# boundary so that no row is split between regions
+proc slice {lane rows} {
+  lassign [dict get $::spans $lane] x0 x1
+  set halo [dbu [lindex $::row_halo 1]]
+  set origin [$::core yMin]
+  if {[lindex [dict get $::gaps $lane] 1] == $::upper_bottom} {
+    set from [expr {$origin + int(ceil(double($::upper_top + $halo - $origin) / $::row_height)) * $::row_height}]
+    list $x0 $::upper_top $x1 [expr {$from + $rows * $::row_height}]
+  } else {
+    set from [expr {$origin + int(floor(double($::lower_bottom - $halo - $origin) / $::row_height)) * $::row_height}]
+    list $x0 [expr {$from - $rows * $::row_height}] $x1 $::lower_bottom
+  }
+}
+
+set west [tcl::mathfunc::min {*}[lmap {lane span} $spans { lindex $span 0 }]]
+set slices [dict create]
+set band_lanes [dict create north {} south {}]
+dict for {lane gap} $gaps {
+  dict lappend band_lanes [expr {[lindex $gap 1] == $upper_bottom ? "north" : "south"}] $lane
+}
+set band_boxes [dict create \
+  north [list $west $upper_top $right [$core yMax]] \
+  south [list $west [$core yMin] $right $lower_bottom]]
+set band_fill [dict create]
+dict for {band lanes} $band_lanes {
+  set area [dict get $plan areas $band]
+  set rows [row_area [list [dict get $band_boxes $band]]]
+  foreach lane $lanes {
+    set area [expr {$area + [dict get $plan lanes $lane]}]
+    set rows [expr {$rows + [row_area [list [dict get $gaps $lane]]]}]
+  }
+  set fill [expr {$area / $rows}]
+  dict set band_fill $band $fill
+  foreach lane $lanes {
+    set need [expr {[dict get $plan lanes $lane] / $fill - [row_area [list [dict get $gaps $lane]]]}]
+    set count 0
+    while {[row_area [list [slice $lane [expr {$count + 1}]]]] - $need < $need - [row_area [list [slice $lane $count]]]} {
+      incr count
+    }
+    dict set slices $lane [slice $lane $count]
+  }
+}
+
+dict for {lane gap} $gaps {
   set cells {}
   foreach cell [get_cells "u_lane\\\[$lane\\\].u_unit.*"] {
     if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       lappend cells $cell
     }
   }
-  set spill [expr {[cell_area [lmap cell $cells { sta::sta_to_db_inst $cell }]] / 0.75 - [row_area [list $gap]]}]
-  set height [expr {max(1, int(ceil($spill / [ord::dbu_to_microns [expr {$gap_end - [$first xMin]}]] / 0.27))) * $row_height}]
-  if {[$first yMin] == $upper_bottom} {
-    set from [expr {$upper_top + [dbu [lindex $row_halo 1]]}]
-    set slice [list [$first xMin] $upper_top $gap_end [expr {$from + $height}]]
-  } else {
-    set from [expr {$lower_bottom - [dbu [lindex $row_halo 1]]}]
-    set slice [list [$first xMin] [expr {$from - $height}] $gap_end $lower_bottom]
-  }
-  dict set slices $lane $slice
-  region lane_$lane [list $gap $slice] $cells
+  region lane_$lane [list $gap [dict get $slices $lane]] $cells
 }
 
 # The input and the store lie under the stream pins, beyond the lanes'
 # slices of the north band. The sequencer, ratio unit, result queue and
-# registers lie over their pins, below the slices of the south band.
+# registers lie over their pins, below the slices of the south band. Each
+# band also takes the rows between a shorter slice and the band's edge. The
+# bands start at the lanes' west edge: the placer needs rows outside every
+# region, and the strip beside the west stage column keeps them.
 set north_from [tcl::mathfunc::max {*}[lmap {lane slice} $slices { lindex $slice 3 }]]
 set south_to   [tcl::mathfunc::min {*}[lmap {lane slice} $slices { lindex $slice 1 }]]
-region north [list [list $left $north_from $right [$core yMax]] \
-  [list $left $upper_top [lindex [dict get $slices 0] 0] $north_from]] \
-  [get_cells {u_input.* u_store.*}]
-region south [list [list $left [$core yMin] $right $south_to] \
-  [list $left $south_to [lindex [dict get $slices 3] 0] $lower_bottom]] \
-  [get_cells {u_seq.* u_ratio.* u_result.* u_regs.* u_reg_port.*}]
+set north_boxes [list [list $west $north_from $right [$core yMax]]]
+set south_boxes [list [list $west [$core yMin] $right $south_to]]
+dict for {lane slice} $slices {
+  lassign $slice x0 y0 x1 y1
+  if {$y0 == $upper_top && $y1 < $north_from} {
+    lappend north_boxes [list $x0 $y1 $x1 $north_from]
+  } elseif {$y1 == $lower_bottom && $y0 > $south_to} {
+    lappend south_boxes [list $x0 $south_to $x1 $y0]
+  }
+}
+region north $north_boxes [get_cells {u_input.* u_store.*}]
+region south $south_boxes [get_cells {u_seq.* u_ratio.* u_result.* u_regs.* u_reg_port.*}]
+puts [format "regions: fill of the north band and its lanes %.1f%%, of the south band and its lanes %.1f%%" \
+  [expr {100.0 * [dict get $band_fill north]}] [expr {100.0 * [dict get $band_fill south]}]]
 
 # ----------------------------------------------------------------------------
 # Tie cells
@@ -223,6 +260,28 @@ dict for {name boxes} $regions {
   }
 }
 close $report
+
+# ----------------------------------------------------------------------------
+# Stage registers beside their pins
+# ----------------------------------------------------------------------------
+
+# Within its column each stage register is moved to the row of its pin
+# before the chains are stitched. The fences alone let the placer shuffle
+# them along the columns, up to 88 um from their pins.
+foreach {stage port column} [list stage1_q pass_in [expr {([$core xMin] + $left) / 2}] \
+                                  stage2_q pass_out [expr {($right + [$core xMax]) / 2}]] {
+  foreach cell [get_cells u_pass.${stage}*] {
+    regexp {\[(\d+)\]} [get_full_name $cell] -> bit
+    set inst [sta::sta_to_db_inst $cell]
+    set pin [[$block findBTerm "$port\[$bit\]"] getBBox]
+    set master [$inst getMaster]
+    set site [dbu 0.054]
+    set row [expr {int((([$pin yMin] + [$pin yMax]) / 2 - [$core yMin]) / $row_height)}]
+    set x [expr {[$core xMin] + (($column - [$master getWidth] / 2 - [$core xMin]) / $site) * $site}]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Clock gates beside their macros

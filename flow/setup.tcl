@@ -113,6 +113,162 @@ proc pass_column_width {} {
   expr {ceil($area / 0.5 / $height / 0.054) * 0.054}
 }
 
+# Rows inside a set of boxes, in um2
+proc row_area {boxes} {
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set width [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+      if {$width > 0 && [$row_box yMin] >= $y0 && [$row_box yMax] <= $y1} {
+        set area [expr {$area + [ord::dbu_to_microns $width] * [ord::dbu_to_microns [$row_box dy]]}]
+      }
+    }
+  }
+  return $area
+}
+
+# ----------------------------------------------------------------------------
+# Band heights from the units' areas
+# ----------------------------------------------------------------------------
+
+# Band heights at a fill, the first half of the lanes spilling north
+proc band_heights {fill areas lane_areas gap_rows lane_row bank_rows width halo losses} {
+  set spill [dict create north 0.0 south 0.0]
+  dict for {lane area} $lane_areas {
+    set band [expr {$lane < [dict size $lane_areas] / 2 ? "north" : "south"}]
+    set rows [expr {max(1, round(($area / $fill - $gap_rows) / $lane_row))}]
+    dict set spill $band [expr {[dict get $spill $band] + $rows * $lane_row}]
+  }
+  list \
+    [expr {$halo + ([dict get $areas north] / $fill + [dict get $spill north] + $bank_rows
+                    + [dict get $losses north]) / $width}] \
+    [expr {2 * $halo + ([dict get $areas middle] / $fill + [dict get $losses middle]) / $width}] \
+    [expr {$halo + ([dict get $areas south] / $fill + [dict get $spill south]
+                    + [dict get $losses south]) / $width}]
+}
+
+# The three bands share the core's height less the two table rows. Each gets
+# the rows that its units need at one common fill, which is solved for: the
+# pair unit in the middle band, the input and the store beside the banks in
+# the north band, the rest in the south band, and each lane's spill beyond
+# its gap in the band that its reads leave to. Flops count at the size of
+# their scan twins. Losses give the rows that each band has less than the
+# estimate. The result holds the heights, the fill and each band's rows.
+proc band_plan {{losses {north 0.0 middle 0.0 south 0.0}}} {
+  set block [ord::get_db_block]
+  set areas [dict create north 0.0 middle 0.0 south 0.0]
+  set lane_areas [dict create]
+
+  # Region of each unit's cells, and the cells of the top level
+  set homes [dict create]
+  set loose {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set unit [string map {\\ {}} [unit_of [$inst getName]]]
+    switch -regexp -matchvar match -- $unit {
+      {^u_lane\[(\d+)\]$} { set home [lindex $match 1] }
+      {^u_pass$}            { set home pass }
+      {^u_pair}             { set home middle }
+      {^u_(input|store)$}   { set home north }
+      {^$}                  { lappend loose $inst; continue }
+      default               { set home south }
+    }
+    dict set homes $inst $home
+  }
+
+  # A cell of the top level joins the region of most of its neighbours, as
+  # in global placement, the south band where it has none
+  foreach inst $loose {
+    set votes [dict create]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] >= 100} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set home [expr {[dict exists $homes [$other getInst]] ? [dict get $homes [$other getInst]] : ""}]
+        if {$home ni {"" pass}} {
+          dict incr votes $home
+        }
+      }
+    }
+    set choice south
+    set best 0
+    dict for {home count} $votes {
+      if {$count > $best} {
+        set choice $home
+        set best $count
+      }
+    }
+    dict set homes $inst $choice
+  }
+
+  # Repair during global placement adds about 5% to the bands' logic and 1%
+  # to the lanes' (runs/r10_band_heights.rst), so their areas count so.
+  dict for {inst home} $homes {
+    if {$home eq "pass"} {
+      continue
+    }
+    set name [[$inst getMaster] getName]
+    regsub {^DFF([HL])QNx} $name {SDF\1x} name
+    lassign [master_size $name] width height
+    if {[string is integer $home]} {
+      set table lane_areas
+      set growth 1.01
+    } else {
+      set table areas
+      set growth 1.05
+    }
+    if {![dict exists [set $table] $home]} {
+      dict set $table $home 0.0
+    }
+    dict set $table $home [expr {[dict get [set $table] $home] + $growth * $width * $height}]
+  }
+
+  set core [$block getCoreArea]
+  set core_width  [ord::dbu_to_microns [$core dx]]
+  set core_height [ord::dbu_to_microns [$core dy]]
+  lassign [master_size fakeregfile_128x64] table_width table_height
+  lassign [master_size fakeram7_64x28] bank_width bank_height
+  lassign $::row_halo halo_x halo_y
+  set width [expr {$core_width - 2 * [pass_column_width]}]
+  set lanes [dict size $lane_areas]
+  if {$lanes < 2 || $lanes % 2} {
+    error "band_plan: $lanes lanes found, an even number is needed"
+  }
+  set lane_width [expr {($core_width - 2 * ([pass_column_width] + $halo_x)) / ($lanes / 2)}]
+  set gap_rows [expr {($lane_width - 3 * $table_width - $::channel_width - 2 * $halo_x) * $table_height}]
+  set lane_row [expr {$lane_width * 0.27}]
+
+  # Rows stop short of the tables only along the tables' part of a lane
+  set halo [expr {$halo_y * (3 * $table_width + $::channel_width + 2 * $halo_x) / $lane_width}]
+  set bank_rows [expr {4 * ($bank_width + 2 * $halo_x) * ($bank_height + $halo_y)}]
+  set free [expr {$core_height - 2 * $table_height}]
+
+  set low 0.3
+  set high 1.0
+  for {set step 0} {$step < 40} {incr step} {
+    set fill [expr {($low + $high) / 2.0}]
+    if {[tcl::mathop::+ {*}[band_heights $fill $areas $lane_areas $gap_rows $lane_row $bank_rows $width $halo $losses]] > $free} {
+      set low $fill
+    } else {
+      set high $fill
+    }
+  }
+  lassign [band_heights $high $areas $lane_areas $gap_rows $lane_row $bank_rows $width $halo $losses] north middle south
+  dict create north [expr {$free - $middle - $south}] middle $middle south $south fill $high \
+    areas $areas lanes $lane_areas \
+    width $width capacity [dict create \
+      north  [expr {($north - $halo) * $width - $bank_rows - [dict get $losses north]}] \
+      middle [expr {($middle - 2 * $halo) * $width - [dict get $losses middle]}] \
+      south  [expr {($south - $halo) * $width - [dict get $losses south]}]]
+}
+
 proc names {objects} {
   lmap object $objects { get_full_name $object }
 }
@@ -135,6 +291,23 @@ proc markers {file} {
   set text [read $channel]
   close $channel
   regexp -all {violation type} $text
+}
+
+# Markers of a checker's report counted by rule and layer, into a table
+proc marker_table {file table} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set counts [dict create]
+  foreach {match rule layer} [regexp -all -inline {violation type: ([^\n]+)\n[^\n]*\n[^\n]* on Layer (\S+)} $text] {
+    dict incr counts [list $rule $layer]
+  }
+  set channel [open $table w]
+  puts $channel [format "%-28s %-6s %6s" rule layer count]
+  foreach key [lsort [dict keys $counts]] {
+    puts $channel [format "%-28s %-6s %6d" {*}$key [dict get $counts $key]]
+  }
+  close $channel
 }
 
 # Parasitics of the routed wires for the timer, kept beside the stage
