@@ -50,6 +50,7 @@
     "top": "ecf_tile_tb",
     "files": [
       "tb/ecf_ref_pkg.sv",
+      "tb/ecf_gate_check_pkg.sv",
       "tb/ecf_tile_tb.sv"
     ],
     "inc": [],

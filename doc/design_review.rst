@@ -86,6 +86,11 @@ it. A covering run that has not been made yet is marked planned.
        asserted.
      - Four-state reset check and bench core_reset run (r04), gate-level
        runs from random starts (r05), both again in ``make signoff`` (r07).
+       Each lane's gate closing 10 cycles after its last read and staying
+       closed while the lane is idle, and no table read outside a slice, by
+       the lane gate checker in the extra bench's workload and random runs,
+       which catches the lane 3 gate held open and a table read enable stuck
+       at 1 (mutants 12 and 13, r04 section 5).
    * - R6
      - Sign-off adds the specified 1.5 and 0.5 mW to each macro's Liberty
        power, a placeholder of 1.345 pJ per clock edge (about 2.85 mW per
@@ -158,7 +163,10 @@ it. A covering run that has not been made yet is marked planned.
        table buffer to the lanes, and the rule stands in the specification.
      - Pileup bench's cut_traffic run, in which every result must equal
        the reference with one cut for both E2 and E3, and the lanes taking the
-       live cut instead of the carried one were caught (r08, r09).
+       live cut instead of the carried one were caught (r08, r09). Every jet
+       whose header follows a write's ``reg_ack`` must take the new cut, with
+       headers placed within two cycles of ``reg_ack``, and a capture delayed
+       by 56 cycles or more was caught (r04 section 5).
    * - F1
      - At 50% of the core less the macros, the cells fill 68.5% of the
        placement rows before the clock tree and repair, because halos,

@@ -504,7 +504,14 @@ below, or the statement that the order is free.
      - The order is free, and a constituent is corrected with the old or the
        new area. To keep every constituent of a jet on one table, write
        ``AREA`` only while ``STATUS[8]`` (busy) is 0.
-   * - A ``DR2_CUT`` write meets a jet entering the pair unit (pileup revision).
-     - The order is free, and the jet uses the old or the new cut for both its
-       E2 and every E3 partial. Every jet that enters the pair unit after
-       ``reg_ack`` uses the new cut.
+   * - A ``DR2_CUT`` write meets jets in the tile (pileup revision).
+     - Every jet whose header is transferred after ``reg_ack`` rises uses the
+       new cut for its E2 and every E3 partial. A jet whose header was
+       transferred earlier takes the cut that ``DR2_CUT`` holds when the jet
+       enters the pair unit, so it uses the old or the new cut, one cut for
+       E2 and E3, and the order is free. A jet that has entered the pair unit
+       keeps its cut. No bound in cycles after ``reg_ack`` holds for a jet in
+       flight, since it can wait in the store for as long as
+       ``result_ready`` holds results back. The rule holds because the core
+       performs the write at least two ``reg_clk`` cycles before ``reg_ack``
+       rises, and a jet enters the pair unit only after its header.

@@ -482,6 +482,22 @@ register is clocked in ``shift``. The tables take their write clock from the
 pair unit's gated clock and their read clock from their lane's. The store,
 input, sequencer, result queue and register bank run on the ungated ``clk``.
 
+A lane's enable is its start or its busy flag, which holds while the lane
+reads or a triple is in its pipeline and falls in the cycle after the E3
+hand-over. The lane clock therefore gives its first edge at the end of the
+start cycle and its last edge at the end of the hand-over cycle, 10 cycles
+after the last-read cycle, and no edge from then until the next start. The
+tables are read only in the slice's cycles that hold a triple, from the cycle
+after the start to the last read (94 reads a jet, 90 in lane 5). No table is
+read in the start cycle, in lane 5's four spare cycles, in the 10 cycles after
+the last read or while the lane is idle. A lane started in the cycle of its
+last read or during those 10 cycles keeps its clock running. A checker bound
+to every pair table holds the lanes to these rules at the macro pins in the
+workload and random runs. The bench may not reach inside the design, so the
+checker runs in an extra bench of the sign-off configuration, which repeats
+those runs. It takes the lane from the table's instance name, so a gate-level
+netlist whose names give no lane runs without the check, and the run says so.
+
 The register port crosses between the domains by a four-phase handshake. Only
 single control bits pass through ``ecf_sync``, four levels in all: the
 request, the acknowledge, the core's reset state and its echo back to the

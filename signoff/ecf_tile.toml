@@ -73,6 +73,21 @@ needs   = ["build/flow/5_global.def"]
 
 
 # ----------------------------------------------------------------------------
+# Lane clock-gate check
+# ----------------------------------------------------------------------------
+
+# The workload and random runs again, with a checker bound to every pair
+# table that holds each lane's clock gate and table reads to the rule of the
+# specification's section 6.1. The bench may not reach inside the design, so
+# the bound checker runs here, where it counts for coverage and mutants but
+# not at a release.
+[[extra_bench]]
+top       = "ecf_tile_tb"
+files     = ["tb/ecf_ref_pkg.sv", "tb/ecf_gate_check_pkg.sv", "tb/ecf_lane_gate_check.sv", "tb/ecf_tile_tb.sv"]
+plusargs  = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -916,6 +916,43 @@ module ecf_tile_tb;
   endtask
 
   // ==========================================================================
+  // Lane clock gates
+  // ==========================================================================
+
+  // Armed with every lane idle, in the workload and random runs. Only the
+  // extra bench of the sign-off configuration binds the checker.
+  task automatic arm_lane_gate_check();
+    ecf_gate_check_pkg::period_ns = period_ns;
+    ecf_gate_check_pkg::armed     = 1'b1;
+    if (ecf_gate_check_pkg::tables == 0)
+      note("lane gate check off: no checker is bound to a pair table that names its lane");
+    else
+      note($sformatf("lane gate check on %0d pair tables", ecf_gate_check_pkg::tables));
+  endtask
+
+  // With the tile drained, every gate must have closed at the end of its drain
+  function automatic void close_lane_gate_check();
+    if (!ecf_gate_check_pkg::armed || ecf_gate_check_pkg::tables == 0)
+      return;
+    error_count += ecf_gate_check_pkg::errors;
+    for (int index = 0; index < ecf_gate_check_pkg::tables; index++) begin
+      if ($realtime - ecf_gate_check_pkg::last_edge[index] < 2.0 * period_ns)
+        fail($sformatf("%s: lane clock still running with the tile drained",
+                       ecf_gate_check_pkg::table_name[index]));
+      else if (ecf_gate_check_pkg::after_read[index] != ecf_gate_check_pkg::drain_edges[index])
+        fail($sformatf("%s: last lane clock edge %0d cycles after the last read, expected %0d",
+                       ecf_gate_check_pkg::table_name[index], ecf_gate_check_pkg::after_read[index],
+                       ecf_gate_check_pkg::drain_edges[index]));
+      else
+        ecf_gate_check_pkg::closures++;
+    end
+    note($sformatf("lane gate check: %0d table slices read, %0d gate closings", ecf_gate_check_pkg::slices,
+                   ecf_gate_check_pkg::closures));
+    if (ecf_gate_check_pkg::slices == 0 || ecf_gate_check_pkg::closures == 0)
+      fail("lane gate check saw no slice read or no gate closed");
+  endfunction
+
+  // ==========================================================================
   // Test: workload
   // ==========================================================================
 
@@ -925,6 +962,7 @@ module ecf_tile_tb;
     int unsigned interval;
 
     latency_checks = 1'b1;
+    arm_lane_gate_check();
     for (int index = 0; index < jets; index++) begin
       jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, random_range(STREAM_JET, 150, 1023));
       queue_jet(jet, 16, 16, 0, 0);
@@ -1074,6 +1112,7 @@ module ecf_tile_tb;
     int   jets = 64;
 
     idle_noise = 1'b1;
+    arm_lane_gate_check();
     for (int index = 0; index < jets; index++) begin
       size = random_chance(STREAM_JET, 50) ? 16 : random_range(STREAM_JET, 0, 15);
       jet  = make_jet(STREAM_JET, 16, random_shape(STREAM_JET), random_range(STREAM_JET, 20, 1023));
@@ -1749,6 +1788,7 @@ module ecf_tile_tb;
     wait_drained(30000);
     wait_cycles(300);
     note($sformatf("%0d jets, %0d results, longest latency %0d cycles", counts.jets, results_seen, latency_max));
+    close_lane_gate_check();
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -50,6 +50,7 @@
     "top": "ecf_tile_tb",
     "files": [
       "build/pileup/source/tb/ecf_ref_pkg.sv",
+      "build/pileup/source/tb/ecf_gate_check_pkg.sv",
       "build/pileup/source/tb/ecf_tile_tb.sv"
     ],
     "inc": [],
