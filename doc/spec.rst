@@ -517,6 +517,24 @@ so they are taken off their nets before the tree is built and joined to the
 register tree afterwards, at the depth that gives about 60 ps. Hold buffers at
 FF should stay under 2,000.
 
+Macro clock pins within 25 um of each other on one clock share a tap buffer.
+Each tap is fed from the latest net of its gate's tree that is not late, and
+takes the tap size and up to four delay buffers that bring its lead nearest
+60 ps. Every pin's lead must lie within 10 ps of 60 ps at SS once the tree is
+built. Less lead calls for hold buffers on the macros' inputs, and more takes
+setup time from the paths into the macros. Routing then moves each lead by a
+few ps, and hold repair covers a lead that ends under the macros' hold.
+
+The pair unit's gate clocks all 18 tables' write pins, which form three
+clusters about 50 um apart, one at each lane position, and its 1,058
+registers. Placed at their common centroid and clocked where the tree builder
+put it, the gate reached the outer clusters only through long feeds that
+arrived 5 to 9 ps after its registers. The gate is therefore clocked from the
+earliest net of the ungated tree beside it, and a chain of delay buffers
+between the gate and its register tree holds the registers at their arrival
+from the tree builder. The gate's output then leads its registers by the
+chain's delay and reaches every cluster in time.
+
 6.3 Resets
 ----------
 

@@ -165,36 +165,166 @@ proc tap_delay {distance} {
   expr {$distance <= $::near ? 0.0 : 45.0 + 0.3 * $distance}
 }
 
+# The latest net that is not late, with a near net before a far one. Delay
+# buffers make up an early arrival, while nothing mends a late one, so a
+# late net is taken only when every net is late. A feed's wire slows less
+# than the cells at the fast corner, where a far net's lead shrinks, so a
+# far net counts as 1 ps earlier than it is for each micron of feed.
 proc choose_net {candidates target delay} {
   set best ""
   foreach candidate $candidates {
     lassign $candidate net time distance
-    set miss [expr {abs($time + $delay + [tap_delay $distance] - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $net $distance]
+    if {$time eq ""} {
+      continue
+    }
+    set miss [expr {$time + $delay + [tap_delay $distance] - $target}]
+    set cost [expr {$miss > 0.0 ? 1000.0 + $miss : -$miss + ($distance > $::near ? $distance : 0.0)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $distance]
     }
   }
   lrange $best 1 2
+}
+
+proc candidates {nets x y} {
+  set candidates {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set time [arrival [sta::db_to_sta_pin $driver]]
+    if {$time ne ""} {
+      lassign [location $driver] driver_x driver_y
+      lappend candidates [list $net $time [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]]
+    }
+  }
+  return $candidates
+}
+
+# Root of the tree above a net, through the tree's own buffers
+proc tree_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"
+         && [string match BUF*_ASAP7_75t_R [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc mean_of {times} {
+  set times [lsearch -all -inline -not -exact $times ""]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# ----------------------------------------------------------------------------
+# Gates ahead of their registers
+# ----------------------------------------------------------------------------
+
+# A clock gate whose macro pins form several clusters stands at their
+# common centroid, among none of them, and reaches its outer clusters only
+# through long feeds that arrive after the registers it clocks. Such a gate
+# is clocked from the earliest net of the ungated tree beside it, and delay
+# buffers between the gate and its register tree hold the registers at
+# their arrival from the tree builder. The gate's own output then leads its
+# registers by the buffers' delay and reaches every cluster in time.
+proc register_mean {registers {scene slow}} {
+  mean_of [lmap register $registers { arrival [sta::db_to_sta_pin $register] $scene }]
+}
+
+set gated [dict create]
+foreach cluster $clusters {
+  dict incr gated [lindex $cluster 0]
+}
+set chain_cell [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set chain_index 0
+dict for {root count} $gated {
+  set driver [$root getFirstOutput]
+  if {$count < 2 || $driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set gate [$driver getInst]
+  set registers [lindex [subtree $root] 1]
+  set before [register_mean $registers]
+
+  set clock_input [$gate findITerm CLK]
+  lassign [location $clock_input] gate_x gate_y
+  set earliest ""
+  foreach net [lindex [subtree [tree_root [$clock_input getNet]]] 0] {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} {
+      continue
+    }
+    lassign [location $source] x y
+    set time [arrival [sta::db_to_sta_pin $source]]
+    if {$time ne "" && abs($x - $gate_x) + abs($y - $gate_y) <= $span
+        && ($earliest eq "" || $time < [lindex $earliest 0])} {
+      set earliest [list $time $net]
+    }
+  }
+  if {$earliest ne ""} {
+    $clock_input disconnect
+    $clock_input connect [lindex $earliest 1]
+  }
+
+  set early [odb::dbNet_create $block [$gate getName]_early]
+  $early setSigType CLOCK
+  set output [$gate findITerm GCLK]
+  $output disconnect
+  $output connect $early
+  set first ""
+  set buffers 0
+  set step 0.0
+  set mean [expr {$before - 1000.0}]
+  while {$before - $mean > $step / 2.0 && $buffers < 12} {
+    set buffer [add_buffer $chain_cell clock_gate_delay_$chain_index $gate_x $gate_y]
+    incr chain_index
+    if {$first eq ""} {
+      set net [[$buffer findITerm Y] getNet]
+      [$buffer findITerm Y] disconnect
+      odb::dbNet_destroy $net
+      [$buffer findITerm Y] connect $root
+    } else {
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect [[$buffer findITerm Y] getNet]
+    }
+    [$buffer findITerm A] connect $early
+    set first $buffer
+    incr buffers
+    estimate_parasitics -placement
+    set last $mean
+    set mean [register_mean $registers]
+    if {$buffers > 1} {
+      set step [expr {$mean - $last}]
+    }
+  }
+  puts [format "cts: %s clocked from %s, %d buffers after it, registers at %.1f ps against %.1f ps" \
+    [$gate getName] [[$clock_input getNet] getName] $buffers $mean $before]
+  set clusters [lmap cluster $clusters {
+    if {[lindex $cluster 0] eq $root} {
+      lset cluster 0 $early
+    }
+    set cluster
+  }]
+}
+
+# Tree nets and registers of every root, taken before any tap joins them
+set trees [dict create]
+foreach cluster $clusters {
+  set root [lindex $cluster 0]
+  if {![dict exists $trees $root]} {
+    dict set trees $root [subtree $root]
+  }
 }
 
 set plans {}
 set index 0
 foreach cluster $clusters {
   lassign $cluster root terms
-  lassign [subtree $root] nets registers
-  set sum 0.0
-  set count 0
-  foreach register $registers {
-    set time [arrival [sta::db_to_sta_pin $register]]
-    if {$time ne ""} {
-      set sum [expr {$sum + $time}]
-      incr count
-    }
-  }
-  if {!$count} {
+  lassign [dict get $trees $root] nets registers
+  if {![llength $registers]} {
     error "cts: no registers under the clock of [[[lindex $terms 0] getInst] getName]"
   }
-  set target [expr {$sum / $count - $lead}]
+  set target [expr {[register_mean $registers] - $lead}]
 
   set sum_x 0
   set sum_y 0
@@ -210,43 +340,69 @@ foreach cluster $clusters {
     $term connect [[$tap findITerm Y] getNet]
   }
 
-  set candidates {}
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set time [arrival [sta::db_to_sta_pin $driver]]
-    if {$time ne ""} {
-      lassign [location $driver] x y
-      lappend candidates [list $net $time [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]]
-    }
-  }
+  set candidates [candidates $nets $tap_x $tap_y]
   lassign [choose_net $candidates $target 50.0] net distance
   [$tap findITerm A] connect [feed_of $net $distance]
-  lappend plans [list $tap $target $candidates $net $distance $registers]
+  lappend plans [list $tap [$tap findITerm A] $root $candidates $net $distance {}]
   incr index
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-set index 0
-foreach plan $plans {
-  lassign $plan tap target candidates net distance
-  set late 0.0
+# Mean arrival at the macro pins of a tap, and at the registers of each
+# cluster's root
+proc pin_mean {tap} {
+  set times {}
   foreach term [[[$tap findITerm Y] getNet] getITerms] {
     if {[$term getIoType] eq "INPUT"} {
-      set late [expr {max($late, [arrival [sta::db_to_sta_pin $term]])}]
+      lappend times [arrival [sta::db_to_sta_pin $term]]
     }
   }
-  set delay [expr {$late - [arrival [sta::db_to_sta_pin [$net getFirstOutput]]] - [tap_delay $distance]}]
-  lassign [choose_net $candidates $target $delay] better better_distance
-  if {$better ne $net} {
-    set input [$tap findITerm A]
+  mean_of $times
+}
+
+proc register_means {{scene slow}} {
+  set means [dict create]
+  foreach plan $::plans {
+    set root [lindex $plan 2]
+    if {![dict exists $means $root]} {
+      dict set means $root [register_mean [lindex [dict get $::trees $root] 1] $scene]
+    }
+  }
+  return $means
+}
+
+# Lead of a cluster as it stands: mean arrival at its root's registers less
+# the mean arrival at its macro pins
+proc cluster_lead {plan} {
+  lassign $plan tap input root
+  estimate_parasitics -placement
+  expr {[register_mean [lindex [dict get $::trees $root] 1]] - [pin_mean $tap]}
+}
+
+# The tap's part of the delay is measured on the net chosen first, and the
+# choice is made again with it, until it stays.
+set index 0
+foreach plan $plans {
+  lassign $plan tap input root candidates net distance
+  for {set try 0} {$try < 3} {incr try} {
+    set target [expr {[pin_mean $tap] + [cluster_lead $plan] - $lead}]
+    set candidates [lmap candidate $candidates {
+      lset candidate 1 [arrival [sta::db_to_sta_pin [[lindex $candidate 0] getFirstOutput]]]
+    }]
+    set delay [expr {[pin_mean $tap] - [arrival [sta::db_to_sta_pin [$net getFirstOutput]]] - [tap_delay $distance]}]
+    lassign [choose_net $candidates $target $delay] better better_distance
+    if {$better eq $net} {
+      break
+    }
     $input disconnect
     $input connect [feed_of $better $better_distance]
-    lset plans $index 3 $better
+    set net $better
+    set distance $better_distance
+    lset plans $index 4 $net
+    lset plans $index 5 $distance
+    set plan [lindex $plans $index]
   }
   incr index
 }
@@ -259,6 +415,94 @@ dict for {net feed} $feeds {
 }
 global_connect
 detailed_placement
+
+# The chosen net leaves most clusters early by up to a tree level. The
+# rest is taken up by a setting of the tap: its size, and up to four delay
+# buffers of one size ahead of it. Each cluster takes the setting whose
+# lead lies nearest the plan, and a second pass mends the clusters that
+# later settings on shared nets moved.
+set settings {}
+foreach size {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f} {
+  lappend settings [list $size 0 ""]
+}
+foreach count {1 2 3 4} {
+  foreach size {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+    foreach tap_size {BUFx16f BUFx12f BUFx10} {
+      lappend settings [list $tap_size $count $size]
+    }
+  }
+}
+
+set delay_index 0
+proc apply_setting {index setting} {
+  lassign [lindex $::plans $index] tap input root candidates net distance chain
+  lassign $setting tap_size count delay_size
+  if {[llength $chain]} {
+    set source [[[lindex $chain 0] findITerm A] getNet]
+  } else {
+    set source [$input getNet]
+  }
+  $input disconnect
+  foreach buffer $chain {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  $tap swapMaster [[ord::get_db] findMaster ${tap_size}_ASAP7_75t_R]
+  lassign [[$input getInst] getLocation] x y
+  set chain {}
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [add_buffer [[ord::get_db] findMaster ${delay_size}_ASAP7_75t_R] \
+      clock_tap_delay_$::delay_index $x $y]
+    incr ::delay_index
+    [$buffer findITerm A] connect $source
+    set source [[$buffer findITerm Y] getNet]
+    lappend chain $buffer
+  }
+  $input connect $source
+  lset ::plans $index 6 $chain
+}
+
+# Settings of one count of delay buffers are tried only when the fastest
+# of them is not late.
+proc tune {index} {
+  set best ""
+  set count 0
+  foreach setting [lrange $::settings 1 end] {
+    if {[lindex $setting 1] > $count} {
+      apply_setting $index [list BUFx16f [lindex $setting 1] BUFx16f]
+      if {[cluster_lead [lindex $::plans $index]] < $::lead} {
+        break
+      }
+      set count [lindex $setting 1]
+    }
+  }
+  foreach setting $::settings {
+    if {[lindex $setting 1] != $count} {
+      continue
+    }
+    apply_setting $index $setting
+    set miss [expr {abs([cluster_lead [lindex $::plans $index]] - $::lead)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $setting]
+    }
+  }
+  apply_setting $index [lindex $best 1]
+}
+
+for {set index 0} {$index < [llength $plans]} {incr index} {
+  tune $index
+}
+for {set index 0} {$index < [llength $plans]} {incr index} {
+  if {abs([cluster_lead [lindex $plans $index]] - $lead) > 2.0} {
+    tune $index
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set delays [tcl::mathop::+ {*}[lmap plan $plans { llength [lindex $plan 6] }]]
+puts "cts: [llength $plans] macro clock taps, $delays delay buffers"
 
 # ----------------------------------------------------------------------------
 # Register-port clock against the core clock
@@ -351,24 +595,48 @@ write_stage 7_cts
 set report_stage cts
 source [file join [file dirname [info script]] report.tcl]
 
-# Macro clock pins against the mean of their registers
+# Macro clock pins against the mean of their registers, with the gate that
+# clocks them, and the lead at the fast corner
+set means [register_means]
+set fast_means [register_means fast]
 set taps [open $reports/clock_taps.txt w]
-puts $taps [format "%-52s %-20s %9s %9s %6s" "macro pin" "tree net" registers arrival lead]
+puts $taps [format "%-30s %-20s %-24s %6s %9s %9s %6s %7s" \
+  "macro pin" "tree net" gate delays registers arrival lead "lead FF"]
 foreach plan $plans {
-  lassign $plan tap target candidates tree_net distance registers
-  set times [lmap register $registers { arrival [sta::db_to_sta_pin $register] }]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  lassign $plan tap input root candidates tree_net distance chain
+  set clock_gate -
+  if {[$root getFirstOutput] ne "NULL" && [string match ICG* [[[[$root getFirstOutput] getInst] getMaster] getName]]} {
+    set clock_gate [[[$root getFirstOutput] getInst] getName]
+  }
   foreach term [[[$tap findITerm Y] getNet] getITerms] {
     if {[$term getIoType] eq "INPUT"} {
-      set time [arrival [sta::db_to_sta_pin $term]]
-      puts $taps [format "%-52s %-20s %9.1f %9.1f %6.1f" \
+      set pin [sta::db_to_sta_pin $term]
+      set time [arrival $pin]
+      puts $taps [format "%-30s %-20s %-24s %6d %9.1f %9.1f %6.1f %7.1f" \
         [string map {\\ {} .u_unit.gen_table {} .u_table.u_table {} .u_ram.u_ram {}} \
           "[[$term getInst] getName]/[[$term getMTerm] getName]"] \
-        [string range [$tree_net getName] 0 19] $mean $time [expr {$mean - $time}]]
+        [string range [$tree_net getName] 0 19] [string map {\\ {}} $clock_gate] [llength $chain] \
+        [dict get $means $root] $time [expr {[dict get $means $root] - $time}] \
+        [expr {[dict get $fast_means $root] - [arrival $pin fast]}]]
     }
   }
 }
 close $taps
+
+# Enable checks of every clock gate, setup at the slow corner and hold at
+# both
+set gates [open $reports/clock_gates.txt w]
+puts $gates [format "%-30s %9s %9s %9s" gate "setup SS" "hold SS" "hold FF"]
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  set slacks {}
+  foreach {delay scene} {max slow min slow min fast} {
+    set path [lindex [find_timing_paths -to $enable -path_delay $delay -scene $scene] 0]
+    lappend slacks [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+  }
+  puts $gates [format "%-30s %9s %9s %9s" [string map {\\ {}} [get_full_name $gate]] {*}$slacks]
+}
+close $gates
 
 # Registers on port paths against the mean of their clock, at both corners
 set inputs [get_ports -filter "direction == input" \
