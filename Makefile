@@ -326,9 +326,10 @@ build/views/%.lib: $(MACRO_LIBS)/%.lib flow/macro_views.py
 	python3 flow/macro_views.py $< $@
 
 # The whole sign-off run on the final layout, then the project's own
-# sign-off scripts. A run empties its folder first.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_FLAGS ?=
+# sign-off scripts. A run empties its folder first. The release bars allow
+# no open item; SIGNOFF_FLAGS="--release --record" also writes the run's
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --release
 
 # One revision: both run whatever the other's result, and either failing
 # fails the target.
@@ -341,7 +342,8 @@ signoff-revision: gds handoff $(VIEWS)
 	exit $$status
 
 # Every revision. The base is built first, because the pileup layout is held
-# to its pins and outline, and the two sign-off runs then go side by side.
+# to its pins and outline, and the two sign-off runs then go side by side
+# with the pictures of both layouts.
 REVISION_JOBS ?= 7
 
 signoff: $(VIEWS)
@@ -355,8 +357,14 @@ signoff: $(VIEWS)
 	  > build/signoff/base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory REVISION=pileup signoff-revision SIGNOFF_JOBS=$(REVISION_JOBS) \
 	  > build/signoff/pileup.log 2>&1 & pileup=$$!; \
+	$(MAKE) --no-print-directory REVISION=base pictures > build/signoff/base_pictures.log 2>&1 & \
+	  base_pictures=$$!; \
+	$(MAKE) --no-print-directory REVISION=pileup pictures > build/signoff/pileup_pictures.log 2>&1 & \
+	  pileup_pictures=$$!; \
 	wait $$base || status=1; \
 	wait $$pileup || status=1; \
+	wait $$base_pictures || { echo "base pictures failed"; status=1; }; \
+	wait $$pileup_pictures || { echo "pileup pictures failed"; status=1; }; \
 	for revision in base pileup; do \
 	  echo "$$revision:"; \
 	  grep -E "^(SIGNOFF|FAIL|ERROR) |^[a-z]+ +(passed|failed) " build/signoff/$$revision.log; \
