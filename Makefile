@@ -92,12 +92,14 @@ pictures:  $(PICTURES)
 
 # A stage is redone when the content of its inputs or the settings change,
 # not their dates. Each stamp holds the inputs' sums and is rewritten only
-# when these differ.
+# when these differ. The partial file is named for the shell, since two
+# makes of one revision (sign-off and pictures) can stamp at once.
 define stamp
-@mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^); echo "$(SETTINGS)"; } > $@.new
-@cmp -s $@.new $@ || mv $@.new $@
-@rm -f $@.new
+@mkdir -p $(@D); \
+partial=$@.$$$$; \
+{ sha256sum $(filter-out FORCE,$^); echo "$(SETTINGS)"; } > $$partial; \
+cmp -s $$partial $@ || mv $$partial $@; \
+rm -f $$partial
 endef
 
 # $(call run,STAGE,COMMAND) logs the command and records its time. A
