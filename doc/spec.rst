@@ -555,9 +555,11 @@ Every register is a scan register (``SDFHx1``) on one of eight chains of equal
 length, stitched by placement after the first global placement. ``SDFHx1`` has
 only an inverting output, so the data invert from cell to cell along a chain,
 and the shift simulation allows for that. A chain that changes clock domain
-passes a lockup latch (``DLLx1``). The pass-through registers and the reset
-synchronizers are in the chains, and no chain ends on a synchronizer's first
-stage. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low. Shift runs
+takes its ``reg_clk`` registers first and passes a lockup latch (``DLLx1``)
+to its ``clk`` registers, so that every chain ends on a ``clk`` register, the
+clock that ``scan_out`` is timed against. The pass-through registers and the
+reset synchronizers are in the chains, and no chain ends on a synchronizer's
+first stage. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low. Shift runs
 at 100 MHz on both clocks with ``scan_en`` high.
 
 

@@ -101,9 +101,13 @@ proc first_stage {inst clock} {
 # Chains of equal length
 # ----------------------------------------------------------------------------
 
-# Each chain takes the next stretch of the serpentine. Its core-clock
-# registers come first, then its register-port ones behind a lockup latch
-# that holds the last core-clock bit for half a cycle.
+# Each chain takes the next stretch of the serpentine. Its register-port
+# registers come first, then its core-clock ones behind a lockup latch that
+# holds the last register-port bit for half a cycle. scan_out is timed
+# against clk, so a chain that ended on a register-port register would carry
+# that domain's data to a core-clock port, and a register whose data cross
+# to the core by a qualified scheme (request address and data) would break
+# the scheme there.
 set latch [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set record [open $::env(REPORT_DIR)/scan_chains.txt w]
 set first 0
@@ -118,7 +122,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set order {}
   foreach clock [lsort [dict keys $groups]] {
-    lappend order $clock [dict get $groups $clock]
+    if {$clock ne "clk"} {
+      lappend order $clock [dict get $groups $clock]
+    }
+  }
+  if {[dict exists $groups clk]} {
+    lappend order clk [dict get $groups clk]
   }
 
   # The last register must not be a synchronizer's first stage. It trades

@@ -100,7 +100,7 @@ reason = "the chains are stitched by placement after the scan swap, so the RTL l
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "the lockup latch where a chain passes from the clk registers to the reg_clk registers"
+reason = "the lockup latch where a chain passes from the reg_clk registers to the clk registers"
 
 
 # ----------------------------------------------------------------------------
@@ -135,13 +135,6 @@ reason = "held from the request until its acknowledge; the core uses them only o
 scheme = "qualified"
 from   = ["u_reg_port.read_data_q"]
 reason = "held by the core while its acknowledge level is up; the register side loads reg_rdata only on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_reg_port.reg_rdata_q*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "the end of a scan chain; scan_out carries data only in shift mode, where both clocks are one"
 
 # ----------------------------------------------------------------------------
 # Layout
