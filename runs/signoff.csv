@@ -1,31 +1,31 @@
 name,figure,value
 ecf_tile,bench_jet_interval_cycles,94
 ecf_tile,bench_result_latency_cycles,193
-ecf_tile,cell_area_um2,5657.81
+ecf_tile,cell_area_um2,5689
 ecf_tile,core_area_um2,15048.3
 ecf_tile,die_area_um2,15597.3
-ecf_tile,excepted_endpoints,312
+ecf_tile,excepted_endpoints,316
 ecf_tile,exceptions,12
-ecf_tile,hold_slack_ns,0.001869
+ecf_tile,hold_slack_ns,0.006922
 ecf_tile,max_delays_ns,10.943
 ecf_tile,period_ns,0.943
-ecf_tile,power_mw,47.5174
-ecf_tile,setup_slack_ns,0.025301
+ecf_tile,power_mw,47.3257
+ecf_tile,setup_slack_ns,0.020341
 ecf_tile,synth_cells,34640
-ecf_tile,timed_endpoints,28674
-ecf_tile,wire_length_um,291449
+ecf_tile,timed_endpoints,28676
+ecf_tile,wire_length_um,292902
 ecf_tile-pileup,bench_jet_interval_cycles,94
 ecf_tile-pileup,bench_result_latency_cycles,193
-ecf_tile-pileup,cell_area_um2,6017.53
+ecf_tile-pileup,cell_area_um2,6052.93
 ecf_tile-pileup,core_area_um2,15048.3
 ecf_tile-pileup,die_area_um2,15597.3
-ecf_tile-pileup,excepted_endpoints,676
+ecf_tile-pileup,excepted_endpoints,672
 ecf_tile-pileup,exceptions,12
-ecf_tile-pileup,hold_slack_ns,0.00496
+ecf_tile-pileup,hold_slack_ns,0.00575
 ecf_tile-pileup,max_delays_ns,10.943
 ecf_tile-pileup,period_ns,0.943
-ecf_tile-pileup,power_mw,48.2657
-ecf_tile-pileup,setup_slack_ns,0.022253
+ecf_tile-pileup,power_mw,48.2176
+ecf_tile-pileup,setup_slack_ns,0.028701
 ecf_tile-pileup,synth_cells,37037
-ecf_tile-pileup,timed_endpoints,30422
-ecf_tile-pileup,wire_length_um,327225
+ecf_tile-pileup,timed_endpoints,30420
+ecf_tile-pileup,wire_length_um,321638
