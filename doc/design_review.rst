@@ -141,12 +141,13 @@ it. A covering run that has not been made yet is marked planned.
      - The locked size figure (``cells = 92000``) lets the size check pass a
        synthesized netlist of 138,000 cells.
      - medium
-     - No change. The figure is a ceiling at twice the estimate, because
-       synthesis settings alone move the count by half. The outline is derived
-       from the synthesized netlist at RTL freeze, so the netlist fits it by
-       construction. The target of 46,000 cells is met by the choice of
-       ``LANES`` and tracked by the project's own count.
-     - First synthesis record (r01) and the README's table of targets.
+     - The specification's limits now hold a ceiling of 74,000 cells, twice
+       the pileup revision's 37,037, and the die area of the frozen outline.
+       The outline is derived from the synthesized netlist at RTL freeze, so
+       the netlist fits it by construction. The target of 46,000 cells is met
+       by the choice of ``LANES`` and tracked by the project's own count.
+     - First synthesis record (r01). Sign-off's size check and the die-area
+       goal of both revisions in the release run (r13).
    * - S1
      - A core reset during a register read clears the core's read-data
        register, and the read can then be acknowledged with cleared data.
@@ -209,9 +210,10 @@ it. A covering run that has not been made yet is marked planned.
        interval of 112 and a latency of 220. At six lanes a design whose
        interval grew to 112 cycles, or whose latency grew by 18, would pass.
      - medium
-     - The sign-off configuration adds goals of 94 cycles for the interval and
-       202 for the latency, and the bench takes the six-lane limits.
-     - Sign-off goals of the base configuration. Bench workload and latency
-       runs at six lanes (r04).
+     - The specification's limits now hold the six-lane goals of 94 cycles
+       for the interval and 202 for the latency, and the bench takes the
+       six-lane limits.
+     - Bench workload and latency runs at six lanes (r04). Sign-off's goals
+       of both revisions in the release run (r13).
 
 The south pin count was corrected from 131 to 130 at the same time.

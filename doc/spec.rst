@@ -966,8 +966,7 @@ first, and the run asserts a lane read in every cycle.
 ``FIGURE result_latency_cycles`` comes from the latency run, in which jets of
 every size from 0 to 16 constituents arrive with headers at least one interval
 apart, a 16-constituent jet followed by a 3-constituent one among them. It is
-the longest latency seen. The locked goals are the specification's five-lane
-figures, and the sign-off configuration adds the six-lane goals.
+the longest latency seen. The specification's limits hold the six-lane goals.
 
 The project's own scripts measure the rest. Each figure below is given as
 measured by the whole sign-off runs of both revisions (run r09 of the run
@@ -976,10 +975,8 @@ records), base first and pileup second.
 =================================  ====================  ======================  ==========================
 Figure                             Target                Measured by             Measured
 =================================  ====================  ======================  ==========================
-``bench_jet_interval_cycles``      at most 94 (locked    workload run            94, 94
-                                   112)
-``bench_result_latency_cycles``    at most 202 (locked   latency run             193, 193
-                                   220)
+``bench_jet_interval_cycles``      at most 94            workload run            94, 94
+``bench_result_latency_cycles``    at most 202           latency run             193, 193
 cells of the netlist               about 46,000, pileup  synthesis               34,640 and 37,037
                                    about 50,000                                  synthesized, 38,502 and
                                                                                  41,265 placed

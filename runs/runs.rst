@@ -24,4 +24,10 @@ r07    0e6ea35   make signoff     +25.3       0       +1.9      0          0    
 r08    72b275f   pileup, groups   +22.3       0       +5.0      0          0      6,018 cells   ``r08_pileup_layout.rst``
 r09    da9a442   make signoff,    +25.3       0       +1.9      0          0      5,658 cells   ``r09_make_signoff_both.rst``
                  both revisions   +22.3 (p.)          +5.0 (p.)                    6,018 (p.)
+r10    cfec2b3   GDS, both        +15.3       0       +4.0      0          0      n/a           ``r10_band_heights.rst``
+                 revisions        +24.8 (p.)          +4.5 (p.)
+r11    cfec2b3   detailed route   +15.3       0       +4.0      0          0      n/a           ``r11_first_route.rst``
+                 (first route)    +24.8 (p.)          +4.5 (p.)
+r12    7cc9623   clock tree to    +27.4       0       +3.5      0          0      n/a           ``r12_macro_clock_lead.rst``
+                 sign-off groups  +25.9 (p.)          +5.7 (p.)
 =====  ========  ===============  ==========  ======  ========  =========  =====  ============  ==============================
