@@ -42,7 +42,8 @@ it. A covering run that has not been made yet is marked planned.
      - CI floorplan check of pin sides, table rows and orientations, passed on
        the two-row layout with 9 um side strips. Global route of run r03 with
        the narrowed strips (r03). Frozen outline with both rows (r06), and the
-       floorplan check on the routed layout in ``make signoff`` (r07).
+       floorplan check on both revisions' routed layouts in the release run
+       (r13).
    * - R2
      - With the row centred, the south band (4,990 um2) must hold 30,700 of
        43,500 estimated cells, about 3,900 um2 or 78%, while the north band
@@ -52,9 +53,9 @@ it. A covering run that has not been made yet is marked planned.
        tables and the band its reads leave to, the pair unit in the middle
        band, input and store in the north band and the other units in the
        south band. The split by region was reviewed again (F1, F2).
-     - Density map and layout picture of run r03. Placed density of 59.5%
-       on the routed layout and sign-off's routing check with no violation
-       (r07).
+     - Region use after global placement, at most 73.0% (base) and 80.0%
+       (pileup), the density maps and sign-off's routing check with no
+       violation in both revisions (r10, r13).
    * - R3
      - A 16-constituent jet is followed 112 cycles after its header by a
        3-constituent jet. The second waits for the lanes and leaves 223 cycles
@@ -67,7 +68,7 @@ it. A covering run that has not been made yet is marked planned.
        queued, and the bound does not apply to them.
      - Bench latency run with every size from 0 to 16 and the case of 16
        followed by 3, with the goal on ``bench_result_latency_cycles``
-       (r04, 193 cycles at the rated spacing).
+       (r04, 193 cycles at the rated spacing; both revisions in r13).
    * - R4
      - At 560 / 5 = 112 triples per lane, starting the next jet only after
        the lanes finish, with a swap of 2 cycles, gives an interval of 114.
@@ -76,7 +77,8 @@ it. A covering run that has not been made yet is marked planned.
        wrap with the buffer bit toggled in the same cycle, and E3 is handed
        over in the clearing cycle.
      - Bench workload run, which asserts a lane read in every cycle, with the
-       goal on ``bench_jet_interval_cycles`` (r04, 94 cycles).
+       goal on ``bench_jet_interval_cycles`` (r04, 94 cycles; both revisions
+       in r13).
    * - R5
      - The clock-gate enables are 0 during reset. A lane or the ratio unit
        that starts with a valid flag at 1 keeps it, and ``result_valid`` rises
@@ -85,7 +87,8 @@ it. A covering run that has not been made yet is marked planned.
      - Every clock gate is held open while its domain's synchronized reset is
        asserted.
      - Four-state reset check and bench core_reset run (r04), gate-level
-       runs from random starts (r05), both again in ``make signoff`` (r07).
+       runs from random starts (r05), both again for both revisions in the
+       release run (r13).
        Each lane's gate closing 10 cycles after its last read and staying
        closed while the lane is idle, and no table read outside a slice, by
        the lane gate checker in the extra bench's workload and random runs,
@@ -104,8 +107,9 @@ it. A covering run that has not been made yet is marked planned.
        derate still applies. The grid is derived from 84 to 99 mA at six
        lanes.
      - Sign-off power and IR checks on the routed layout (r03, 1.26%), and
-       in the whole sign-off run (r07, 47.5 mW with 29.1 mW in the macros,
-       1.26%). No IR run was made on the trial placement.
+       in the release run (r13: base 47.3 mW with 29.1 mW in the macros and
+       1.18%, pileup 48.2 mW and 1.29%). No IR run was made on the trial
+       placement.
    * - R7
      - Fixed slices of 112 triples leave triples 448 to 559 undone at four
        lanes and invent triples 560 to 671 at six. Four lanes give an interval
@@ -117,7 +121,7 @@ it. A covering run that has not been made yet is marked planned.
        cycles, and the interval is 94. Six lanes need two table rows (R1), and
        the goals are restated (F4).
      - First synthesis record (r01). Bench workload, latency and model runs
-       at six lanes (r04).
+       at six lanes (r04), and the bench of both revisions in r13.
    * - R8
      - The core performs a write and raises its acknowledge level, then
        ``rst_n`` falls. Depending on clock phase, ``reg_ack`` rises during the
@@ -127,7 +131,8 @@ it. A covering run that has not been made yet is marked planned.
        set, ``reg_ack`` stays low and the request waits, and the request is
        performed once after the reset ends.
      - Bench core_reset run (reset during a write, access in the first cycle
-       after) and reg_reset run (access in the first cycle after), r04.
+       after) and reg_reset run (access in the first cycle after), r04, and
+       both revisions' benches in r13.
    * - R9
      - 943 less 30, 100 and 35 leaves 778 ps but omits the 5% derate. With it
        a stage keeps about 720 ps, stage 2 to the east pins 338 ps (not 400)
@@ -136,7 +141,8 @@ it. A covering run that has not been made yet is marked planned.
      - Every stage and port budget was derived again from the SS views.
      - Placed timing at SS in the trial placement run, within 5% of the
        period (r02, +42.7 ps; routed r03, +25.3 ps). Port budgets and skew in
-       both modes at every corner in the whole sign-off run (r07).
+       both modes at every corner for both revisions in the release run (r13,
+       setup +20.3 and +28.7 ps, port skew 22.2 and 24.9 ps).
    * - R10
      - The locked size figure (``cells = 92000``) lets the size check pass a
        synthesized netlist of 138,000 cells.
@@ -154,7 +160,8 @@ it. A covering run that has not been made yet is marked planned.
      - medium
      - The core read-data register is not reset. After a core reset the core
        performs no access until it has seen the request level low.
-     - Bench core_reset run with a core reset during a read (r04).
+     - Bench core_reset run with a core reset during a read (r04), and both
+       revisions' benches in r13.
    * - S2
      - Writing ``DR2_CUT`` while jets are in flight would let one jet's E2 use
        one cut and its E3 another.
@@ -167,7 +174,8 @@ it. A covering run that has not been made yet is marked planned.
        live cut instead of the carried one were caught (r08, r09). Every jet
        whose header follows a write's ``reg_ack`` must take the new cut, with
        headers placed within two cycles of ``reg_ack``, and a capture delayed
-       by 56 cycles or more was caught (r04 section 5).
+       by 56 cycles or more was caught (r04 section 5). The pileup bench
+       in the release run (r13).
    * - F1
      - At 50% of the core less the macros, the cells fill 68.5% of the
        placement rows before the clock tree and repair, because halos,
@@ -183,8 +191,9 @@ it. A covering run that has not been made yet is marked planned.
        against its rows with about 25% kept for the tree and repair, and the
        placement-row utilization of each region is reported.
      - Floorplan report of run r03. CI floorplan check of
-       placed density. The pileup revision's regions after global placement
-       (r08, north band 97%, south band 87%).
+       placed density. The pileup revision's regions after global placement,
+       97% and 87% in the north and south bands in r08, and at most 80.0%
+       with band heights derived from each revision's units (r10, r13).
    * - F2
      - Units scatter. Most of the pair unit lands outside the middle band and
        the store outside the north band, the ratio unit and the sequencer sit
@@ -195,7 +204,8 @@ it. A covering run that has not been made yet is marked planned.
        l to the gap that its copy 2 faces and the adjacent band, input and
        store to the north band, and the sequencer, ratio unit, result queue
        and registers to the south band.
-     - Density map of run r03 before the clock tree.
+     - Density map of run r03 before the clock tree, and the region report
+       and density maps of both revisions (r10, r13).
    * - F3
      - With the side strips at about 3.5 um, their row pieces beside the table
        rows are about 2.4 um wide. A minimum row width above that for row
@@ -204,7 +214,7 @@ it. A covering run that has not been made yet is marked planned.
      - The minimum row width for row cutting and tap insertion is set to
        2.4 um or less, and the rule is stated in the flow.
      - Tap check of the power step, which stops the flow when a row has no
-       tap. Run r03.
+       tap. Runs r03 and r13, both revisions.
    * - F4
      - The locked goals are the specification's five-lane figures, an
        interval of 112 and a latency of 220. At six lanes a design whose

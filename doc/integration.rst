@@ -13,19 +13,20 @@ through each one. The block runs ``clk`` at 1.06 GHz (0.943 ns) and its
 register port on ``reg_clk`` at 100 MHz, asynchronous to ``clk``.
 
 Two revisions ship in one outline with the same pins, so either revision drops
-into the same slot. The base revision is the one for first-article parts. The
-pileup revision adds pileup correction, a dR^2 cut and the ratio C2
-(section 9). The function, ports and registers are specified in the ECF
-Tagger Tile Specification and the ECF Tagger Tile Interface, and these notes
-add what the chip needs to place, power, clock, time and test the block.
+into the same slot. The pileup revision adds pileup correction, a dR^2 cut
+and the ratio C2 (section 9). The function, ports and registers are specified
+in the ECF Tagger Tile Specification and the ECF Tagger Tile Interface, and
+these notes add what the chip needs to place, power, clock, time and test the
+block.
 
 Every measured figure below names the run that produced it. The layouts
-measured are those of run r09, in which both revisions were built from a
-clean checkout and signed off. The base layout is the one of runs r03 and
-r07, byte for byte. The layouts will be built once more for release 1.0,
-with changed band heights, clock structure and routing, and every table of
-measured figures will then be measured again. Section 11 gives the source of
-each table.
+measured are those of run r13, the release 1.0 run, in which both revisions
+are built from a clean checkout. Against the layouts of run r09, the band
+heights follow from the units' areas, the lanes start on a 144 nm step, the
+pass-through registers are moved to their pins' rows, the pair unit's clock
+gate is clocked ahead of its registers, every scan chain ends on a ``clk``
+register, and the router runs once with its seed pinned. The outline and the
+pins are unchanged. Section 11 gives the source of each table.
 
 
 2. Views
@@ -66,9 +67,14 @@ arcs for every port but ``scan_en``, which the functional constraints hold
 low, a minimum period and pulse width for both clocks, and
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs that give the
 insertion delay of each clock as a function of its slew at the pin. The
-views leave out the path exceptions that end on a ``-to`` list. These are the
-bounds between ``clk`` and ``reg_clk``, which no port arc takes. There is no
-timing view of the ``shift`` mode, whose constraints are delivered as SDC.
+views leave out the path exceptions that end on a ``-to`` list, which are
+the bounds between ``clk`` and ``reg_clk``. Of the port paths, only those of
+the scan inputs whose chain starts on a ``reg_clk`` register (section 8) take
+such a bound. In the r13 views ``scan_in[0]``, and in the base also
+``scan_in[1]``, therefore have their setup and hold arcs against ``reg_clk``,
+whereas the functional constraints time these pins against ``clk`` and bound
+the path by one ``clk`` period. There is no timing view of the ``shift``
+mode, whose constraints are delivered as SDC.
 
 One parasitic file serves both corners, as in sign-off, because the kit has
 one set of extraction rules. The GDS holds the two macros (``fakeram7_64x28``
@@ -114,11 +120,11 @@ layout come out the same.
 -----------
 
 The block is a rectangle with its long side east-west. The figures below are
-those of run r09 and are the same for both revisions, which sign-off holds
+those of run r13 and are the same for both revisions, which sign-off holds
 to the frozen outline.
 
 ==============================  ==========================================
-Item                            Value (r09)
+Item                            Value (r13)
 ==============================  ==========================================
 die (LEF ``SIZE``)              156.978 x 99.360 um, origin at the lower
                                 left corner
@@ -140,7 +146,7 @@ Pins are placed by a script from the port names and the outline alone, so
 both revisions get the same positions. The abstracts of both revisions
 compare equal pin for pin (section 3.4). Every signal pin is a rectangle
 0.024 um wide and 0.084 um deep at the die edge. The edges, layers and spans
-of the r09 abstracts are given below, as pin centres along the edge from the
+of the r13 abstracts are given below, as pin centres along the edge from the
 die's lower left corner.
 
 =====  ======================================  =====  =====  ======================  ================
@@ -159,7 +165,7 @@ can pass the block's slot in straight tracks. The south pins are grouped by
 interface, in the order below from west to east.
 
 ====================================  ======================
-Ports                                 x (um), r09
+Ports                                 x (um), r13
 ====================================  ======================
 ``scan_in[7:0]``                      19.644 to 26.028
 ``result_valid``, ``result_ready``    26.940, 27.852
@@ -190,8 +196,9 @@ at the pitch of section 4.2. Signals of the chip go round the block.
 ``make handoff-check`` reads both revisions' abstracts and fails unless the
 macro size and origin are the same and every pin has the same name,
 direction, use, layer and rectangles in both. ``make signoff`` runs it after
-writing both revisions' views. On the r09 views it passed, and the two
-abstracts were also identical byte for byte.
+writing both revisions' views. On the r13 views it passed, and the two
+abstracts were also identical byte for byte. They are also identical to the
+abstract of run r09.
 
 ::
 
@@ -199,7 +206,7 @@ abstracts were also identical byte for byte.
     PASS  pins 806 of 806 with the same direction, use, layers and 814 shapes in both
 
 Sign-off's frozen check holds the pileup layout to the base layout's ports,
-pins, pin order and outline as well, and found no change in run r09.
+pins, pin order and outline as well, and found no change in run r13.
 
 
 4. Power
@@ -245,7 +252,7 @@ Tagger Tile Specification, section 8.3).
 4.3 Drop and power
 ------------------
 
-The drop and power below were measured by sign-off in run r09 on the
+The drop and power below were measured by sign-off in run r13 on the
 testbench's sustained workload (jets of 16 constituents back to back) at the
 typical corner, 0.7 V. The current and the twelve-tile figures are derived
 from the power. All of them rest on the macros' typical views and on the
@@ -253,16 +260,16 @@ specification's macro power (1.5 mW a table, 0.5 mW a bank), so they are
 estimates.
 
 ==================================  ================  ================  ==========
-Figure                              Base (r09)        Pileup (r09)      Limit
+Figure                              Base (r13)        Pileup (r13)      Limit
 ==================================  ================  ================  ==========
-static drop, VDD                    8.85 mV, 1.26%    8.46 mV, 1.21%    21 mV, 3%
-static drop, VSS                    8.59 mV, 1.23%    8.44 mV, 1.21%    21 mV, 3%
-power, total                        47.5 mW           48.3 mW           none
+static drop, VDD                    8.23 mV, 1.18%    8.45 mV, 1.21%    21 mV, 3%
+static drop, VSS                    8.18 mV, 1.17%    9.01 mV, 1.29%    21 mV, 3%
+power, total                        47.3 mW           48.2 mW           none
 power in the 22 macros              29.1 mW           29.1 mW           none
-power of the clock network          3.6 mW            3.8 mW            none
-leakage                             0.012 mW          0.012 mW          none
+power of the clock network          3.5 mW            3.7 mW            none
+leakage                             0.011 mW          0.012 mW          none
 supply current at 0.7 V, derived    68 mA             69 mA             none
-twelve tiles, derived               570 mW            579 mW            none
+twelve tiles, derived               568 mW            579 mW            none
 ==================================  ================  ================  ==========
 
 4.4 Share of the chip's drop
@@ -271,9 +278,10 @@ twelve tiles, derived               570 mW            579 mW            none
 The block's limit is 3% of 0.7 V, which is 21 mV on each rail, counted from
 the M9 crossings to the cells. The chip's drop from its supply down to the
 crossings adds to it, so the chip's own grid must fit in the chip's total
-budget less these 21 mV on each rail. The measured drop uses 42% of the
-block's share. The chip should still reserve the whole 21 mV, because the
-limit, not the measurement, is what every rebuild of the block is held to.
+budget less these 21 mV on each rail. The largest measured drop, 9.01 mV on
+VSS in the pileup revision, uses 43% of the block's share. The chip should
+still reserve the whole 21 mV, because the limit, not the measurement, is what
+every rebuild of the block is held to.
 
 
 5. Clocks
@@ -286,17 +294,46 @@ limit, not the measurement, is what every rebuild of the block is held to.
 taps, and the clock gates of the pair unit, the lanes and the ratio unit.
 ``reg_clk`` drives the 63 registers of the register port. In ``func`` the two
 are asynchronous, and in ``shift`` both run at 100 MHz in phase (section 8).
-Their pin capacitance in the r09 timing views is 11.24 fF (``clk``) and
-0.74 fF (``reg_clk``) at SS in the base. The ``reg_clk`` tree starts with a
-chain of delay buffers at the pin, nine in the base and eight in the pileup
-revision in r09. They bring its mean arrival within half a buffer of the
-``clk`` tree's for scan shift.
+The pin capacitance of the clocks in the r13 timing views is given below.
+
+===========  ==========  ==========  ==========  ==========
+Pin          Base SS     Base FF     Pileup SS   Pileup FF
+===========  ==========  ==========  ==========  ==========
+``clk``      7.45 fF     7.87 fF     8.66 fF     9.08 fF
+``reg_clk``  0.69 fF     0.76 fF     0.73 fF     0.80 fF
+===========  ==========  ==========  ==========  ==========
+
+The ``reg_clk`` tree starts with a chain of eight delay buffers
+(``BUFx2_ASAP7_75t_R``) at the pin in both revisions. Shift times both clocks
+as one domain, so the tree builder adds these buffers while, by its own
+estimate, the mean arrival of the ``reg_clk`` registers falls short of that
+of the ``clk`` registers by more than half a buffer. It ended at 339.5 ps
+against 337.2 ps in the base and 340.8 ps against 331.0 ps in the pileup
+revision. The arrivals of the routed layouts are those of section 5.2.
+
+Every macro clock pin is clocked about 60 ps ahead of the registers that drive
+the macro (ECF Tagger Tile Specification, section 6.2). The pair unit's gate
+clocks the write pins of all 18 tables as well as the unit's own registers. It
+is clocked from the earliest net of the ungated ``clk`` tree, and a chain of
+``BUFx6f_ASAP7_75t_R`` delay buffers between the gate and its register tree
+holds those registers at the arrival that the tree builder gave them. The tree
+builder taps each cluster of write pins from the gate's output, from a point
+of the chain or from the root of the register tree, by the rule of that
+section. The chain and the leads after the clock tree at SS are given below.
+The leads of the routed layouts were not measured pin by pin.
+
+==========================================  ================  ================
+Item                                        Base (r13)        Pileup (r13)
+==========================================  ================  ================
+delay buffers after the pair unit's gate    4                 2
+lead of the 40 macro clock pins, SS         55.9 to 62.7 ps   53.5 to 68.5 ps
+==========================================  ================  ================
 
 5.2 Insertion delay
 -------------------
 
 The mean arrival of each clock at its registers, as sign-off measured it in
-run r09, is given below. Registers are the rising-edge sinks of the tree,
+run r13, is given below. Registers are the rising-edge sinks of the tree,
 without macros and clock gates, and an arrival is taken midway between the
 early and the late edge. Sign-off's figures include the ``BUFx4_ASAP7_75t_R``
 that the constraints put at every input, the clock pins among them.
@@ -304,32 +341,33 @@ that the constraints put at every input, the clock pins among them.
 ===========  ======  ==============  ==============
 Clock        Corner  Base (ps)       Pileup (ps)
 ===========  ======  ==============  ==============
-``clk``      SS      318.8           320.5
-``clk``      TT      222.4           224.8
-``clk``      FF      168.2           170.9
-``reg_clk``  SS      358.2           338.1
-``reg_clk``  TT      245.7           231.2
-``reg_clk``  FF      181.1           169.9
+``clk``      SS      313.2           306.7
+``clk``      TT      218.9           213.2
+``clk``      FF      166.3           161.3
+``reg_clk``  SS      334.9           336.2
+``reg_clk``  TT      228.5           230.1
+``reg_clk``  FF      168.0           169.7
 ===========  ======  ==============  ==============
 
 The hand-off step measures the same arrivals from an ideal edge at the pin,
 as the timing views count them, and writes the first, mean and last arrival
-of each clock to the clock reports of section 2.1. Its figures for the r09
+of each clock to the clock reports of section 2.1. Its figures for the r13
 layouts are given below. The registers are 6,123 (base) and 6,554 (pileup)
 on ``clk`` and 63 on ``reg_clk``, and there are 40 macro clock pins. The
-difference from the table above, about 35 ps for ``clk`` at SS, is the
-modelled driver. The macro rows are estimates (section 2.2).
+difference from the table above, 26 ps (base) and 30 ps (pileup) for ``clk``
+at SS, is mostly the modelled driver. The macro rows are estimates
+(section 2.2).
 
 ===========  ================  ======  ========================  ========================
 Clock        Sinks             Corner  Base first, mean, last    Pileup first, mean, last
                                        (ps)                      (ps)
 ===========  ================  ======  ========================  ========================
-``clk``      registers         SS      253.9, 283.7, 331.5       259.1, 287.6, 331.5
-``clk``      registers         FF      140.5, 154.9, 177.7       140.6, 157.9, 181.2
-``clk``      macro clock pins  SS      201.7, 263.6, 334.9       212.7, 261.2, 327.2
-``clk``      macro clock pins  FF      121.1, 142.8, 179.6       123.2, 142.5, 177.7
-``reg_clk``  registers         SS      347.6, 348.5, 349.3       330.6, 331.4, 332.2
-``reg_clk``  registers         FF      175.7, 176.7, 177.5       165.5, 166.7, 167.3
+``clk``      registers         SS      265.2, 287.0, 303.7       250.8, 276.7, 303.7
+``clk``      registers         FF      139.0, 155.3, 167.5       129.1, 149.2, 161.9
+``clk``      macro clock pins  SS      218.3, 236.4, 245.7       200.9, 229.7, 247.6
+``clk``      macro clock pins  FF      114.3, 126.1, 133.2       110.0, 122.0, 128.9
+``reg_clk``  registers         SS      323.0, 323.9, 324.8       321.8, 322.8, 323.5
+``reg_clk``  registers         FF      162.8, 163.2, 163.7       161.8, 164.0, 164.7
 ===========  ================  ======  ========================  ========================
 
 5.3 Port budgets and skew
@@ -346,21 +384,21 @@ span the earliest and the latest sink, macros included, with the 5% derate,
 and are not the point to balance to.
 
 The registers on port paths lie within the offsets below from the mean
-arrival, as sign-off measured them in run r09. The limit is 5% of the period
+arrival, as sign-off measured them in run r13. The limit is 5% of the period
 of each clock.
 
 ===========  ======  ================  ================  ===========
 Clock        Corner  Base (ps)         Pileup (ps)       Limit (ps)
 ===========  ======  ================  ================  ===========
-``clk``      SS      44.1 (722 regs)   40.7 (718 regs)   47.15
-``clk``      TT      29.1              28.7              47.15
-``clk``      FF      20.8              21.8              47.15
-``reg_clk``  SS      0.9 (58 regs)     0.5 (58 regs)     500
-``reg_clk``  FF      0.9               1.5               500
+``clk``      SS      22.2 (724 regs)   24.9 (724 regs)   47.15
+``clk``      TT      18.4              20.6              47.15
+``clk``      FF      15.9              18.7              47.15
+``reg_clk``  SS      1.6 (58 regs)     1.1 (58 regs)     500
+``reg_clk``  FF      1.1               2.5               500
 ===========  ======  ================  ================  ===========
 
-The clock slew at the registers at TT is 42.3 ps in the base and 39.8 ps in
-the pileup revision (limit 60 ps, r09).
+The clock slew at the registers at TT is 39.9 ps in the base and 47.0 ps in
+the pileup revision (limit 60 ps, r13).
 
 
 6. Interfaces
@@ -402,7 +440,7 @@ clock (943 ps and 10 ns) and has no hold check.
 ----------------------
 
 The worst slack of each port group in ``func``, setup at SS and hold at FF,
-is given below from sign-off's timing tables of run r09. For an input group
+is given below from sign-off's timing tables of run r13. For an input group
 it is the worst slack among the endpoints whose worst path starts at that
 group.
 
@@ -410,36 +448,43 @@ group.
 Ports                                            Base setup  Base hold   Pileup      Pileup
                                                  SS (ps)     FF (ps)     setup SS    hold FF
 ===============================================  ==========  ==========  ==========  ==========
-``jet_in_valid``, ``jet_in_data``                260.7       19.5        262.5       10.4
-``jet_in_ready``                                 282.3       89.0        248.9       103.1
-``pass_in``                                      216.0       13.6        195.3       13.2
-``pass_out``                                     149.2       44.2        161.3       44.1
-``result_ready``                                 25.3        26.8        24.2        22.1
-``result_valid``, ``result_data``                208.7       52.4        194.2       46.0
-``scan_in`` (``func``)                           205.5       16.2        288.9       8.6
-``scan_out`` (``func``)                          230.5       82.1        191.5       87.0
-register-port inputs                             5,507.7     3.9         5,567.4     5.0
-``reg_ack``, ``reg_rdata``                       5,671.7     53.2        5,673.4     52.8
-``rst_n`` (bound of 943 ps)                      522.6       none        527.5       none
+``jet_in_valid``, ``jet_in_data``                259.6       10.3        275.3       12.0
+``jet_in_ready``                                 200.1       126.0       204.2       128.0
+``pass_in``                                      236.4       21.7        259.7       14.9
+``pass_out``                                     149.7       46.6        135.7       41.9
+``result_ready``                                 50.1        18.9        60.8        17.8
+``result_valid``, ``result_data``                215.5       46.6        168.7       46.9
+``scan_in`` (``func``)                           20.3        9.9         35.5        11.8
+``scan_out`` (``func``)                          179.5       56.1        190.5       76.1
+register-port inputs                             5,423.5     9.0         5,570.7     6.6
+``reg_ack``, ``reg_rdata``                       5,599.5     60.6        5,534.8     51.0
+``rst_n`` (bound of 943 ps)                      531.8       none        528.1       none
 ===============================================  ==========  ==========  ==========  ==========
 
-``result_ready`` is the block's worst setup path at SS in the base revision,
-and in the pileup revision it comes within 2 ps of the worst. Every minimum
-delay outside is 0 ps, so the hold column is what the chip may lose beyond
-that, to clock skew for example. The register-port inputs have the least,
-3.9 ps in the base and 5.0 ps in the pileup revision.
+``scan_in`` has the least setup slack of any port group. Its worst path
+ends on the first register of a chain that changes domain, which is a
+``reg_clk`` register, and the functional constraints bound that path from
+the ``clk``-timed pin by one ``clk`` period. In the base revision it is also
+the block's worst setup path at SS. In the pileup revision the worst,
+28.7 ps, lies inside a lane. Every minimum delay outside is 0 ps, so the hold
+column is what the chip may lose beyond that, to clock skew for example. The
+register-port inputs have the least, 9.0 ps in the base and 6.6 ps in the
+pileup revision.
 
 6.3 Pass-through bus
 --------------------
 
 ``pass_out`` equals ``pass_in`` delayed by exactly two ``clk`` cycles, the
-bus's latency budget. Stage 1 is a column of 320 registers along the west
-edge and stage 2 a column along the east edge, so a whole cycle is spent
-crossing the block between the stages. Neither stage has a reset, and the bus
-keeps flowing through a reset of either domain. ``pass_out`` is unknown for
-the first two cycles after ``clk`` starts and is data, not a control output.
-The chip gets 425 ps from the preprocessor to the west pins and 470 ps from
-the east pins onward to the sorter (section 6.1).
+bus's latency budget. Stage 1 is a column of 320 registers along the west edge
+and stage 2 a column along the east edge, so a whole cycle is spent crossing
+the block between the stages. Placement moves each register to the row of its
+pin. In run r13 the farthest stage 1 register lies 3.4 um (base) and 2.8 um
+(pileup) from its pin, and the farthest stage 2 register 9.6 um and 4.3 um.
+Neither stage has a reset, and the bus keeps flowing through a reset of either
+domain. ``pass_out`` is unknown for the first two cycles after ``clk`` starts
+and is data, not a control output. The chip gets 425 ps from the preprocessor
+to the west pins and 470 ps from the east pins onward to the sorter (section
+6.1).
 
 6.4 Results and the decision block
 ----------------------------------
@@ -526,37 +571,41 @@ and both ``clk`` and ``reg_clk`` at 100 MHz from the tester, in phase at the
 pins. The shift constraints time the two clocks as one domain with no skew
 between the pins.
 
-A chain that passes from ``clk`` registers to ``reg_clk`` registers does so
-once, through a lockup latch (``DLLx1``) that holds the last ``clk`` bit for
-half a cycle. The scan register has only an inverting output, so a chain
-with an odd number of registers delivers the complement of what was shifted
-in. The chains of the r09 layouts, as the project's scan trace found them,
-are given below. Their shift simulation passed in run r09.
+A chain that holds registers of both clocks takes its ``reg_clk`` registers
+first and passes once, through a lockup latch (``DLLx1``) that holds the last
+``reg_clk`` bit for half a cycle, to its ``clk`` registers. Every chain
+therefore ends on a ``clk`` register, the clock that ``scan_out`` is timed
+against. The scan register has only an inverting output, so a chain with an
+odd number of registers delivers the complement of what was shifted in. The
+chains of the r13 layouts, as the project's scan trace found them, are given
+below in shift order from ``scan_in``. Their shift simulation passed in
+run r13.
 
 ======  =============  ================================  =====  =============  ================================  =====
 Chain   Base flops     Base domains                      Inv.   Pileup flops   Pileup domains                    Inv.
 ======  =============  ================================  =====  =============  ================================  =====
-0       774            711 ``clk``, ``scan_lockup_0``,   no     828            767 ``clk``, ``scan_lockup_0``,   no
-                       63 ``reg_clk``                                          61 ``reg_clk``
-1       774            ``clk``                           no     827            825 ``clk``, ``scan_lockup_1``,   yes
-                                                                               2 ``reg_clk``
+0       774            60 ``reg_clk``,                   no     828            63 ``reg_clk``,                   no
+                       ``scan_lockup_0``, 714 ``clk``                          ``scan_lockup_0``, 765 ``clk``
+1       774            3 ``reg_clk``,                    no     827            ``clk``                           yes
+                       ``scan_lockup_1``, 771 ``clk``
 2 to 7  773 each       ``clk``                           yes    827 each       ``clk``                           yes
 ======  =============  ================================  =====  =============  ================================  =====
 
-In ``shift`` the worst setup slack was 4.81 ns (base) and 4.80 ns (pileup) at
-SS, and the worst hold slack 1.9 ps and 5.0 ps at FF, in run r09.
+In ``shift`` the worst setup slack was 4.62 ns in both revisions at SS, and
+the worst hold slack 6.9 ps (base) and 5.8 ps (pileup) at FF, in run r13.
 
 
 9. Revisions
 ============
 
-The base revision is the one for first-article parts. The pileup revision
-takes its place once the trigger menu group approves pileup correction. Both
-have the same outline, pins, clocks and targets, so the chip swaps the
-revision's views and nothing else. Its timing and power must be run again
-with the other revision's timing views, parasitics and netlist, which differ.
-With its pileup registers at their reset values the pileup revision returns
-the base revision's result word in every field but ``c2`` and ``c2_pass``.
+First-article parts use the base revision. Pileup correction awaits the
+trigger menu group's approval, so both revisions ship (ECF Tagger Tile
+Specification, section 10). Both have the same outline, pins, clocks and
+targets, so the chip swaps the revision's views and nothing else. Its timing
+and power must be run again with the other revision's timing views, parasitics
+and netlist, which differ. With its pileup registers at their reset values the
+pileup revision returns the base revision's result word in every field but
+``c2`` and ``c2_pass``.
 
 Software and test tell the revisions apart by the registers below (ECF Tagger
 Tile Interface, section 5).
@@ -578,7 +627,7 @@ result bits 13:4 and 2         ``c2`` and ``c2_pass``  C2 and its decision
 The items below were not checked, or hold only with the reservation given.
 
 * DRC ran on 36 of the die's 160 windows in each revision, as sign-off
-  samples a die of this size (run r09). The other windows are unchecked.
+  samples a die of this size (run r13). The other windows are unchecked.
 * The macros are black boxes in DRC and LVS, and their layout is an empty
   cell in the GDS, because the platform ships none. The chip must merge the
   macros' layouts and check them. LVS traced the metal to the cells' pins
@@ -598,31 +647,36 @@ The items below were not checked, or hold only with the reservation given.
   are written by the flow's timer. Sign-off extracted the layout again and
   timed it with its own timer. The timing views were not compared with
   sign-off's slacks of section 6.2.
-* Every figure here is of the r09 layouts. The release 1.0 layouts change the
-  band heights, the clock structure and the routing, and keep the outline
-  and the pins.
+* The leads of the macro clock pins were measured after the clock tree, not
+  on the routed layouts (section 5.1).
 
 
 11. Sources of the figures
 ==========================
 
 Each table of measured figures comes from the source below. All of them were
-taken on the r09 layouts, whose final DEF files have the sha256 prefixes
-0e7a72fa (base) and f4b0533e (pileup), as the manifests and sign-off's
+taken on the r13 layouts, whose final DEF files have the sha256 prefixes
+e52bf47b (base) and ae68ffee (pileup), as the manifests and sign-off's
 reports list them.
 
 ==================================  ============================================================
 Tables                              Source
 ==================================  ============================================================
-outline (3.1)                       sign-off report of run r09
-pins (3.2, 3.4)                     the r09 abstracts and the pin check of the hand-off step
-supply pins, feed points (4.1,      the r09 abstracts, the sign-off configuration
+outline (3.1)                       sign-off report of run r13
+pins (3.2, 3.4)                     the r13 abstracts and the pin check of the hand-off step
+supply pins, feed points (4.1,      the r13 abstracts, the sign-off configuration
 4.2)
-drop and power (4.3)                sign-off report of run r09, IR and power checks
-mean arrival, port skew, slew       sign-off report of run r09, clock check
+drop and power (4.3)                sign-off report of run r13, IR and power checks
+pin capacitance (5.1)               the r13 timing views
+delay buffers, macro clock leads    the clock tree step of run r13, its log and its report of
+(5.1)                               the macro clock taps
+mean arrival, port skew, slew       sign-off report of run r13, clock check
 (5.2, 5.3)
-first, mean and last arrival (5.2)  clock reports of the hand-off step on the r09 layouts
-slack at the ports (6.2)            sign-off's timing tables of run r09, ``func`` at SS and FF
-chains (8)                          the project's scan trace on the r09 layouts
-shift slack (8)                     sign-off report of run r09
+first, mean and last arrival (5.2)  clock reports of the hand-off step on the r13 layouts
+slack at the ports (6.2)            sign-off's timing tables of run r13, ``func`` at SS and FF
+pass-through registers (6.3)        the flow's report of the pass-through registers' distance
+                                    from their pins, after the final ECO of run r13
+chains (8)                          the project's scan trace on the r13 layouts, with each
+                                    register's clock from sign-off's timing tables
+shift slack (8)                     sign-off report of run r13
 ==================================  ============================================================

@@ -715,8 +715,8 @@ the minimum width below which row pieces are cut and left without a tap is
 set under 2.4 um, and every piece keeps its rows and a tap.
 After global placement each register is moved to the row of its pin within
 its column, since the fence alone let the placer shuffle them along the
-column. Every register then lies within about 4 um of its pin, so the full
-cycle between the stages is spent crossing the die. The bus runs on M4 in the bands and on
+column. Every register then lies within about 10 um of its pin after
+routing, so the full cycle between the stages is spent crossing the die. The bus runs on M4 in the bands and on
 M6 over the table rows, about 115 bits over each row (section 8.2).
 
 7.5 Pins
@@ -969,8 +969,8 @@ apart, a 16-constituent jet followed by a 3-constituent one among them. It is
 the longest latency seen. The specification's limits hold the six-lane goals.
 
 The project's own scripts measure the rest. Each figure below is given as
-measured by the whole sign-off runs of both revisions (run r09 of the run
-records), base first and pileup second.
+measured in the release run of both revisions (run r13 of the run records),
+base first and pileup second.
 
 =================================  ====================  ======================  ==========================
 Figure                             Target                Measured by             Measured
@@ -978,19 +978,22 @@ Figure                             Target                Measured by            
 ``bench_jet_interval_cycles``      at most 94            workload run            94, 94
 ``bench_result_latency_cycles``    at most 202           latency run             193, 193
 cells of the netlist               about 46,000, pileup  synthesis               34,640 and 37,037
-                                   about 50,000                                  synthesized, 38,502 and
-                                                                                 41,265 placed
+                                   about 50,000                                  synthesized, 39,352 and
+                                                                                 42,017 placed
 utilization                        50%, pileup about     floorplan check         50.0%, 53.2%
                                    54%
 SLVT share                         at most 32%           cell count script       0%, 0%
-static IR drop, each rail          at most 21 mV (3%)    sign-off                8.8 mV, 8.5 mV
-power                              no limit              sign-off                47.5 mW, 48.3 mW
+static IR drop, each rail          at most 21 mV (3%)    sign-off                8.2 mV, 9.0 mV
+power                              no limit              sign-off                47.3 mW, 48.2 mW
 scan chains                        8 of equal length     shift simulation        8 of 773 to 774 flops,
                                                                                  8 of 827 to 828 flops
 unknown control outputs            none after reset      four-state simulation   none, none
 pins, keep-outs, orientations,     section 7             floorplan check in CI   as section 7, both
 routing layers
-hold buffers at FF                 under 2,000           routed run              744, 728
+regions after global placement     about 75% (7.2)       global placement        at most 73.0%, 80.0%
+macro clock lead after the tree    60 +- 10 ps (6.2)     clock tree report       55.9 to 62.7,
+                                                                                 53.5 to 68.5 ps
+hold buffers at FF                 under 2,000           routed run              711, 233
 =================================  ====================  ======================  ==========================
 
 The IR drop and the power rest on typical-only macro views and stay estimates

@@ -30,4 +30,6 @@ r11    cfec2b3   detailed route   +15.3       0       +4.0      0          0    
                  (first route)    +24.8 (p.)          +4.5 (p.)
 r12    7cc9623   clock tree to    +27.4       0       +3.5      0          0      n/a           ``r12_macro_clock_lead.rst``
                  sign-off groups  +25.9 (p.)          +5.7 (p.)
+r13    f2a2064   release 1.0,     +20.3       0       +6.9      0          0      5,689 cells   ``r13_release_1_0.rst``
+                 both revisions   +28.7 (p.)          +5.8 (p.)                    6,053 (p.)
 =====  ========  ===============  ==========  ======  ========  =========  =====  ============  ==============================
