@@ -26,8 +26,28 @@ FLOW              := build/flow
 PICTURE_STEM      := runs/ecf_tile
 SIGNOFF_CONFIG    := signoff/ecf_tile.toml
 CHECK_UTILIZATION := 50
+else ifeq ($(REVISION),fast)
+RTL_DIR           := rtl
+FLOW              := build/fast/flow
+PICTURE_STEM      := runs/ecf_tile_fast
+SIGNOFF_CONFIG    := signoff/ecf_tile_fast.toml
+CHECK_UTILIZATION := 50
 else
-$(error REVISION is base or pileup, not $(REVISION))
+$(error REVISION is base, pileup or fast, not $(REVISION))
+endif
+
+# The 1.2 GHz grade of the base revision: the core period and the port
+# budgets that the constraints read (the specification's section 12). Each
+# budget is its share of the period, rounded up to 0.1 ps. The other
+# revisions take the constraints' own values, those of the 1.06 GHz grade.
+GRADE_VARIABLES := CLK_PERIOD_PS JET_BUDGET_PS PASS_IN_BUDGET_PS PASS_OUT_BUDGET_PS RESULT_BUDGET_PS
+ifeq ($(REVISION),fast)
+export CLK_PERIOD_PS      := 833
+export JET_BUDGET_PS      := 335.7
+export PASS_IN_BUDGET_PS  := 375.7
+export PASS_OUT_BUDGET_PS := 415.7
+export RESULT_BUDGET_PS   := 455.7
+GRADE_SETTINGS := $(foreach variable,$(GRADE_VARIABLES),$(variable)=$($(variable)))
 endif
 
 REPORTS := $(FLOW)/reports
@@ -64,7 +84,7 @@ ifneq ($(strip $(CORE_SIZE)),)
 export CORE_SIZE
 endif
 
-SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)
+SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power scan global detail cts groute droute route fill eco gds handoff pictures clean-flow FORCE
@@ -121,6 +141,12 @@ FLOW_SETUP := flow/setup.tcl $(FUNC_SDC) $(TOOL_FILES)
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# GIVEN_NETLIST=PATH lays out a netlist synthesized elsewhere, such as the
+# 1.06 GHz grade's build/flow/1_synth.v in the 1.2 GHz grade's flow, in place
+# of the revision's own synthesis.
+GIVEN_NETLIST ?=
+
+ifeq ($(strip $(GIVEN_NETLIST)),)
 $(FLOW)/1_synth.stamp: $(RTL) $(FUNC_SDC) flow/cells.tcl $(FLOW_SETUP) FORCE
 	$(stamp)
 
@@ -128,6 +154,15 @@ $(NETLIST): $(FLOW)/1_synth.stamp
 	$(call run,synth,$(SYNTHESIZE) $@ $(FUNC_SDC) $(REPORTS) $(RTL))
 	$(call run,cells,$(LAYOUT) flow/cells.tcl)
 	@cat $(REPORTS)/cells_by_unit.txt
+else
+$(FLOW)/1_synth.stamp: $(GIVEN_NETLIST) flow/cells.tcl $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(NETLIST): $(FLOW)/1_synth.stamp
+	cp $(GIVEN_NETLIST) $@
+	$(call run,cells,$(LAYOUT) flow/cells.tcl)
+	@cat $(REPORTS)/cells_by_unit.txt
+endif
 
 # ----------------------------------------------------------------------------
 # Floorplan, grid and scan

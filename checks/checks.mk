@@ -6,7 +6,7 @@
 # Settings
 # ----------------------------------------------------------------------------
 
-CI            := $(if $(filter pileup,$(REVISION)),$(PILEUP)/ci,build/ci)
+CI            := $(if $(filter pileup,$(REVISION)),$(PILEUP)/ci,$(if $(filter fast,$(REVISION)),build/fast/ci,build/ci))
 CHECKS        := $(CI)/checks
 FAULTS        := $(CI)/faults
 CHECK_DEF     ?= $(FLOW)/5_global.def

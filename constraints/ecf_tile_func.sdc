@@ -5,10 +5,31 @@
 # Times in ps, capacitances in fF.
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The core period and the port budgets of the core clock interfaces follow
+# the speed grade. Each is read from a variable of that name (Tcl, else the
+# environment) where one is set, and is the 1.06 GHz grade's otherwise. The
+# chip scales the budgets with the period: see the specification's section
+# on port timing for the shares.
+foreach {name value} {
+  CLK_PERIOD_PS       943
+  JET_BUDGET_PS       380
+  PASS_IN_BUDGET_PS   425
+  PASS_OUT_BUDGET_PS  470
+  RESULT_BUDGET_PS    515
+} {
+  if {![info exists $name]} {
+    set $name [expr {[info exists ::env($name)] ? $::env($name) : $value}]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk     -period 943   [get_ports clk]
+create_clock -name clk     -period $CLK_PERIOD_PS [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -50,29 +71,29 @@ set core [at_mean_arrival clk]
 
 # Constituent stream, north edge
 set jet_inputs [get_ports {jet_in_valid jet_in_data[*]}]
-set_input_delay  {*}$core -max 380 $jet_inputs
+set_input_delay  {*}$core -max $JET_BUDGET_PS $jet_inputs
 set_input_delay  {*}$core -min 0   $jet_inputs
-set_output_delay {*}$core -max 380 [get_ports jet_in_ready]
+set_output_delay {*}$core -max $JET_BUDGET_PS [get_ports jet_in_ready]
 set_output_delay {*}$core -min 0   [get_ports jet_in_ready]
 
 # Pass-through bus, west in and east out
-set_input_delay  {*}$core -max 425 [get_ports {pass_in[*]}]
+set_input_delay  {*}$core -max $PASS_IN_BUDGET_PS [get_ports {pass_in[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {pass_in[*]}]
-set_output_delay {*}$core -max 470 [get_ports {pass_out[*]}]
+set_output_delay {*}$core -max $PASS_OUT_BUDGET_PS [get_ports {pass_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {pass_out[*]}]
 
 # Results, south edge
 set result_outputs [get_ports {result_valid result_data[*]}]
-set_input_delay  {*}$core -max 515 [get_ports result_ready]
+set_input_delay  {*}$core -max $RESULT_BUDGET_PS [get_ports result_ready]
 set_input_delay  {*}$core -min 0   [get_ports result_ready]
-set_output_delay {*}$core -max 515 $result_outputs
+set_output_delay {*}$core -max $RESULT_BUDGET_PS $result_outputs
 set_output_delay {*}$core -min 0   $result_outputs
 
 # Scan ports
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$core -max 380 $scan_inputs
+set_input_delay  {*}$core -max $JET_BUDGET_PS $scan_inputs
 set_input_delay  {*}$core -min 0   $scan_inputs
-set_output_delay {*}$core -max 380 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $JET_BUDGET_PS [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 
 # Core reset
@@ -82,7 +103,7 @@ set_input_delay  {*}$core -min 0 [get_ports rst_n]
 # rst_n is asserted at any time and enters a two-register synchronizer, so
 # only its wire to the first register is bounded, to one core period, and it
 # has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $CLK_PERIOD_PS -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
@@ -111,9 +132,9 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # while their level is up. Every path between the clocks is therefore bounded
 # to one core period, so that data settle before their level is seen, and
 # has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $CLK_PERIOD_PS -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Same bound and reason from the core back to the register port.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $CLK_PERIOD_PS -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

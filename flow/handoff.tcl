@@ -22,7 +22,28 @@ if {$corner eq "slow"} {
     [lmap flavour $::env(VT_FLAVOURS) { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]] \
     $out_dir/ecf_tile.v
   file copy -force $flow_dir/11_eco.spef $out_dir/ecf_tile.spef
-  file copy -force $::env(FUNC_SDC) $out_dir/ecf_tile_func.sdc
+  # A grade whose period and budgets the flow sets sends them ahead of the
+  # constraints, so that the chip reads the grade's values without the
+  # flow's environment.
+  set grade {}
+  foreach name {CLK_PERIOD_PS JET_BUDGET_PS PASS_IN_BUDGET_PS PASS_OUT_BUDGET_PS RESULT_BUDGET_PS} {
+    if {[info exists ::env($name)]} {
+      lappend grade "set $name $::env($name)"
+    }
+  }
+  if {$grade eq {}} {
+    file copy -force $::env(FUNC_SDC) $out_dir/ecf_tile_func.sdc
+  } else {
+    set channel [open $::env(FUNC_SDC)]
+    set constraints [read $channel]
+    close $channel
+    set channel [open $out_dir/ecf_tile_func.sdc w]
+    puts $channel "# Period and port budgets of this speed grade, in ps, read by the constraints below"
+    puts $channel [join $grade \n]
+    puts $channel ""
+    puts -nonewline $channel $constraints
+    close $channel
+  }
   file copy -force $::env(SHIFT_SDC) $out_dir/ecf_tile_shift.sdc
 }
 

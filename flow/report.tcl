@@ -140,3 +140,9 @@ dict for {flavour count} $flavours {
   puts $shares [format "%-4s %8d cells %6.1f%%" $flavour $count [expr {100.0 * $count / $placed}]]
 }
 close $shares
+
+# ----------------------------------------------------------------------------
+# Setup endpoints by path class
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] path_classes.tcl]
