@@ -63,7 +63,11 @@ PICTURES  := $(PICTURE_STEM)_layout.png $(PICTURE_STEM)_density.png $(PICTURE_ST
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS      := 8
+ifeq ($(REVISION),fast)
+export VT_FLAVOURS  := R L SL
+else
 export VT_FLAVOURS  := R L
+endif
 export FLOW_DIR     := $(FLOW)
 export REPORT_DIR   := $(REPORTS)
 export NETLIST      := $(FLOW)/1_synth.v
@@ -76,6 +80,19 @@ export FUNC_SDC SHIFT_SDC
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* \
                    DHLx* DLLx* DFF*_ASAP7_75t_*L
 
+# The 1.2 GHz grade reads the SLVT cells too, and only its threshold stage
+# may place them: on the cones of the paths under VT_MARGIN ps of setup slack
+# after the tree, up to VT_SHARE percent of the cells.
+ifeq ($(REVISION),fast)
+DONT_USE  += *_ASAP7_75t_SL
+VT_MARGIN := 40
+VT_SHARE  := 30
+GRT_FROM  := 7_vt
+GRADE_SETTINGS += VT_MARGIN=$(VT_MARGIN) VT_SHARE=$(VT_SHARE)
+else
+GRT_FROM  := 7_cts
+endif
+
 # The outline, frozen at RTL freeze as "WIDTH HEIGHT" of the core in um:
 # the base netlist's cells at 50% of the core less the tables, 1.6 to 1
 # (runs/r06_rtl_freeze.rst). An empty value derives it from synthesis again.
@@ -87,7 +104,7 @@ endif
 SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power scan global detail cts groute droute route fill eco gds handoff pictures clean-flow FORCE
+.PHONY: all synth floorplan power scan global detail cts vt groute droute route fill eco gds handoff pictures clean-flow FORCE
 all: gds handoff pictures
 
 synth:     $(NETLIST)
@@ -97,6 +114,7 @@ scan:      $(FLOW)/4_scan.odb
 global:    $(FLOW)/5_global.odb
 detail:    $(FLOW)/6_detail.odb
 cts:       $(FLOW)/7_cts.odb
+vt:        $(FLOW)/7_vt.odb
 groute:    $(FLOW)/8_grt.odb
 droute:    $(FLOW)/9_detail.odb
 route:     $(FLOW)/9_route.odb
@@ -224,14 +242,36 @@ $(FLOW)/7_cts.odb: $(FLOW)/7_cts.stamp
 	@cat $(REPORTS)/cts_timing_summary.txt $(REPORTS)/port_skew.txt
 
 # ----------------------------------------------------------------------------
+# Threshold flavours (1.2 GHz grade)
+# ----------------------------------------------------------------------------
+
+# SLVT on the named cones, then the leakage of the layout before and after
+# at TT and SS, each corner in a session of its own
+leakage = LEAKAGE_STAGE=$(1) LEAKAGE_CORNER=$(2) LEAKAGE_REPORT=$(REPORTS)/vt_leakage.txt \
+          $(LAYOUT) flow/leakage.tcl
+
+$(FLOW)/7_vt.stamp: $(FLOW)/7_cts.odb flow/vt_assign.tcl flow/leakage.tcl flow/report.tcl $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/7_vt.odb: $(FLOW)/7_vt.stamp
+	$(call run,vt,VT_FROM=7_cts VT_TO=7_vt VT_MARGIN=$(VT_MARGIN) VT_SHARE=$(VT_SHARE) $(LAYOUT) flow/vt_assign.tcl)
+	@grep "^vt:" $(LOGS)/vt.log
+	@rm -f $(REPORTS)/vt_leakage.txt
+	$(call run,leakage_before_tt,$(call leakage,7_cts,TT))
+	$(call run,leakage_before_ss,$(call leakage,7_cts,SS))
+	$(call run,leakage_after_tt,$(call leakage,7_vt,TT))
+	$(call run,leakage_after_ss,$(call leakage,7_vt,SS))
+	@cat $(REPORTS)/vt_leakage.txt
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-$(FLOW)/8_grt.stamp: $(FLOW)/7_cts.odb flow/route_global.tcl flow/report.tcl $(FLOW_SETUP) FORCE
+$(FLOW)/8_grt.stamp: $(FLOW)/$(GRT_FROM).odb flow/route_global.tcl flow/report.tcl $(FLOW_SETUP) FORCE
 	$(stamp)
 
 $(FLOW)/8_grt.odb: $(FLOW)/8_grt.stamp
-	$(call run,grt,$(LAYOUT) flow/route_global.tcl)
+	$(call run,grt,GRT_FROM=$(GRT_FROM) $(LAYOUT) flow/route_global.tcl)
 	@grep -E "^grt:|GRT-9010|GRT-9011" $(LOGS)/grt.log
 	@cat $(REPORTS)/grt_timing_summary.txt
 
