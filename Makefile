@@ -303,7 +303,7 @@ $(FLOW)/10_fill.odb: $(FLOW)/10_fill.stamp
 	$(call run,fill,$(LAYOUT) flow/fill.tcl)
 	@grep "^fill:" $(LOGS)/fill.log
 
-$(FLOW)/11_eco.stamp: $(FLOW)/10_fill.odb flow/eco.tcl flow/report.tcl $(SHIFT_SDC) $(FLOW_SETUP) FORCE
+$(FLOW)/11_eco.stamp: $(FLOW)/10_fill.odb flow/eco.tcl flow/report.tcl flow/clock_leads.tcl $(SHIFT_SDC) $(FLOW_SETUP) FORCE
 	$(stamp)
 
 # One round a mode, the functional one first
@@ -311,6 +311,7 @@ $(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp
 	$(call run,eco_func,ECO_MODE=func ECO_SDC=$(FUNC_SDC) ECO_FROM=10_fill $(LAYOUT) flow/eco.tcl)
 	$(call run,eco_shift,ECO_MODE=shift ECO_SDC=$(SHIFT_SDC) ECO_FROM=11_eco $(LAYOUT) flow/eco.tcl)
 	@grep -h "^eco:" $(LOGS)/eco_func.log $(LOGS)/eco_shift.log
+	@grep -h "^leads:" $(LOGS)/eco_func.log
 	@cat $(REPORTS)/eco_func_timing_summary.txt $(REPORTS)/eco_shift_timing_summary.txt
 
 $(FLOW)/gds.stamp: $(FLOW)/11_eco.odb flow/merge_gds.py FORCE

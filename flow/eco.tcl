@@ -107,3 +107,6 @@ set report_stage eco_$mode
 source [file join [file dirname [info script]] report.tcl]
 report_clock_skew -digits 1 > $reports/eco_${mode}_clock_skew.txt
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/eco_${mode}_limits.txt
+
+# Macro clock leads on the extracted wires
+source [file join [file dirname [info script]] clock_leads.tcl]
