@@ -48,6 +48,12 @@ export PASS_IN_BUDGET_PS  := 375.7
 export PASS_OUT_BUDGET_PS := 415.7
 export RESULT_BUDGET_PS   := 455.7
 GRADE_SETTINGS := $(foreach variable,$(GRADE_VARIABLES),$(variable)=$($(variable)))
+
+# The grade lays out the 1.06 GHz grade's netlist, synthesized by the base
+# revision's rule at 0.943 ns (runs/r15 gives the reason).
+GIVEN_NETLIST ?= build/flow/1_synth.v
+else
+unexport $(GRADE_VARIABLES) CLOCK_LATE_GROUPS ECO_HOLD_MARGIN
 endif
 
 REPORTS := $(FLOW)/reports
@@ -82,15 +88,27 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQ
 
 # The 1.2 GHz grade reads the SLVT cells too, and only its threshold stage
 # may place them: on the cones of the paths under VT_MARGIN ps of setup slack
-# after the tree, up to VT_SHARE percent of the cells.
+# on the global routes, after their repair, up to VT_SHARE percent of the
+# cells. Repair after it may size an SLVT cell only within the other
+# flavours, so the stage comes after the last repair ahead of routing.
 ifeq ($(REVISION),fast)
-DONT_USE  += *_ASAP7_75t_SL
-VT_MARGIN := 40
-VT_SHARE  := 30
-GRT_FROM  := 7_vt
+DONT_USE   += *_ASAP7_75t_SL
+VT_MARGIN  := 40
+VT_SHARE   := 30
+ROUTE_FROM := 8_vt
 GRADE_SETTINGS += VT_MARGIN=$(VT_MARGIN) VT_SHARE=$(VT_SHARE)
 else
-GRT_FROM  := 7_cts
+ROUTE_FROM := 8_grt
+endif
+
+# The grade's tree brings the result and ratio units' registers, which
+# capture the result_ready port and the lanes' sums, to the mean arrival of
+# the core registers (flow/cts.tcl), and its ECO repairs hold at FF up to a
+# margin of ECO_HOLD_MARGIN ps on the extracted wires (flow/eco.tcl).
+ifeq ($(REVISION),fast)
+export CLOCK_LATE_GROUPS := u_result.* u_ratio.*
+export ECO_HOLD_MARGIN   := 5
+GRADE_SETTINGS += CLOCK_LATE_GROUPS=$(CLOCK_LATE_GROUPS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 endif
 
 # The outline, frozen at RTL freeze as "WIDTH HEIGHT" of the core in um:
@@ -114,7 +132,7 @@ scan:      $(FLOW)/4_scan.odb
 global:    $(FLOW)/5_global.odb
 detail:    $(FLOW)/6_detail.odb
 cts:       $(FLOW)/7_cts.odb
-vt:        $(FLOW)/7_vt.odb
+vt:        $(FLOW)/8_vt.odb
 groute:    $(FLOW)/8_grt.odb
 droute:    $(FLOW)/9_detail.odb
 route:     $(FLOW)/9_route.odb
@@ -175,6 +193,11 @@ $(NETLIST): $(FLOW)/1_synth.stamp
 else
 $(FLOW)/1_synth.stamp: $(GIVEN_NETLIST) flow/cells.tcl $(FLOW_SETUP) FORCE
 	$(stamp)
+
+ifeq ($(REVISION)/$(GIVEN_NETLIST),fast/build/flow/1_synth.v)
+build/flow/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory REVISION=base synth
+endif
 
 $(NETLIST): $(FLOW)/1_synth.stamp
 	cp $(GIVEN_NETLIST) $@
@@ -242,44 +265,41 @@ $(FLOW)/7_cts.odb: $(FLOW)/7_cts.stamp
 	@cat $(REPORTS)/cts_timing_summary.txt $(REPORTS)/port_skew.txt
 
 # ----------------------------------------------------------------------------
-# Threshold flavours (1.2 GHz grade)
-# ----------------------------------------------------------------------------
-
-# SLVT on the named cones, then the leakage of the layout before and after
-# at TT and SS, each corner in a session of its own
-leakage = LEAKAGE_STAGE=$(1) LEAKAGE_CORNER=$(2) LEAKAGE_REPORT=$(REPORTS)/vt_leakage.txt \
-          $(LAYOUT) flow/leakage.tcl
-
-$(FLOW)/7_vt.stamp: $(FLOW)/7_cts.odb flow/vt_assign.tcl flow/leakage.tcl flow/report.tcl $(FLOW_SETUP) FORCE
-	$(stamp)
-
-$(FLOW)/7_vt.odb: $(FLOW)/7_vt.stamp
-	$(call run,vt,VT_FROM=7_cts VT_TO=7_vt VT_MARGIN=$(VT_MARGIN) VT_SHARE=$(VT_SHARE) $(LAYOUT) flow/vt_assign.tcl)
-	@grep "^vt:" $(LOGS)/vt.log
-	@rm -f $(REPORTS)/vt_leakage.txt
-	$(call run,leakage_before_tt,$(call leakage,7_cts,TT))
-	$(call run,leakage_before_ss,$(call leakage,7_cts,SS))
-	$(call run,leakage_after_tt,$(call leakage,7_vt,TT))
-	$(call run,leakage_after_ss,$(call leakage,7_vt,SS))
-	@cat $(REPORTS)/vt_leakage.txt
-
-# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-$(FLOW)/8_grt.stamp: $(FLOW)/$(GRT_FROM).odb flow/route_global.tcl flow/report.tcl $(FLOW_SETUP) FORCE
+$(FLOW)/8_grt.stamp: $(FLOW)/7_cts.odb flow/route_global.tcl flow/report.tcl $(FLOW_SETUP) FORCE
 	$(stamp)
 
 $(FLOW)/8_grt.odb: $(FLOW)/8_grt.stamp
-	$(call run,grt,GRT_FROM=$(GRT_FROM) $(LAYOUT) flow/route_global.tcl)
+	$(call run,grt,$(LAYOUT) flow/route_global.tcl)
 	@grep -E "^grt:|GRT-9010|GRT-9011" $(LOGS)/grt.log
 	@cat $(REPORTS)/grt_timing_summary.txt
 
-$(FLOW)/9_detail.stamp: $(FLOW)/8_grt.odb flow/route_detail.tcl $(FLOW_SETUP) FORCE
+# Threshold flavours of the 1.2 GHz grade: SLVT on the cones that the timing
+# on the global routes names, then the leakage of the layout before and
+# after at TT and SS, each corner in a session of its own
+leakage = LEAKAGE_STAGE=$(1) LEAKAGE_CORNER=$(2) LEAKAGE_REPORT=$(REPORTS)/vt_leakage.txt \
+          $(LAYOUT) flow/leakage.tcl
+
+$(FLOW)/8_vt.stamp: $(FLOW)/8_grt.odb flow/vt_assign.tcl flow/leakage.tcl flow/report.tcl $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/8_vt.odb: $(FLOW)/8_vt.stamp
+	$(call run,vt,VT_FROM=8_grt VT_TO=8_vt VT_MARGIN=$(VT_MARGIN) VT_SHARE=$(VT_SHARE) $(LAYOUT) flow/vt_assign.tcl)
+	@grep "^vt:" $(LOGS)/vt.log
+	@rm -f $(REPORTS)/vt_leakage.txt
+	$(call run,leakage_before_tt,$(call leakage,8_grt,TT))
+	$(call run,leakage_before_ss,$(call leakage,8_grt,SS))
+	$(call run,leakage_after_tt,$(call leakage,8_vt,TT))
+	$(call run,leakage_after_ss,$(call leakage,8_vt,SS))
+	@cat $(REPORTS)/vt_leakage.txt
+
+$(FLOW)/9_detail.stamp: $(FLOW)/$(ROUTE_FROM).odb flow/route_detail.tcl $(FLOW_SETUP) FORCE
 	$(stamp)
 
 $(FLOW)/9_detail.odb: $(FLOW)/9_detail.stamp
-	$(call run,route,$(LAYOUT) flow/route_detail.tcl)
+	$(call run,route,ROUTE_FROM=$(ROUTE_FROM) $(LAYOUT) flow/route_detail.tcl)
 	@grep "^route:" $(LOGS)/route.log
 	@cat $(REPORTS)/route_markers.txt
 

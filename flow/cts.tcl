@@ -558,6 +558,117 @@ puts [format "cts: register-port clock delayed by %d buffers, mean %.1f ps again
   $chain $port_mean $core_mean]
 
 # ----------------------------------------------------------------------------
+# Capture groups at the mean arrival (a grade's setting)
+# ----------------------------------------------------------------------------
+
+# The ungated tree reaches its registers earlier than the lanes' and the
+# pair unit's gated trees. Where a grade names register groups in
+# CLOCK_LATE_GROUPS (patterns of cell names), each group whose mean arrival
+# lies more than 2 ps before the mean of all core registers gets a delay
+# buffer, or a chain of up to three, between each of its leaf nets and its
+# clock pins. The setting of size and count whose group mean lies nearest
+# the core mean, and not more than 10 ps after it, is kept. Port budgets count from that
+# mean, and data from the gated trees reach such a group later in the cycle.
+set late_index 0
+proc late_group_mean {terms} {
+  estimate_parasitics -placement
+  mean_of [lmap term $terms { arrival [sta::db_to_sta_pin $term] }]
+}
+
+proc apply_late {late_plans size count} {
+  foreach plan $late_plans {
+    lassign $plan leaf terms chain
+    foreach buffer $chain {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+  set applied {}
+  foreach plan $late_plans {
+    lassign $plan leaf terms chain
+    set sum_x 0
+    set sum_y 0
+    foreach term $terms {
+      lassign [location $term] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $terms]}]
+    set y [expr {$sum_y / [llength $terms]}]
+    set source $leaf
+    set chain {}
+    for {set step 0} {$step < $count} {incr step} {
+      set buffer [add_buffer [[ord::get_db] findMaster ${size}_ASAP7_75t_R] clock_late_$::late_index $x $y]
+      incr ::late_index
+      [$buffer findITerm A] connect $source
+      set source [[$buffer findITerm Y] getNet]
+      lappend chain $buffer
+    }
+    foreach term $terms {
+      $term disconnect
+      $term connect $source
+    }
+    lappend applied [list $leaf $terms $chain]
+  }
+  return $applied
+}
+
+if {[info exists ::env(CLOCK_LATE_GROUPS)]} {
+  foreach pattern $::env(CLOCK_LATE_GROUPS) {
+    estimate_parasitics -placement
+    set core_mean [mean_arrival clk]
+    set terms {}
+    foreach cell [get_cells $pattern] {
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend terms [$inst findITerm CLK]
+      }
+    }
+    if {![llength $terms]} {
+      error "cts: no registers match the late group $pattern"
+    }
+    set before [late_group_mean $terms]
+    if {$before >= $core_mean - 2.0} {
+      puts [format "cts: late group %s at %.1f ps against %.1f ps, left" $pattern $before $core_mean]
+      continue
+    }
+    # Leaf nets of the group, each with its pins
+    set leaves [dict create]
+    foreach term $terms {
+      dict lappend leaves [$term getNet] $term
+    }
+    set late_plans {}
+    dict for {leaf leaf_terms} $leaves {
+      lappend late_plans [list $leaf $leaf_terms {}]
+    }
+    set best ""
+    foreach count {1 2 3} {
+      foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} {
+        set late_plans [apply_late $late_plans $size $count]
+        set mean [late_group_mean $terms]
+        set miss [expr {abs($core_mean - $mean)}]
+        if {$mean <= $core_mean + 10.0 && ($best eq "" || $miss < [lindex $best 0])} {
+          set best [list $miss $size $count]
+        }
+      }
+    }
+    if {$best eq ""} {
+      set late_plans [apply_late $late_plans BUFx2 0]
+      puts [format "cts: late group %s at %.1f ps against %.1f ps, every setting too late, left" $pattern $before $core_mean]
+      continue
+    }
+    lassign $best miss size count
+    set late_plans [apply_late $late_plans $size $count]
+    puts [format "cts: late group %s, %d registers on %d leaf nets, %d x %s, %.1f ps to %.1f ps against %.1f ps" \
+      $pattern [llength $terms] [dict size $leaves] $count $size $before [late_group_mean $terms] $core_mean]
+  }
+  global_connect
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 

@@ -51,7 +51,15 @@ proc net_pins {} {
   return $pins
 }
 
-if {$setup_slack < 0 || $hold_slack < 0 || $limits} {
+# A grade may ask for a hold margin at FF (ECO_HOLD_MARGIN, ps); without it
+# the ECO repairs misses only.
+set hold_margin 0.0
+set hold_margin_options {}
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  set hold_margin_options [list -hold_margin $hold_margin]
+}
+if {$setup_slack < 0 || $hold_slack < $hold_margin || $limits} {
   set before [net_pins]
   remove_fillers
   global_route -start_incremental
@@ -61,7 +69,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limits} {
   set before_hold [llength [$block getInsts]]
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
   unset_dont_use $delay_cells
-  repair_timing -hold {*}$hold_repair_options
+  repair_timing -hold {*}$hold_margin_options {*}$hold_repair_options
   set_dont_use $delay_cells
   puts "eco: $mode [expr {[llength [$block getInsts]] - $before_hold}] hold buffers"
   detailed_placement

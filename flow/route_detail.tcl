@@ -4,7 +4,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 8_grt 1
+# The global routes, or the threshold stage where a grade has one
+read_stage [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "8_grt"}] 1
 
 set reports $::env(REPORT_DIR)
 

@@ -4,9 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# The stage after the tree: 7_cts, or the threshold stage where a grade has
-# one
-read_stage [expr {[info exists ::env(GRT_FROM)] ? $::env(GRT_FROM) : "7_cts"}] 1
+read_stage 7_cts 1
 
 set block   [ord::get_db_block]
 set reports $::env(REPORT_DIR)

@@ -3,13 +3,14 @@
 # ============================================================================
 
 # Cells of the worst path of every endpoint that has less than VT_MARGIN ps
-# of setup slack at SS take their SLVT twin, the cells on the most paths and
-# the worst paths first. Registers, clock gates and the clock tree keep their
-# flavour. The stage runs in rounds until no endpoint is under the margin,
-# no named cell is left to swap or the SLVT share reaches VT_SHARE percent of
-# the logic cells. SLVT is barred from every other stage, so this stage
-# alone places it, and the report names each cell that it swapped. The
-# leakage before and after is reported by leakage.tcl.
+# of setup slack at SS, on the wires of the global routes, take their SLVT
+# twin, the cells on the most paths and the worst paths first. Registers,
+# clock gates and the clock tree keep their flavour. The stage runs in rounds
+# until no endpoint is under the margin, no named cell is left to swap or the
+# SLVT share reaches VT_SHARE percent of the logic cells. SLVT is barred from
+# every other stage, so this stage alone places it, and the report names
+# each cell that it swapped. A twin has the same footprint and pins, so the
+# global routes stand. leakage.tcl reports the leakage before and after.
 source [file join [file dirname [info script]] setup.tcl]
 
 set from    $::env(VT_FROM)
@@ -20,7 +21,7 @@ set rounds  12
 set reports $::env(REPORT_DIR)
 
 read_stage $from 1
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
