@@ -367,13 +367,21 @@ $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) $(HANDOFF_MANIFEST) &: $(FLOW)/handoff.stamp
 	  --layout $(FLOW)/11_eco.def --run "make $(strip $(MAKEOVERRIDES) $(MAKECMDGOALS))"
 	@ls $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS)
 
-# Both revisions drop into one slot, so their abstracts must agree pin for
-# pin. The check reads the views that are there and builds none.
-HANDOFF_LEFS := build/flow/handoff/ecf_tile.lef $(PILEUP)/flow/handoff/ecf_tile.lef
+# Both revisions and the 1.2 GHz grade drop into one slot, so the pileup
+# revision's and the grade's abstracts must agree with the base revision's
+# pin for pin. The check reads the views that are there and builds none.
+BASE_LEF   := build/flow/handoff/ecf_tile.lef
+PILEUP_LEF := $(PILEUP)/flow/handoff/ecf_tile.lef
+FAST_LEF   := build/fast/flow/handoff/ecf_tile.lef
 
 .PHONY: handoff-check handoff-check-fault
 handoff-check:
-	python3 checks/handoff_pins.py $(HANDOFF_LEFS)
+	@status=0; \
+	for lef in $(PILEUP_LEF) $(FAST_LEF); do \
+	  echo "handoff-check: $$lef against $(BASE_LEF)"; \
+	  python3 checks/handoff_pins.py $(BASE_LEF) $$lef || status=1; \
+	done; \
+	exit $$status
 
 # A copy of a short abstract with pass_out[0] one track up must fail the
 # check on that pin, and the abstract itself must pass.
@@ -439,31 +447,41 @@ signoff-revision: gds handoff $(VIEWS)
 	$(MAKE) --no-print-directory signoff-checks FINAL_STAGE=11_eco || status=1; \
 	exit $$status
 
-# Every revision. The base is built first, because the pileup layout is held
-# to its pins and outline, and the two sign-off runs then go side by side
-# with the pictures of both layouts.
+# Every layout: the base revision, the pileup revision and the 1.2 GHz
+# grade. The base is built first, because the other two are held to its pins
+# and outline and the grade lays out its netlist; those two are then built
+# side by side. Two sign-off runs go side by side with the pictures of all
+# three layouts, the base and the grade first, then the pileup revision.
 REVISION_JOBS ?= 7
 
 signoff: $(VIEWS)
 	@status=0; \
 	$(MAKE) --no-print-directory REVISION=base gds handoff || status=1; \
 	$(MAKE) --no-print-directory pileup-source || status=1; \
-	$(MAKE) --no-print-directory REVISION=pileup gds handoff || status=1; \
-	$(MAKE) --no-print-directory handoff-check || status=1; \
 	mkdir -p build/signoff; \
-	$(MAKE) --no-print-directory REVISION=base signoff-revision SIGNOFF_JOBS=$(REVISION_JOBS) \
-	  > build/signoff/base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory REVISION=pileup signoff-revision SIGNOFF_JOBS=$(REVISION_JOBS) \
-	  > build/signoff/pileup.log 2>&1 & pileup=$$!; \
+	$(MAKE) --no-print-directory REVISION=pileup gds handoff > build/signoff/pileup_build.log 2>&1 & pileup=$$!; \
+	$(MAKE) --no-print-directory REVISION=fast gds handoff > build/signoff/fast_build.log 2>&1 & fast=$$!; \
+	wait $$pileup || { tail -30 build/signoff/pileup_build.log; status=1; }; \
+	wait $$fast || { tail -30 build/signoff/fast_build.log; status=1; }; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory REVISION=base pictures > build/signoff/base_pictures.log 2>&1 & \
 	  base_pictures=$$!; \
 	$(MAKE) --no-print-directory REVISION=pileup pictures > build/signoff/pileup_pictures.log 2>&1 & \
 	  pileup_pictures=$$!; \
+	$(MAKE) --no-print-directory REVISION=fast pictures > build/signoff/fast_pictures.log 2>&1 & \
+	  fast_pictures=$$!; \
+	$(MAKE) --no-print-directory REVISION=base signoff-revision SIGNOFF_JOBS=$(REVISION_JOBS) \
+	  > build/signoff/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory REVISION=fast signoff-revision SIGNOFF_JOBS=$(REVISION_JOBS) \
+	  > build/signoff/fast.log 2>&1 & fast=$$!; \
 	wait $$base || status=1; \
-	wait $$pileup || status=1; \
+	wait $$fast || status=1; \
+	$(MAKE) --no-print-directory REVISION=pileup signoff-revision SIGNOFF_JOBS=$$(( 2 * $(REVISION_JOBS) )) \
+	  > build/signoff/pileup.log 2>&1 || status=1; \
 	wait $$base_pictures || { echo "base pictures failed"; status=1; }; \
 	wait $$pileup_pictures || { echo "pileup pictures failed"; status=1; }; \
-	for revision in base pileup; do \
+	wait $$fast_pictures || { echo "fast pictures failed"; status=1; }; \
+	for revision in base pileup fast; do \
 	  echo "$$revision:"; \
 	  grep -E "^(SIGNOFF|FAIL|ERROR) |^[a-z]+ +(passed|failed) " build/signoff/$$revision.log; \
 	done; \
@@ -492,6 +510,18 @@ $(PILEUP)/source/applied: $(PILEUP)/source.stamp
 
 pileup: pileup-source
 	$(MAKE) --no-print-directory REVISION=pileup all
+
+# ----------------------------------------------------------------------------
+# 1.2 GHz grade
+# ----------------------------------------------------------------------------
+
+# The base revision's netlist laid out at 0.833 ns in its own folder
+.PHONY: fast fast-signoff
+fast:
+	$(MAKE) --no-print-directory REVISION=fast all
+
+fast-signoff:
+	$(MAKE) --no-print-directory REVISION=fast signoff-revision
 
 pileup-signoff: pileup-source
 	$(MAKE) --no-print-directory REVISION=pileup signoff-revision

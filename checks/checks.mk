@@ -216,7 +216,7 @@ signoff-checks: $(FLOW)/$(FINAL_STAGE).odb
 verdict = awk '/^(FAIL|ERROR) /{shown = 1; print; next} /^ /{if (shown) print; next} {shown = 0}' $(1); \
           tail -1 $(1); tail -1 $(1) | grep -qE "^SIGNOFF (PASS|PARTIAL) "
 
-.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults
+.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults ci-fast
 ci-tools: tools-present
 
 ci-model:
@@ -254,10 +254,23 @@ ci-scan: $(FLOW)/5_global.odb check-scan
 
 ci-faults: $(FLOW)/5_global.odb check-faults equivalence-fault check-scan-fault check-reset-fault handoff-check-fault
 
+# The 1.2 GHz grade: its locked limits, its flow through global placement on
+# the base revision's netlist, and the early sign-off run on that placement
+FAST_CI := build/fast/ci
+
+ci-fast: views
+	@mkdir -p $(FAST_CI)
+	signoff run signoff/ecf_tile_fast.toml --only lock --out $(FAST_CI)/lock > $(FAST_CI)/lock.log 2>&1 || true
+	@$(call verdict,$(FAST_CI)/lock.log)
+	@$(CI_MAKE) REVISION=fast global
+	signoff run signoff/ecf_tile_fast.toml -j $(SIGNOFF_JOBS) --early build/fast/flow/5_global.def \
+	  --out $(FAST_CI)/early > $(FAST_CI)/early.log 2>&1 || true
+	@$(call verdict,$(FAST_CI)/early.log)
+
 # The steps after the flow read what it placed, so they are left out when
 # the flow fails, to avoid judging a DEF of an earlier run.
 CI_FIRST := tools model signoff pileup reset flow
-CI_AFTER := equivalence early floorplan slvt scan faults
+CI_AFTER := equivalence early floorplan slvt scan faults fast
 
 # Each step is a make call of its own on the makefile that ci was run from
 CI_MAKE   = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))

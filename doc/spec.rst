@@ -998,3 +998,66 @@ hold buffers at FF                 under 2,000           routed run             
 
 The IR drop and the power rest on typical-only macro views and stay estimates
 after they are measured.
+
+
+12. The 1.2 GHz grade
+=====================
+
+12.1 Period and budgets
+-----------------------
+
+The grade is the base revision with ``clk`` at 1.2 GHz (0.833 ns), in the
+same slot: the same RTL, netlist, outline and pins, with the corner, OCV,
+uncertainties, ``reg_clk`` and the ``shift`` mode of the 1.06 GHz grade. The
+chip scales its port budgets with the period. Each delay outside the tile is
+the share of the core period that the 1.06 GHz budgets give, rounded up, and
+the constraints take it rounded up to 0.1 ps. These are the only numbers that
+change, and ``constraints/ecf_tile_func.sdc`` reads them from variables
+(``CLK_PERIOD_PS``, ``JET_BUDGET_PS``, ``PASS_IN_BUDGET_PS``,
+``PASS_OUT_BUDGET_PS``, ``RESULT_BUDGET_PS``) that the flow and the grade's
+sign-off configuration set. The inside budgets count as in section 9.3.
+
+=========================================  =========  =======  ==============  ==============
+Ports                                      Direction  Share    Delay outside   Budget inside
+=========================================  =========  =======  ==============  ==============
+core period (``clk``)                      n/a        n/a      833 ps          n/a
+``jet_in_valid``, ``jet_in_data``          in         40.3%    335.7 ps        411.7 ps
+``jet_in_ready``                           out        40.3%    335.7 ps        362.3 ps
+``pass_in``                                in         45.1%    375.7 ps        373.6 ps
+``pass_out``                               out        49.9%    415.7 ps        282.3 ps
+``result_valid``, ``result_data``          out        54.7%    455.7 ps        242.3 ps
+``result_ready``                           in         54.7%    455.7 ps        297.4 ps
+``scan_en``, ``scan_in`` (``func``)        in         40.3%    335.7 ps        411.7 ps
+``scan_out`` (``func``)                    out        40.3%    335.7 ps        362.3 ps
+register port (``reg_clk``, 10 ns)         in, out    n/a      4 ns            5.6 ns
+every port in ``shift`` (10 ns)            in, out    n/a      4 ns            5.6 ns
+=========================================  =========  =======  ==============  ==============
+
+The bounds of the two reset inputs and of the crossings between ``clk`` and
+``reg_clk`` are one core period, 833 ps. A stage keeps about 620 ps for logic
+and wire (section 9.1 with the shorter period).
+
+12.2 Implementation
+-------------------
+
+The grade lays out the base revision's netlist, synthesized at 0.943 ns, so
+its logic is the base revision's and the base's equivalence proof covers it.
+Three settings of the flow differ, each at the cause that the first
+measurement at 0.833 ns named (run r14 of the run records):
+
+* Clock. The registers of the result unit, which capture ``result_ready``,
+  and of the ratio unit, which sums the lanes' E3, hang on the ungated tree,
+  which reaches them 25 to 45 ps before the lanes' and the pair unit's gated
+  trees. The tree stage brings both groups to the mean arrival of the core
+  registers with a delay buffer on each of their leaf nets, within 10 ps
+  after it, inside the port-register window.
+* Threshold flavour. After the repair on the global routes, the cells on the
+  worst path of every endpoint with less than 40 ps of setup slack take
+  their SLVT twin, the cells on most paths first, in rounds, up to 30% of
+  the cells. Registers, clock gates and the clock tree stay RVT. No other
+  stage may choose SLVT, and the stage lists every cell it swapped and the
+  leakage at TT and SS before and after.
+* Hold. The ECO on the extracted wires repairs hold at FF up to 5 ps.
+
+The macro clock leads, the tree builder's settings and the floorplan are
+the base revision's. The SLVT share stays under the 32% of section 9.4.
