@@ -53,7 +53,7 @@ GRADE_SETTINGS := $(foreach variable,$(GRADE_VARIABLES),$(variable)=$($(variable
 # revision's rule at 0.943 ns (runs/r15 gives the reason).
 GIVEN_NETLIST ?= build/flow/1_synth.v
 else
-unexport $(GRADE_VARIABLES) CLOCK_LATE_GROUPS ECO_HOLD_MARGIN
+unexport $(GRADE_VARIABLES) CLOCK_LATE_GROUPS CLOCK_REG_LEAD ECO_HOLD_MARGIN
 endif
 
 REPORTS := $(FLOW)/reports
@@ -103,12 +103,18 @@ endif
 
 # The grade's tree brings the result and ratio units' registers, which
 # capture the result_ready port and the lanes' sums, to the mean arrival of
-# the core registers (flow/cts.tcl), and its ECO repairs hold at FF up to a
-# margin of ECO_HOLD_MARGIN ps on the extracted wires (flow/eco.tcl).
+# the core registers, and aims the register port's registers CLOCK_REG_LEAD
+# ps before the core registers' mean at FF, so that the first register of a
+# chain meets hold in shift without padding on its scan input, whose
+# functional bound leaves no room for it (flow/cts.tcl). Its ECO repairs
+# hold at FF up to a margin of ECO_HOLD_MARGIN ps on the extracted wires
+# (flow/eco.tcl).
 ifeq ($(REVISION),fast)
 export CLOCK_LATE_GROUPS := u_result.* u_ratio.*
-export ECO_HOLD_MARGIN   := 5
-GRADE_SETTINGS += CLOCK_LATE_GROUPS=$(CLOCK_LATE_GROUPS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+export CLOCK_REG_LEAD    := 50
+export ECO_HOLD_MARGIN   := 10
+GRADE_SETTINGS += CLOCK_LATE_GROUPS=$(CLOCK_LATE_GROUPS) CLOCK_REG_LEAD=$(CLOCK_REG_LEAD) \
+                  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 endif
 
 # The outline, frozen at RTL freeze as "WIDTH HEIGHT" of the core in um:
@@ -279,7 +285,7 @@ $(FLOW)/8_grt.odb: $(FLOW)/8_grt.stamp
 # Threshold flavours of the 1.2 GHz grade: SLVT on the cones that the timing
 # on the global routes names, then the leakage of the layout before and
 # after at TT and SS, each corner in a session of its own
-leakage = LEAKAGE_STAGE=$(1) LEAKAGE_CORNER=$(2) LEAKAGE_REPORT=$(REPORTS)/vt_leakage.txt \
+leakage = LEAKAGE_STAGE=$(1) LEAKAGE_CORNER=$(2) LEAKAGE_REPORT=$(REPORTS)/$(or $(3),vt)_leakage.txt \
           $(LAYOUT) flow/leakage.tcl
 
 $(FLOW)/8_vt.stamp: $(FLOW)/8_grt.odb flow/vt_assign.tcl flow/leakage.tcl flow/report.tcl $(FLOW_SETUP) FORCE
@@ -340,6 +346,14 @@ $(FLOW)/gds.stamp: $(FLOW)/11_eco.odb flow/merge_gds.py FORCE
 $(FINAL_GDS): $(FLOW)/gds.stamp
 	$(call run,gds,$(MERGE_GDS) flow/merge_gds.py $(FLOW)/11_eco.def $@)
 	@grep "^merge_gds:" $(LOGS)/gds.log
+
+# Leakage of the final layout's cells at TT and SS, for any revision
+.PHONY: leakage
+leakage: $(FLOW)/11_eco.odb
+	@rm -f $(REPORTS)/final_leakage.txt
+	$(call run,leakage_final_tt,$(call leakage,11_eco,TT,final))
+	$(call run,leakage_final_ss,$(call leakage,11_eco,SS,final))
+	@cat $(REPORTS)/final_leakage.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off views

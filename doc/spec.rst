@@ -1057,7 +1057,16 @@ measurement at 0.833 ns named (run r14 of the run records):
   the cells. Registers, clock gates and the clock tree stay RVT. No other
   stage may choose SLVT, and the stage lists every cell it swapped and the
   leakage at TT and SS before and after.
-* Hold. The ECO on the extracted wires repairs hold at FF up to 5 ps.
+* Register-port clock. In ``shift`` the first register of chains 0 and 1
+  is a ``reg_clk`` register that takes ``scan_in`` straight from its pin,
+  whose delay counts from the core's mean arrival. In ``func`` the same path
+  is bounded by one core period from that mean, which leaves it about 70 ps
+  at SS, so no hold padding fits on it. The chain of delay buffers at the
+  ``reg_clk`` pin therefore aims the register port's registers 50 ps before
+  the core's mean at FF by the tree stage's estimate, which routing brings
+  to about 20 ps, and the shift hold of those registers is met without
+  padding.
+* Hold. The ECO on the extracted wires repairs hold at FF up to 10 ps.
 
 The macro clock leads, the tree builder's settings and the floorplan are
 the base revision's. The SLVT share stays under the 32% of section 9.4.

@@ -513,14 +513,14 @@ puts "cts: [llength $plans] macro clock taps, $delays delay buffers"
 # small tree reaches its registers some 200 ps before the core's, so its
 # root gets a chain of buffers beside the pin until its registers' mean
 # arrival is within half a buffer of the core clock's.
-proc mean_arrival {clock} {
+proc mean_arrival {clock {scene slow}} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       continue
     }
-    set time [arrival $pin]
+    set time [arrival $pin $scene]
     if {$time ne ""} {
       set sum [expr {$sum + $time}]
       incr count
@@ -535,9 +535,22 @@ set port [$block findBTerm reg_clk]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set port_y [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
+# A grade may instead aim the register port's registers CLOCK_REG_LEAD ps
+# before the core clock's mean at FF, where shift holds the first register
+# of a chain against a scan input that counts from that mean. The chain of
+# small buffers slows less from FF to SS than the core's tree, so a lead at
+# SS shrinks at FF.
+set reg_lead 0.0
+set reg_scene slow
+if {[info exists ::env(CLOCK_REG_LEAD)]} {
+  set reg_lead $::env(CLOCK_REG_LEAD)
+  set reg_scene fast
+  set core_mean [mean_arrival clk fast]
+  set port_mean [mean_arrival reg_clk fast]
+}
 set chain 0
 set step 0.0
-while {$core_mean - $port_mean > $step / 2.0 && $chain < 20} {
+while {$core_mean - $reg_lead - $port_mean > $step / 2.0 && $chain < 20} {
   set root [$port getNet]
   set delay [add_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clock_delay_$chain $port_x $port_y]
   set output [[$delay findITerm Y] getNet]
@@ -548,14 +561,14 @@ while {$core_mean - $port_mean > $step / 2.0 && $chain < 20} {
   [$delay findITerm A] connect $root
   estimate_parasitics -placement
   set before $port_mean
-  set port_mean [mean_arrival reg_clk]
+  set port_mean [mean_arrival reg_clk $reg_scene]
   set step [expr {$port_mean - $before}]
   incr chain
 }
 global_connect
 detailed_placement
-puts [format "cts: register-port clock delayed by %d buffers, mean %.1f ps against %.1f ps" \
-  $chain $port_mean $core_mean]
+puts [format "cts: register-port clock delayed by %d buffers, mean %.1f ps against %.1f ps at %s, aimed %.1f ps before it" \
+  $chain $port_mean $core_mean [dict get {slow SS fast FF} $reg_scene] $reg_lead]
 
 # ----------------------------------------------------------------------------
 # Capture groups at the mean arrival (a grade's setting)
