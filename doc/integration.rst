@@ -14,7 +14,8 @@ register port on ``reg_clk`` at 100 MHz, asynchronous to ``clk``.
 
 Two revisions ship in one outline with the same pins, so either revision drops
 into the same slot. The pileup revision adds pileup correction, a dR^2 cut
-and the ratio C2 (section 9). The function, ports and registers are specified
+and the ratio C2 (section 9). A 1.2 GHz grade of the base revision drops
+into the same slot as well (section 12). The function, ports and registers are specified
 in the ECF Tagger Tile Specification and the ECF Tagger Tile Interface, and
 these notes add what the chip needs to place, power, clock, time and test the
 block.
@@ -36,8 +37,10 @@ pins are unchanged. Section 11 gives the source of each table.
 ---------
 
 ``make handoff`` writes the views of the base revision from its final routed
-database into ``build/flow/handoff``, and ``make REVISION=pileup handoff``
-those of the pileup revision into ``build/pileup/flow/handoff``. The files
+database into ``build/flow/handoff``, ``make REVISION=pileup handoff``
+those of the pileup revision into ``build/pileup/flow/handoff``, and
+``make REVISION=fast handoff`` those of the 1.2 GHz grade into
+``build/fast/flow/handoff`` (section 12). The files
 are listed below. Each revision has its own copy of every file, under the
 same names.
 
@@ -319,14 +322,19 @@ is clocked from the earliest net of the ungated ``clk`` tree, and a chain of
 holds those registers at the arrival that the tree builder gave them. The tree
 builder taps each cluster of write pins from the gate's output, from a point
 of the chain or from the root of the register tree, by the rule of that
-section. The chain and the leads after the clock tree at SS are given below.
-The leads of the routed layouts were not measured pin by pin.
+section. The chain and the leads are given below, after the clock tree at
+SS (the tree stage's estimate) and on the routed layouts at SS and FF (the
+ECO step's report on extracted wires, each pin traced up to its gate and
+held against the mean of that gate's registers). The routed figures were
+taken on the r16 layouts, which are byte for byte those of r13.
 
 ==========================================  ================  ================
 Item                                        Base (r13)        Pileup (r13)
 ==========================================  ================  ================
 delay buffers after the pair unit's gate    4                 2
-lead of the 40 macro clock pins, SS         55.9 to 62.7 ps   53.5 to 68.5 ps
+lead of the 40 macro clock pins, SS, tree   55.9 to 62.7 ps   53.5 to 68.5 ps
+lead routed, SS (r16)                       52.1 to 66.7 ps   51.2 to 66.6 ps
+lead routed, FF (r16)                       25.0 to 37.8 ps   27.2 to 37.1 ps
 ==========================================  ================  ================
 
 5.2 Insertion delay
@@ -647,8 +655,8 @@ The items below were not checked, or hold only with the reservation given.
   are written by the flow's timer. Sign-off extracted the layout again and
   timed it with its own timer. The timing views were not compared with
   sign-off's slacks of section 6.2.
-* The leads of the macro clock pins were measured after the clock tree, not
-  on the routed layouts (section 5.1).
+* The leads of the macro clock pins are measured on the routed layouts by
+  the flow's own timer on its own extraction, not by sign-off (section 5.1).
 
 
 11. Sources of the figures
@@ -657,7 +665,8 @@ The items below were not checked, or hold only with the reservation given.
 Each table of measured figures comes from the source below. All of them were
 taken on the r13 layouts, whose final DEF files have the sha256 prefixes
 e52bf47b (base) and ae68ffee (pileup), as the manifests and sign-off's
-reports list them.
+reports list them, or on the r16 layouts, which are those two and the
+grade's, 48ada30c.
 
 ==================================  ============================================================
 Tables                              Source
@@ -679,4 +688,147 @@ pass-through registers (6.3)        the flow's report of the pass-through regist
 chains (8)                          the project's scan trace on the r13 layouts, with each
                                     register's clock from sign-off's timing tables
 shift slack (8)                     sign-off report of run r13
+routed macro clock leads (5.1,      the ECO step's clock lead report on the r16 layouts
+12.3)
+the grade's clock arrivals (12.3)   clock reports of the hand-off step on the r16 grade layout
+the grade's leakage (12.3)          ``vt_leakage.txt`` and ``final_leakage.txt`` of the r16
+                                    grade flow, TT and SS each in a session of its own
+the grade's power, drop, slack      sign-off report and timing tables of run r16, grade
+and skew (12.3, 12.4)
 ==================================  ============================================================
+
+
+12. The 1.2 GHz grade
+=====================
+
+12.1 What it is
+---------------
+
+The grade is the base revision with ``clk`` at 1.2 GHz (0.833 ns). It is the
+base revision's netlist, laid out again in the same outline with the same
+pins, so it drops into the same slot, and its function, registers and
+result word are the base revision's (``ID`` reads 0xECF00001). ``make
+fast`` builds it in ``build/fast/flow``, and its hand-off views, under the
+names of section 2.1, lie in ``build/fast/flow/handoff`` with their
+manifest. The figures below are those of run r16, the release 1.1 run, on
+the layout whose final DEF has the sha256 prefix 48ada30c.
+
+12.2 Period and budgets
+-----------------------
+
+The corner, OCV, uncertainties, ``reg_clk`` and the ``shift`` mode are the
+1.06 GHz grade's. Each port budget is the share of the core period that the
+1.06 GHz budgets give, rounded up (ECF Tagger Tile Specification, section
+12.1):
+
+===============================================  ====  =======  =============  ==============
+Ports                                            Dir   Share    Delay outside  Budget inside
+===============================================  ====  =======  =============  ==============
+``jet_in_valid``, ``jet_in_data``                in    40.3%    335.7 ps       411.7 ps
+``jet_in_ready``                                 out   40.3%    335.7 ps       362.3 ps
+``pass_in``                                      in    45.1%    375.7 ps       373.6 ps
+``pass_out``                                     out   49.9%    415.7 ps       282.3 ps
+``result_ready``                                 in    54.7%    455.7 ps       297.4 ps
+``result_valid``, ``result_data``                out   54.7%    455.7 ps       242.3 ps
+``scan_en``, ``scan_in`` (``func``)              in    40.3%    335.7 ps       411.7 ps
+``scan_out`` (``func``)                          out   40.3%    335.7 ps       362.3 ps
+register port (``reg_clk``, 10 ns)               both  n/a      4 ns           5.6 ns
+every port in ``shift`` (10 ns clocks)           both  n/a      4 ns           5.6 ns
+===============================================  ====  =======  =============  ==============
+
+``rst_n`` and the crossings between ``clk`` and ``reg_clk`` are bounded by
+833 ps. The grade's ``ecf_tile_func.sdc`` sets these five values at its top
+and is otherwise the base revision's file, so the chip reads it as it is.
+The result interface keeps 455.7 ps outside the block, against 515 ps in
+the 1.06 GHz grade: the route to the decision block of section 6.4 must fit
+in that.
+
+12.3 What differs for the chip
+------------------------------
+
+The outline, pins, supply pins, feed points, routing over the block, resets,
+scan chains and registers are those of sections 3, 4, 7 and 8, and the
+hand-off pin check found the grade's abstract equal to the base's. The chip
+swaps the views and the constraints, and times the slot at 0.833 ns. What
+else differs:
+
+* Timing views. Both views (SS and FF) are written with the grade's
+  constraints, so their minimum period and port arcs are the grade's.
+* Clock arrivals. The result and ratio units' registers are clocked at the
+  core's mean arrival rather than up to 45 ps before it, and the register
+  port's registers ahead of the core's. The hand-off step's figures, from an
+  ideal edge at the pin:
+
+  ===========  ======  =======================  =======================
+  Clock        Corner  Base first, mean, last   Grade first, mean, last
+                       (ps)                     (ps)
+  ===========  ======  =======================  =======================
+  ``clk``      SS      265.2, 287.0, 303.7      284.7, 314.1, 334.2
+  ``clk``      FF      139.0, 155.3, 167.5      152.1, 169.4, 181.4
+  ``reg_clk``  SS      323.0, 323.9, 324.8      268.6, 269.8, 270.9
+  ``reg_clk``  FF      162.8, 163.2, 163.7      135.3, 135.9, 136.4
+  ===========  ======  =======================  =======================
+
+  In ``shift``, where both clocks come from the tester in phase, the
+  register port's registers are thus clocked 44 ps (SS) and 34 ps (FF)
+  before the core's mean, against 37 ps after it at SS in the base. The
+  first register of chains 0 and 1 is a ``reg_clk`` register that takes
+  ``scan_in`` straight from its pin, and this lead holds it at FF without
+  a delay cell that the functional bound would not take.
+* SLVT. 1,122 cells (2.7%) are SLVT, on the cones of the lanes' products,
+  the pair engines and the ratio sums; the SLVT check counts 2.7% of the
+  cells against the specification's 32%.
+* Leakage. The cells' leakage rises with SLVT, by the project's leakage step
+  on the layout before and after the SLVT stage, each corner in a session of
+  its own (the macros excluded):
+
+  ==========================  ===========  ===========
+  Layout                      TT           SS
+  ==========================  ===========  ===========
+  before the SLVT stage       16.2 uW      168.9 uW
+  after the SLVT stage        25.6 uW      222.5 uW
+  final, grade                25.6 uW      222.5 uW
+  final, base                 9.8 uW       108.8 uW
+  ==========================  ===========  ===========
+
+* Hold buffers. 761 (711 at the tree, 30 for shift, 2 at global route, 18
+  at the ECO), against 711 in the base.
+* Power and drop. On the workload of section 4.3, 50.8 mW in all (base
+  47.3 mW), of which 4.3 mW in the clock network (base 3.5 mW) and 29.1 mW in
+  the macros, and a worst static drop of 9.11 mV, 1.30% (base 8.23 mV,
+  1.18%). The supply current at 0.7 V is about 73 mA, and twelve tiles draw
+  about 609 mW. These rest on the macros' typical views and are estimates.
+
+The grade's macro clock leads after routing are 52.0 to 64.4 ps at SS and
+25.7 to 36.7 ps at FF (base 52.1 to 66.7 and 25.0 to 37.8, pileup 51.2 to
+66.6 and 27.2 to 37.1, each from the ECO step's report on the r16
+layouts).
+
+12.4 Slack at the ports
+-----------------------
+
+The worst slack of each port group in ``func``, setup at SS and hold at FF,
+from sign-off's timing tables of run r16, counted as in section 6.2:
+
+===============================================  ==========  ==========
+Ports                                            Setup SS    Hold FF
+                                                 (ps)        (ps)
+===============================================  ==========  ==========
+``jet_in_valid``, ``jet_in_data``                182.4       10.4
+``jet_in_ready``                                 198.6       102.2
+``pass_in``                                      164.7       15.4
+``pass_out``                                     99.9        42.3
+``result_ready``                                 50.5        19.7
+``result_valid``, ``result_data``                147.6       54.5
+``scan_in`` (``func``)                           52.4        19.1
+``scan_out`` (``func``)                          154.0       77.0
+register-port inputs                             5,488.4     10.7
+``reg_ack``, ``reg_rdata``                       5,581.5     61.3
+``rst_n`` (bound of 833 ps)                      388.4       none
+===============================================  ==========  ==========
+
+The block's worst setup slack is +48.1 ps, inside a lane's product, and its
+worst hold slack +8.8 ps at FF. The port registers lie within 23.7 ps of the
+mean arrival at SS (limit 41.65 ps, 5% of the period), and the clock slew at
+the registers at TT is 40.4 ps (limit 60 ps). In ``shift`` the worst setup
+slack is 4.69 ns at SS and the worst hold slack 8.8 ps at FF.

@@ -1070,3 +1070,27 @@ measurement at 0.833 ns named (run r14 of the run records):
 
 The macro clock leads, the tree builder's settings and the floorplan are
 the base revision's. The SLVT share stays under the 32% of section 9.4.
+
+12.3 Figures
+------------
+
+The grade's figures as measured in release run r16, beside the goals that
+its own limits hold:
+
+=================================  ====================  ======================  ==========================
+Figure                             Target                Measured by             Measured
+=================================  ====================  ======================  ==========================
+setup at SS, ``func``              0 ps or more          sign-off                +48.1 ps
+hold at FF, both modes             0 ps or more          sign-off                +8.8 ps
+``bench_jet_interval_cycles``      at most 94            workload run            94
+``bench_result_latency_cycles``    at most 202           latency run             193
+cells of the netlist               ceiling 74,000        synthesis               34,640 (the base
+                                                                                 netlist), 40,842 placed
+SLVT share                         at most 32%           cell count script       2.7%
+static IR drop, each rail          at most 21 mV (3%)    sign-off                9.1 mV
+power                              no limit              sign-off                50.8 mW
+register port before the core at   ahead                 hand-off clock reports  34 ps
+FF, routed
+macro clock lead, routed, SS       60 +- 10 ps (6.2)     ECO step report         52.0 to 64.4 ps
+hold buffers at FF                 under 2,000           routed run              761
+=================================  ====================  ======================  ==========================

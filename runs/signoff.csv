@@ -29,3 +29,18 @@ ecf_tile-pileup,setup_slack_ns,0.028701
 ecf_tile-pileup,synth_cells,37037
 ecf_tile-pileup,timed_endpoints,30420
 ecf_tile-pileup,wire_length_um,321638
+ecf_tile_fast,bench_jet_interval_cycles,94
+ecf_tile_fast,bench_result_latency_cycles,193
+ecf_tile_fast,cell_area_um2,5890.58
+ecf_tile_fast,core_area_um2,15048.3
+ecf_tile_fast,die_area_um2,15597.3
+ecf_tile_fast,excepted_endpoints,316
+ecf_tile_fast,exceptions,12
+ecf_tile_fast,hold_slack_ns,0.008776
+ecf_tile_fast,max_delays_ns,10.833
+ecf_tile_fast,period_ns,0.833
+ecf_tile_fast,power_mw,50.7865
+ecf_tile_fast,setup_slack_ns,0.048078
+ecf_tile_fast,synth_cells,34640
+ecf_tile_fast,timed_endpoints,28676
+ecf_tile_fast,wire_length_um,295866
