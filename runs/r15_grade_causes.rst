@@ -11,9 +11,9 @@ r15  The 1.2 GHz grade's classes fixed at their causes
 
 Each idea was laid out on the base revision's netlist with the grade's
 constraints, eight threads, and judged at global route (setup at SS with
-global-route wires, after that stage's repair), in the order of the
-issue list of the grade: placement, clock, threshold flavour, then
-restructuring. The runs were made from working copies of commits 60995bd
+global-route wires, after that stage's repair), in the order placement,
+clock, threshold flavour, then sizing and restructuring, with an RTL change
+only where a path could not close at the cell level. The runs were made from working copies of commits 60995bd
 to 37cd0db with the settings named, each in a build folder of its own. The
 runs marked *kept* make up the flow of commit 37cd0db; the others are
 recorded because they decided something.
@@ -22,19 +22,19 @@ recorded because they decided something.
 Run         Settings (on top of r14)                          GRT setup    Hold FF   Outcome
 ==========  ================================================  ===========  ========  ====================
 r14         none (the 1.06 GHz flow at 0.833 ns)              +8.5 ps      +5.4 ps   reference
-E1          SLVT stage after the tree, margin 40 ps           +10.5 ps     +6.1 ps   see 3
+E1          SLVT stage after the tree, margin 40 ps           +10.5 ps     +6.1 ps   see 4
 E2          tree builder's useful skew, 40 ps                 -3.1 ps      +5.9 ps   dropped
 E3          synthesis at 0.833 ns (35,191 cells, +551)        +8.4 ps      +7.5 ps   dropped
-E5          late groups and E1                                +4.0 ps      +5.9 ps   see 3
-E6          late groups alone                                 +3.3 ps      +5.5 ps   kept, see 2
-E7          tree skew bound 40 ps, late groups, E1            +9.1 ps      +6.8 ps   see 4
-E8          tree skew bound 40 ps, E1                         +8.9 ps      +5.4 ps   see 4
-E9          E7 with the SLVT stage after global route         +40.1 ps     +6.7 ps   dropped, see 4
+E5          late groups and E1                                +4.0 ps      +5.9 ps   see 4
+E6          late groups alone                                 +3.3 ps      +5.5 ps   kept, see 3
+E7          tree skew bound 40 ps, late groups, E1            +9.1 ps      +6.8 ps   see 5
+E8          tree skew bound 40 ps, E1                         +8.9 ps      +5.4 ps   see 5
+E9          E7 with the SLVT stage after global route         +40.1 ps     +6.7 ps   dropped, see 5
 E10         late groups, SLVT stage after global route        +9.7 ps      +5.5 ps   kept
-E12         E10, register port aimed 20 ps early at SS        +19.8 ps     +7.1 ps   see 6
-E13         E10, register port aimed 45 ps early at SS        +21.1 ps     +6.0 ps   see 6
-E15         E10, register port aimed 50 ps early at FF        +23.4 ps     +6.0 ps   kept, see 6
-E16         E15 with the ECO's hold margin at 10 ps           (E15's)      (E15's)   kept, see 6
+E12         E10, register port aimed 20 ps early at SS        +19.8 ps     +7.1 ps   see 7
+E13         E10, register port aimed 45 ps early at SS        +21.1 ps     +6.0 ps   see 7
+E15         E10, register port aimed 50 ps early at FF        +23.4 ps     +6.0 ps   kept, see 7
+E16         E15 with the ECO's hold margin at 10 ps           (E15's)      (E15's)   kept, see 7
 ==========  ================================================  ===========  ========  ====================
 
 The GRT figure of E9, E10 and E12 to E15 is taken after the SLVT stage,
@@ -44,7 +44,21 @@ With SLVT loaded, the placement of the same netlist moved slightly (RVT and
 LVT at 35.6% against 37.1% LVT in r14), and the tree with it: E2's tree was
 E1's, cell for cell, so the builder's useful skew changed nothing here.
 
-2. Clock: result and ratio registers at the mean
+2. Placement, read first
+========================
+
+The placement of r14 gave no class a cause of its own: the pass-through
+stage registers lay 3.1 and 5.1 um from their pins, the lane and pair
+regions held 70.5 to 73.5% of their rows after global placement, and the
+router's report put 15 to 35 ps of wire on the lane and pair classes,
+against about 600 ps of logic. The two classes with a long wire were the
+lanes' E3 into the ratio sum (36 um, 34.6 ps) and the scan inputs into the
+first register of chains 0 and 1 (41 and 105 um). The first is taken up by
+the clock below; the second is a path of a pin, a buffer and a wire,
+settled by the register port's clock in section 7. No placement was
+changed.
+
+3. Clock: result and ratio registers at the mean
 ================================================
 
 In r14 the registers of the ungated tree (result, ratio, store, sequencer,
@@ -65,7 +79,7 @@ and the lanes' E3 to the ratio sum from -3.1 to +8.9 ps. The smallest
 buffer overshoots the mean by up to 9 ps, inside the port-register window
 of 41.65 ps.
 
-3. Threshold flavour: after the global route's repair
+4. Threshold flavour: after the global route's repair
 =====================================================
 
 After the tree (E1, E5), the SLVT stage lifted every named class above
@@ -84,19 +98,27 @@ The stage therefore runs after that repair, on the global routes' wires,
 and before the router, which keeps every cell (E9, E10). In E10 it named
 329 endpoints under 40 ps and swapped 1,098 cells in five rounds (2.7% of
 the cells); 2 endpoints stayed under 40 ps, the ``scan_in`` crossings to
-the register port, whose path holds only the input buffer.
+the register port, whose path holds only the input buffer. In the final
+flow (E15, and the record and release runs of r16) it named 310 endpoints
+and swapped 1,122 cells (2.7%), from +8.6 to +23.4 ps on the global routes,
+and one ``scan_in`` crossing stayed under the margin.
 
 Leakage of the cells, each corner in a session of its own
-(``build/fast/flow/reports/vt_leakage.txt``):
+(``vt_leakage.txt`` of the stage):
 
-==========================  ===========  ===========
-Layout                      TT           SS
-==========================  ===========  ===========
-global route, before        16.1 uW      168.1 uW
-after the SLVT stage        25.1 uW      219.2 uW
-==========================  ===========  ===========
+==========================  ===========  ===========  ===========  ===========
+Layout                      E10 TT       E10 SS       Final TT     Final SS
+==========================  ===========  ===========  ===========  ===========
+global route, before        16.1 uW      168.1 uW     16.2 uW      168.9 uW
+after the SLVT stage        25.1 uW      219.2 uW     25.6 uW      222.5 uW
+==========================  ===========  ===========  ===========  ===========
 
-4. Clock: a lower tree, dropped
+The base revision's final layout has 9.8 uW at TT and 108.8 uW at SS
+(``make leakage``). Hold buffers at FF in the final flow are 761 (711 at the
+tree, 30 in shift, 2 at global route, 18 at the ECO), against 711 in the
+base revision.
+
+5. Clock: a lower tree, dropped
 ===============================
 
 The tree builder, bounded to 25 ps of skew, keeps back 58 ps for routing
@@ -111,7 +133,7 @@ and lagged by up to 5.8 ps at FF after routing, against 60 +- 10 ps in the
 specification's section 6.2. The grade keeps the base revision's tree
 bound and macro clocking.
 
-5. Restructuring, dropped
+6. Restructuring, dropped
 =========================
 
 Synthesis at 0.833 ns (E3) gave 35,191 cells (+1.6%) and no gain at global
@@ -121,7 +143,7 @@ the port-register window. The grade lays out the base revision's netlist,
 which the base revision's equivalence proof already covers. No class
 needed an RTL change.
 
-6. First sign-off of the grade, failed
+7. First sign-off of the grade, failed
 ======================================
 
 The flow of commit 5855dc3 (late groups, SLVT stage after global route,

@@ -8,28 +8,38 @@ Runs
 
 Each row is one run that decided something. Slack is at SS for setup and at
 FF for hold, in ``func`` unless marked, and the records beside this file give
-the cause and the outcome of each.
+the cause and the outcome of each. (p.) marks the pileup revision and (g.)
+the 1.2 GHz grade. r15 gathers the grade's trial runs to global route and
+its first, failed sign-off; its row gives the sign-off of its final flow,
+from the record run of r16.
 
-=====  ========  ===============  ==========  ======  ========  =========  =====  ============  ==============================
-Run    Commit    Stage reached    WNS (ps)    TNS     Hold      Overflow   DRC    Area (um2)    Record
-=====  ========  ===============  ==========  ======  ========  =========  =====  ============  ==============================
-r01    7fd1502   synthesis        n/a         n/a     n/a       n/a        n/a    4,378 (5 l.)  ``r01_first_synthesis.rst``
-                                                                                  4,819 (6 l.)
-r02    8c1fc41   detailed place   +42.7       0       +22.4     0 (trial)  n/a    5,072 cells   ``r02_trial_placement.rst``
-r03    124ee8d   GDS, sign-off    +25.3       0       +1.9      0          0      5,655 cells   ``r03_routed_six_lanes.rst``
-r04    3b23289   function         n/a         n/a     n/a       n/a        n/a    n/a           ``r04_function_signoff.rst``
-r05    124ee8d   logic, decks     n/a         n/a     n/a       n/a        0      n/a           ``r05_logic_and_decks.rst``
-r06    480232e   RTL freeze       n/a         n/a     n/a       n/a        n/a    4,819 synth.  ``r06_rtl_freeze.rst``
-r07    0e6ea35   make signoff     +25.3       0       +1.9      0          0      5,658 cells   ``r07_make_signoff.rst``
-r08    72b275f   pileup, groups   +22.3       0       +5.0      0          0      6,018 cells   ``r08_pileup_layout.rst``
-r09    da9a442   make signoff,    +25.3       0       +1.9      0          0      5,658 cells   ``r09_make_signoff_both.rst``
-                 both revisions   +22.3 (p.)          +5.0 (p.)                    6,018 (p.)
-r10    cfec2b3   GDS, both        +15.3       0       +4.0      0          0      n/a           ``r10_band_heights.rst``
+=====  ========  ===============  ==========  ======  ==========  =========  =====  ============  ==============================
+Run    Commit    Stage reached    WNS (ps)    TNS     Hold        Overflow   DRC    Area (um2)    Record
+=====  ========  ===============  ==========  ======  ==========  =========  =====  ============  ==============================
+r01    7fd1502   synthesis        n/a         n/a     n/a         n/a        n/a    4,378 (5 l.)  ``r01_first_synthesis.rst``
+                                                                                    4,819 (6 l.)
+r02    8c1fc41   detailed place   +42.7       0       +22.4       0 (trial)  n/a    5,072 cells   ``r02_trial_placement.rst``
+r03    124ee8d   GDS, sign-off    +25.3       0       +1.9        0          0      5,655 cells   ``r03_routed_six_lanes.rst``
+r04    3b23289   function         n/a         n/a     n/a         n/a        n/a    n/a           ``r04_function_signoff.rst``
+r05    124ee8d   logic, decks     n/a         n/a     n/a         n/a        0      n/a           ``r05_logic_and_decks.rst``
+r06    480232e   RTL freeze       n/a         n/a     n/a         n/a        n/a    4,819 synth.  ``r06_rtl_freeze.rst``
+r07    0e6ea35   make signoff     +25.3       0       +1.9        0          0      5,658 cells   ``r07_make_signoff.rst``
+r08    72b275f   pileup, groups   +22.3       0       +5.0        0          0      6,018 cells   ``r08_pileup_layout.rst``
+r09    da9a442   make signoff,    +25.3       0       +1.9        0          0      5,658 cells   ``r09_make_signoff_both.rst``
+                 both revisions   +22.3 (p.)          +5.0 (p.)                      6,018 (p.)
+r10    cfec2b3   GDS, both        +15.3       0       +4.0        0          0      n/a           ``r10_band_heights.rst``
                  revisions        +24.8 (p.)          +4.5 (p.)
-r11    cfec2b3   detailed route   +15.3       0       +4.0      0          0      n/a           ``r11_first_route.rst``
+r11    cfec2b3   detailed route   +15.3       0       +4.0        0          0      n/a           ``r11_first_route.rst``
                  (first route)    +24.8 (p.)          +4.5 (p.)
-r12    7cc9623   clock tree to    +27.4       0       +3.5      0          0      n/a           ``r12_macro_clock_lead.rst``
+r12    7cc9623   clock tree to    +27.4       0       +3.5        0          0      n/a           ``r12_macro_clock_lead.rst``
                  sign-off groups  +25.9 (p.)          +5.7 (p.)
-r13    f2a2064   release 1.0,     +20.3       0       +6.9      0          0      5,689 cells   ``r13_release_1_0.rst``
-                 both revisions   +28.7 (p.)          +5.8 (p.)                    6,053 (p.)
-=====  ========  ===============  ==========  ======  ========  =========  =====  ============  ==============================
+r13    f2a2064   release 1.0,     +20.3       0       +6.9        0          0      5,689 cells   ``r13_release_1_0.rst``
+                 both revisions   +28.7 (p.)          +5.8 (p.)                      6,053 (p.)
+r14    7058a30   GDS, sign-off,   +4.4        0       +3.0        0          0      5,872 (g.)    ``r14_grade_measurement.rst``
+                 1.2 GHz grade
+r15    37cd0db   global route,    +48.1 (g.)  0       +8.8 (g.)   0          0      5,891 (g.)    ``r15_grade_causes.rst``
+                 sign-off, grade
+r16    cf28615   release 1.1,     +20.3       0       +6.9        0          0      5,689 cells   ``r16_release_1_1.rst``
+                 three layouts    +28.7 (p.)          +5.8 (p.)                     6,053 (p.)
+                                  +48.1 (g.)          +8.8 (g.)                     5,891 (g.)
+=====  ========  ===============  ==========  ======  ==========  =========  =====  ============  ==============================
