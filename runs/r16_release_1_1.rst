@@ -35,6 +35,16 @@ pileup      ae68ffee    cf2861581358, clean
 grade       48ada30c    cf2861581358, clean
 ==========  ==========  ==================
 
+Shared scripts changed for the grade since release 1.0: the functional
+constraints read the period and budgets from variables whose defaults are
+the 1.06 GHz values; every stage report adds the path classes; the tree
+stage gained the late groups and the register port's aim at FF, each only
+where a variable names it; the ECO takes a hold margin only where a variable
+names one and reports the routed macro clock leads; the router starts from
+a stage that a variable may name; the hand-off step writes a grade's values
+ahead of its constraints. None of them moved a cell or a wire of the two
+revisions, whose DEFs above are release 1.0's.
+
 2. Sign-off
 ===========
 
