@@ -329,14 +329,20 @@ $(FLOW)/10_fill.odb: $(FLOW)/10_fill.stamp
 	$(call run,fill,$(LAYOUT) flow/fill.tcl)
 	@grep "^fill:" $(LOGS)/fill.log
 
-$(FLOW)/11_eco.stamp: $(FLOW)/10_fill.odb flow/eco.tcl flow/report.tcl flow/clock_leads.tcl $(SHIFT_SDC) $(FLOW_SETUP) FORCE
+$(FLOW)/11_eco.stamp: $(FLOW)/10_fill.odb flow/eco.tcl flow/eco_check.tcl flow/report.tcl flow/clock_leads.tcl \
+                      $(SHIFT_SDC) $(FLOW_SETUP) FORCE
 	$(stamp)
 
-# One round a mode, the functional one first
+# One round a mode, the functional one first, then both modes timed again
+# on the final layout, since the shift round does not time the functional
+# mode
 $(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp
 	$(call run,eco_func,ECO_MODE=func ECO_SDC=$(FUNC_SDC) ECO_FROM=10_fill $(LAYOUT) flow/eco.tcl)
 	$(call run,eco_shift,ECO_MODE=shift ECO_SDC=$(SHIFT_SDC) ECO_FROM=11_eco $(LAYOUT) flow/eco.tcl)
+	$(call run,eco_check_func,CHECK_STAGE=11_eco CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) $(LAYOUT) flow/eco_check.tcl)
+	$(call run,eco_check_shift,CHECK_STAGE=11_eco CHECK_MODE=shift CHECK_SDC=$(SHIFT_SDC) $(LAYOUT) flow/eco_check.tcl)
 	@grep -h "^eco:" $(LOGS)/eco_func.log $(LOGS)/eco_shift.log
+	@grep -h "^eco check:" $(LOGS)/eco_check_func.log $(LOGS)/eco_check_shift.log
 	@grep -h "^leads:" $(LOGS)/eco_func.log
 	@cat $(REPORTS)/eco_func_timing_summary.txt $(REPORTS)/eco_shift_timing_summary.txt
 

@@ -254,6 +254,26 @@ ci-scan: $(FLOW)/5_global.odb check-scan
 
 ci-faults: $(FLOW)/5_global.odb check-faults equivalence-fault check-scan-fault check-reset-fault handoff-check-fault
 
+# A copy of the final layout whose scan_in[0] drives its first register
+# through the slowest hold cell must fail the functional check that follows
+# the ECO. It needs a routed layout, so CI does not run it.
+ECO_FAULT := $(CI)/faults/scan_pad
+
+.PHONY: eco-check-fault
+eco-check-fault: $(FLOW)/11_eco.odb
+	@rm -rf $(ECO_FAULT)
+	@mkdir -p $(ECO_FAULT)
+	@FAULT_IN=$(FLOW) FAULT_OUT=$(ECO_FAULT) $(LAYOUT) checks/faults/scan_pad.tcl > $(ECO_FAULT)/damage.log 2>&1 || \
+	  { tail -20 $(ECO_FAULT)/damage.log; echo "eco-check-fault: no damaged copy"; exit 1; }
+	@grep "^fault:" $(ECO_FAULT)/damage.log
+	@if FLOW_DIR=$(ECO_FAULT) CHECK_STAGE=11_eco CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) \
+	  $(LAYOUT) flow/eco_check.tcl > $(ECO_FAULT)/check.log 2>&1; then \
+	  echo "eco-check-fault: the check passed the damaged copy"; exit 1; \
+	fi
+	@grep -q "^eco check: func misses on the final layout" $(ECO_FAULT)/check.log || \
+	  { tail -20 $(ECO_FAULT)/check.log; echo "eco-check-fault: the miss was not found"; exit 1; }
+	@grep "^eco check: func" $(ECO_FAULT)/check.log | sed "s/^/eco-check-fault caught: /"
+
 # The 1.2 GHz grade: its locked limits, its flow through global placement on
 # the base revision's netlist, and the early sign-off run on that placement
 FAST_CI := build/fast/ci
