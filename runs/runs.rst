@@ -42,4 +42,7 @@ r15    37cd0db   global route,    +48.1 (g.)  0       +8.8 (g.)   0          0  
 r16    cf28615   release 1.1,     +20.3       0       +6.9        0          0      5,689 cells   ``r16_release_1_1.rst``
                  three layouts    +28.7 (p.)          +5.8 (p.)                     6,053 (p.)
                                   +48.1 (g.)          +8.8 (g.)                     5,891 (g.)
+r17    4b6286c   ECO check,       +12.5       0       +7.5        n/a        0      n/a           ``r17_eco_check.rst``
+                 three layouts    +21.9 (p.)          +4.8 (p.)
+                                  +39.4 (g.)          +10.4 (g.)
 =====  ========  ===============  ==========  ======  ==========  =========  =====  ============  ==============================
