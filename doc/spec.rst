@@ -1063,9 +1063,9 @@ measurement at 0.833 ns named (run r14 of the run records):
   is bounded by one core period from that mean, which leaves it about 70 ps
   at SS, so no hold padding fits on it. The chain of delay buffers at the
   ``reg_clk`` pin therefore aims the register port's registers 50 ps before
-  the core's mean at FF by the tree stage's estimate, which routing brings
-  to about 20 ps, and the shift hold of those registers is met without
-  padding.
+  the core's mean at FF by the tree stage's estimate, which ends at about
+  34 ps on the routed layout, and the shift hold of those registers is met
+  without padding.
 * Hold. The ECO on the extracted wires repairs hold at FF up to 10 ps.
 
 The macro clock leads, the tree builder's settings and the floorplan are

@@ -176,7 +176,10 @@ input with a delay cell (HB2 to HB4, 98 to 156 ps at SS), which the
 functional bound could not take. The tree stage had aimed the register
 port's chain at SS, where the clock estimate put it 17.7 ps early, but the
 chain of small buffers slows less from FF to SS than the core's tree, and
-the estimate reads the core's tree 27 ps slower at FF than routed.
+the estimate reads the core's tree about 26 ps slower at FF than routed
+(195.0 ps against 169.4 ps in the final layout) and the register port's
+about 7 ps slower (143.0 against 135.9 ps), so a lead aimed at FF ends
+about 18 ps shorter once routed.
 
 Aiming the chain 20 ps (E12) or 45 ps (E13) before the core's mean at SS
 left the same conflict (shift hold -15.8 and -2.3 ps before the ECO, and
