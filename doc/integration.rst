@@ -769,9 +769,11 @@ else differs:
   ``reg_clk``  FF      162.8, 163.2, 163.7      135.3, 135.9, 136.4
   ===========  ======  =======================  =======================
 
-  In ``shift``, where both clocks come from the tester in phase, the
-  register port's registers are thus clocked 44 ps (SS) and 34 ps (FF)
-  before the core's mean, against 37 ps after it at SS in the base. The
+  The ``reg_clk`` tree starts with five delay buffers at the pin, against
+  eight in both revisions. In ``shift``, where both clocks come from the
+  tester in phase, the register port's registers are thus clocked 44 ps
+  (SS) and 34 ps (FF) before the core's mean, against 37 ps after it at SS
+  in the base. The
   first register of chains 0 and 1 is a ``reg_clk`` register that takes
   ``scan_in`` straight from its pin, and this lead holds it at FF without
   a delay cell that the functional bound would not take.
