@@ -128,13 +128,14 @@ endif
 SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan power scan global detail cts vt groute droute route fill eco gds handoff pictures clean-flow FORCE
+.PHONY: all synth floorplan power scan spares global detail cts vt groute droute route fill eco gds handoff pictures clean-flow FORCE
 all: gds handoff pictures
 
 synth:     $(NETLIST)
 floorplan: $(FLOW)/2_floorplan.odb
 power:     $(FLOW)/3_power.odb
 scan:      $(FLOW)/4_scan.odb
+spares:    $(FLOW)/4_spares.odb
 global:    $(FLOW)/5_global.odb
 detail:    $(FLOW)/6_detail.odb
 cts:       $(FLOW)/7_cts.odb
@@ -240,7 +241,16 @@ $(FLOW)/4_scan.odb: $(FLOW)/4_scan.stamp
 # Placement
 # ----------------------------------------------------------------------------
 
-$(FLOW)/5_global.stamp: $(FLOW)/4_scan.odb flow/place_global.tcl flow/stitch.tcl $(FLOW_SETUP) FORCE
+# Spare-cell clusters, fixed before placement (the specification's
+# floorplan section)
+$(FLOW)/4_spares.stamp: $(FLOW)/4_scan.odb flow/spares.tcl $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/4_spares.odb: $(FLOW)/4_spares.stamp
+	$(call run,spares,$(LAYOUT) flow/spares.tcl)
+	@grep "^spares:" $(LOGS)/spares.log
+
+$(FLOW)/5_global.stamp: $(FLOW)/4_spares.odb flow/place_global.tcl flow/stitch.tcl $(FLOW_SETUP) FORCE
 	$(stamp)
 
 $(FLOW)/5_global.odb: $(FLOW)/5_global.stamp

@@ -146,10 +146,15 @@ close $order
 # Every scan flop and lockup latch on a chain
 # ----------------------------------------------------------------------------
 
+# Spare flops stay off the chains with their clock tied low until a fix
+# takes one
 set missing {}
 set registers 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* $master] || [string match scan_lockup_* [$inst getName]]} {
     incr registers
     if {![dict exists $visited [$inst getName]]} {

@@ -778,7 +778,8 @@ foreach clock {clk reg_clk} {
   set clock_pins {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
+        && ![string match spare_* [$inst getName]]} {
       set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
       if {[get_name [lindex [get_property $pin clocks] 0]] eq $clock} {
         lappend clock_pins $pin

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage 4_scan
+read_stage 4_spares
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -328,8 +328,26 @@ global_connect
 # Checks
 # ----------------------------------------------------------------------------
 
-# Every endpoint constrained and every register clocked
-if {![check_setup -verbose]} {
+# Every endpoint constrained and every register clocked, but the spare
+# flops, whose clock pins are tied low
+with_output_to_variable setup_text {
+  check_setup -verbose
+}
+set untimed {}
+set heading ""
+foreach line [split $setup_text \n] {
+  if {[regexp {^Warning: (.*)} $line -> heading]} {
+    if {![string match "*unclocked register/latch pins*" $heading]} {
+      lappend untimed $heading
+    }
+  } elseif {[regexp {^\s+(\S+)} $line -> pin]} {
+    if {![string match "*unclocked*" $heading] || ![string match spare_*/CLK $pin]} {
+      lappend untimed $pin
+    }
+  }
+}
+if {[llength $untimed]} {
+  puts $setup_text
   error "global: the constraints leave paths untimed"
 }
 

@@ -16,6 +16,9 @@ set chain_count [llength [get_ports scan_in*]]
 set band [ord::microns_to_dbu 5.4]
 set registers {}
 foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
+  if {[string match spare_* [get_name $cell]]} {
+    continue
+  }
   set inst [sta::sta_to_db_inst $cell]
   lassign [$inst getLocation] x y
   set level [expr {$y / $band}]
