@@ -6,7 +6,7 @@
 # Settings
 # ----------------------------------------------------------------------------
 
-CI            := $(if $(filter pileup,$(REVISION)),$(PILEUP)/ci,$(if $(filter fast,$(REVISION)),build/fast/ci,build/ci))
+CI            := $(patsubst %/flow,%,$(FLOW))/ci
 CHECKS        := $(CI)/checks
 FAULTS        := $(CI)/faults
 CHECK_DEF     ?= $(FLOW)/5_global.def
@@ -117,6 +117,7 @@ check-faults:
 	$(call fault,table_turn,floorplan,row upper)
 	$(call fault,plain_flop,floorplan,scan flops)
 	$(call fault,slvt_cells,slvt,SLVT share)
+	$(call fault,spare_cluster,floorplan,spares)
 	@if MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M8 $(call floorplan_check,$(CHECK_DEF)) > $(FAULTS)/layer_m8.log 2>&1; then \
 	  echo "fault layer_m8: the floorplan check passed signal routing up to M8"; exit 1; \
 	fi

@@ -385,9 +385,12 @@ item [expr {![llength $intruders]}] "keep-out cells" \
 # ----------------------------------------------------------------------------
 
 # Clock gates and the chains' lockup latches are the only registers that
-# need no scan twin.
+# need no scan twin. Spare flops are scan flops kept off the chains.
 proc kind_of {inst} {
   set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    return spare
+  }
   if {[string match SDFH* $master]} {
     return flop
   }
@@ -400,7 +403,7 @@ proc kind_of {inst} {
   return other
 }
 
-set counts [dict create flop 0 gate 0 lockup 0 other 0]
+set counts [dict create flop 0 spare 0 gate 0 lockup 0 other 0]
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -415,8 +418,8 @@ foreach inst [$block getInsts] {
   }
 }
 item [expr {![llength $plain]}] "scan flops" \
-  [format "%d SDFH flops, %d lockup latches, %d clock gates, %d other registers%s" \
-    [dict get $counts flop] [dict get $counts lockup] [dict get $counts gate] [llength $plain] \
+  [format "%d SDFH flops and %d spare ones, %d lockup latches, %d clock gates, %d other registers%s" \
+    [dict get $counts flop] [dict get $counts spare] [dict get $counts lockup] [dict get $counts gate] [llength $plain] \
     [expr {[llength $plain] ? ": [first_few $plain]" : ""}]]
 
 # ----------------------------------------------------------------------------
@@ -537,6 +540,101 @@ if {"NULL" in $inputs} {
     [format "%d chains of %d to %d flops, %d of %d flops and %d of %d lockup latches on them" \
       $chain_count $shortest $longest $on_chains [dict get $counts flop] \
       $lockups_on [dict get $counts lockup]]
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every cluster holds the full mix, fixed, and every register has a spare
+# of each kind within spare_reach um (Manhattan, centre to centre). A spare
+# whose inputs have left its cluster's tie net is taken by a fix and is
+# listed, but still counts for the reach of the plan.
+set spare_mix {
+  inv 1 buf 1 delay 2 nand2 1 nor2 1 and2 1 or2 1 nand3 1 nor3 1 and3 1 or3 1
+  xor2 1 aoi21 1 oai21 1 flop 1 tielo 1 tiehi 1
+}
+set spare_clusters   31
+set spare_reach      24.0
+set spare_reach_pass 36.0
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set spares_by_kind [dict create]
+set cluster_kinds  [dict create]
+set loose {}
+set taken {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_r\d+c\d+)_([a-z0-9]+?)(?:_\d+)?$} [$inst getName] -> cluster kind]} {
+    continue
+  }
+  dict lappend spares_by_kind $kind [centre $inst]
+  dict incr cluster_kinds "$cluster $kind"
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend loose [$inst getName]
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && ([$term getNet] eq "NULL" || ![string match ${cluster}_low [[$term getNet] getName]])} {
+      lappend taken [$inst getName]
+      break
+    }
+  }
+}
+set clusters [lsort -unique [lmap key [dict keys $cluster_kinds] { lindex $key 0 }]]
+set short {}
+foreach cluster $clusters {
+  dict for {kind count} $spare_mix {
+    set found [expr {[dict exists $cluster_kinds "$cluster $kind"] ? [dict get $cluster_kinds "$cluster $kind"] : 0}]
+    if {$found != $count} {
+      lappend short "$cluster $kind $found of $count"
+    }
+  }
+}
+item [expr {[llength $clusters] == $spare_clusters && ![llength $short] && ![llength $loose]}] spares \
+  [format "%d clusters of %d wanted, %d cells%s%s" [llength $clusters] $spare_clusters \
+    [tcl::mathop::+ 0 {*}[lmap {kind points} $spares_by_kind { llength $points }]] \
+    [expr {[llength $short] ? ", short: [first_few $short]" : ""}] \
+    [expr {[llength $loose] ? ", not fixed: [first_few $loose]" : ""}]]
+
+# The pass-through columns are narrower than a cluster, so their stage
+# registers are served from the bands and the lanes' columns.
+set registers [dict create core {} pass {}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master isSequential] && ![string match spare_* [$inst getName]]} {
+    dict lappend registers [expr {[string match u_pass.* [$inst getName]] ? "pass" : "core"}] [centre $inst]
+  }
+}
+foreach {group limit} [list core $spare_reach pass $spare_reach_pass] {
+  set worst_kind ""
+  set worst 0
+  dict for {kind count} $spare_mix {
+    if {$kind in {tielo tiehi}} {
+      continue
+    }
+    set points [expr {[dict exists $spares_by_kind $kind] ? [dict get $spares_by_kind $kind] : {}}]
+    foreach register [dict get $registers $group] {
+      lassign $register rx ry
+      set nearest 1000000000
+      foreach point $points {
+        lassign $point px py
+        set nearest [expr {min($nearest, abs($rx - $px) + abs($ry - $py))}]
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_kind $kind
+      }
+    }
+  }
+  item [expr {[llength [dict get $registers $group]] > 0 && [um $worst] <= $limit}] "spare reach $group" \
+    [format "%d registers, each within %.1f um of a spare of every kind (the worst: %s), %.1f wanted" \
+      [llength [dict get $registers $group]] [um $worst] $worst_kind $limit]
+}
+if {[llength $taken]} {
+  puts "NOTE  spares taken: [join [lsort $taken] {, }]"
 }
 
 # ----------------------------------------------------------------------------
