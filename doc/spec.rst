@@ -749,6 +749,85 @@ Signals use M1 to M7. M8 carries only supply straps and the block's supply
 pins.
 
 
+7.7 Spare cells
+---------------
+
+Every layout from release 1.2 carries spare cells, so that a functional fix
+found after its base layers are fixed can be made in metal only. The spares
+stand in clusters, each a full mix of the gates that such fixes need, and
+every cluster is the same. A stage after the scan swap places them and fixes
+them before global placement, so placement, repair and the tree work round
+them. The stage reads only the floorplan, so the base revision and the
+1.2 GHz grade get the same spares in the same places. The mix of a cluster is
+given below.
+
+=================  ===================  =====  ==============================================
+Kind               Cell                 Count  Use
+=================  ===================  =====  ==============================================
+``inv``            INVx2                1      inversion, polarity of a new term
+``buf``            BUFx2                1      fanout, a long new wire
+``delay``          HB1xp67              2      hold padding on a new short path
+``nand2``          NAND2x1              1      two-input inverting gate
+``nor2``           NOR2x1               1      two-input inverting gate
+``and2``           AND2x2               1      two-input gate, the usual enable or clear
+``or2``            OR2x2                1      two-input gate, the usual set
+``nand3``          NAND3x1              1      three-input inverting gate
+``nor3``           NOR3x1               1      three-input inverting gate
+``and3``           AND3x1               1      three-input gate
+``or3``            OR3x1                1      three-input gate
+``xor2``           XOR2x1               1      parity, compare and inversion under control
+``aoi21``          AOI21x1              1      and-or with inversion, a mux term
+``oai21``          OAI21x1              1      or-and with inversion, a mux term
+``flop``           SDFHx1               1      a new or retimed register
+``tielo``          TIELOx1              1      the cluster's tie
+``tiehi``          TIEHIx1              1      a constant one for a fix
+=================  ===================  =====  ==============================================
+
+The cells are RVT, the flavour of the registers and the clock tree, and of
+strength x1 or x2, strong enough for a new wire of 20 um and small enough to
+keep the cluster at 3.726 x 0.54 um (two rows). Every input of a cluster,
+the flop's ``CLK``, ``D``, ``SI`` and ``SE`` included, is tied low by its
+``TIELOx1`` cell, so no spare switches and no spare flop is clocked. Outputs
+are left unconnected, as is the ``TIEHIx1`` cell. A fix frees a spare's
+inputs from the tie net and wires them, and a spare flop's clock goes to the
+nearest leaf net of the tree. The gates and the tie nets are held against
+repair, and the flops are left free, because the tree builder stops on a held
+flop. Spare flops are kept off the scan chains.
+
+The core is cut into a grid of 7 by 5 cells of 22.1 x 19.4 um, and each grid
+cell whose rows cover at least a tenth of it gets one cluster, at the free
+spot nearest the centre of its rows. A cell half covered by a table still
+gets its cluster among its rows, and the four cells that lie almost wholly
+under tables get none. This gives 31 clusters. Every row lies within 20.2 um
+(Manhattan, to a cluster's centre) of a cluster, and the floorplan check
+holds every register within 24 um of a spare of each kind. The stage
+registers of the pass-through columns (section 7.4) are the exception: the
+columns are 2.4 um wide, narrower than a cluster, and their registers are
+held within 36 um.
+
+Spares cost area and leakage for a fix that may never come, so the share is
+set by the reach and not by a target. At 22 um a new connection costs about
+as much as a gate of delay, which a fix can afford on most paths (section
+9.1), while a denser grid would put half the clusters into rows that the
+lanes' logic already fills. The 31 clusters hold 558 cells, 1.61% of the
+34,640 cells of the base netlist, within the usual 1 to 2%, and each cluster
+holds two to three times the gates of a typical late fix. The area and
+utilization are given below (section 7.1 for the measure).
+
+=============================================  ============  ============
+Quantity                                       Without       With spares
+=============================================  ============  ============
+standard-cell area of the base netlist (um2)   4,819         4,880
+utilization of the free area (section 7.1)     50.0%         50.6%
+utilization of the rows                        67.8%         68.6%
+=============================================  ============  ============
+
+Instances are named ``spare_rYcX_KIND_N`` after the grid cell's row Y and
+column X, the tie cells ``spare_rYcX_tielo`` and ``spare_rYcX_tiehi``, and
+the tie net ``spare_rYcX_low``. Reports, the floorplan check and the metal
+fix find the spares by these names. A spare whose inputs have left its tie
+net has been taken by a fix.
+
 8. Power grid
 =============
 
