@@ -10,9 +10,12 @@ include tools/tools.mk
 
 # The pileup revision is built from a copy of the frozen RTL and testbench
 # with the patches of eco/pileup applied, in a flow folder of its own, inside
-# the same outline and pins.
+# the same outline and pins. The release 1.2 change (eco/eco1) is made in
+# metal only on the routed base revision (eco1) and 1.2 GHz grade
+# (fast-eco1), from the same copy of the RTL with its patch.
 REVISION ?= base
 PILEUP   := build/pileup
+ECO1     := build/eco1
 
 ifeq ($(REVISION),pileup)
 RTL_DIR           := $(PILEUP)/source/rtl
@@ -32,16 +35,34 @@ FLOW              := build/fast/flow
 PICTURE_STEM      := runs/ecf_tile_fast
 SIGNOFF_CONFIG    := signoff/ecf_tile_fast.toml
 CHECK_UTILIZATION := 50
+else ifeq ($(REVISION),eco1)
+RTL_DIR           := $(ECO1)/source/rtl
+FLOW              := $(ECO1)/flow
+START_REVISION    := base
+PICTURE_STEM      := runs/ecf_tile_eco1
+SIGNOFF_CONFIG    := signoff/ecf_tile_eco1.toml
+CHECK_UTILIZATION := 50
+else ifeq ($(REVISION),fast-eco1)
+RTL_DIR           := $(ECO1)/source/rtl
+FLOW              := build/fast_eco1/flow
+START_REVISION    := fast
+PICTURE_STEM      := runs/ecf_tile_fast_eco1
+SIGNOFF_CONFIG    := signoff/ecf_tile_fast_eco1.toml
+CHECK_UTILIZATION := 50
 else
-$(error REVISION is base, pileup or fast, not $(REVISION))
+$(error REVISION is base, pileup, fast, eco1 or fast-eco1, not $(REVISION))
 endif
+
+# The grade's settings serve both of its layouts
+GRADE := $(filter fast fast-eco1,$(REVISION))
+METAL_ECO := $(filter eco1 fast-eco1,$(REVISION))
 
 # The 1.2 GHz grade of the base revision: the core period and the port
 # budgets that the constraints read (the specification's section 12). Each
 # budget is its share of the period, rounded up to 0.1 ps. The other
 # revisions take the constraints' own values, those of the 1.06 GHz grade.
 GRADE_VARIABLES := CLK_PERIOD_PS JET_BUDGET_PS PASS_IN_BUDGET_PS PASS_OUT_BUDGET_PS RESULT_BUDGET_PS
-ifeq ($(REVISION),fast)
+ifneq ($(GRADE),)
 export CLK_PERIOD_PS      := 833
 export JET_BUDGET_PS      := 335.7
 export PASS_IN_BUDGET_PS  := 375.7
@@ -50,8 +71,13 @@ export RESULT_BUDGET_PS   := 455.7
 GRADE_SETTINGS := $(foreach variable,$(GRADE_VARIABLES),$(variable)=$($(variable)))
 
 # The grade lays out the 1.06 GHz grade's netlist, synthesized by the base
-# revision's rule at 0.943 ns (runs/r15 gives the reason).
+# revision's rule at 0.943 ns (runs/r15 gives the reason), and its metal
+# change takes the changed netlist of the same rule.
+ifeq ($(REVISION),fast)
 GIVEN_NETLIST ?= build/flow/1_synth.v
+else
+GIVEN_NETLIST ?= $(ECO1)/flow/1_synth.v
+endif
 else
 unexport $(GRADE_VARIABLES) CLOCK_LATE_GROUPS CLOCK_REG_LEAD ECO_HOLD_MARGIN
 endif
@@ -65,11 +91,11 @@ SHIFT_SDC := constraints/ecf_tile_shift.sdc
 FINAL_GDS := $(FLOW)/ecf_tile.gds
 HANDOFF   := $(FLOW)/handoff
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ecf_tile,.lef .v .spef .gds _slow.lib _fast.lib _func.sdc _shift.sdc)
-PICTURES  := $(PICTURE_STEM)_layout.png $(PICTURE_STEM)_density.png $(PICTURE_STEM)_congestion.png
+PICTURES  := $(PICTURE_STEM)_layout.png $(if $(METAL_ECO),,$(PICTURE_STEM)_density.png $(PICTURE_STEM)_congestion.png)
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS      := 8
-ifeq ($(REVISION),fast)
+ifneq ($(GRADE),)
 export VT_FLAVOURS  := R L SL
 else
 export VT_FLAVOURS  := R L
@@ -91,7 +117,7 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQ
 # on the global routes, after their repair, up to VT_SHARE percent of the
 # cells. Repair after it may size an SLVT cell only within the other
 # flavours, so the stage comes after the last repair ahead of routing.
-ifeq ($(REVISION),fast)
+ifneq ($(GRADE),)
 DONT_USE   += *_ASAP7_75t_SL
 VT_MARGIN  := 40
 VT_SHARE   := 30
@@ -109,7 +135,7 @@ endif
 # functional bound leaves no room for it (flow/cts.tcl). Its ECO repairs
 # hold at FF up to a margin of ECO_HOLD_MARGIN ps on the extracted wires
 # (flow/eco.tcl).
-ifeq ($(REVISION),fast)
+ifneq ($(GRADE),)
 export CLOCK_LATE_GROUPS := u_result.* u_ratio.*
 export CLOCK_REG_LEAD    := 50
 export ECO_HOLD_MARGIN   := 10
@@ -204,6 +230,11 @@ $(FLOW)/1_synth.stamp: $(GIVEN_NETLIST) flow/cells.tcl $(FLOW_SETUP) FORCE
 ifeq ($(REVISION)/$(GIVEN_NETLIST),fast/build/flow/1_synth.v)
 build/flow/1_synth.v: FORCE
 	@$(MAKE) --no-print-directory REVISION=base synth
+endif
+ifeq ($(REVISION)/$(GIVEN_NETLIST),fast-eco1/$(ECO1)/flow/1_synth.v)
+$(ECO1)/flow/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory eco1-source
+	@$(MAKE) --no-print-directory REVISION=eco1 synth
 endif
 
 $(NETLIST): $(FLOW)/1_synth.stamp
@@ -339,6 +370,7 @@ $(FLOW)/10_fill.odb: $(FLOW)/10_fill.stamp
 	$(call run,fill,$(LAYOUT) flow/fill.tcl)
 	@grep "^fill:" $(LOGS)/fill.log
 
+ifeq ($(METAL_ECO),)
 $(FLOW)/11_eco.stamp: $(FLOW)/10_fill.odb flow/eco.tcl flow/eco_check.tcl flow/report.tcl flow/clock_leads.tcl \
                       $(SHIFT_SDC) $(FLOW_SETUP) FORCE
 	$(stamp)
@@ -355,13 +387,34 @@ $(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp
 	@grep -h "^eco check:" $(LOGS)/eco_check_func.log $(LOGS)/eco_check_shift.log
 	@grep -h "^leads:" $(LOGS)/eco_func.log
 	@cat $(REPORTS)/eco_func_timing_summary.txt $(REPORTS)/eco_shift_timing_summary.txt
+else
+# The metal change starts from the final layout of its spare-cell revision,
+# which is built first, and takes the changed netlist as files.synth.
+START_FLOW := $(if $(filter fast,$(START_REVISION)),build/fast/flow,build/flow)
+ECO_PATCH  := eco/eco1/patch.tcl
 
-$(FLOW)/gds.stamp: $(FLOW)/11_eco.odb flow/merge_gds.py FORCE
+$(START_FLOW)/11_eco.odb $(START_FLOW)/ecf_tile.gds: FORCE
+	@$(MAKE) --no-print-directory REVISION=$(START_REVISION) gds
+
+$(FLOW)/11_eco.stamp: $(START_FLOW)/11_eco.odb $(NETLIST) $(ECO_PATCH) flow/metal_eco.tcl flow/report.tcl \
+                      $(SHIFT_SDC) $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp
+	$(call run,metal_eco,ECO_START=$(START_FLOW)/11_eco.odb ECO_PATCH=$(ECO_PATCH) $(LAYOUT) flow/metal_eco.tcl)
+	@grep -h "^metal eco:" $(LOGS)/metal_eco.log
+endif
+
+$(FLOW)/gds.stamp: $(FLOW)/11_eco.odb flow/merge_gds.py $(if $(METAL_ECO),$(START_FLOW)/ecf_tile.gds flow/gds_layers.py) FORCE
 	$(stamp)
 
 $(FINAL_GDS): $(FLOW)/gds.stamp
 	$(call run,gds,$(MERGE_GDS) flow/merge_gds.py $(FLOW)/11_eco.def $@)
 	@grep "^merge_gds:" $(LOGS)/gds.log
+ifneq ($(METAL_ECO),)
+	$(call run,gds_layers,$(MERGE_GDS) flow/gds_layers.py $(START_FLOW)/ecf_tile.gds $@ $(REPORTS)/changed_layers.txt)
+	@cat $(REPORTS)/changed_layers.txt
+endif
 
 # Leakage of the final layout's cells at TT and SS, for any revision
 .PHONY: leakage
@@ -433,9 +486,22 @@ handoff-check-fault:
 
 # The layout picture shows the final routed design, the density map the
 # legal placement and the congestion map the global route.
+# A metal change keeps its start's placement and global routes, so it has
+# the layout picture alone.
+ifeq ($(METAL_ECO),)
 $(FLOW)/pictures.stamp: $(FLOW)/6_detail.odb $(FLOW)/8_grt.odb $(FLOW)/11_eco.odb flow/picture.tcl FORCE
 	$(stamp)
+else
+$(FLOW)/pictures.stamp: $(FLOW)/11_eco.odb flow/picture.tcl FORCE
+	$(stamp)
 
+$(PICTURES) &: $(FLOW)/pictures.stamp
+	@mkdir -p runs
+	$(call run,picture_layout,PICTURE_DEF=$(FLOW)/11_eco.def \
+	  PICTURE_LAYOUT=$(PICTURE_STEM)_layout.png $(PICTURE) flow/picture.tcl)
+endif
+
+ifeq ($(METAL_ECO),)
 $(PICTURES) &: $(FLOW)/pictures.stamp
 	@mkdir -p runs
 	$(call run,picture_layout,PICTURE_DEF=$(FLOW)/11_eco.def \
@@ -444,6 +510,7 @@ $(PICTURES) &: $(FLOW)/pictures.stamp
 	  PICTURE_DENSITY=$(PICTURE_STEM)_density.png $(PICTURE) flow/picture.tcl)
 	$(call run,picture_congestion,PICTURE_DEF=$(FLOW)/8_grt.def \
 	  PICTURE_CONGESTION=$(PICTURE_STEM)_congestion.png $(PICTURE) flow/picture.tcl)
+endif
 
 clean-flow:
 	rm -rf $(FLOW)
