@@ -623,5 +623,27 @@ fast-signoff:
 pileup-signoff: pileup-source
 	$(MAKE) --no-print-directory REVISION=pileup signoff-revision
 
+# ----------------------------------------------------------------------------
+# Release 1.2 change
+# ----------------------------------------------------------------------------
+
+# The base revision with error jets kept from passing, as a patched copy of
+# the frozen RTL and testbench, made again whenever they or the patches change
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
+ECO1_INPUTS  := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)) $(ECO1_PATCHES)
+
+.PHONY: eco1-source
+eco1-source: $(ECO1)/source/applied
+
+$(ECO1)/source.stamp: $(ECO1_INPUTS) FORCE
+	$(stamp)
+
+$(ECO1)/source/applied: $(ECO1)/source.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)
+	for patch in $(ECO1_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; done
+	touch $@
+
 include tools/verify.mk
 include checks/checks.mk
