@@ -396,13 +396,15 @@ ECO_PATCH  := eco/eco1/patch.tcl
 $(START_FLOW)/11_eco.odb $(START_FLOW)/ecf_tile.gds: FORCE
 	@$(MAKE) --no-print-directory REVISION=$(START_REVISION) gds
 
-$(FLOW)/11_eco.stamp: $(START_FLOW)/11_eco.odb $(NETLIST) $(ECO_PATCH) flow/metal_eco.tcl flow/report.tcl \
+$(FLOW)/11_eco.stamp: $(START_FLOW)/11_eco.odb $(NETLIST) $(ECO_PATCH) flow/metal_eco.tcl flow/metal_eco_timing.tcl flow/report.tcl \
                       $(SHIFT_SDC) $(FLOW_SETUP) FORCE
 	$(stamp)
 
 $(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp
 	$(call run,metal_eco,ECO_START=$(START_FLOW)/11_eco.odb ECO_PATCH=$(ECO_PATCH) $(LAYOUT) flow/metal_eco.tcl)
-	@grep -h "^metal eco:" $(LOGS)/metal_eco.log
+	$(call run,metal_eco_func,ECO_MODE=func ECO_SDC=$(FUNC_SDC) $(LAYOUT) flow/metal_eco_timing.tcl)
+	$(call run,metal_eco_shift,ECO_MODE=shift ECO_SDC=$(SHIFT_SDC) $(LAYOUT) flow/metal_eco_timing.tcl)
+	@grep -h "^metal eco:" $(LOGS)/metal_eco.log $(LOGS)/metal_eco_func.log $(LOGS)/metal_eco_shift.log
 endif
 
 $(FLOW)/gds.stamp: $(FLOW)/11_eco.odb flow/merge_gds.py $(if $(METAL_ECO),$(START_FLOW)/ecf_tile.gds flow/gds_layers.py) FORCE
