@@ -333,6 +333,10 @@ class Registers:
     areas: tuple = AREAS_RESET
     revision: str = BASE
 
+    # Releases 1.0 and 1.1 give a jet with ERROR set its d2_pass and c2_pass
+    # like any other jet. Release 1.2 clears both.
+    pass_on_error: bool = False
+
     def pileup(self):
         return self.revision == PILEUP
 
@@ -486,6 +490,11 @@ def evaluate_jet(jet, registers=None, lanes=LANES):
         c2 = c2_clamp(c2_log_value)
         c2_pass = c2 < registers.c2_limits()[bin_index]
 
+    # A malformed jet never passes
+    if jet.error and not registers.pass_on_error:
+        d2_pass = False
+        c2_pass = False
+
     word = result_word(jet.tag, d2, d2_pass, empty, jet.error, c2, c2_pass)
     return JetResult(jet, e2, e3, pt_total, log_value, d2, bin_index, d2_pass, empty, word,
                      constituents=constituents, c2_log_value=c2_log_value, c2=c2, c2_pass=c2_pass)
@@ -612,6 +621,8 @@ def main(arguments=None):
     parser.add_argument("--areas", type=int, nargs=AREA_ENTRIES, default=AREAS_RESET)
     parser.add_argument("--config", help="register writes (AA DDDDDDDD) applied after the options")
     parser.add_argument("--lanes", type=int, choices=LANES_RANGE, default=LANES)
+    parser.add_argument("--pass-on-error", action="store_true",
+                        help="let jets with error set pass, as releases 1.0 and 1.1 do")
     commands = parser.add_subparsers(dest="command", required=True)
 
     stream_command = commands.add_parser("stream", help="run a memory file of beats")
@@ -626,7 +637,7 @@ def main(arguments=None):
     options = parser.parse_args(arguments)
     registers = Registers(tuple(options.bin_edges), tuple(options.thresholds),
                           tuple(options.c2_thresholds), options.dr2_cut, tuple(options.areas),
-                          options.revision)
+                          options.revision, options.pass_on_error)
     if options.config:
         apply_writes(registers, read_config_file(options.config))
 

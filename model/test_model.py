@@ -2,8 +2,11 @@
 # test_model.py  Known answers and cross-checks of the model
 # ============================================================================
 
+import contextlib
+import io
 import math
 import random
+import tempfile
 import unittest
 
 from model import ecf_model as model
@@ -30,6 +33,14 @@ def header(count, tag=0):
 
 def beats_of(constituents):
     return [model.constituent_beat(constituent) for constituent in constituents]
+
+
+PASS_FIELDS = (1 << 3) | (1 << 2)
+
+
+def unpack_fields(word, *names):
+    fields = model.unpack_result(word)
+    return tuple(fields[name] for name in names)
 
 
 def triangle():
@@ -423,7 +434,7 @@ class StreamRules(unittest.TestCase):
         self.assertEqual(len(outcome.results), 2)
         first = outcome.results[0]
         self.assertEqual((len(first.jet.constituents), first.word & 1), (16, 1))
-        self.assertEqual(first.word, evaluate(sixteen, tag=4).word | 1)
+        self.assertEqual(first.word, (evaluate(sixteen, tag=4).word & ~PASS_FIELDS) | 1)
         self.assertEqual(outcome.results[1].word, 0x05FB8008)
         self.assertEqual(outcome.counters.error_count(), (2 << 16) | 1)
 
@@ -435,7 +446,7 @@ class StreamRules(unittest.TestCase):
 
     def test_header_closes_jet(self):
         outcome = model.run_stream(stream(header(8, 1), beats_of(self.jet), header(3, 2), beats_of(self.jet)))
-        self.assertEqual(outcome.words(), [0x01FB8009, 0x02FB8008])
+        self.assertEqual(outcome.words(), [0x01FB8001, 0x02FB8008])
         self.assertEqual(outcome.counters.error_count(), 1)
 
     def test_header_closes_jet_early_with_nothing(self):
@@ -445,7 +456,7 @@ class StreamRules(unittest.TestCase):
 
     def test_long_jet_closed_early_counts_once(self):
         outcome = model.run_stream(stream(header(31, 1), beats_of(self.jet), header(0, 2)))
-        self.assertEqual(outcome.words(), [0x01FB8009, 0x02000002])
+        self.assertEqual(outcome.words(), [0x01FB8001, 0x02000002])
         self.assertEqual(outcome.counters.error_count(), 1)
 
     def test_reserved_bits_ignored(self):
@@ -470,6 +481,127 @@ class StreamRules(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# Error jets never pass
+# ----------------------------------------------------------------------------
+def edges_for_bin(pt_total, bin_index):
+    return tuple(pt_total if index < bin_index else pt_total + 1 for index in range(3))
+
+
+# The jet's own bin gets a threshold one above its value, every other bin the
+# value itself, so the jet passes only in the bin that the edges give it
+def thresholds_for_bin(value, bin_index):
+    return tuple((value + 1 if index == bin_index else value) & 0x3FF for index in range(4))
+
+
+def sixteen_jet():
+    return [Constituent(100 + index, index, 3 * index) for index in range(16)]
+
+
+def closed_early(constituents):
+    return stream(header(len(constituents) + 5, 1), beats_of(constituents),
+                  header(len(constituents), 2), beats_of(constituents))
+
+
+# Two constituent beats past the 16th arrive where a header is due
+def count_above_16(constituents):
+    return stream(header(20, 1), beats_of(constituents), beats_of(constituents[:2]),
+                  header(16, 2), beats_of(constituents))
+
+
+class ErrorGate(unittest.TestCase):
+
+    def releases(self, beats, **fields):
+        current = model.run_stream(beats, Registers(**fields))
+        earlier = model.run_stream(beats, Registers(pass_on_error=True, **fields))
+        return current, earlier
+
+    def check_cause(self, constituents, make_stream, strays):
+        reference = evaluate(constituents)
+        self.assertFalse(reference.empty)
+        self.assertLess(reference.d2, model.D2_MAX)
+        for bin_index in range(4):
+            fields = dict(bin_edges=edges_for_bin(reference.pt_total, bin_index),
+                          d2_thresholds=thresholds_for_bin(reference.d2, bin_index))
+            current, earlier = self.releases(make_stream(constituents), **fields)
+            malformed, twin = current.results
+            self.assertEqual((malformed.pt_bin, twin.pt_bin), (bin_index, bin_index))
+            self.assertEqual(unpack_fields(malformed.word, "d2", "d2_pass", "empty", "error"),
+                             (reference.d2, 0, 0, 1))
+            self.assertEqual(unpack_fields(twin.word, "d2", "d2_pass", "empty", "error"),
+                             (reference.d2, 1, 0, 0))
+
+            # Releases 1.0 and 1.1 differ in d2_pass alone
+            self.assertEqual(earlier.words(), [malformed.word | (1 << 3), twin.word])
+            self.assertEqual(current.counters, earlier.counters)
+            self.assertEqual((current.counters.jet_count, current.counters.result_count), (2, 2))
+            self.assertEqual(current.counters.error_count(), (strays << 16) | 1)
+
+    def test_closed_early_in_every_bin(self):
+        self.check_cause(triangle(), closed_early, 0)
+        self.check_cause(sixteen_jet()[:15], closed_early, 0)
+
+    def test_count_above_16_in_every_bin(self):
+        self.check_cause(sixteen_jet(), count_above_16, 2)
+
+    def test_empty_error_jet_is_unchanged(self):
+        beats = stream(header(5, 1), beats_of(triangle()[:2]), header(0, 2))
+        current, earlier = self.releases(beats, d2_thresholds=(511,) * 4)
+        self.assertEqual(current.words(), [0x01000003, 0x02000002])
+        self.assertEqual(earlier.words(), current.words())
+
+    def test_c2_pass_in_every_bin(self):
+        reference = evaluate_pileup(triangle())
+        for bin_index in range(4):
+            registers = {release: pileup(bin_edges=edges_for_bin(1400, bin_index),
+                                         d2_thresholds=thresholds_for_bin(reference.d2, bin_index),
+                                         c2_thresholds=thresholds_for_bin(reference.c2, bin_index),
+                                         pass_on_error=release)
+                         for release in (False, True)}
+            current = model.run_stream(closed_early(triangle()), registers[False])
+            earlier = model.run_stream(closed_early(triangle()), registers[True])
+            malformed, twin = current.words()
+            self.assertEqual(unpack_fields(malformed, "d2", "c2", "d2_pass", "c2_pass", "error"),
+                             (reference.d2, reference.c2, 0, 0, 1))
+            self.assertEqual(unpack_fields(twin, "d2", "c2", "d2_pass", "c2_pass", "error"),
+                             (reference.d2, reference.c2, 1, 1, 0))
+            self.assertEqual(earlier.words(), [malformed | PASS_FIELDS, twin])
+
+    def test_bench_streams_change_in_pass_bits_alone(self):
+        cases = ((gen_cases.BEATS_FILE, Registers(), Registers(pass_on_error=True)),
+                 (gen_cases.PILEUP_BEATS_FILE, gen_cases.pileup_registers(),
+                  gen_cases.pileup_registers(pass_on_error=True)))
+        for name, registers, earlier_registers in cases:
+            beats = model.read_memory_file(gen_cases.CASES_FOLDER / name)
+            current = model.run_stream(beats, registers)
+            earlier = model.run_stream(beats, earlier_registers)
+            self.assertEqual(current.counters, earlier.counters)
+            changed = 0
+            for now, before in zip(current.results, earlier.results):
+                if now.jet.error:
+                    self.assertEqual(now.word, before.word & ~PASS_FIELDS)
+                    self.assertEqual(now.word & PASS_FIELDS, 0)
+                    changed += now.word != before.word
+                else:
+                    self.assertEqual(now.word, before.word)
+            self.assertGreater(changed, 0, name)
+
+    def test_command_line_switch(self):
+        beats = closed_early(triangle())
+        with tempfile.TemporaryDirectory() as folder:
+            path = f"{folder}/beats.hex"
+            with open(path, "w") as handle:
+                handle.write(model.format_memory_file("beats.hex", "closed early", beats))
+            printed = {}
+            for switch in ((), ("--pass-on-error",)):
+                output = io.StringIO()
+                with contextlib.redirect_stdout(output):
+                    model.main([*switch, "--thresholds", "511", "511", "511", "511", "stream", path, "--words"])
+                printed[switch] = output.getvalue().split()
+        self.assertEqual(printed[()], ["01fb8001", "02fb8008"])
+        self.assertEqual(printed[("--pass-on-error",)], ["01fb8009", "02fb8008"])
+
+
+# ----------------------------------------------------------------------------
 # Bench cases
 # ----------------------------------------------------------------------------
 class BenchCases(unittest.TestCase):
@@ -480,10 +612,17 @@ class BenchCases(unittest.TestCase):
             with open(gen_cases.CASES_FOLDER / name) as handle:
                 self.assertEqual(handle.read(), text, f"{name} is stale, run {gen_cases.GENERATOR}")
 
+    def test_release_1_2_results_follow_from_the_beats(self):
+        folder = gen_cases.CASES_FOLDER
+        beats = model.read_memory_file(folder / gen_cases.BEATS_FILE)
+        results = model.read_memory_file(folder / gen_cases.ECO1_RESULTS_FILE)
+        self.assertEqual(model.run_stream(beats).words(), results)
+        self.assertNotEqual(results, model.read_memory_file(folder / gen_cases.RESULTS_FILE))
+
     def test_cases_cover_the_rules(self):
         beats = model.read_memory_file(gen_cases.CASES_FOLDER / gen_cases.BEATS_FILE)
         results = model.read_memory_file(gen_cases.CASES_FOLDER / gen_cases.RESULTS_FILE)
-        outcome = model.run_stream(beats)
+        outcome = model.run_stream(beats, Registers(pass_on_error=True))
         self.assertEqual(outcome.words(), results)
 
         sizes = {len(result.jet.constituents) for result in outcome.results}
@@ -823,9 +962,11 @@ class C2Ratio(unittest.TestCase):
 
     def test_error_jets_get_c2(self):
         beats = stream(header(20, 9), beats_of(low_c2_jet()), header(0, 10))
+        earlier = model.run_stream(beats, pileup(c2_thresholds=(511,) * 4, pass_on_error=True))
+        self.assertEqual(earlier.words()[0], 0x09000000 | (7 << 14) | (1 << 3) | (1019 << 4) | (1 << 2) | 1)
+        self.assertEqual(earlier.words()[1], 0x0A000002)
         outcome = model.run_stream(beats, pileup(c2_thresholds=(511,) * 4))
-        self.assertEqual(outcome.words()[0], 0x09000000 | (7 << 14) | (1 << 3) | (1019 << 4) | (1 << 2) | 1)
-        self.assertEqual(outcome.words()[1], 0x0A000002)
+        self.assertEqual(outcome.words()[0], 0x09000000 | (7 << 14) | (1019 << 4) | 1)
 
 
 # ----------------------------------------------------------------------------
@@ -890,7 +1031,7 @@ class PileupBenchCases(unittest.TestCase):
         cls.writes = model.read_config_file(folder / gen_cases.PILEUP_CONFIG_FILE)
         cls.beats = model.read_memory_file(folder / gen_cases.PILEUP_BEATS_FILE)
         cls.results = model.read_memory_file(folder / gen_cases.PILEUP_RESULTS_FILE)
-        cls.registers = model.apply_writes(pileup(), cls.writes)
+        cls.registers = model.apply_writes(pileup(pass_on_error=True), cls.writes)
         cls.outcome = model.run_stream(cls.beats, cls.registers)
 
     def test_committed_cases_are_current(self):
@@ -901,9 +1042,16 @@ class PileupBenchCases(unittest.TestCase):
 
     def test_results_follow_from_the_files(self):
         self.assertEqual(self.outcome.words(), self.results)
-        self.assertEqual(self.registers, gen_cases.pileup_registers())
+        self.assertEqual(self.registers, gen_cases.pileup_registers(pass_on_error=True))
         self.assertEqual(len(self.writes), 21)
         self.assertLess(abs(len(self.results) - 262), 20)
+
+    def test_release_1_2_results_follow_from_the_files(self):
+        folder = gen_cases.CASES_FOLDER
+        results = model.read_memory_file(folder / gen_cases.PILEUP_ECO1_RESULTS_FILE)
+        registers = model.apply_writes(pileup(), self.writes)
+        self.assertEqual(model.run_stream(self.beats, registers).words(), results)
+        self.assertNotEqual(results, self.results)
 
     def test_area_correction_is_covered(self):
         results = self.outcome.results
