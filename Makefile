@@ -458,11 +458,12 @@ $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) $(HANDOFF_MANIFEST) &: $(FLOW)/handoff.stamp
 BASE_LEF   := build/flow/handoff/ecf_tile.lef
 PILEUP_LEF := $(PILEUP)/flow/handoff/ecf_tile.lef
 FAST_LEF   := build/fast/flow/handoff/ecf_tile.lef
+ECO1_LEFS  := $(ECO1)/flow/handoff/ecf_tile.lef build/fast_eco1/flow/handoff/ecf_tile.lef
 
 .PHONY: handoff-check handoff-check-fault
 handoff-check:
 	@status=0; \
-	for lef in $(PILEUP_LEF) $(FAST_LEF); do \
+	for lef in $(PILEUP_LEF) $(FAST_LEF) $(ECO1_LEFS); do \
 	  echo "handoff-check: $$lef against $(BASE_LEF)"; \
 	  python3 checks/handoff_pins.py $(BASE_LEF) $$lef || status=1; \
 	done; \
@@ -591,7 +592,7 @@ signoff: $(VIEWS)
 # ----------------------------------------------------------------------------
 
 # The copy is made again whenever the frozen sources or the patches change.
-PILEUP_PATCHES := eco/pileup/rtl.patch eco/pileup/tb.patch
+PILEUP_PATCHES := eco/pileup/rtl.patch eco/pileup/tb.patch eco/pileup/eco1_rtl.patch eco/pileup/eco1_tb.patch
 PILEUP_INPUTS  := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)) $(PILEUP_PATCHES)
 
 .PHONY: pileup-source pileup pileup-signoff

@@ -228,6 +228,7 @@ if {$moved || [dict size $end_cells] != [dict size $start_cells]} {
 check_placement -verbose
 
 write_stage 11_eco
+extract_stage 11_eco
 
 # ----------------------------------------------------------------------------
 # Wires of other nets

@@ -56,10 +56,10 @@
     "inc": [],
     "data": [
       "tests/cases/model_beats.hex",
-      "tests/cases/model_results.hex",
+      "tests/cases/model_results_eco1.hex",
       "tests/cases/pileup_config.hex",
       "tests/cases/pileup_beats.hex",
-      "tests/cases/pileup_results.hex"
+      "tests/cases/pileup_results_eco1.hex"
     ],
     "plusargs": [
       "+test=workload",
@@ -73,7 +73,8 @@
       "+test=reg_reset",
       "+test=model",
       "+test=pileup",
-      "+test=cut_traffic"
+      "+test=cut_traffic",
+      "+test=error_pass"
     ],
     "timescale": "1ns/1ps",
     "seconds": 3
