@@ -45,4 +45,7 @@ r16    cf28615   release 1.1,     +20.3       0       +6.9        0          0  
 r17    4b6286c   ECO check,       +12.5       0       +7.5        n/a        0      n/a           ``r17_eco_check.rst``
                  three layouts    +21.9 (p.)          +4.8 (p.)
                                   +39.4 (g.)          +10.4 (g.)
+r18    4d04811   GDS, sign-off,   +28.0       0       +3.4        0          0      5,759 cells   ``r18_spares_and_metal_change.rst``
+                 spares, metal    +45.6 (g.)          +7.6 (g.)                     5,904 (g.)
+                 change           -6.7 (p.)           +0.2 (p.)
 =====  ========  ===============  ==========  ======  ==========  =========  =====  ============  ==============================
