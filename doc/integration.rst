@@ -834,3 +834,45 @@ worst hold slack +8.8 ps at FF. The port registers lie within 23.7 ps of the
 mean arrival at SS (limit 41.65 ps, 5% of the period), and the clock slew at
 the registers at TT is 40.4 ps (limit 60 ps). In ``shift`` the worst setup
 slack is 4.69 ns at SS and the worst hold slack 8.8 ps at FF.
+
+13. Release 1.2
+===============
+
+13.1 Pass bits
+--------------
+
+From release 1.2 a jet with ``error`` set never passes: ``d2_pass`` is 0 in
+every layout, and ``c2_pass`` is 0 in the pileup revision. The jet still
+arrives with its tag, d2, c2, ``empty`` and ``error``, and ``ERROR_COUNT``
+counts it as before, so a trigger-decision block that already ignored
+error jets sees no change.
+
+13.2 Spare cells
+----------------
+
+Every layout carries 31 clusters of 18 spare cells (558 cells, names
+``spare_rYcX_KIND_N``), tied low by their cluster's ``TIELO`` and kept from
+every repair (ECF Tagger Tile Specification, section 7.7). The metal change
+of release 1.2 took one AND2, ``spare_r0c1_and2_0``, in both the base
+revision and the grade. The following table gives the spares left for later
+fixes.
+
+====================  =========  =======  ====
+Layout                Clusters   Taken    Left
+====================  =========  =======  ====
+ecf_tile-eco1         31         1        557
+ecf_tile_fast-eco1    31         1        557
+ecf_tile-pileup       31         0        558
+====================  =========  =======  ====
+
+13.3 Masks
+----------
+
+The metal change touches the following layers of the base revision's and
+the grade's spare-cell layouts, from a per-layer XOR of the GDS files (run
+r18): M2, M3, M4 and M5 and the vias V1 to V4. No base layer, M1 or layer
+above M5 changes, and no cell is added, moved, resized or given another
+threshold flavour. The flow places no metal fill (filler cells only), so
+no fill is redone. The pileup revision is a new layout and needs a full
+mask set. The abstracts, pins and outline of all five layouts are those of
+release 1.0 (``make handoff-check``).

@@ -127,12 +127,14 @@ Bits     Field       Base revision                   Pileup revision
                      1/32
 13:4     c2          reserved, 0                     signed log2(C2) in units of
                                                      1/32, 0 when empty
-3        d2_pass     1 when the jet is not empty     as base
-                     and d2 is below the D2
-                     threshold of its pT bin
-2        c2_pass     reserved, 0                     1 when the jet is not empty
-                                                     and c2 is below the C2
-                                                     threshold of its pT bin
+3        d2_pass     1 when the jet is not empty,    as base
+                     has no error (from 1.2) and
+                     d2 is below the D2 threshold
+                     of its pT bin
+2        c2_pass     reserved, 0                     1 when the jet is not empty,
+                                                     has no error and c2 is
+                                                     below the C2 threshold of
+                                                     its pT bin
 1        empty       1 when E2 or E3 is 0            as base
 0        error       1 when the count was above 16   as base
                      or the jet was closed early by
@@ -324,8 +326,9 @@ each malformed case is given below.
 
 A malformed jet is counted once, in ``ERROR_COUNT[15:0]``, even when its count
 was above 16 and it was also closed early. A jet closed early with fewer than
-three constituents has both error and empty set. A jet with error set gets its
-d2 and d2_pass like any other. Stray beats are counted in
+three constituents has both error and empty set. From release 1.2 a jet with
+error set has d2_pass = 0, and c2_pass = 0 in the pileup revision, and keeps
+its d2 and c2 (ECF Tagger Tile Specification, section 3.5). Stray beats are counted in
 ``ERROR_COUNT[31:16]`` and are not jets, so ``JET_COUNT`` does not change.
 
 In the pileup revision an empty jet also has c2 = 0 and c2_pass = 0, and a jet

@@ -293,8 +293,12 @@ The pT bin counts the bin edges that PT reaches.
 Because the edges are counted, edges written out of order still give a bin
 from 0 to 3. The jet passes (d2_pass = 1) when it is not EMPTY and d2 is below
 D2_THR[bin] in a signed compare. The ratio unit reads all three bin edges and
-all four thresholds in one and the same cycle for a jet. A jet with ERROR set
-gets its d2 and d2_pass like any other.
+all four thresholds in one and the same cycle for a jet. From release 1.2 a
+jet with ERROR set never passes: d2_pass is 0, and so is c2_pass in the
+pileup revision, while d2, c2 and every other field, register and count
+(ERROR_COUNT included) are as before. In releases 1.0 and 1.1 such a jet
+got its d2_pass like any other, and the base revision's frozen RTL keeps
+that rule; release 1.2 makes the change in metal only (eco/eco1).
 
 3.6 Pileup revision
 -------------------
