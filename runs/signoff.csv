@@ -1,19 +1,34 @@
 name,figure,value
 ecf_tile,bench_jet_interval_cycles,94
 ecf_tile,bench_result_latency_cycles,193
-ecf_tile,cell_area_um2,5689
+ecf_tile,cell_area_um2,5758.93
 ecf_tile,core_area_um2,15048.3
 ecf_tile,die_area_um2,15597.3
 ecf_tile,excepted_endpoints,316
 ecf_tile,exceptions,12
-ecf_tile,hold_slack_ns,0.006922
+ecf_tile,hold_slack_ns,0.003449
 ecf_tile,max_delays_ns,10.943
 ecf_tile,period_ns,0.943
-ecf_tile,power_mw,47.3257
-ecf_tile,setup_slack_ns,0.020341
+ecf_tile,power_mw,47.4477
+ecf_tile,setup_slack_ns,0.028038
 ecf_tile,synth_cells,34640
 ecf_tile,timed_endpoints,28676
-ecf_tile,wire_length_um,292902
+ecf_tile,wire_length_um,277816
+ecf_tile-eco1,bench_jet_interval_cycles,94
+ecf_tile-eco1,bench_result_latency_cycles,193
+ecf_tile-eco1,cell_area_um2,5758.93
+ecf_tile-eco1,core_area_um2,15048.3
+ecf_tile-eco1,die_area_um2,15597.3
+ecf_tile-eco1,excepted_endpoints,316
+ecf_tile-eco1,exceptions,12
+ecf_tile-eco1,hold_slack_ns,0.003449
+ecf_tile-eco1,max_delays_ns,10.943
+ecf_tile-eco1,period_ns,0.943
+ecf_tile-eco1,power_mw,47.4478
+ecf_tile-eco1,setup_slack_ns,0.028038
+ecf_tile-eco1,synth_cells,34687
+ecf_tile-eco1,timed_endpoints,28676
+ecf_tile-eco1,wire_length_um,277861
 ecf_tile-pileup,bench_jet_interval_cycles,94
 ecf_tile-pileup,bench_result_latency_cycles,193
 ecf_tile-pileup,cell_area_um2,6052.93
@@ -44,3 +59,18 @@ ecf_tile_fast,setup_slack_ns,0.048078
 ecf_tile_fast,synth_cells,34640
 ecf_tile_fast,timed_endpoints,28676
 ecf_tile_fast,wire_length_um,295866
+ecf_tile_fast-eco1,bench_jet_interval_cycles,94
+ecf_tile_fast-eco1,bench_result_latency_cycles,193
+ecf_tile_fast-eco1,cell_area_um2,5904.27
+ecf_tile_fast-eco1,core_area_um2,15048.3
+ecf_tile_fast-eco1,die_area_um2,15597.3
+ecf_tile_fast-eco1,excepted_endpoints,316
+ecf_tile_fast-eco1,exceptions,12
+ecf_tile_fast-eco1,hold_slack_ns,0.007643
+ecf_tile_fast-eco1,max_delays_ns,10.833
+ecf_tile_fast-eco1,period_ns,0.833
+ecf_tile_fast-eco1,power_mw,50.3797
+ecf_tile_fast-eco1,setup_slack_ns,0.045582
+ecf_tile_fast-eco1,synth_cells,34687
+ecf_tile_fast-eco1,timed_endpoints,28676
+ecf_tile_fast-eco1,wire_length_um,293514
