@@ -42,6 +42,14 @@ check-floorplan:
 check-slvt:
 	$(call own_check,slvt,$(call slvt_check,$(CHECK_DEF)))
 
+# The spare ties and flops of the routed layout, and the release 1.2 gate on
+# d2_pass tried in memory on its nearest spare AND2 and timed
+SPARE_FLOW ?= $(FLOW)
+
+.PHONY: check-spares
+check-spares:
+	$(call own_check,spares,FLOW_DIR=$(SPARE_FLOW) SURVEY_STAGE=11_eco $(LAYOUT) checks/spare_survey.tcl)
+
 # ----------------------------------------------------------------------------
 # Scan shift and reset simulations
 # ----------------------------------------------------------------------------
