@@ -227,3 +227,139 @@ it. A covering run that has not been made yet is marked planned.
        of both revisions in the release run (r13).
 
 The south pin count was corrected from 131 to 130 at the same time.
+
+
+2. Spare cells and the release 1.2 change
+=========================================
+
+The spare-cell plan (ECF Tagger Tile Specification, section 7.7) and the
+release 1.2 change were reviewed against the specification and the ECF Tagger
+Tile Interface. The change clears d2_pass, and c2_pass in the pileup revision,
+for every jet with error set, and leaves every other field, register and count
+as it was. The plan was measured on the routed spare-cell layouts of the base
+revision and the 1.2 GHz grade, and the change was tried in memory on the
+nearest spare and timed. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The pileup revision does not take the change. Its patch series is
+       unchanged, and the release 1.2 patches do not apply to its copy (the
+       hunks in ``ecf_ratio.sv``, ``ecf_ref_pkg.sv`` and the bench fail).
+       A jet closed early by a header, with d2 and c2 under their
+       thresholds, still gets d2_pass = 1 and c2_pass = 1.
+     - high
+     - Proposed: a patch of the pileup series that gates both pass bits with
+       ``stage_error[4]``, its reference rule for both bits, and the
+       error-jet test with the C2 thresholds set like the D2 ones, so that
+       each bit is seen to clear on its own.
+     - Run: the pileup patches and then the release 1.2 RTL patch applied to
+       a copy of the frozen sources. The patch is rejected, and both
+       ``assign`` lines keep ``!stage_empty[4] &&`` alone. Planned: the
+       pileup bench with the error-jet test.
+   * - E2
+     - The release 1.2 bench cannot pass its model test. It reads
+       ``tests/cases/model_results_eco1.hex``, which does not exist, and the
+       reference model has no switch that writes it.
+     - high
+     - Proposed: a switch in the model for the release 1.2 rule, off by
+       default so that the base vectors stay, the expected results written by
+       the model's generator with a note that says so, and a model test of
+       both settings.
+     - Run: ``+test=model`` on the patched copy ends in "model vectors
+       missing or empty (2332 beats, 4294967295 results)" and BENCH FAIL.
+   * - E3
+     - The specification (sections 3.5 and 3.6) and the interface
+       (sections 4 and 8) still say that a jet with error set gets its
+       d2_pass and c2_pass like any other. A bench written from them
+       rejects the changed netlist.
+     - high
+     - Proposed: the rule is stated once in each document, in the results
+       table and in the malformed-sequence notes, with d2, c2, empty, error
+       and ``ERROR_COUNT`` unchanged.
+     - Run: the error-jet test passes on the patched RTL (two jets for each
+       cause in each pT bin, 16 malformed jets counted) and fails on the
+       frozen RTL with 40 errors.
+   * - E4
+     - A spare flop that a fix takes stays off the scan chains, and no check
+       says so. The floorplan check counts every ``SDFH`` cell named
+       ``spare_*`` as a spare, taken or not, and the chain item counts only
+       the other flops.
+     - medium
+     - Proposed: a fix that takes a spare flop also wires its ``SI`` from a
+       neighbour on the nearest chain and its ``SE`` to ``scan_en``, and the
+       check counts a taken spare flop among the flops that must lie on a
+       chain. The release 1.2 change needs no register.
+     - Spare survey: 31 spare flops, none clocked and none on a chain in
+       either layout, as the plan wants before a fix.
+   * - E5
+     - The delay spare ``HB1xp67`` is not of strength x1 or x2 as the plan
+       says, and it falls under the flow's dont-use pattern ``*xp*``. A
+       netlist synthesized again never holds it, so no netlist gate maps
+       onto the delay spares.
+     - low
+     - Proposed: the plan says that the delay spares serve hold padding that
+       the metal fix places itself, and the ECO stage maps them by kind
+       rather than from the netlist.
+     - None needed.
+   * - E6
+     - The utilization table mixes two areas. Its first two rows use the
+       synthesized area (4,819 and 4,880 um2), while 67.8% and 68.6% of the
+       rows come from the area after the scan swap (5,270 and 5,330 um2 of
+       7,771 um2 of rows). On the synthesized area the rows hold 62.0% and
+       62.8%.
+     - low
+     - Proposed: the table states the area after the scan swap in its own
+       row, beside the rows' use.
+     - Measured on the floorplan and spare-stage databases of the base.
+   * - E7
+     - The reach item counts a taken spare as if it were free. Once the
+       change takes ``spare_r0c1_and2_0``, the nearest free AND2 of the
+       registers around it is farther than the check reports, and the
+       integration notes need the spares that are left.
+     - low
+     - Proposed: the floorplan check also reports the reach of the free
+       spares, as a note beside the plan's item.
+     - None needed.
+
+The plan holds where it was measured. The 31 tie nets keep their 36 inputs
+each, repair changed no spare, and the spares' placements in the base and the
+grade are identical. Sign-off's whole run of the base spare-cell layout passed
+its clock, electrical and equivalence checks with the spare flops' clock pins
+tied low. Both causes of error reach the ratio unit as the one flag that it
+also writes to the error bit, so the change misses no cause. It adds no
+register, and the new path from ``stage_error[4]`` passes one gate more than
+the direct path to the error bit, which holds at FF with a slack of about
+29 ps.
+
+The spare survey (``make check-spares``) measures the ties, the spare flops
+and the change's gate. It connects the nearest spare AND2 between the d2_pass
+logic and ``out_result[3]`` in memory, with the QN of ``stage_error[4]`` on
+its second input, and times the path before and after with placement
+estimates on both sides. Its figures are given below. The setup and hold
+figures after the edit are estimates, since the new wires are not routed.
+
+==========================================================  ===============  ===============
+Quantity                                                    Base             1.2 GHz grade
+==========================================================  ===============  ===============
+tie nets, inputs on each                                    31, 36           31, 36
+spares of another cell than the plan's                      0                0
+spare reach on the final layout, core (um)                  20.3             20.4
+spare reach on the final layout, pass-through columns (um)  34.7             34.9
+``spare_r0c1_and2_0`` to ``out_result[3]`` (um)             18.3             16.7
+``spare_r0c1_and2_0`` to the d2_pass driver (um)            17.4             16.6
+``spare_r0c1_and2_0`` to ``stage_error[4]`` (um)            11.3             10.0
+``out_result[3]`` setup at SS, routed (ps)                  330.3            249.7
+``out_result[3]`` setup at SS, estimated before, after      340.2, 276.0     244.6, 182.9
+``out_result[3]`` hold at FF, estimated before, after       52.0, 53.0       53.4, 50.1
+==========================================================  ===============  ===============
+
+The survey fails its item when the gate misses setup or hold. It was seen to
+fail on the grade at a period of 500 ps, with -150.1 ps after the edit.
