@@ -363,3 +363,10 @@ spare reach on the final layout, pass-through columns (um)  34.7             34.
 
 The survey fails its item when the gate misses setup or hold. It was seen to
 fail on the grade at a period of 500 ps, with -150.1 ps after the edit.
+
+The review read the tree before the pileup patches, the release 1.2 model
+vectors and the document changes landed. E1 is addressed by
+``eco/pileup/eco1_rtl.patch`` and ``eco1_tb.patch`` in the pileup series
+(run r18, whose pileup bench passed all but the bound on runs), E2 by
+``tests/cases/model_results_eco1.hex`` and the model's switch, and E3 by
+the specification's section 3.5 and the interface. E4 to E7 remain open.
