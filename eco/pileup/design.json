@@ -73,8 +73,7 @@
       "+test=reg_reset",
       "+test=model",
       "+test=pileup",
-      "+test=cut_traffic",
-      "+test=error_pass"
+      "+test=cut_traffic"
     ],
     "timescale": "1ns/1ps",
     "seconds": 3

@@ -133,7 +133,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
    endtask
  
    // Address and data words alternate in the configuration, and the fill
-@@ -2527,7 +2629,7 @@
+@@ -2527,15 +2629,22 @@
      end
      note($sformatf("pileup configuration: %0d register writes", writes));
  
@@ -142,7 +142,32 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2599,6 +2701,7 @@
+   // Run
+   // ==========================================================================
+ 
+-  // The pileup run takes its four parts in turn, and each can also run alone
++  // The pileup run takes its five parts in turn, and each can also run alone
+   task automatic test_pileup();
++    // The release 1.2 change goes first, from the reset state that its own
++    // run has, and the reset values then go out ahead of the next part
++    if (test_name == "pileup") begin
++      test_error_pass();
++      queue_defaults();
++      write_settings();
++    end
+     if (test_name == "pileup" || test_name == "area")
+       test_area();
+     if (test_name == "pileup" || test_name == "cut")
+@@ -2577,7 +2686,7 @@
+       "cut":          watchdog_us = 80.0;
+       "cut_traffic":  watchdog_us = 40.0;
+       "c2":           watchdog_us = 80.0;
+-      "pileup":       watchdog_us = 150.0;
++      "pileup":       watchdog_us = 200.0;
+       "pileup_model": watchdog_us = 200.0;
+       default:        watchdog_us = 40.0;
+     endcase
+@@ -2599,6 +2708,7 @@
        "reg_reset":    test_reg_reset();
        "model":        test_model();
        "cut_traffic":  test_cut_traffic();
