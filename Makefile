@@ -23,6 +23,10 @@ FLOW              := $(PILEUP)/flow
 PICTURE_STEM      := runs/ecf_tile_pileup
 SIGNOFF_CONFIG    := signoff/ecf_tile_pileup.toml
 CHECK_UTILIZATION := 54
+# Hold cells of the shift ECO go in at the sinks of the input ports' wires
+# (flow/eco.tcl). The base revision and the grade were laid out before this
+# rule and keep their layouts, whose base layers are fixed.
+export ECO_KEEP_PORT_LOADS := 1
 else ifeq ($(REVISION),base)
 RTL_DIR           := rtl
 FLOW              := build/flow
@@ -51,6 +55,10 @@ SIGNOFF_CONFIG    := signoff/ecf_tile_fast_eco1.toml
 CHECK_UTILIZATION := 50
 else
 $(error REVISION is base, pileup, fast, eco1 or fast-eco1, not $(REVISION))
+endif
+
+ifneq ($(REVISION),pileup)
+unexport ECO_KEEP_PORT_LOADS
 endif
 
 # The grade's settings serve both of its layouts
@@ -151,7 +159,7 @@ ifneq ($(strip $(CORE_SIZE)),)
 export CORE_SIZE
 endif
 
-SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
+SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))$(if $(filter pileup,$(REVISION)), ECO_KEEP_PORT_LOADS=$(ECO_KEEP_PORT_LOADS))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power scan spares global detail cts vt groute droute route fill eco gds handoff pictures clean-flow FORCE

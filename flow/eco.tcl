@@ -66,11 +66,28 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || $limits} {
 
   repair_design {*}$repair_design_options
   repair_timing -setup
+  # With ECO_KEEP_PORT_LOADS set, the cells that input ports drive keep
+  # their size in shift, so that hold cells go in at the sinks and the port's
+  # wire stays strongly driven. The shift round does not time the functional
+  # mode, where the same port may start a crossing into reg_clk that a weak
+  # driver on the long wire breaks on the sign-off parasitics (runs/r19).
+  set port_loads {}
+  if {$mode eq "shift" && [info exists ::env(ECO_KEEP_PORT_LOADS)]} {
+    foreach port [all_inputs] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+        lappend port_loads [get_cells -of_objects $pin]
+      }
+    }
+    set_dont_touch $port_loads
+  }
   set before_hold [llength [$block getInsts]]
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
   unset_dont_use $delay_cells
   repair_timing -hold {*}$hold_margin_options {*}$hold_repair_options
   set_dont_use $delay_cells
+  if {[llength $port_loads]} {
+    unset_dont_touch $port_loads
+  }
   puts "eco: $mode [expr {[llength [$block getInsts]] - $before_hold}] hold buffers"
   detailed_placement
 
