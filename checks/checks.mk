@@ -225,7 +225,7 @@ signoff-checks: $(FLOW)/$(FINAL_STAGE).odb
 verdict = awk '/^(FAIL|ERROR) /{shown = 1; print; next} /^ /{if (shown) print; next} {shown = 0}' $(1); \
           tail -1 $(1); tail -1 $(1) | grep -qE "^SIGNOFF (PASS|PARTIAL) "
 
-.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults ci-fast
+.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-eco1 ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults ci-fast
 ci-tools: tools-present
 
 ci-model:
@@ -243,6 +243,45 @@ ci-pileup: pileup-source
 	@mkdir -p $(CI)
 	signoff run signoff/ecf_tile_pileup.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI)/pileup > $(CI)/pileup.log 2>&1 || true
 	@$(call verdict,$(CI)/pileup.log)
+
+# The release 1.2 change: the lock, design and bench groups of both metal
+# change configurations, on the patched copy of the RTL and bench, then the
+# bench's test of the change on the unchanged RTL, which must fail
+ci-eco1: eco1-source
+	@mkdir -p $(CI)
+	signoff run signoff/ecf_tile_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI)/eco1 > $(CI)/eco1.log 2>&1 || true
+	@$(call verdict,$(CI)/eco1.log)
+	signoff run signoff/ecf_tile_fast_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI)/fast_eco1 > $(CI)/fast_eco1.log 2>&1 || true
+	@$(call verdict,$(CI)/fast_eco1.log)
+	@$(CI_MAKE) error-pass-fault
+
+# The bench's error_pass test, from the patched bench, must pass on the
+# changed RTL and fail on the frozen one, where malformed jets under their
+# threshold still pass.
+ERROR_PASS_FAULT := $(FAULTS)/error_pass
+ECO1_TB          := $(addprefix $(ECO1)/source/tb/,ecf_ref_pkg.sv ecf_gate_check_pkg.sv ecf_tile_tb.sv)
+bench_files       = $(1)/ecf_pkg.sv $(filter-out $(1)/ecf_pkg.sv,$(sort $(wildcard $(1)/*.sv))) \
+                    $(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(ECO1_TB)
+
+.PHONY: error-pass-fault
+error-pass-fault: eco1-source
+	@rm -rf $(ERROR_PASS_FAULT)
+	@mkdir -p $(ERROR_PASS_FAULT)
+	@printf "%s\n" $(call bench_files,$(ECO1)/source/rtl) > $(ERROR_PASS_FAULT)/changed.f
+	@printf "%s\n" $(call bench_files,rtl) > $(ERROR_PASS_FAULT)/frozen.f
+	@$(call simulate,$(ERROR_PASS_FAULT)/changed.f,ecf_tile_tb,+test=error_pass) > $(ERROR_PASS_FAULT)/changed.log 2>&1 || \
+	  { tail -20 $(ERROR_PASS_FAULT)/changed.log; echo "error-pass-fault: the changed RTL did not run"; exit 1; }
+	@grep -q "^BENCH PASS" $(ERROR_PASS_FAULT)/changed.log || \
+	  { grep -E "^(ERROR|BENCH)" $(ERROR_PASS_FAULT)/changed.log | head -20; echo "error-pass-fault: the changed RTL failed the test"; exit 1; }
+	@$(call simulate,$(ERROR_PASS_FAULT)/frozen.f,ecf_tile_tb,+test=error_pass) > $(ERROR_PASS_FAULT)/frozen.log 2>&1 || true
+	@if grep -q "^BENCH PASS" $(ERROR_PASS_FAULT)/frozen.log; then \
+	  echo "error-pass-fault: the test passed the frozen RTL"; exit 1; \
+	fi
+	@grep -q "^BENCH FAIL" $(ERROR_PASS_FAULT)/frozen.log || \
+	  { tail -20 $(ERROR_PASS_FAULT)/frozen.log; echo "error-pass-fault: the frozen RTL's run did not end"; exit 1; }
+	@grep -q "with error set, expected" $(ERROR_PASS_FAULT)/frozen.log || \
+	  { grep -E "^(ERROR|BENCH)" $(ERROR_PASS_FAULT)/frozen.log | head -20; echo "error-pass-fault: no error jet was seen to pass"; exit 1; }
+	@echo "error-pass-fault caught: $$(grep -c 'with error set, expected' $(ERROR_PASS_FAULT)/frozen.log) error jets passed on the frozen RTL, $$(grep '^BENCH FAIL' $(ERROR_PASS_FAULT)/frozen.log)"
 
 ci-flow: global
 
@@ -298,7 +337,7 @@ ci-fast: views
 
 # The steps after the flow read what it placed, so they are left out when
 # the flow fails, to avoid judging a DEF of an earlier run.
-CI_FIRST := tools model signoff pileup reset flow
+CI_FIRST := tools model signoff pileup eco1 reset flow
 CI_AFTER := equivalence early floorplan slvt scan faults fast
 
 # Each step is a make call of its own on the makefile that ci was run from
