@@ -98,7 +98,8 @@ FUNC_SDC  := constraints/ecf_tile_func.sdc
 SHIFT_SDC := constraints/ecf_tile_shift.sdc
 FINAL_GDS := $(FLOW)/ecf_tile.gds
 HANDOFF   := $(FLOW)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ecf_tile,.lef .v .spef .gds _slow.lib _fast.lib _func.sdc _shift.sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ecf_tile,.lef .v .spef .gds _slow.lib _fast.lib _func.sdc _shift.sdc \
+                   $(if $(METAL_ECO),_eco_report.txt _changed_layers.txt))
 PICTURES  := $(PICTURE_STEM)_layout.png $(if $(METAL_ECO),,$(PICTURE_STEM)_density.png $(PICTURE_STEM)_congestion.png)
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -455,6 +456,13 @@ $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) $(HANDOFF_MANIFEST) &: $(FLOW)/handoff.stamp
 	$(call run,handoff_slow,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow $(LAYOUT) flow/handoff.tcl)
 	$(call run,handoff_fast,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast $(LAYOUT) flow/handoff.tcl)
 	cp $(FINAL_GDS) $(HANDOFF)/ecf_tile.gds
+ifneq ($(METAL_ECO),)
+	{ echo "ecf_tile metal change $(REVISION): spares taken, nets changed, slack through the spares"; echo; \
+	  cat $(REPORTS)/metal_eco.txt; echo; \
+	  cat $(REPORTS)/metal_eco_func_slack.txt; tail -n +2 $(REPORTS)/metal_eco_shift_slack.txt; echo; \
+	  grep -h "^metal eco: [0-9]* cells" $(LOGS)/metal_eco.log; } > $(HANDOFF)/ecf_tile_eco_report.txt
+	cp $(REPORTS)/changed_layers.txt $(HANDOFF)/ecf_tile_changed_layers.txt
+endif
 	@touch $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS)
 	python3 flow/manifest.py $(HANDOFF) --out $(HANDOFF_MANIFEST) --revision $(REVISION) \
 	  --layout $(FLOW)/11_eco.def --run "make $(strip $(MAKEOVERRIDES) $(MAKECMDGOALS))"
@@ -555,41 +563,53 @@ signoff-revision: gds handoff $(VIEWS)
 	$(MAKE) --no-print-directory signoff-checks FINAL_STAGE=11_eco || status=1; \
 	exit $$status
 
-# Every layout: the base revision, the pileup revision and the 1.2 GHz
-# grade. The base is built first, because the other two are held to its pins
-# and outline and the grade lays out its netlist; those two are then built
-# side by side. Two sign-off runs go side by side with the pictures of all
-# three layouts, the base and the grade first, then the pileup revision.
+# Every layout of release 1.2: the base revision and the 1.2 GHz grade with
+# their spares, the metal change of each (eco1, fast-eco1), and the pileup
+# revision. The base is built first, because every other layout is held to
+# its pins and outline and the grade lays out its netlist, and the changed
+# netlist next, since both metal changes take it. The pileup revision, the
+# grade and the base's metal change are then built side by side, the grade's
+# metal change after the grade. The pictures are drawn in the background
+# while the sign-off runs go two at a time, the base and the grade, then the
+# two metal changes, then the pileup revision alone.
 REVISION_JOBS ?= 7
+LAYOUTS       := base fast eco1 fast-eco1 pileup
+
+# $(call build_layouts,LOG,REVISIONS) builds each in turn into one log
+build_layouts = { for revision in $(2); do \
+                    $(MAKE) --no-print-directory REVISION=$$revision gds handoff || exit 1; \
+                  done; } > build/signoff/$(1)_build.log 2>&1
+
+# $(call signoff_pair,FIRST,SECOND) signs off two layouts side by side
+signoff_pair = $(MAKE) --no-print-directory REVISION=$(1) signoff-revision SIGNOFF_JOBS=$(REVISION_JOBS) \
+                 > build/signoff/$(1).log 2>&1 & first=$$!; \
+               $(MAKE) --no-print-directory REVISION=$(2) signoff-revision SIGNOFF_JOBS=$(REVISION_JOBS) \
+                 > build/signoff/$(2).log 2>&1 & second=$$!; \
+               wait $$first || status=1; \
+               wait $$second || status=1
 
 signoff: $(VIEWS)
 	@status=0; \
-	$(MAKE) --no-print-directory REVISION=base gds handoff || status=1; \
-	$(MAKE) --no-print-directory pileup-source || status=1; \
 	mkdir -p build/signoff; \
-	$(MAKE) --no-print-directory REVISION=pileup gds handoff > build/signoff/pileup_build.log 2>&1 & pileup=$$!; \
-	$(MAKE) --no-print-directory REVISION=fast gds handoff > build/signoff/fast_build.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory REVISION=base gds handoff || status=1; \
+	$(MAKE) --no-print-directory pileup-source eco1-source || status=1; \
+	$(MAKE) --no-print-directory REVISION=eco1 synth || status=1; \
+	$(call build_layouts,pileup,pileup) & pileup=$$!; \
+	$(call build_layouts,eco1,eco1) & eco1=$$!; \
+	$(call build_layouts,fast,fast fast-eco1) & fast=$$!; \
 	wait $$pileup || { tail -30 build/signoff/pileup_build.log; status=1; }; \
+	wait $$eco1 || { tail -30 build/signoff/eco1_build.log; status=1; }; \
 	wait $$fast || { tail -30 build/signoff/fast_build.log; status=1; }; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
-	$(MAKE) --no-print-directory REVISION=base pictures > build/signoff/base_pictures.log 2>&1 & \
-	  base_pictures=$$!; \
-	$(MAKE) --no-print-directory REVISION=pileup pictures > build/signoff/pileup_pictures.log 2>&1 & \
-	  pileup_pictures=$$!; \
-	$(MAKE) --no-print-directory REVISION=fast pictures > build/signoff/fast_pictures.log 2>&1 & \
-	  fast_pictures=$$!; \
-	$(MAKE) --no-print-directory REVISION=base signoff-revision SIGNOFF_JOBS=$(REVISION_JOBS) \
-	  > build/signoff/base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory REVISION=fast signoff-revision SIGNOFF_JOBS=$(REVISION_JOBS) \
-	  > build/signoff/fast.log 2>&1 & fast=$$!; \
-	wait $$base || status=1; \
-	wait $$fast || status=1; \
+	{ for revision in $(LAYOUTS); do \
+	    $(MAKE) --no-print-directory REVISION=$$revision pictures || exit 1; \
+	  done; } > build/signoff/pictures.log 2>&1 & pictures=$$!; \
+	$(call signoff_pair,base,fast); \
+	$(call signoff_pair,eco1,fast-eco1); \
 	$(MAKE) --no-print-directory REVISION=pileup signoff-revision SIGNOFF_JOBS=$$(( 2 * $(REVISION_JOBS) )) \
 	  > build/signoff/pileup.log 2>&1 || status=1; \
-	wait $$base_pictures || { echo "base pictures failed"; status=1; }; \
-	wait $$pileup_pictures || { echo "pileup pictures failed"; status=1; }; \
-	wait $$fast_pictures || { echo "fast pictures failed"; status=1; }; \
-	for revision in base pileup fast; do \
+	wait $$pictures || { tail -30 build/signoff/pictures.log; echo "pictures failed"; status=1; }; \
+	for revision in $(LAYOUTS); do \
 	  echo "$$revision:"; \
 	  grep -E "^(SIGNOFF|FAIL|ERROR) |^[a-z]+ +(passed|failed) " build/signoff/$$revision.log; \
 	done; \
