@@ -200,6 +200,17 @@ cmp -s $$partial $@ || mv $$partial $@; \
 rm -f $$partial
 endef
 
+# A copy of the sources depends on their content alone, not on the settings
+# of the revision that asks for it, so that the revisions that share a copy
+# never make it again under each other's runs.
+define source_stamp
+@mkdir -p $(@D); \
+partial=$@.$$$$; \
+sha256sum $(filter-out FORCE,$^) > $$partial; \
+cmp -s $$partial $@ || mv $$partial $@; \
+rm -f $$partial
+endef
+
 # $(call run,STAGE,COMMAND) logs the command and records its time. A
 # constraint or query that matched nothing fails the stage.
 define run
@@ -627,7 +638,7 @@ PILEUP_INPUTS  := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)) $(PILEUP_
 pileup-source: $(PILEUP)/source/applied
 
 $(PILEUP)/source.stamp: $(PILEUP_INPUTS) FORCE
-	$(stamp)
+	$(source_stamp)
 
 $(PILEUP)/source/applied: $(PILEUP)/source.stamp
 	rm -rf $(@D)
@@ -667,7 +678,7 @@ ECO1_INPUTS  := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)) $(ECO1_PATC
 eco1-source: $(ECO1)/source/applied
 
 $(ECO1)/source.stamp: $(ECO1_INPUTS) FORCE
-	$(stamp)
+	$(source_stamp)
 
 $(ECO1)/source/applied: $(ECO1)/source.stamp
 	rm -rf $(@D)
