@@ -369,4 +369,12 @@ vectors and the document changes landed. E1 is addressed by
 ``eco/pileup/eco1_rtl.patch`` and ``eco1_tb.patch`` in the pileup series
 (run r18, whose pileup bench passed all but the bound on runs), E2 by
 ``tests/cases/model_results_eco1.hex`` and the model's switch, and E3 by
-the specification's section 3.5 and the interface. E4 to E7 remain open.
+the specification's section 3.5 and the interface. The pileup bench runs
+the error-jet test first inside its pileup run, within the bound of 12 runs
+(run r19). E5 and E6 are addressed by the specification's section 7.7,
+which names the delay spares as the one exception to x1 and x2 and says how
+they are taken, and gives the rows' use on the synthesized area and after
+the scan swap in rows of their own. E4 and E7 remain open: the release 1.2
+change takes no spare flop, and the spares left are counted in the
+integration notes, while the floorplan check still reports the reach of
+taken and free spares alike.

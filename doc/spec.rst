@@ -789,9 +789,14 @@ Kind               Cell                 Count  Use
 
 The cells are RVT, the flavour of the registers and the clock tree, and of
 strength x1 or x2, strong enough for a new wire of 20 um and small enough to
-keep the cluster at 3.726 x 0.54 um (two rows). Every input of a cluster,
-the flop's ``CLK``, ``D``, ``SI`` and ``SE`` included, is tied low by its
-``TIELOx1`` cell, so no spare switches and no spare flop is clocked. Outputs
+keep the cluster at 3.726 x 0.54 um (two rows). The delay cells are the one
+exception: ``HB1xp67`` is a hold buffer below x1, which the flow bars from
+synthesis (``*xp*``) and frees for hold repair alone, so no netlist gate
+maps onto it. The delay spares serve the hold padding that a metal fix adds
+on its own new paths, and a fix's patch asks for them by kind, as it asks
+for every spare (``eco_gate delay``). Every input of a cluster, the flop's
+``CLK``, ``D``, ``SI`` and ``SE`` included, is tied low by its ``TIELOx1``
+cell, so no spare switches and no spare flop is clocked. Outputs
 are left unconnected, as is the ``TIEHIx1`` cell. A fix frees a spare's
 inputs from the tie net and wires them, and a spare flop's clock goes to the
 nearest leaf net of the tree. The gates and the tie nets are held against
@@ -823,8 +828,14 @@ Quantity                                       Without       With spares
 =============================================  ============  ============
 standard-cell area of the base netlist (um2)   4,819         4,880
 utilization of the free area (section 7.1)     50.0%         50.6%
-utilization of the rows                        67.8%         68.6%
+use of the rows (7,771 um2), synthesized area  62.0%         62.8%
+cell area after the scan swap (um2)            5,270         5,330
+use of the rows after the scan swap            67.8%         68.6%
 =============================================  ============  ============
+
+The first three rows measure the synthesized netlist, as section 7.1 does,
+and the last two the netlist after the scan swap, whose scan flops are
+larger, on the same 7,771 um2 of rows.
 
 Instances are named ``spare_rYcX_KIND_N`` after the grid cell's row Y and
 column X, the tie cells ``spare_rYcX_tielo`` and ``spare_rYcX_tiehi``, and
