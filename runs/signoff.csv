@@ -31,34 +31,34 @@ ecf_tile-eco1,timed_endpoints,28676
 ecf_tile-eco1,wire_length_um,277861
 ecf_tile-pileup,bench_jet_interval_cycles,94
 ecf_tile-pileup,bench_result_latency_cycles,193
-ecf_tile-pileup,cell_area_um2,6052.93
+ecf_tile-pileup,cell_area_um2,6144.83
 ecf_tile-pileup,core_area_um2,15048.3
 ecf_tile-pileup,die_area_um2,15597.3
 ecf_tile-pileup,excepted_endpoints,672
 ecf_tile-pileup,exceptions,12
-ecf_tile-pileup,hold_slack_ns,0.00575
+ecf_tile-pileup,hold_slack_ns,0.002458
 ecf_tile-pileup,max_delays_ns,10.943
 ecf_tile-pileup,period_ns,0.943
-ecf_tile-pileup,power_mw,48.2176
-ecf_tile-pileup,setup_slack_ns,0.028701
-ecf_tile-pileup,synth_cells,37037
+ecf_tile-pileup,power_mw,48.3652
+ecf_tile-pileup,setup_slack_ns,0.018217
+ecf_tile-pileup,synth_cells,36903
 ecf_tile-pileup,timed_endpoints,30420
-ecf_tile-pileup,wire_length_um,321638
+ecf_tile-pileup,wire_length_um,323196
 ecf_tile_fast,bench_jet_interval_cycles,94
 ecf_tile_fast,bench_result_latency_cycles,193
-ecf_tile_fast,cell_area_um2,5890.58
+ecf_tile_fast,cell_area_um2,5904.27
 ecf_tile_fast,core_area_um2,15048.3
 ecf_tile_fast,die_area_um2,15597.3
 ecf_tile_fast,excepted_endpoints,316
 ecf_tile_fast,exceptions,12
-ecf_tile_fast,hold_slack_ns,0.008776
+ecf_tile_fast,hold_slack_ns,0.007643
 ecf_tile_fast,max_delays_ns,10.833
 ecf_tile_fast,period_ns,0.833
-ecf_tile_fast,power_mw,50.7865
-ecf_tile_fast,setup_slack_ns,0.048078
+ecf_tile_fast,power_mw,50.3795
+ecf_tile_fast,setup_slack_ns,0.045582
 ecf_tile_fast,synth_cells,34640
 ecf_tile_fast,timed_endpoints,28676
-ecf_tile_fast,wire_length_um,295866
+ecf_tile_fast,wire_length_um,293472
 ecf_tile_fast-eco1,bench_jet_interval_cycles,94
 ecf_tile_fast-eco1,bench_result_latency_cycles,193
 ecf_tile_fast-eco1,cell_area_um2,5904.27
