@@ -869,10 +869,37 @@ ecf_tile-pileup       31         0        558
 ----------
 
 The metal change touches the following layers of the base revision's and
-the grade's spare-cell layouts, from a per-layer XOR of the GDS files (run
-r18): M2, M3, M4 and M5 and the vias V1 to V4. No base layer, M1 or layer
+the grade's spare-cell layouts, from a per-layer XOR of the GDS files (runs
+r18 and r19): M2, M3, M4 and M5 and the vias V1 to V4. No base layer, M1 or layer
 above M5 changes, and no cell is added, moved, resized or given another
 threshold flavour. The flow places no metal fill (filler cells only), so
 no fill is redone. The pileup revision is a new layout and needs a full
 mask set. The abstracts, pins and outline of all five layouts are those of
 release 1.0 (``make handoff-check``).
+
+13.4 Layouts and hand-off
+-------------------------
+
+Three layouts ship in release 1.2, each in the slot of release 1.0 with its
+pins and outline:
+
+====================  ==========  ==================================  ========
+Layout                Clock       Start                               DEF
+====================  ==========  ==================================  ========
+ecf_tile-eco1         1.06 GHz    ``ecf_tile`` (DEF 62074aaf),        114ab4e9
+                                  metal change only
+ecf_tile_fast-eco1    1.2 GHz     ``ecf_tile_fast`` (DEF d0221532),   32df0950
+                                  metal change only
+ecf_tile-pileup       1.06 GHz    new layout, full mask set           66185e6d
+====================  ==========  ==================================  ========
+
+Each hand-off folder holds the views of section 2 and a manifest with the
+sha256 of every file and the commit and run that wrote them. The folders of
+the two metal changes also hold ``ecf_tile_eco_report.txt`` (the spare
+taken, its distance to its load, the nets changed and the slack through the
+spare at SS and FF in both modes) and ``ecf_tile_changed_layers.txt`` (the
+shapes of each GDS layer that differ from the start). A chip that already
+holds the base revision or the grade takes the metal change as new masks of
+the layers listed there. The spare sits between two registers of the ratio
+unit, ahead of the d2_pass bit of the result register, so no port's timing
+passes through it.

@@ -8,8 +8,9 @@ Runs
 
 Each row is one run that decided something. Slack is at SS for setup and at
 FF for hold, in ``func`` unless marked, and the records beside this file give
-the cause and the outcome of each. (p.) marks the pileup revision and (g.)
-the 1.2 GHz grade. r15 gathers the grade's trial runs to global route and
+the cause and the outcome of each. (p.) marks the pileup revision, (g.)
+the 1.2 GHz grade, and (e.) and (f.) the metal changes of the base revision
+and of the grade (``ecf_tile-eco1``, ``ecf_tile_fast-eco1``). r15 gathers the grade's trial runs to global route and
 its first, failed sign-off; its row gives the sign-off of its final flow,
 from the record run of r16.
 
@@ -48,4 +49,9 @@ r17    4b6286c   ECO check,       +12.5       0       +7.5        n/a        0  
 r18    4d04811   GDS, sign-off,   +28.0       0       +3.4        0          0      5,759 cells   ``r18_spares_and_metal_change.rst``
                  spares, metal    +45.6 (g.)          +7.6 (g.)                     5,904 (g.)
                  change           -6.7 (p.)           +0.2 (p.)
+r19    39ba3dc   release 1.2,     +28.0       0       +3.4        0          0      5,759 cells   ``r19_release_1_2.rst``
+                 five layouts     +45.6 (g.)          +7.6 (g.)                     5,904 (g.)
+                                  +28.0 (e.)          +3.4 (e.)                     5,759 (e.)
+                                  +45.6 (f.)          +7.6 (f.)                     5,904 (f.)
+                                  +18.2 (p.)          +2.5 (p.)                     6,145 (p.)
 =====  ========  ===============  ==========  ======  ==========  =========  =====  ============  ==============================

@@ -13,7 +13,13 @@ From release 1.2 ``d2_pass`` is 0 for a jet with ``error`` set, and so is
 ``build/eco1/source``), and the bench gains the ``error_pass`` test and the
 release 1.2 reference rule. The pileup revision takes the same change as
 ``eco/pileup/eco1_rtl.patch`` and ``eco1_tb.patch`` at the end of its
-series.
+series. There the ``error_pass`` test runs first inside the pileup run,
+from the reset state, so that the pileup bench keeps its 12 runs; it can
+also run alone as ``+test=error_pass``.
+
+``make error-pass-fault`` (part of ``make ci``) runs the test on the changed
+RTL, where it must pass, and on the frozen RTL, where the error jets under
+their thresholds still pass and the test must fail.
 
 The base revision and the 1.2 GHz grade take the change in metal only.
 ``patch.tcl`` states it as an edit of the frozen netlist, which
