@@ -144,6 +144,13 @@ stage took ``spare_r0c1_and2_0`` in both (18.3 and 16.7 um from its load),
 rerouted the 4 changed nets and no other, and changed M2 to M5 and V1 to V4
 (8 of 40 GDS layers), as in r18.
 
+The spare survey (``make check-spares``), which ``make signoff`` does not
+run, was run by hand afterwards on the base, grade and pileup layouts of run
+h and passed on each: 558 spares on 31 tie nets of 36 sinks, no spare of
+another cell, 31 spare flops unclocked and off the chains. On the pileup
+revision, whose RTL already holds the change, its trial gate is only a
+measure of reach.
+
 The mutant survivors are those of ``runs/r04_function_signoff.rst``
 (operand cap, e3 update while idle, lane 1 read address, bit 2 of
 triple_i), each changing no port in a cycle that a test can observe.
