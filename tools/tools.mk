@@ -20,6 +20,10 @@ export FLOW_HOOKS := tools/layout_hooks.tcl
 # maps are filled only with the GUI started, offscreen here.
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -gui
 
+# A layout that asks for it has its routed stages extracted by openroad with
+# the platform's rules, as sign-off extracts them (flow/extract.tcl)
+EXTRACT = openroad -exit -no_init -threads $(THREADS)
+
 # The GDS is merged by KLayout's Python module
 MERGE_GDS := $(PYTHON_EXE)
 
