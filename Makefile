@@ -53,16 +53,29 @@ START_REVISION    := fast
 PICTURE_STEM      := runs/ecf_tile_fast_eco1
 SIGNOFF_CONFIG    := signoff/ecf_tile_fast_eco1.toml
 CHECK_UTILIZATION := 50
+else ifeq ($(REVISION),fast-pileup)
+RTL_DIR           := $(PILEUP)/source/rtl
+FLOW              := build/fast_pileup/flow
+PICTURE_STEM      := runs/ecf_tile_fast_pileup
+SIGNOFF_CONFIG    := signoff/ecf_tile_fast_pileup.toml
+CHECK_UTILIZATION := 54
+export ECO_KEEP_PORT_LOADS := 1
+# Routed stages are extracted as sign-off extracts them (flow/extract.tcl,
+# runs/r20_pileup_grade.rst)
+export EXTRACTOR = $(EXTRACT)
 else
-$(error REVISION is base, pileup, fast, eco1 or fast-eco1, not $(REVISION))
+$(error REVISION is base, pileup, fast, eco1, fast-eco1 or fast-pileup, not $(REVISION))
 endif
 
-ifneq ($(REVISION),pileup)
+ifeq ($(filter pileup fast-pileup,$(REVISION)),)
 unexport ECO_KEEP_PORT_LOADS
 endif
+ifneq ($(REVISION),fast-pileup)
+unexport EXTRACTOR
+endif
 
-# The grade's settings serve both of its layouts
-GRADE := $(filter fast fast-eco1,$(REVISION))
+# The grade's settings serve its three layouts
+GRADE := $(filter fast fast-eco1 fast-pileup,$(REVISION))
 METAL_ECO := $(filter eco1 fast-eco1,$(REVISION))
 
 # The 1.2 GHz grade of the base revision: the core period and the port
@@ -81,8 +94,11 @@ GRADE_SETTINGS := $(foreach variable,$(GRADE_VARIABLES),$(variable)=$($(variable
 # The grade lays out the 1.06 GHz grade's netlist, synthesized by the base
 # revision's rule at 0.943 ns (runs/r15 gives the reason), and its metal
 # change takes the changed netlist of the same rule.
+# The pileup grade lays out the pileup revision's netlist.
 ifeq ($(REVISION),fast)
 GIVEN_NETLIST ?= build/flow/1_synth.v
+else ifeq ($(REVISION),fast-pileup)
+GIVEN_NETLIST ?= $(PILEUP)/flow/1_synth.v
 else
 GIVEN_NETLIST ?= $(ECO1)/flow/1_synth.v
 endif
@@ -160,7 +176,7 @@ ifneq ($(strip $(CORE_SIZE)),)
 export CORE_SIZE
 endif
 
-SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))$(if $(filter pileup,$(REVISION)), ECO_KEEP_PORT_LOADS=$(ECO_KEEP_PORT_LOADS))
+SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))$(if $(filter pileup fast-pileup,$(REVISION)), ECO_KEEP_PORT_LOADS=$(ECO_KEEP_PORT_LOADS))$(if $(filter fast-pileup,$(REVISION)), EXTRACTOR=$(EXTRACTOR))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power scan spares global detail cts vt groute droute route fill eco gds handoff pictures clean-flow FORCE
@@ -250,6 +266,11 @@ $(FLOW)/1_synth.stamp: $(GIVEN_NETLIST) flow/cells.tcl $(FLOW_SETUP) FORCE
 ifeq ($(REVISION)/$(GIVEN_NETLIST),fast/build/flow/1_synth.v)
 build/flow/1_synth.v: FORCE
 	@$(MAKE) --no-print-directory REVISION=base synth
+endif
+ifeq ($(REVISION)/$(GIVEN_NETLIST),fast-pileup/$(PILEUP)/flow/1_synth.v)
+$(PILEUP)/flow/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory pileup-source
+	@$(MAKE) --no-print-directory REVISION=pileup synth
 endif
 ifeq ($(REVISION)/$(GIVEN_NETLIST),fast-eco1/$(ECO1)/flow/1_synth.v)
 $(ECO1)/flow/1_synth.v: FORCE
@@ -486,11 +507,12 @@ BASE_LEF   := build/flow/handoff/ecf_tile.lef
 PILEUP_LEF := $(PILEUP)/flow/handoff/ecf_tile.lef
 FAST_LEF   := build/fast/flow/handoff/ecf_tile.lef
 ECO1_LEFS  := $(ECO1)/flow/handoff/ecf_tile.lef build/fast_eco1/flow/handoff/ecf_tile.lef
+FAST_PILEUP_LEF := build/fast_pileup/flow/handoff/ecf_tile.lef
 
 .PHONY: handoff-check handoff-check-fault
 handoff-check:
 	@status=0; \
-	for lef in $(PILEUP_LEF) $(FAST_LEF) $(ECO1_LEFS); do \
+	for lef in $(PILEUP_LEF) $(FAST_LEF) $(ECO1_LEFS) $(FAST_PILEUP_LEF); do \
 	  echo "handoff-check: $$lef against $(BASE_LEF)"; \
 	  python3 checks/handoff_pins.py $(BASE_LEF) $$lef || status=1; \
 	done; \
@@ -509,6 +531,41 @@ handoff-check-fault:
 	@grep -q "^FAIL  pin pass_out\[0\] shape" $(CI)/handoff_pins_fault.log || \
 	  { cat $(CI)/handoff_pins_fault.log; echo "handoff-check-fault: pass_out[0] was not found moved"; exit 1; }
 	@grep "^FAIL" $(CI)/handoff_pins_fault.log | sed "s/^/handoff-check-fault caught: /"
+
+# The paths by class at global placement, before any repair, beside those
+# that every later stage writes
+.PHONY: global-classes
+global-classes: $(FLOW)/5_global.odb
+	$(call run,global_classes,$(LAYOUT) flow/global_classes.tcl)
+	@cat $(REPORTS)/global_timing_summary.txt $(REPORTS)/global_path_classes.txt
+
+# ----------------------------------------------------------------------------
+# Correlation with sign-off
+# ----------------------------------------------------------------------------
+
+# The flow's and sign-off's parasitics of the final layout net by net, and
+# the endpoint slacks of each mode (setup at SS, hold at FF) on the flow's
+# extraction, on sign-off's and on sign-off's own timing. Reads the last
+# sign-off run of the revision and builds nothing.
+CORRELATION     := $(FLOW)/correlation
+SIGNOFF_OUT     ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+
+.PHONY: correlation
+correlation:
+	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "correlation: no sign-off parasitics in $(SIGNOFF_OUT)"; exit 1; }
+	@mkdir -p $(CORRELATION)
+	python3 flow/parasitics_compare.py $(FLOW)/11_eco.def $(FLOW)/11_eco.spef $(SIGNOFF_OUT)/parasitics/SS.spef \
+	  --out $(REPORTS)/correlation_parasitics.txt > /dev/null
+	$(call run,correlation_flow_func,CORR_STAGE=11_eco CORR_SDC=$(FUNC_SDC) CORR_SPEF=$(FLOW)/11_eco.spef \
+	  CORR_OUT=$(CORRELATION)/flow_func $(LAYOUT) flow/correlation.tcl)
+	$(call run,correlation_signoff_func,CORR_STAGE=11_eco CORR_SDC=$(FUNC_SDC) CORR_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  CORR_OUT=$(CORRELATION)/signoff_func $(LAYOUT) flow/correlation.tcl)
+	$(call run,correlation_flow_shift,CORR_STAGE=11_eco CORR_SDC=$(SHIFT_SDC) CORR_SPEF=$(FLOW)/11_eco.spef \
+	  CORR_OUT=$(CORRELATION)/flow_shift $(LAYOUT) flow/correlation.tcl)
+	$(call run,correlation_signoff_shift,CORR_STAGE=11_eco CORR_SDC=$(SHIFT_SDC) CORR_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  CORR_OUT=$(CORRELATION)/signoff_shift $(LAYOUT) flow/correlation.tcl)
+	python3 flow/slack_compare.py $(SIGNOFF_OUT)/timing $(CORRELATION) --worst 200 \
+	  --out $(REPORTS)/correlation_slack.txt
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -574,17 +631,18 @@ signoff-revision: gds handoff $(VIEWS)
 	$(MAKE) --no-print-directory signoff-checks FINAL_STAGE=11_eco || status=1; \
 	exit $$status
 
-# Every layout of release 1.2: the base revision and the 1.2 GHz grade with
-# their spares, the metal change of each (eco1, fast-eco1), and the pileup
-# revision. The base is built first, because every other layout is held to
-# its pins and outline and the grade lays out its netlist, and the changed
-# netlist next, since both metal changes take it. The pileup revision, the
-# grade and the base's metal change are then built side by side, the grade's
-# metal change after the grade. The pictures are drawn in the background
-# while the sign-off runs go two at a time, the base and the grade, then the
-# two metal changes, then the pileup revision alone.
+# Every layout of release 1.3: the base revision and the 1.2 GHz grade with
+# their spares, the metal change of each (eco1, fast-eco1), the pileup
+# revision and its 1.2 GHz grade (fast-pileup). The base is built first,
+# because every other layout is held to its pins and outline and the grade
+# lays out its netlist, and the changed netlist and the pileup netlist next,
+# since the metal changes and the pileup grade take them. The pileup
+# revision and its grade, the base's metal change, and the grade and its
+# metal change are then built side by side. The pictures are drawn in the
+# background while the sign-off runs go two at a time: the base and the
+# grade, the two metal changes, then the pileup revision and its grade.
 REVISION_JOBS ?= 7
-LAYOUTS       := base fast eco1 fast-eco1 pileup
+LAYOUTS       := base fast eco1 fast-eco1 pileup fast-pileup
 
 # $(call build_layouts,LOG,REVISIONS) builds each in turn into one log
 build_layouts = { for revision in $(2); do \
@@ -605,7 +663,8 @@ signoff: $(VIEWS)
 	$(MAKE) --no-print-directory REVISION=base gds handoff || status=1; \
 	$(MAKE) --no-print-directory pileup-source eco1-source || status=1; \
 	$(MAKE) --no-print-directory REVISION=eco1 synth || status=1; \
-	$(call build_layouts,pileup,pileup) & pileup=$$!; \
+	$(MAKE) --no-print-directory REVISION=pileup synth || status=1; \
+	$(call build_layouts,pileup,pileup fast-pileup) & pileup=$$!; \
 	$(call build_layouts,eco1,eco1) & eco1=$$!; \
 	$(call build_layouts,fast,fast fast-eco1) & fast=$$!; \
 	wait $$pileup || { tail -30 build/signoff/pileup_build.log; status=1; }; \
@@ -617,8 +676,7 @@ signoff: $(VIEWS)
 	  done; } > build/signoff/pictures.log 2>&1 & pictures=$$!; \
 	$(call signoff_pair,base,fast); \
 	$(call signoff_pair,eco1,fast-eco1); \
-	$(MAKE) --no-print-directory REVISION=pileup signoff-revision SIGNOFF_JOBS=$$(( 2 * $(REVISION_JOBS) )) \
-	  > build/signoff/pileup.log 2>&1 || status=1; \
+	$(call signoff_pair,pileup,fast-pileup); \
 	wait $$pictures || { tail -30 build/signoff/pictures.log; echo "pictures failed"; status=1; }; \
 	for revision in $(LAYOUTS); do \
 	  echo "$$revision:"; \

@@ -4,6 +4,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set flow_dir $::env(FLOW_DIR)
+set flow_scripts [file dirname [file normalize [info script]]]
 set_thread_count $::env(THREADS)
 
 # Settings that the hooks of the layout tool may extend
@@ -310,10 +311,32 @@ proc marker_table {file table} {
   close $channel
 }
 
-# Parasitics of the routed wires for the timer, kept beside the stage
+# Parasitics of the routed wires for the timer, kept beside the stage. A
+# layout that sets EXTRACTOR has the open extractor read the stage's DEF
+# with the platform's rules (flow/extract.tcl), as sign-off does, in place
+# of the layout tool's own extraction (runs/r20_pileup_grade.rst).
 proc extract_stage {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::flow_dir/$name.spef
+  if {[info exists ::env(EXTRACTOR)] && $::env(EXTRACTOR) ne ""} {
+    set def $::flow_dir/$name.extract.def
+    write_def $def
+    set ::env(EXTRACT_DEF)  $def
+    set ::env(EXTRACT_SPEF) $::flow_dir/$name.spef
+    set log $::flow_dir/logs/extract_$name.log
+    file mkdir [file dirname $log]
+    if {[catch {exec {*}$::env(EXTRACTOR) $::flow_scripts/extract.tcl > $log 2>@1} failure]} {
+      error "extract_stage: $name failed ($failure), see $log"
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^extract: } $text] || [regexp {\[ERROR} $text]} {
+      error "extract_stage: $name did not finish, see $log"
+    }
+    file delete $def
+  } else {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::flow_dir/$name.spef
+  }
   read_spef $::flow_dir/$name.spef
 }
 
