@@ -126,6 +126,8 @@ check-faults:
 	$(call fault,plain_flop,floorplan,scan flops)
 	$(call fault,slvt_cells,slvt,SLVT share)
 	$(call fault,spare_cluster,floorplan,spares)
+	$(call fault,spare_flop,floorplan,chains)
+	$(call fault,spare_kind,floorplan,free reach core)
 	@if MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M8 $(call floorplan_check,$(CHECK_DEF)) > $(FAULTS)/layer_m8.log 2>&1; then \
 	  echo "fault layer_m8: the floorplan check passed signal routing up to M8"; exit 1; \
 	fi
@@ -138,7 +140,9 @@ check-faults:
 # A copy of the last shifted database in which one flop of chain
 # SCAN_FAULT_CHAIN takes its scan input from logic. The trace of the copy
 # must fail on that chain, and so must its shift against the intact chains,
-# while every other chain still shifts.
+# while every other chain still shifts. In a second copy a spare flop takes
+# the data and clock of its neighbour and stays off the chains, which must
+# fail the trace's chains item and no chain.
 SCAN_FAULT       := $(CI)/scan_fault
 SCAN_FAULT_CHAIN := 3
 
@@ -165,6 +169,17 @@ check-scan-fault:
 	  grep -q "^FAIL  shift $(SCAN_FAULT_CHAIN) " $(SCAN_FAULT)/shift.log || \
 	  { tail -20 $(SCAN_FAULT)/shift.log; echo "check-scan-fault: the shift did not fail on chain $(SCAN_FAULT_CHAIN) alone"; exit 1; }
 	@grep "^FAIL" $(SCAN_FAULT)/shift.log | sed "s/^/check-scan-fault caught by the shift: /"
+	@mkdir -p $(SCAN_FAULT)/spare_flop
+	@FAULT_IN=$$(cat $(SCAN_DIR)/passed) FAULT_OUT=$(SCAN_FAULT)/spare_flop.odb $(LAYOUT) checks/faults/spare_flop.tcl \
+	  > $(SCAN_FAULT)/spare_flop/damage.log 2>&1 || \
+	  { tail -20 $(SCAN_FAULT)/spare_flop/damage.log; echo "check-scan-fault: no copy with a taken spare flop"; exit 1; }
+	@grep "^fault:" $(SCAN_FAULT)/spare_flop/damage.log
+	@if $(call scan_netlist,$(SCAN_FAULT)/spare_flop.odb,$(SCAN_FAULT)/spare_flop) > $(SCAN_FAULT)/spare_flop/trace.log 2>&1; then \
+	  echo "check-scan-fault: the trace passed a taken spare flop off the chains"; exit 1; \
+	fi
+	@grep -q "^FAIL  chains " $(SCAN_FAULT)/spare_flop/trace.log && ! grep -q "^FAIL  chain [0-9]" $(SCAN_FAULT)/spare_flop/trace.log || \
+	  { tail -20 $(SCAN_FAULT)/spare_flop/trace.log; echo "check-scan-fault: the trace did not fail on the chains item alone"; exit 1; }
+	@grep "^FAIL" $(SCAN_FAULT)/spare_flop/trace.log | sed "s/^/check-scan-fault caught by the trace: /"
 
 # A copy of the RTL in which the result queue's output valid loses its
 # reset must fail the reset check on result_valid.
@@ -194,10 +209,11 @@ damage-%:
 # Own sign-off scripts
 # ----------------------------------------------------------------------------
 
-# The floorplan, SLVT and scan checks read the final database. Every check
-# runs even when an earlier one fails, and any failure fails the target.
+# The floorplan, SLVT and scan checks and the spare survey read the final
+# database. Every check runs even when an earlier one fails, and any
+# failure fails the target.
 FINAL_STAGE    ?= 11_eco
-SIGNOFF_CHECKS := floorplan slvt scan reset
+SIGNOFF_CHECKS := floorplan slvt scan reset spares
 
 .PHONY: signoff-checks
 signoff-checks: $(FLOW)/$(FINAL_STAGE).odb
@@ -225,7 +241,7 @@ signoff-checks: $(FLOW)/$(FINAL_STAGE).odb
 verdict = awk '/^(FAIL|ERROR) /{shown = 1; print; next} /^ /{if (shown) print; next} {shown = 0}' $(1); \
           tail -1 $(1); tail -1 $(1) | grep -qE "^SIGNOFF (PASS|PARTIAL) "
 
-.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-eco1 ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults ci-fast
+.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-eco1 ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults ci-fast ci-fast-pileup
 ci-tools: tools-present
 
 ci-model:
@@ -335,10 +351,24 @@ ci-fast: views
 	  --out $(FAST_CI)/early > $(FAST_CI)/early.log 2>&1 || true
 	@$(call verdict,$(FAST_CI)/early.log)
 
+# The pileup revision's 1.2 GHz grade: its configuration's lock group, its
+# flow through global placement on the pileup netlist, and the early
+# sign-off run on that placement
+FAST_PILEUP_CI := build/fast_pileup/ci
+
+ci-fast-pileup: views pileup-source
+	@mkdir -p $(FAST_PILEUP_CI)
+	signoff run signoff/ecf_tile_fast_pileup.toml --only lock --out $(FAST_PILEUP_CI)/lock > $(FAST_PILEUP_CI)/lock.log 2>&1 || true
+	@$(call verdict,$(FAST_PILEUP_CI)/lock.log)
+	@$(CI_MAKE) REVISION=fast-pileup global
+	signoff run signoff/ecf_tile_fast_pileup.toml -j $(SIGNOFF_JOBS) --early build/fast_pileup/flow/5_global.def \
+	  --out $(FAST_PILEUP_CI)/early > $(FAST_PILEUP_CI)/early.log 2>&1 || true
+	@$(call verdict,$(FAST_PILEUP_CI)/early.log)
+
 # The steps after the flow read what it placed, so they are left out when
 # the flow fails, to avoid judging a DEF of an earlier run.
 CI_FIRST := tools model signoff pileup eco1 reset flow
-CI_AFTER := equivalence early floorplan slvt scan faults fast
+CI_AFTER := equivalence early floorplan slvt scan faults fast fast-pileup
 
 # Each step is a make call of its own on the makefile that ci was run from
 CI_MAKE   = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))

@@ -6,6 +6,7 @@
 # The flow's own settings come from its setup, which reads the libraries.
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set flow_settings [info globals]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 read_def $::env(CHECK_DEF)
 
@@ -385,10 +386,11 @@ item [expr {![llength $intruders]}] "keep-out cells" \
 # ----------------------------------------------------------------------------
 
 # Clock gates and the chains' lockup latches are the only registers that
-# need no scan twin. Spare flops are scan flops kept off the chains.
+# need no scan twin. A free spare flop is kept off the chains, and one that a
+# fix took must be on a chain like any other scan flop.
 proc kind_of {inst} {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+  if {[string match SDFH* $master] && [llength [spare_of $inst]] && ![spare_taken $inst]} {
     return spare
   }
   if {[string match SDFH* $master]} {
@@ -405,6 +407,7 @@ proc kind_of {inst} {
 
 set counts [dict create flop 0 spare 0 gate 0 lockup 0 other 0]
 set plain {}
+set taken_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]
@@ -413,13 +416,17 @@ foreach inst [$block getInsts] {
   }
   set kind [kind_of $inst]
   dict incr counts $kind
+  if {$kind eq "flop" && [llength [spare_of $inst]]} {
+    incr taken_flops
+  }
   if {$kind eq "other"} {
     lappend plain "[string map {\\ {}} [$inst getName]] ([$master getName])"
   }
 }
 item [expr {![llength $plain]}] "scan flops" \
-  [format "%d SDFH flops and %d spare ones, %d lockup latches, %d clock gates, %d other registers%s" \
-    [dict get $counts flop] [dict get $counts spare] [dict get $counts lockup] [dict get $counts gate] [llength $plain] \
+  [format "%d SDFH flops with %s and %d free spare ones, %d lockup latches, %d clock gates, %d other registers%s" \
+    [dict get $counts flop] [expr {$taken_flops == 1 ? "1 taken spare" : "$taken_flops taken spares"}] \
+    [dict get $counts spare] [dict get $counts lockup] [dict get $counts gate] [llength $plain] \
     [expr {[llength $plain] ? ": [first_few $plain]" : ""}]]
 
 # ----------------------------------------------------------------------------
@@ -533,13 +540,19 @@ if {"NULL" in $inputs} {
     incr on_chains $flops
     incr lockups_on $lockups
   }
+  set off {}
+  foreach inst [$block getInsts] {
+    if {[kind_of $inst] in {flop lockup} && ![dict exists $visited $inst]} {
+      lappend off [string map {\\ {}} [$inst getName]]
+    }
+  }
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest  [tcl::mathfunc::max {*}$lengths]
   item [expr {$longest - $shortest <= 1 && $on_chains == [dict get $counts flop]
               && $lockups_on == [dict get $counts lockup]}] chains \
-    [format "%d chains of %d to %d flops, %d of %d flops and %d of %d lockup latches on them" \
+    [format "%d chains of %d to %d flops, %d of %d flops and %d of %d lockup latches on them%s" \
       $chain_count $shortest $longest $on_chains [dict get $counts flop] \
-      $lockups_on [dict get $counts lockup]]
+      $lockups_on [dict get $counts lockup] [expr {[llength $off] ? ", off the chains: [first_few $off]" : ""}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -548,8 +561,7 @@ if {"NULL" in $inputs} {
 
 # Every cluster holds the full mix, fixed, and every register has a spare
 # of each kind within spare_reach um (Manhattan, centre to centre). A spare
-# whose inputs have left its cluster's tie net is taken by a fix and is
-# listed, but still counts for the reach of the plan.
+# that a fix took is listed, but still counts for the reach of the plan.
 set spare_mix {
   inv 1 buf 1 delay 2 nand2 1 nor2 1 and2 1 or2 1 nand3 1 nor3 1 and3 1 or3 1
   xor2 1 aoi21 1 oai21 1 flop 1 tielo 1 tiehi 1
@@ -564,23 +576,25 @@ proc centre {inst} {
 }
 
 set spares_by_kind [dict create]
+set free_by_kind   [dict create]
 set cluster_kinds  [dict create]
 set loose {}
 set taken {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(spare_r\d+c\d+)_([a-z0-9]+?)(?:_\d+)?$} [$inst getName] -> cluster kind]} {
+  set spare [spare_of $inst]
+  if {![llength $spare]} {
     continue
   }
+  lassign $spare cluster kind
   dict lappend spares_by_kind $kind [centre $inst]
   dict incr cluster_kinds "$cluster $kind"
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     lappend loose [$inst getName]
   }
-  foreach term [$inst getITerms] {
-    if {[$term isInputSignal] && ([$term getNet] eq "NULL" || ![string match ${cluster}_low [[$term getNet] getName]])} {
-      lappend taken [$inst getName]
-      break
-    }
+  if {[spare_taken $inst]} {
+    lappend taken [$inst getName]
+  } else {
+    dict lappend free_by_kind $kind [centre $inst]
   }
 }
 set clusters [lsort -unique [lmap key [dict keys $cluster_kinds] { lindex $key 0 }]]
@@ -608,15 +622,31 @@ foreach inst [$block getInsts] {
     dict lappend registers [expr {[string match u_pass.* [$inst getName]] ? "pass" : "core"}] [centre $inst]
   }
 }
-foreach {group limit} [list core $spare_reach pass $spare_reach_pass] {
-  set worst_kind ""
-  set worst 0
-  dict for {kind count} $spare_mix {
+
+# Nearest spare of each kind for every register: the worst distance and its
+# kind, the registers beyond limit with their kinds, and the kinds without
+# any spare
+proc reach {registers points_by_kind limit} {
+  set kinds {}
+  set none {}
+  dict for {kind count} $::spare_mix {
     if {$kind in {tielo tiehi}} {
       continue
     }
-    set points [expr {[dict exists $spares_by_kind $kind] ? [dict get $spares_by_kind $kind] : {}}]
-    foreach register [dict get $registers $group] {
+    if {[dict exists $points_by_kind $kind]} {
+      lappend kinds $kind
+    } else {
+      lappend none $kind
+    }
+  }
+  set worst 0
+  set worst_kind ""
+  set beyond [dict create]
+  set beyond_kinds {}
+  foreach kind $kinds {
+    set points [dict get $points_by_kind $kind]
+    set index 0
+    foreach register $registers {
       lassign $register rx ry
       set nearest 1000000000
       foreach point $points {
@@ -627,11 +657,36 @@ foreach {group limit} [list core $spare_reach pass $spare_reach_pass] {
         set worst $nearest
         set worst_kind $kind
       }
+      if {[um $nearest] > $limit} {
+        dict set beyond $index 1
+        lappend beyond_kinds $kind
+      }
+      incr index
     }
   }
-  item [expr {[llength [dict get $registers $group]] > 0 && [um $worst] <= $limit}] "spare reach $group" \
-    [format "%d registers, each within %.1f um of a spare of every kind (the worst: %s), %.1f wanted" \
-      [llength [dict get $registers $group]] [um $worst] $worst_kind $limit]
+  list $worst $worst_kind [dict size $beyond] [lsort -unique $beyond_kinds] $none
+}
+
+foreach {group limit} [list core $spare_reach pass $spare_reach_pass] {
+  set count [llength [dict get $registers $group]]
+  lassign [reach [dict get $registers $group] $spares_by_kind $limit] worst worst_kind beyond beyond_kinds none
+  item [expr {$count > 0 && [um $worst] <= $limit && ![llength $none]}] "spare reach $group" \
+    [format "%d registers, each within %.1f um of a spare of every kind (the worst: %s), %.1f wanted%s" \
+      $count [um $worst] $worst_kind $limit [expr {[llength $none] ? ", no [join $none {, }]" : ""}]]
+}
+
+# The free spares' reach is what the next metal fix can count on. Registers
+# beyond the plan's limit are only counted, because taking the one spare of a
+# cluster can leave its neighbours there, and the item fails once a kind has
+# no free spare left.
+foreach {group limit} [list core $spare_reach pass $spare_reach_pass] {
+  set count [llength [dict get $registers $group]]
+  lassign [reach [dict get $registers $group] $free_by_kind $limit] worst worst_kind beyond beyond_kinds none
+  item [expr {$count > 0 && ![llength $none]}] "free reach $group" \
+    [format "%d registers, each within %.1f um of a free spare of every kind (the worst: %s), %d beyond %.1f%s%s" \
+      $count [um $worst] $worst_kind $beyond $limit \
+      [expr {$beyond ? " ([join $beyond_kinds {, }])" : ""}] \
+      [expr {[llength $none] ? ", no free [join $none {, }] left" : ""}]]
 }
 if {[llength $taken]} {
   puts "NOTE  spares taken: [join [lsort $taken] {, }]"

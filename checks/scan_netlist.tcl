@@ -8,6 +8,7 @@
 
 # SCAN_DB names the database, SCAN_NETLIST the netlist to write, and
 # SCAN_CHAINS and SCAN_ORDER the chain table and the cells of each chain.
+source [file join [file dirname [info script]] spare_cells.tcl]
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
@@ -146,14 +147,22 @@ close $order
 # Every scan flop and lockup latch on a chain
 # ----------------------------------------------------------------------------
 
-# Spare flops stay off the chains with their clock tied low until a fix
-# takes one
+# A free spare flop stays off the chains with its clock tied low. Once a
+# fix takes it, it must be stitched like any other scan flop.
 set missing {}
 set registers 0
+set spare_flops [dict create free 0 taken 0]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match spare_* [$inst getName]]} {
-    continue
+  if {[llength [spare_of $inst]]} {
+    if {![string match SDF* $master]} {
+      continue
+    }
+    if {![spare_taken $inst]} {
+      dict incr spare_flops free
+      continue
+    }
+    dict incr spare_flops taken
   }
   if {[string match SDF* $master] || [string match scan_lockup_* [$inst getName]]} {
     incr registers
@@ -163,8 +172,9 @@ foreach inst [$block getInsts] {
   }
 }
 item [expr {$chain_count > 0 && ![llength $missing]}] chains \
-  [format "%d chains, %d of %d scan flops and lockup latches on them%s" $chain_count \
-    [expr {$registers - [llength $missing]}] $registers \
+  [format "%d chains, %d of %d scan flops and lockup latches on them, %d spare flops free and %d taken%s" \
+    $chain_count [expr {$registers - [llength $missing]}] $registers \
+    [dict get $spare_flops free] [dict get $spare_flops taken] \
     [expr {[llength $missing] ? ", off the chains: [join [lmap name [lrange $missing 0 2] {shown $name}] {, }]" : ""}]]
 
 if {$failed} {

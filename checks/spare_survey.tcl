@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 set stage $::env(SURVEY_STAGE)
 read_stage $stage 1
@@ -120,10 +121,12 @@ foreach term [$pass_net getITerms] {
 }
 need $pass_driver "driver of d2_pass"
 
+# A spare that a metal change already took is passed over, so that on such
+# a layout the trial measures the next fix
 set best ""
 set best_cost 0
 foreach inst $spares {
-  if {[[$inst getMaster] getName] ne "AND2x2_ASAP7_75t_R"} {
+  if {[[$inst getMaster] getName] ne "AND2x2_ASAP7_75t_R" || [spare_taken $inst]} {
     continue
   }
   set cost [expr {[distance $inst $capture] + [distance $inst $pass_driver] + [distance $inst $error]}]
@@ -132,7 +135,7 @@ foreach inst $spares {
     set best_cost $cost
   }
 }
-need $best "spare AND2"
+need $best "free spare AND2"
 puts [format "NOTE  nearest spare and2 %s: %.1f um from out_result[3], %.1f from the d2_pass driver %s, %.1f from stage_error[4]" \
   [$best getName] [um [distance $best $capture]] [um [distance $best $pass_driver]] [$pass_driver getName] \
   [um [distance $best $error]]]
