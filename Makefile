@@ -137,13 +137,18 @@ export FUNC_SDC SHIFT_SDC
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* \
                    DHLx* DLLx* DFF*_ASAP7_75t_*L
 
-# The 1.2 GHz grade reads the SLVT cells too, and only its threshold stage
-# may place them: on the cones of the paths under VT_MARGIN ps of setup slack
-# on the global routes, after their repair, up to VT_SHARE percent of the
-# cells. Repair after it may size an SLVT cell only within the other
-# flavours, so the stage comes after the last repair ahead of routing.
+# The 1.2 GHz grade reads the SLVT cells too, and in the base revision's
+# grade only its threshold stage may place them: on the cones of the paths
+# under VT_MARGIN ps of setup slack on the global routes, after their
+# repair, up to VT_SHARE percent of the cells. Repair after it may size an
+# SLVT cell only within the other flavours, so the stage comes after the
+# last repair ahead of routing. In the pileup grade every repair may choose
+# SLVT as well, since sizing and buffering the logic classes instead took
+# the cells over the floorplan's placed-density limit (runs/r20_pileup_grade.rst).
 ifneq ($(GRADE),)
+ifneq ($(REVISION),fast-pileup)
 DONT_USE   += *_ASAP7_75t_SL
+endif
 VT_MARGIN  := 40
 VT_SHARE   := 30
 ROUTE_FROM := 8_vt
