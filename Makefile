@@ -604,6 +604,13 @@ $(PICTURES) &: $(FLOW)/pictures.stamp
 	  PICTURE_CONGESTION=$(PICTURE_STEM)_congestion.png $(PICTURE) flow/picture.tcl)
 endif
 
+# The final layout with its spare clusters marked, for the run records
+.PHONY: spare-picture
+spare-picture: $(FLOW)/11_eco.odb
+	$(call run,picture_spares,PICTURE_DEF=$(FLOW)/11_eco.def \
+	  PICTURE_SPARES=$(PICTURE_STEM)_spares.png $(PICTURE) flow/spare_picture.tcl)
+	@grep "^spare_picture:" $(LOGS)/picture_spares.log
+
 clean-flow:
 	rm -rf $(FLOW)
 
