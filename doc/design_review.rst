@@ -293,12 +293,17 @@ nearest spare and timed. The findings are listed below.
        ``spare_*`` as a spare, taken or not, and the chain item counts only
        the other flops.
      - medium
-     - Proposed: a fix that takes a spare flop also wires its ``SI`` from a
-       neighbour on the nearest chain and its ``SE`` to ``scan_en``, and the
-       check counts a taken spare flop among the flops that must lie on a
-       chain. The release 1.2 change needs no register.
-     - Spare survey: 31 spare flops, none clocked and none on a chain in
-       either layout, as the plan wants before a fix.
+     - Fixed in the checks: a spare is taken once an input leaves its
+       cluster's tie net or an output drives a load, and the scan trace and
+       the floorplan check count a taken spare flop among the flops that
+       must lie on a chain. A fix that takes a spare flop must therefore
+       wire its ``SI`` from a neighbour on a chain and its ``SE`` to
+       ``scan_en``.
+     - Scan trace on all six layouts: 31 spare flops free and 0 taken. A
+       copy in which ``spare_r2c3_flop_0`` takes its neighbour's data and
+       clock fails the chains item of both checks, and a copy with it
+       stitched into chain 2 passes the trace and the shift
+       (``check-faults``, ``check-scan-fault``, run r20).
    * - E5
      - The delay spare ``HB1xp67`` is not of strength x1 or x2 as the plan
        says, and it falls under the flow's dont-use pattern ``*xp*``. A
@@ -325,9 +330,15 @@ nearest spare and timed. The findings are listed below.
        registers around it is farther than the check reports, and the
        integration notes need the spares that are left.
      - low
-     - Proposed: the floorplan check also reports the reach of the free
-       spares, as a note beside the plan's item.
-     - None needed.
+     - Fixed: the floorplan check reports the reach of the free spares in
+       the items ``free reach core`` and ``free reach pass``, beside the
+       plan's items. A register beyond the limit is counted, and an item
+       fails only when a kind has no free spare left.
+     - With ``spare_r0c1_and2_0`` taken, the free AND2 reach is 24.9 um in
+       the base's metal change and 25.0 um in the grade's, with 4 and 2
+       registers beyond 24 um, while the plan's items give 20.3 and 20.4 um.
+       A copy with every spare AND2 taken fails ``free reach core``
+       (``check-faults``, run r20).
 
 The plan holds where it was measured. The 31 tie nets keep their 36 inputs
 each, repair changed no spare, and the spares' placements in the base and the
@@ -374,7 +385,7 @@ the error-jet test first inside its pileup run, within the bound of 12 runs
 (run r19). E5 and E6 are addressed by the specification's section 7.7,
 which names the delay spares as the one exception to x1 and x2 and says how
 they are taken, and gives the rows' use on the synthesized area and after
-the scan swap in rows of their own. E4 and E7 remain open: the release 1.2
-change takes no spare flop, and the spares left are counted in the
-integration notes, while the floorplan check still reports the reach of
-taken and free spares alike.
+the scan swap in rows of their own. E4 and E7 are addressed by the spare
+checks of release 1.3 (run r20): the chain items count taken spare flops,
+and the floorplan check reports the free spares' reach beside that of all
+spares.

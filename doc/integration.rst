@@ -15,7 +15,8 @@ register port on ``reg_clk`` at 100 MHz, asynchronous to ``clk``.
 Two revisions ship in one outline with the same pins, so either revision drops
 into the same slot. The pileup revision adds pileup correction, a dR^2 cut
 and the ratio C2 (section 9). A 1.2 GHz grade of the base revision drops
-into the same slot as well (section 12). The function, ports and registers are specified
+into the same slot as well (section 12), and so does the pileup revision at
+1.2 GHz (section 14). The function, ports and registers are specified
 in the ECF Tagger Tile Specification and the ECF Tagger Tile Interface, and
 these notes add what the chip needs to place, power, clock, time and test the
 block.
@@ -903,3 +904,75 @@ holds the base revision or the grade takes the metal change as new masks of
 the layers listed there. The spare sits between two registers of the ratio
 unit, ahead of the d2_pass bit of the result register, so no port's timing
 passes through it.
+
+14. The pileup revision at 1.2 GHz
+==================================
+
+14.1 What it is
+---------------
+
+``ecf_tile_fast-pileup`` is the pileup revision's netlist, with release 1.2's
+change and its spares, laid out at ``clk`` 0.833 ns in the base outline with
+the base pins. Its function, registers and result word are the pileup
+revision's of section 9 and 13.1 (``ID`` reads 0xECF00002), and its period,
+port budgets and constraints are the 1.2 GHz grade's of section 12.2. ``make
+REVISION=fast-pileup gds handoff`` builds it in ``build/fast_pileup/flow``,
+and its hand-off views, under the names of section 2.1, lie in its
+``handoff`` folder with their manifest. ``make handoff-check`` found its
+abstract equal to the base's, so it drops into the same slot. The figures
+below come from run r20 (run c, commit 1dd5d33, final DEF e9cebf24).
+
+14.2 What differs for the chip
+------------------------------
+
+The outline, pins, supply pins, feed points, routing over the block, resets
+and scan chains are those of sections 3, 4, 7 and 8, and the chains hold the
+pileup revision's 6,617 flops as in section 8. The chip swaps the views and
+times the slot at 0.833 ns with the grade's budgets. What else differs:
+
+* Clock arrivals. From an ideal edge at the pin, by the hand-off step's
+  clock reports:
+
+  ===========  ======  ==========================  ============================
+  Clock        Corner  Base grade first, mean,     Pileup grade first, mean,
+                       last (ps)                   last (ps)
+  ===========  ======  ==========================  ============================
+  ``clk``      SS      284.7, 314.1, 334.2         275.3, 307.8, 320.9
+  ``clk``      FF      152.1, 169.4, 181.4         147.4, 166.1, 174.3
+  ``reg_clk``  SS      268.6, 269.8, 270.9         262.1, 262.6, 263.2
+  ``reg_clk``  FF      135.3, 135.9, 136.4         130.7, 131.9, 133.2
+  ===========  ======  ==========================  ============================
+
+  The register port's registers are clocked 34 ps before the core's mean at
+  FF, as in the base revision's grade.
+* SLVT. Every repair of this layout may choose SLVT, so 7,676 cells (17.9%)
+  are SLVT against 1,217 (3.0%) in the base revision's grade of release 1.2,
+  within the specification's 32%.
+* Leakage. The cells' leakage at TT and SS, by the project's leakage step,
+  each corner in a session of its own (the macros excluded):
+
+  ==============================  ===========  ===========
+  Layout                          TT           SS
+  ==============================  ===========  ===========
+  pileup grade, before the stage  60.5 uW      413.8 uW
+  pileup grade, after the stage   65.1 uW      440.4 uW
+  base grade, after the stage     25.7 uW      222.6 uW
+  ==============================  ===========  ===========
+
+  The base grade's row is its release 1.2 layout. The SLVT stage is the
+  last step that changes a cell's flavour, so the final layouts leak about as
+  after the stage.
+
+* Power and drop. On the workload, 51.4 mW in all, of which 4.4 mW in the
+  clock network and 29.1 mW in the macros, and a worst static drop of
+  10.5 mV (1.51%). These rest on the macros' typical views and are
+  estimates.
+* Hold. The worst hold slack at FF is +6.5 ps in both modes, at the first
+  registers of scan chains 7 and 4, which take ``scan_in`` from their pins.
+  830 hold cells are placed, against 858 in the base revision's grade.
+* Spares. The 31 clusters of 18 spare cells of section 13.2 sit at the same
+  places as in the other layouts, all free (558 left). Every register lies
+  within 20.3 um of a free spare of every kind in the core and within 34.4 um
+  in the pass-through columns.
+* Ports. The port registers lie within 26.1 ps of the mean arrival at SS
+  (limit 41.65 ps), and the clock slew at the registers at TT is 40.8 ps.

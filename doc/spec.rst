@@ -1188,3 +1188,43 @@ FF, routed
 macro clock lead, routed, SS       60 +- 10 ps (6.2)     ECO step report         52.0 to 64.4 ps
 hold buffers at FF                 under 2,000           routed run              761
 =================================  ====================  ======================  ==========================
+
+12.4 The pileup revision at 1.2 GHz
+-----------------------------------
+
+The chip's fast parts may also take the pileup revision. Its grade
+(``ecf_tile_fast-pileup``) is the pileup revision's netlist, with release
+1.2's change and its spares, laid out at 0.833 ns in the base revision's
+outline with its pins. Its limits, period and port budgets are those of
+section 12.1, and its function, registers and result word are the pileup
+revision's (``ID`` reads 0xECF00002). The flow differs from the base
+revision's grade in two settings:
+
+* Threshold flavour. Every repair may choose SLVT, and the SLVT stage then
+  runs as in section 12.2 on what is left under its margin. Meeting the
+  period by sizing and buffering alone puts the pileup netlist's cells over
+  65% of the free core, while SLVT costs no area. The share stays under the
+  32% of section 9.4.
+* Extraction. The routed stages are extracted by the same rules and
+  extractor as sign-off, so that the flow's final slack and hold repair rest
+  on sign-off's parasitics.
+
+The clock groups, the register-port aim, the ECO's hold margin of 10 ps at
+FF, the floorplan and the spares are those of the base revision's grade.
+Its figures, from run r20 of the run records, final DEF e9cebf24:
+
+=================================  ====================  ======================  ==========================
+Figure                             Target                Measured by             Measured
+=================================  ====================  ======================  ==========================
+setup at SS, ``func``              0 ps or more          sign-off                +33.0 ps
+hold at FF, both modes             0 ps or more          sign-off                +6.5 ps
+``bench_jet_interval_cycles``      at most 94            workload run            94
+``bench_result_latency_cycles``    at most 202           latency run             193
+cells of the netlist               ceiling 74,000        synthesis               36,903, 42,818 placed
+placed density                     at most 65%           floorplan check         64.1%
+SLVT share                         at most 32%           cell count script       17.9%
+static IR drop, each rail          at most 21 mV (3%)    sign-off                10.5 mV
+power                              no limit              sign-off                51.4 mW
+macro clock lead after the tree    60 +- 10 ps (6.2)     clock tree report       54.8 to 67.4 ps
+hold buffers at FF                 under 2,000           routed run              830
+=================================  ====================  ======================  ==========================

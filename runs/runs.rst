@@ -10,7 +10,8 @@ Each row is one run that decided something. Slack is at SS for setup and at
 FF for hold, in ``func`` unless marked, and the records beside this file give
 the cause and the outcome of each. (p.) marks the pileup revision, (g.)
 the 1.2 GHz grade, and (e.) and (f.) the metal changes of the base revision
-and of the grade (``ecf_tile-eco1``, ``ecf_tile_fast-eco1``). r15 gathers the grade's trial runs to global route and
+and of the grade (``ecf_tile-eco1``, ``ecf_tile_fast-eco1``), and (pg.) the
+pileup revision at 1.2 GHz (``ecf_tile_fast-pileup``). r15 gathers the grade's trial runs to global route and
 its first, failed sign-off; its row gives the sign-off of its final flow,
 from the record run of r16.
 
@@ -54,4 +55,8 @@ r19    39ba3dc   release 1.2,     +28.0       0       +3.4        0          0  
                                   +28.0 (e.)          +3.4 (e.)                     5,759 (e.)
                                   +45.6 (f.)          +7.6 (f.)                     5,904 (f.)
                                   +18.2 (p.)          +2.5 (p.)                     6,145 (p.)
+r20    1dd5d33   GDS, sign-off,   +47.7 (a)   0       +8.5 (a)    0          0      6,321 (a)     ``r20_pileup_grade.rst``
+                 pileup grade     +47.7 (b)           +10.2 (b)                     6,322 (b)
+                 (pg.), runs      +33.0 (c)           +6.5 (c)                      6,095 (c)
+                 a to c
 =====  ========  ===============  ==========  ======  ==========  =========  =====  ============  ==============================
