@@ -190,7 +190,8 @@ global routes meet 0.833 ns by area, because only the SLVT stage may choose
 SLVT. In the pileup grade every repair may choose SLVT as well (run x1,
 then c). The repair at detailed placement then meets the period by the
 threshold alone, with no area added, and the SLVT stage runs as before on
-what is left under its margin:
+what is left under its margin. The idea was judged on x1's global routes
+(64.1% placed, +12.4 ps before the SLVT stage) before x1 was routed:
 
 ===============================  ==================  ==================
 Figure (flow, SS setup)          b, SLVT stage only  c, SLVT in repairs
@@ -293,17 +294,28 @@ The flow's worst setup endpoint lies 9.4 ps below sign-off's worst, at an
 endpoint that sign-off reads better, so the flow is the pessimistic side at
 setup.
 
-7. Picture
-==========
+7. Pictures
+===========
+
+The global route of run c left 36 gcell edges over the adjusted capacity,
+all with free tracks, and 19 after its repair (the pileup revision at
+1.06 GHz: 103 and 22). Its tightest area lies at the east edge of the south
+band (149.3, 16.0 um, 108% of what detailed routing can fill, 0.4% of the
+die over 100%), and the first detailed route ended at 0 markers. The
+congestion map of ``make signoff`` shows the load over the tables and in
+the middle band between the table rows, where the pair unit sits.
 
 The final layout with the 31 spare clusters marked (``make
-REVISION=fast-pileup spare-picture``), and the layout picture of ``make
-signoff``:
+REVISION=fast-pileup spare-picture``), the layout picture and the
+congestion map of ``make signoff``:
 
 .. image:: ecf_tile_fast_pileup_spares.png
    :width: 600
 
 .. image:: ecf_tile_fast_pileup_layout.png
+   :width: 480
+
+.. image:: ecf_tile_fast_pileup_congestion.png
    :width: 480
 
 8. Not done

@@ -74,3 +74,18 @@ ecf_tile_fast-eco1,setup_slack_ns,0.045582
 ecf_tile_fast-eco1,synth_cells,34687
 ecf_tile_fast-eco1,timed_endpoints,28676
 ecf_tile_fast-eco1,wire_length_um,293514
+ecf_tile_fast-pileup,bench_jet_interval_cycles,94
+ecf_tile_fast-pileup,bench_result_latency_cycles,193
+ecf_tile_fast-pileup,cell_area_um2,6095.46
+ecf_tile_fast-pileup,core_area_um2,15048.3
+ecf_tile_fast-pileup,die_area_um2,15597.3
+ecf_tile_fast-pileup,excepted_endpoints,672
+ecf_tile_fast-pileup,exceptions,12
+ecf_tile_fast-pileup,hold_slack_ns,0.006535
+ecf_tile_fast-pileup,max_delays_ns,10.833
+ecf_tile_fast-pileup,period_ns,0.833
+ecf_tile_fast-pileup,power_mw,51.4126
+ecf_tile_fast-pileup,setup_slack_ns,0.033038
+ecf_tile_fast-pileup,synth_cells,36903
+ecf_tile_fast-pileup,timed_endpoints,30420
+ecf_tile_fast-pileup,wire_length_um,333768
