@@ -59,4 +59,10 @@ r20    1dd5d33   GDS, sign-off,   +47.7 (a)   0       +8.5 (a)    0          0  
                  pileup grade     +47.7 (b)           +10.2 (b)                     6,322 (b)
                  (pg.), runs      +33.0 (c)           +6.5 (c)                      6,095 (c)
                  a to c
+r21    5df55b1   release 1.3,     +28.0       0       +3.4        0          0      5,759 cells   ``r21_release_1_3.rst``
+                 six layouts      +45.6 (g.)          +7.6 (g.)                     5,904 (g.)
+                                  +28.0 (e.)          +3.4 (e.)                     5,759 (e.)
+                                  +45.6 (f.)          +7.6 (f.)                     5,904 (f.)
+                                  +18.2 (p.)          +2.5 (p.)                     6,145 (p.)
+                                  +33.0 (pg.)         +6.5 (pg.)                    6,095 (pg.)
 =====  ========  ===============  ==========  ======  ==========  =========  =====  ============  ==============================
