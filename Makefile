@@ -757,5 +757,41 @@ $(ECO1)/source/applied: $(ECO1)/source.stamp
 	for patch in $(ECO1_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; done
 	touch $@
 
+# ----------------------------------------------------------------------------
+# Release 1.4 change
+# ----------------------------------------------------------------------------
+
+# The tag enable, as patched copies of each revision's sources after its
+# own series: the base revision's after release 1.2's change, the pileup
+# revision's after the pileup series. The released copies stay as they are.
+ECO2         := build/eco2
+PILEUP_ECO2  := build/pileup_eco2
+ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2/rtl.patch $(wildcard eco/eco2/tb.patch)
+PILEUP_ECO2_PATCHES := $(PILEUP_PATCHES) eco/pileup/eco2_rtl.patch $(wildcard eco/pileup/eco2_tb.patch)
+
+.PHONY: eco2-source pileup-eco2-source
+eco2-source: $(ECO2)/source/applied
+pileup-eco2-source: $(PILEUP_ECO2)/source/applied
+
+$(ECO2)/source.stamp: $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)) $(ECO2_PATCHES) FORCE
+	$(source_stamp)
+
+$(PILEUP_ECO2)/source.stamp: $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)) $(PILEUP_ECO2_PATCHES) FORCE
+	$(source_stamp)
+
+$(ECO2)/source/applied: $(ECO2)/source.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)
+	for patch in $(ECO2_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; done
+	touch $@
+
+$(PILEUP_ECO2)/source/applied: $(PILEUP_ECO2)/source.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)
+	for patch in $(PILEUP_ECO2_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; done
+	touch $@
+
 include tools/verify.mk
 include checks/checks.mk
