@@ -10,8 +10,9 @@ stream and returns one 32-bit result per jet, in arrival order, on a second
 valid/ready stream to the trigger-decision block. A request/acknowledge
 register port on its own clock sets the pT-bin edges and the D2 thresholds and
 reads the counters. In the pileup revision it also sets the C2 thresholds, the
-dR^2 cut and the area table. A 320-bit bus from the preprocessor to the global
-sorter passes through the tile in exactly two ``clk`` cycles.
+dR^2 cut and the area table. From release 1.4 it can also silence the tags.
+A 320-bit bus from the preprocessor to the global sorter passes through the
+tile in exactly two ``clk`` cycles.
 
 The arithmetic behind each result is defined in the ECF Tagger Tile
 Specification, section 3, and the reference model follows it bit for bit. The
@@ -128,11 +129,13 @@ Bits     Field       Base revision                   Pileup revision
 13:4     c2          reserved, 0                     signed log2(C2) in units of
                                                      1/32, 0 when empty
 3        d2_pass     1 when the jet is not empty,    as base
-                     has no error (from 1.2) and
-                     d2 is below the D2 threshold
-                     of its pT bin
+                     has no error (from 1.2),
+                     ``TAG_ENABLE`` is 1 (from
+                     1.4) and d2 is below the D2
+                     threshold of its pT bin
 2        c2_pass     reserved, 0                     1 when the jet is not empty,
-                                                     has no error and c2 is
+                                                     has no error, ``TAG_ENABLE``
+                                                     is 1 (from 1.4) and c2 is
                                                      below the C2 threshold of
                                                      its pT bin
 1        empty       1 when E2 or E3 is 0            as base
@@ -181,6 +184,8 @@ and the results leave in order once ``result_ready`` rises.
 ``reg_addr`` is a word address and the data are 32 bits wide. The registers are
 listed below with their reset values. Those marked pileup exist only in the
 pileup revision, and the base revision keeps their addresses reserved.
+``CONTROL`` exists in both revisions from release 1.4, and earlier parts keep
+its address unlisted.
 
 =============  ================  ============  ==============  ==============================================
 Address        Name              Access        Reset           Content
@@ -193,6 +198,8 @@ Address        Name              Access        Reset           Content
 0x03           ``RESULT_COUNT``  RO            0               results transferred, wraps
 0x04           ``ERROR_COUNT``   RO            0               [15:0] malformed jets, [31:16] stray
                                                                constituent beats, each half saturating
+0x05           ``CONTROL``       RW, from 1.4  0x00000001      [0] ``TAG_ENABLE``, 0 clears d2_pass and
+                                                               c2_pass of every result
 0x08 to 0x0A   ``BIN_EDGE0`` to  RW            200, 400, 800   [13:0] unsigned pT-sum bin edges
                ``BIN_EDGE2``
 0x0C to 0x0F   ``D2_THR0`` to    RW            16 each         [9:0] signed D2 threshold of each bin, in
@@ -213,6 +220,17 @@ still acknowledged, and reserved and unlisted addresses read 0. ``JET_COUNT``
 counts every accepted header, malformed or not, and with ``RESULT_COUNT`` wraps
 at 2^32. Each half of ``ERROR_COUNT`` stops at 65,535. Reads have no side
 effects.
+
+``CONTROL`` stores only bit 0. Its other bits read 0, and writes to them are
+ignored. A reset of the core sets ``TAG_ENABLE`` to 1, and a reset of the
+register port alone leaves it as it is. While ``TAG_ENABLE`` is 0, every
+result leaves with d2_pass 0, and with c2_pass 0 in the pileup revision.
+Every other field of the result, its latency, the counters and the stream are
+as with ``TAG_ENABLE`` at 1. A write meets the results in flight as given in
+section 10. ``ID`` is the same as in earlier releases, so software tells a
+release 1.4 part from an earlier one by reading ``CONTROL`` after a reset of
+the core, 1 against 0. A read after a reset of the register port alone is no
+such test (ECF Tagger Tile Specification, section 13.4).
 
 
 6. Register-port protocol
@@ -373,6 +391,7 @@ A reset of the core alone (``rst_n``) has the outcomes below.
 * Every core register returns to its reset value. The counters and
   ``STATUS`` read 0, and the bin edges and thresholds (and in the pileup
   revision the cut and the area table) return to their defaults.
+  ``TAG_ENABLE`` returns to 1.
 * The store and every jet in flight are discarded, and no result is given for
   them. Beats transferred before the core enters reset belong to these jets.
   After the reset the store is empty, and a constituent beat that arrives
@@ -412,7 +431,7 @@ A reset of the register side alone (``reg_rst_n``) has the outcomes below.
   If the master sends it again, it is performed again with the same value.
 * The core lowers its acknowledge level when it sees the request level low.
   The core domain is not otherwise affected, and jets and results keep
-  flowing.
+  flowing. ``CONTROL`` and every other register keep their values.
 * After the reset the port starts no request until it has seen the core's
   current state.
 * The held write flag, address and data have no reset and change only when a
@@ -518,3 +537,13 @@ below, or the statement that the order is free.
        ``result_ready`` holds results back. The rule holds because the core
        performs the write at least two ``reg_clk`` cycles before ``reg_ack``
        rises, and a jet enters the pair unit only after its header.
+   * - A ``CONTROL`` write meets results in flight (from release 1.4).
+     - A result transferred before ``reg_req`` rises carries the old
+       ``TAG_ENABLE``. Of the results transferred after ``reg_ack``, the
+       first ones can still carry the old setting, at most as many as the
+       ECF Tagger Tile Specification gives in section 13.3, and every later
+       one carries the new setting. A result transferred in between carries
+       the old or the new setting, and the order is free. A result offered
+       with ``result_valid`` high stays constant until it is transferred,
+       whatever is written meanwhile. Only d2_pass and c2_pass depend on
+       the setting.

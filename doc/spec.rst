@@ -299,6 +299,8 @@ pileup revision, while d2, c2 and every other field, register and count
 (ERROR_COUNT included) are as before. In releases 1.0 and 1.1 such a jet
 got its d2_pass like any other, and the base revision's frozen RTL keeps
 that rule; release 1.2 makes the change in metal only (eco/eco1).
+From release 1.4 both pass bits are also 0 while ``TAG_ENABLE`` is 0
+(section 13).
 
 3.6 Pileup revision
 -------------------
@@ -1228,3 +1230,148 @@ power                              no limit              sign-off               
 macro clock lead after the tree    60 +- 10 ps (6.2)     clock tree report       54.8 to 67.4 ps
 hold buffers at FF                 under 2,000           routed run              830
 =================================  ====================  ======================  ==========================
+
+
+13. Release 1.4: tag enable
+===========================
+
+13.1 Function
+-------------
+
+Release 1.4 lets the chip silence the tags of one tile, for a sector whose
+towers are noisy, while the tile keeps its stream flowing. The register
+``CONTROL`` at address 0x05 holds one bit, ``TAG_ENABLE``, in bit 0 (ECF
+Tagger Tile Interface, section 5). While ``TAG_ENABLE`` is 0, every result
+word leaves the ratio unit with d2_pass at 0, and in the pileup revision with
+c2_pass at 0 as well. The tag, d2, c2, empty and error fields, the latency and
+interval of every result, the counters and the pass-through are the same as
+with ``TAG_ENABLE`` at 1. ``ID`` keeps its value in both revisions.
+
+Each revision takes the change as a patch that is applied to the copy of its
+release 1.2 sources: ``eco/eco2/rtl.patch`` after ``eco/eco1/rtl.patch`` in
+the base revision, and ``eco/pileup/eco2_rtl.patch`` after the pileup series.
+The masks of the four layouts of release 1.3 are made, so the change goes into
+each of them in metal only (section 13.5). The new layouts are listed below,
+each with its own sign-off configuration.
+
+=============================  ==========================  ========  ========
+Layout                         Start layout                Revision  ``clk``
+=============================  ==========================  ========  ========
+``ecf_tile-eco2``              ``ecf_tile-eco1``           base      1.06 GHz
+``ecf_tile_fast-eco2``         ``ecf_tile_fast-eco1``      base      1.2 GHz
+``ecf_tile-pileup-eco2``       ``ecf_tile-pileup``         pileup    1.06 GHz
+``ecf_tile_fast-pileup-eco2``  ``ecf_tile_fast-pileup``    pileup    1.2 GHz
+=============================  ==========================  ========  ========
+
+13.2 Register and resets
+------------------------
+
+``TAG_ENABLE`` is one register in ``ecf_regs``, in the core domain beside the
+bin edges and thresholds. It is clocked by the ungated ``clk`` and takes the
+same synchronous reset ``rst`` from the core's reset synchronizer. The other
+bits of ``CONTROL`` are not stored. The value of ``TAG_ENABLE`` after each
+event is given below.
+
+==========================================  ==================================
+Event                                       ``TAG_ENABLE`` afterwards
+==========================================  ==================================
+reset of the core alone (``rst_n``)         1
+reset of the register port alone            unchanged
+(``reg_rst_n``)
+both resets                                 1
+write of ``CONTROL``                        bit 0 of the write data
+==========================================  ==================================
+
+The read multiplexer returns ``TAG_ENABLE`` in bit 0 of the read data for
+address 0x05. Like every other register, it reaches the core read-data
+register only through that register's load enable, the core's access valid,
+so the read-data register changes only in a cycle in which the core performs
+a read.
+
+13.3 Writes and results in flight
+---------------------------------
+
+The gate on the pass bits sits in the last stage of the ratio unit, after the
+error gate of release 1.2 and ahead of the result register
+``u_ratio.out_result``. The result unit ``u_result`` (three waiting entries
+and the output register ``out_data_q``) takes each word as it comes, so a
+result that waits with ``result_valid`` high stays constant until it is
+transferred, whatever is written to ``CONTROL`` meanwhile.
+
+The core performs a write in the ``clk`` cycle in which its access valid is
+high, and ``TAG_ENABLE`` takes the new value at the edge that ends that cycle,
+called the write edge here. A result whose word the ratio unit registers after
+the write edge carries the new setting. A result whose word was registered at
+the write edge or before keeps the setting it was registered with, in
+``out_result`` and in ``u_result``. A write therefore reaches every jet that
+is in the store, the pair unit, the lanes or ratio stages 1 to 4 at the write
+edge, and it takes effect whether or not the ratio unit's clock runs.
+
+The results that keep the old setting are those registered at or before the
+write edge and not yet transferred. Each of them holds one of the sequencer's
+four result credits, which a jet takes as it enters the pair unit and gives
+back in the cycle after its result is transferred. At most four such results
+exist at the write edge (at most one in ``out_result``, the others in
+``u_result``), and since results leave in order, they leave ahead of every
+result registered later. ``reg_ack`` rises at least two ``reg_clk`` cycles
+after the write edge (ECF Tagger Tile Interface, section 6). Results
+transferred in that time only lower the count, and results registered in it
+carry the new setting. This gives the bound that verification checks.
+
+* At most 4 of the results transferred after the write's ``reg_ack`` carry
+  the old setting, and they are the first results transferred after it.
+  Every later result carries the new setting.
+* The bound is reached when four results wait at the write edge and
+  ``result_ready`` stays low until after ``reg_ack``.
+* With ``result_ready`` high in every ``clk`` cycle from the rise of
+  ``reg_req`` to ``reg_ack``, every result transferred after ``reg_ack``
+  carries the new setting, because the old ones leave within four cycles of
+  the write edge.
+
+A write that is acknowledged across a core reset is undone by that reset
+(ECF Tagger Tile Interface, section 9.2), so ``TAG_ENABLE`` is then 1 and the
+jets in flight are discarded.
+
+13.4 Identification
+-------------------
+
+``ID`` reads 0xECF00001 in the base revision and 0xECF00002 in the pileup
+revision, as before. Software tells a release 1.4 part from an earlier one by
+reading ``CONTROL`` after a reset of the core. A release 1.4 part reads 1. An
+earlier part reads 0, because 0x05 is unlisted there. A read after a reset of
+the register port alone tells nothing, since that reset leaves
+``TAG_ENABLE`` as it was, and a release 1.4 part whose ``TAG_ENABLE`` was
+written 0 then reads 0 like an earlier part.
+
+13.5 Metal change
+-----------------
+
+The change takes one spare flop for ``TAG_ENABLE`` and spare gates for the
+address decode, the write and reset terms, the read-back and the gate on
+each pass bit (section 7.7). It keeps the rules below.
+
+* The flop's clock pin joins a leaf net of the ungated ``clk`` tree that
+  already clocks registers of ``u_regs``. A gated leaf (the ratio unit's,
+  the lanes' or the pair unit's) or a macro tap is never used, because a
+  gated leaf stops while the tile is idle and a write performed then would be
+  acknowledged and lost.
+* The read-back term carries the core's access valid, as the read data of
+  every other register do (section 13.2).
+* The flop is stitched into one of the shorter scan chains, so the chains
+  stay within one flop of each other.
+* Delay spares pad any new path that is short at FF.
+* Each metal-changed netlist is proved equal to its changed RTL, synthesized
+  again.
+
+Release 1.2's change deleted the wiring of each changed net and routed it
+whole on M2 to M7, which changed eight masks (M2 to M5 and V1 to V4). This
+change keeps every existing wire, routes only the new connections, on M2 to
+M4, and splices their wiring into the start layout. The step is tried first
+on release 1.2's change from its start layout, as a trial that replaces
+nothing. The aim is six masks (M2 to M4 and V1 to V3), and each new
+configuration holds M5 and above with its ``[frozen]`` layers. A connection
+that cannot be made under M5 is named with its reason, and the bound is then
+M6 and above held, never more masks than release 1.2 changed. The ECO report
+lists each taken spare with its distance to its loads, each new or cut
+connection, the slack through the new logic at SS and FF in both modes, and
+the masks changed.
