@@ -43,6 +43,7 @@ ADDRESS_STATUS       = 0x01
 ADDRESS_JET_COUNT    = 0x02
 ADDRESS_RESULT_COUNT = 0x03
 ADDRESS_ERROR_COUNT  = 0x04
+ADDRESS_CONTROL      = 0x05
 ADDRESS_BIN_EDGE0    = 0x08
 ADDRESS_D2_THR0      = 0x0C
 ADDRESS_C2_THR0      = 0x10
@@ -54,6 +55,7 @@ D2_THRESHOLDS_RESET = (16, 16, 16, 16)
 C2_THRESHOLDS_RESET = (16, 16, 16, 16)
 DR2_CUT_RESET       = 4095
 AREAS_RESET         = (0,) * AREA_ENTRIES
+TAG_ENABLE_RESET    = 1
 
 
 def to_signed(value, width):
@@ -313,9 +315,11 @@ class RegisterField(NamedTuple):
     count: int
     mask: int
     pileup_only: bool
+    control_only: bool = False
 
 
 REGISTER_FIELDS = (
+    RegisterField("tag_enable",    ADDRESS_CONTROL,   1,            0x1,    False, True),
     RegisterField("bin_edges",     ADDRESS_BIN_EDGE0, 3,            0x3FFF, False),
     RegisterField("d2_thresholds", ADDRESS_D2_THR0,   4,            0x3FF,  False),
     RegisterField("c2_thresholds", ADDRESS_C2_THR0,   4,            0x3FF,  True),
@@ -337,8 +341,16 @@ class Registers:
     # like any other jet. Release 1.2 clears both.
     pass_on_error: bool = False
 
+    # Release 1.4 adds CONTROL. Earlier releases keep 0x05 unlisted, so it
+    # reads 0 there and their tags always pass.
+    control: bool = False
+    tag_enable: int = TAG_ENABLE_RESET
+
     def pileup(self):
         return self.revision == PILEUP
+
+    def tags_enabled(self):
+        return not self.control or self.tag_enable & 1 == 1
 
     def edges(self):
         return tuple(edge & 0x3FFF for edge in self.bin_edges)
@@ -364,6 +376,8 @@ class Registers:
         for register in REGISTER_FIELDS:
             if register.first <= address < register.first + register.count:
                 if register.pileup_only and not self.pileup():
+                    return None
+                if register.control_only and not self.control:
                     return None
                 return register, address - register.first
         return None
@@ -495,6 +509,11 @@ def evaluate_jet(jet, registers=None, lanes=LANES):
         d2_pass = False
         c2_pass = False
 
+    # Release 1.4 with TAG_ENABLE at 0
+    if not registers.tags_enabled():
+        d2_pass = False
+        c2_pass = False
+
     word = result_word(jet.tag, d2, d2_pass, empty, jet.error, c2, c2_pass)
     return JetResult(jet, e2, e3, pt_total, log_value, d2, bin_index, d2_pass, empty, word,
                      constituents=constituents, c2_log_value=c2_log_value, c2=c2, c2_pass=c2_pass)
@@ -623,6 +642,10 @@ def main(arguments=None):
     parser.add_argument("--lanes", type=int, choices=LANES_RANGE, default=LANES)
     parser.add_argument("--pass-on-error", action="store_true",
                         help="let jets with error set pass, as releases 1.0 and 1.1 do")
+    parser.add_argument("--control", action="store_true",
+                        help="add CONTROL at 0x05, as release 1.4 does")
+    parser.add_argument("--tag-enable", type=int, choices=(0, 1), default=TAG_ENABLE_RESET,
+                        help="TAG_ENABLE with --control")
     commands = parser.add_subparsers(dest="command", required=True)
 
     stream_command = commands.add_parser("stream", help="run a memory file of beats")
@@ -637,7 +660,8 @@ def main(arguments=None):
     options = parser.parse_args(arguments)
     registers = Registers(tuple(options.bin_edges), tuple(options.thresholds),
                           tuple(options.c2_thresholds), options.dr2_cut, tuple(options.areas),
-                          options.revision, options.pass_on_error)
+                          options.revision, options.pass_on_error,
+                          options.control, options.tag_enable)
     if options.config:
         apply_writes(registers, read_config_file(options.config))
 

@@ -1164,5 +1164,124 @@ class C2FloatingPointCrossCheck(unittest.TestCase):
         self.assertEqual(cuts_seen, set(CUTS))
 
 
+# ----------------------------------------------------------------------------
+# Release 1.4: tag enable
+# ----------------------------------------------------------------------------
+def release_1_4(revision=model.BASE, **fields):
+    return Registers(revision=revision, control=True, **fields)
+
+
+def control_writes(value):
+    return [(model.ADDRESS_CONTROL, value)]
+
+
+def run_words(switches, path):
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        model.main([*switches, "--thresholds", "511", "511", "511", "511", "stream", path, "--words"])
+    return output.getvalue().split()
+
+
+class TagEnable(unittest.TestCase):
+
+    def reads(self, registers):
+        return {address: registers.read(address) for address in range(256) if registers.read(address)}
+
+    def test_reset_values(self):
+        self.assertEqual(self.reads(release_1_4()), {**BASE_READS, 0x05: 1})
+        self.assertEqual(self.reads(release_1_4(model.PILEUP)), {**PILEUP_READS, 0x05: 1})
+
+    def test_only_bit_0_is_stored(self):
+        for revision, masks in ((model.BASE, BASE_MASKS), (model.PILEUP, PILEUP_MASKS)):
+            registers = release_1_4(revision)
+            for address in range(256):
+                registers.write(address, 0xFFFFFFFF)
+            self.assertEqual(self.reads(registers), {**masks, 0x05: 1})
+            registers.write(model.ADDRESS_CONTROL, 0xFFFFFFFE)
+            self.assertEqual(registers.read(model.ADDRESS_CONTROL), 0)
+            self.assertFalse(registers.tags_enabled())
+            registers.write(model.ADDRESS_CONTROL + 0x100, 1)
+            self.assertEqual(registers.read(model.ADDRESS_CONTROL), 1)
+            self.assertTrue(registers.tags_enabled())
+
+    def test_released_maps_keep_0x05_unlisted(self):
+        for registers in (Registers(), pileup(), Registers(pass_on_error=True)):
+            passing = evaluate(triangle(), registers=registers)
+            self.assertEqual(registers.read(model.ADDRESS_CONTROL), 0)
+            registers.write(model.ADDRESS_CONTROL, 1)
+            self.assertEqual(registers.read(model.ADDRESS_CONTROL), 0)
+            registers.write(model.ADDRESS_CONTROL, 0)
+            self.assertTrue(registers.tags_enabled())
+            self.assertEqual(evaluate(triangle(), registers=registers).word, passing.word)
+
+        # The field alone does nothing without the release 1.4 map
+        self.assertTrue(Registers(tag_enable=0).tags_enabled())
+
+    def test_pass_bits_clear_in_every_bin(self):
+        for revision in (model.BASE, model.PILEUP):
+            reference = model.evaluate_jet(Jet(5, 0, 3, triangle()), Registers(revision=revision))
+            for bin_index in range(4):
+                fields = dict(bin_edges=edges_for_bin(reference.pt_total, bin_index),
+                              d2_thresholds=thresholds_for_bin(reference.d2, bin_index),
+                              c2_thresholds=thresholds_for_bin(reference.c2, bin_index))
+                jet = Jet(5, 0, 3, triangle())
+                enabled = model.evaluate_jet(jet, release_1_4(revision, **fields))
+                disabled = model.evaluate_jet(jet, release_1_4(revision, tag_enable=0, **fields))
+                passes = (1, 1) if revision == model.PILEUP else (1, 0)
+                self.assertEqual(unpack_fields(enabled.word, "d2_pass", "c2_pass"), passes)
+                self.assertEqual(disabled.word, enabled.word & ~PASS_FIELDS)
+                self.assertEqual((disabled.d2_pass, disabled.c2_pass), (False, False))
+                self.assertEqual((disabled.e2, disabled.e3, disabled.pt_bin, disabled.d2, disabled.c2),
+                                 (enabled.e2, enabled.e3, bin_index, enabled.d2, enabled.c2))
+
+    def test_error_and_empty_jets(self):
+        beats = closed_early(triangle()) + stream(header(2, 3), beats_of(triangle()[:2]))
+        for revision in (model.BASE, model.PILEUP):
+            fields = dict(d2_thresholds=(511,) * 4, c2_thresholds=(511,) * 4)
+            enabled = model.run_stream(beats, release_1_4(revision, **fields))
+            disabled = model.run_stream(beats, release_1_4(revision, tag_enable=0, **fields))
+            self.assertEqual([word & PASS_FIELDS for word in disabled.words()], [0, 0, 0])
+            self.assertEqual(disabled.words(), [word & ~PASS_FIELDS for word in enabled.words()])
+            self.assertNotEqual(enabled.words()[1] & PASS_FIELDS, 0)
+            self.assertEqual(disabled.counters, enabled.counters)
+
+    def test_bench_streams_change_in_pass_bits_alone(self):
+        folder = gen_cases.CASES_FOLDER
+        writes = model.read_config_file(folder / gen_cases.PILEUP_CONFIG_FILE)
+        cases = ((gen_cases.BEATS_FILE, gen_cases.ECO1_RESULTS_FILE, model.BASE, []),
+                 (gen_cases.PILEUP_BEATS_FILE, gen_cases.PILEUP_ECO1_RESULTS_FILE, model.PILEUP, writes))
+        for beats_name, results_name, revision, setup in cases:
+            beats = model.read_memory_file(folder / beats_name)
+            enabled = model.run_stream(beats, model.apply_writes(release_1_4(revision), setup))
+            disabled = model.run_stream(beats, model.apply_writes(release_1_4(revision),
+                                                                  setup + control_writes(0)))
+
+            # At reset release 1.4 gives release 1.2's results
+            self.assertEqual(enabled.words(), model.read_memory_file(folder / results_name))
+
+            self.assertEqual(disabled.counters, enabled.counters)
+            self.assertEqual(disabled.words(), [word & ~PASS_FIELDS for word in enabled.words()])
+            self.assertGreater(sum(1 for word in enabled.words() if word & PASS_FIELDS), 10, beats_name)
+
+    def test_command_line(self):
+        beats = closed_early(triangle())
+        with tempfile.TemporaryDirectory() as folder:
+            beats_path = f"{folder}/beats.hex"
+            config_path = f"{folder}/control.hex"
+            with open(beats_path, "w") as handle:
+                handle.write(model.format_memory_file("beats.hex", "closed early", beats))
+            with open(config_path, "w") as handle:
+                handle.write(model.format_config_file("control.hex", "tags off", control_writes(0xFFFFFFFE)))
+            printed = {switches: run_words(switches, beats_path)
+                       for switches in ((), ("--control",), ("--config", config_path),
+                                        ("--control", "--config", config_path),
+                                        ("--control", "--tag-enable", "0"))}
+        self.assertEqual(printed[()], ["01fb8001", "02fb8008"])
+        self.assertEqual(printed[("--control",)], printed[()])
+        self.assertEqual(printed[("--config", config_path)], printed[()])
+        self.assertEqual(printed[("--control", "--config", config_path)], ["01fb8001", "02fb8000"])
+        self.assertEqual(printed[("--control", "--tag-enable", "0")], ["01fb8001", "02fb8000"])
+
+
 if __name__ == "__main__":
     unittest.main()
