@@ -389,3 +389,111 @@ the scan swap in rows of their own. E4 and E7 are addressed by the spare
 checks of release 1.3 (run r20): the chain items count taken spare flops,
 and the floorplan check reports the free spares' reach beside that of all
 spares.
+
+
+3. The release 1.4 change
+=========================
+
+The tag enable of release 1.4 (ECF Tagger Tile Specification, section 13)
+was reviewed before the metal change was made, by a reviewer who had no part
+in it. The review read the change against the requirements, the register
+map, the register bank and port, the ratio and result units, release 1.2's
+metal change and its run records. No requirement was eased. The findings are
+listed below with the fix now in the specification and the test or run that
+covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - Six masks rest on a routing step that has failed before. Release
+       1.2's first try held the router to M2 to M4 on the routed database,
+       which routed 5,411 nets above the top layer anew and left 16,237
+       violations (run r18). The stage that shipped deletes the wiring of
+       each changed net and routes it again on M2 to M7, and it changed M5
+       and V4 for four nets. This change touches more nets (a clock leaf,
+       the reset and scan-enable nets, the address bits, the write data and
+       enable, a scan net and the pass bits), so the same stage would change
+       M5 again.
+     - high
+     - Every existing wire is held, and only the new connections are routed,
+       on M2 to M4, and spliced into the layout. The step is tried first on
+       release 1.2's change from its start layout, against that change's
+       eight masks. Six masks is the aim, with M5 and above held. A
+       connection that cannot be made under M5 is named with its reason,
+       and the bound is then release 1.2's eight masks (specification,
+       section 13.5).
+     - Addressed by the metal-change trial on release 1.2's change and the
+       per-layer XOR of each new layout (run r22), with M5 and above held by
+       the ``[frozen]`` layers of each new configuration. Planned, not yet
+       run.
+   * - T2
+     - A spare flop on a gated clock leaf loses a write. The register bank
+       sits beside the ratio unit, whose registers hang on leaves of a gated
+       clock. With the flop on such a leaf and the tile idle, the gate is
+       closed, so a write of ``CONTROL`` = 0, whose access valid lasts one
+       cycle, gets no clock edge and is still acknowledged, and the tags
+       keep passing. Scan shift opens every gate, so the shift tests do not
+       show it.
+     - high
+     - The flop's clock pin joins a leaf net of the ungated ``clk`` tree
+       that already clocks registers of ``u_regs``, never a gated leaf or a
+       macro tap (specification, section 13.5).
+     - Addressed by the testbench's idle write and read-back in the
+       ``control`` run, which sign-off's gatesim runs on each
+       metal-changed netlist, and by the clock net that the ECO report
+       names for the flop. Planned, not yet run.
+   * - T3
+     - A read-back wired to the D pin of the core read-data register
+       bypasses its load enable. After a read of ``STATUS`` with an even
+       queue count, bit 0 of that register is 0. When the next request
+       addresses 0x05, the netlist loads 1 in the cycles before the core's
+       access valid, where the RTL holds 0. Equivalence fails register by
+       register, and the crossing check sees the held request address reach
+       the register without its qualification.
+     - medium
+     - The read-back term passes under the access valid, as the read data
+       of every other register do, so the read-data register changes only
+       when the core performs a read (specification, sections 13.2 and
+       13.5).
+     - Addressed by sign-off's equiv and crossings checks on each new
+       layout, and by the testbench's read of 0x05 after a ``STATUS`` read
+       that leaves bit 0 at 0. Planned, not yet run.
+   * - T4
+     - Gating the result register changes a stalled result. A result with
+       d2_pass 1 waits with ``result_valid`` high and ``result_ready`` low.
+       A write of ``CONTROL`` = 0 is performed, and with the gate at the D
+       pin of ``u_result.out_data_q`` the next edge drops
+       ``result_data[3]`` while the result is still offered.
+     - medium
+     - The pass bits are gated where the ratio unit registers its result
+       word (``u_ratio.out_result``), after release 1.2's gate, never in
+       ``u_result.out_data_q``. The specification bounds the results
+       transferred after the write's ``reg_ack`` that keep the old setting
+       (section 13.3).
+     - Addressed by the testbench's write while a result is stalled, which
+       checks that the offered result stays constant, and by its count of
+       old-setting results after ``reg_ack``. Planned, not yet run.
+   * - T5
+     - Reading ``CONTROL`` after a register-port reset does not identify
+       the part. Software writes ``CONTROL`` = 0 and then resets the
+       register port alone, which leaves the core as it was. A probe of
+       0x05 reads 0, and the part is taken for an earlier one.
+     - low
+     - Software identifies the part by reading ``CONTROL`` after a reset of
+       the core (specification, section 13.4).
+     - Addressed by the testbench's cases of each reset alone with
+       ``CONTROL`` at 0, and by the integration notes (section 15). Planned,
+       not yet run.
+
+The RTL patches of both revisions (``eco/eco2/rtl.patch`` and
+``eco/pileup/eco2_rtl.patch``) already keep the fixes of T3 and T4 in the
+RTL: the read-back is an arm of the read multiplexer, and the gate is an
+input of the pass bits in the ratio unit's last stage. T1 and T2 rest on the
+metal change, which is not made yet, and none of the layouts is built.
