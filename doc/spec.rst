@@ -1272,15 +1272,14 @@ same synchronous reset ``rst`` from the core's reset synchronizer. The other
 bits of ``CONTROL`` are not stored. The value of ``TAG_ENABLE`` after each
 event is given below.
 
-==========================================  ==================================
-Event                                       ``TAG_ENABLE`` afterwards
-==========================================  ==================================
-reset of the core alone (``rst_n``)         1
-reset of the register port alone            unchanged
-(``reg_rst_n``)
-both resets                                 1
-write of ``CONTROL``                        bit 0 of the write data
-==========================================  ==================================
+==================================================  ==========================
+Event                                               ``TAG_ENABLE`` afterwards
+==================================================  ==========================
+reset of the core alone (``rst_n``)                 1
+reset of the register port alone (``reg_rst_n``)    unchanged
+both resets                                         1
+write of ``CONTROL``                                bit 0 of the write data
+==================================================  ==========================
 
 The read multiplexer returns ``TAG_ENABLE`` in bit 0 of the read data for
 address 0x05. Like every other register, it reaches the core read-data
