@@ -1324,8 +1324,9 @@ carry the new setting. This gives the bound that verification checks.
   ``result_ready`` stays low until after ``reg_ack``.
 * With ``result_ready`` high in every ``clk`` cycle from the rise of
   ``reg_req`` to ``reg_ack``, every result transferred after ``reg_ack``
-  carries the new setting, because the old ones leave within four cycles of
-  the write edge.
+  carries the new setting, because the old ones leave within four ``clk``
+  cycles of the write edge. This needs ``clk`` at least twice as fast as
+  ``reg_clk``, and at the rated clocks the ratio is 10.6.
 
 A write that is acknowledged across a core reset is undone by that reset
 (ECF Tagger Tile Interface, section 9.2), so ``TAG_ENABLE`` is then 1 and the
