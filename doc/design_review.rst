@@ -491,6 +491,97 @@ covers each one.
      - Addressed by the testbench's cases of each reset alone with
        ``CONTROL`` at 0, and by the integration notes (section 15). Planned,
        not yet run.
+   * - T6
+     - A second reading, independent of the change, of the specification's
+       section 13 and its sentence in 3.5, the interface's sections 4, 5,
+       9.2, 9.3 and 10, the integration notes' section 15 and both RTL
+       patches, against the requirements and the plan's section 13. The
+       address decode, the reset in each domain, the stored and read-back
+       bits, the read-back's qualification, the place of the gate, the
+       unchanged fields, timing, counters and stream, the bound after
+       ``reg_ack``, the identification rule and the released sources were
+       checked. The bound of four follows from the RTL, because every result
+       not yet transferred holds one of the four result credits, and
+       ``reg_ack`` comes at least two ``reg_clk`` cycles after the write
+       edge (a two-register synchronizer, then the ``reg_ack`` register).
+       Specification 13.3 states it once with this derivation. The RTL has
+       no fault and agrees with the requirements and the plan. The findings
+       are listed below.
+
+       a. The testbench in both changed copies is the released one, and it
+          fails on the changed RTL. Its ``regs`` test reads 00000001 at 0x05
+          where it expects 0. After its write of 0 there, later results
+          come with d2_pass 0 where the model gives 1. The base copy gives
+          36 errors and the pileup copy 21. The same test passes on both
+          released copies.
+       b. Integration notes 15.3 gives the bound of four and the rule for
+          ``result_ready`` held high a second time. Its rule lacks the
+          condition on the clocks that specification 13.3 gives.
+       c. Specification 13.2 says that the core read-data register changes
+          only in a cycle in which the core performs a read. Its load enable
+          is the access valid, which is high for a write as well. After a
+          read of ``STATUS``, a write of ``CONTROL`` loads 00000001 into
+          ``u_reg_port.read_data_q``. ``reg_rdata`` stays 0, so no port
+          shows it. T3's fix has the same words.
+       d. Specification 13.3 says that a write reaches every jet in ratio
+          stages 1 to 4 at the write edge. A jet held in stage 4 in the
+          write cycle is registered at the write edge and keeps the old
+          setting. A write of 0 in a cycle with ``stage_valid[4]`` high gave
+          result 6202c008, with d2_pass 1.
+       e. Specification 13.3 says that a write acknowledged across a core
+          reset leaves ``TAG_ENABLE`` at 1. When ``rst_n`` falls up to 5
+          ``clk`` cycles after the write's access cycle, the reset clears
+          the acknowledge level before ``reg_clk`` sees it. The write is
+          then performed again after the reset, ``reg_ack`` comes about
+          105 ns after the pin fell, and ``CONTROL`` reads 0 (the second
+          outcome of interface 9.2). With the pin falling 10 or more cycles
+          later, ``CONTROL`` reads 1.
+       f. Interface 10 says that a result transferred before ``reg_req``
+          rises carries the old setting. A write of 0 is made with four
+          passing results held, and ``result_ready`` rises after its
+          ``reg_ack``. The four results transferred before the ``reg_req``
+          of a following write of 1 carry d2_pass 1, not the 0 that this
+          write replaces. The bin-edge row has the same words.
+       g. Interface 10 gives no number for the bound and refers to
+          specification 13.3, although the interface is to be complete
+          enough to verify from.
+       h. Outside this change, specification 3.6 and interface 8 still say
+          that a pileup jet with error set gets its c2_pass like any other.
+          The RTL has cleared it since release 1.2, as specification 3.5
+          says. The results table's c2_pass row lacks "(from 1.2)".
+     - medium for a, low for b to h
+     - None of them is fixed here. For a, the new configurations' bench fails
+       until a bench patch with the tests of T2 to T5 is applied to both
+       copies. For b, the rule should stand in one place only. The clock
+       condition of 13.3 is safe but more than needed. The request takes at
+       least three ``clk`` edges from the rise of ``reg_req`` to the write
+       edge, and with ``result_ready`` high a held result leaves at each of
+       them. A run at a 6.25 ns ``clk`` (1.6 times ``reg_clk``) left no old
+       result after ``reg_ack``. For c, "a read" should read "an access". For
+       d, the sentence should name stages 1 to 3 in the write cycle. For e,
+       both outcomes of interface 9.2 should be given. For f, "a setting from
+       before the write" is exact. For g, the three rules of 13.3 belong in
+       interface 10, with the derivation left in the specification. For h,
+       both sentences apply to releases 1.0 and 1.1 only.
+     - Simulations outside the repository, not kept, of both changed copies
+       beside both released copies. One random stream with register traffic,
+       a register-port reset, a core reset and a ``result_ready`` pattern ran
+       on each. With ``CONTROL`` at 1 every beat, result, counter read and
+       the pass-through match the released copy, apart from reads of 0x05 (1
+       against 0). With ``CONTROL`` at 0 only pass bits differ, each from 1
+       to 0, in 20 base and 24 pileup results (four of them with c2_pass).
+       With four results held and ``result_ready`` low until after
+       ``reg_ack``, exactly four old results followed ``reg_ack`` and the
+       offered result stayed constant. 1,280 results under 1,600 writes at
+       random times each carried the setting held when its word was
+       registered. 0x05 read 1 after a core reset and after both resets, 0
+       after a write of 0xFFFFFFFE, 1 after 0xFFFFFFFF, and 0 after a write
+       of 0 followed by a register-port reset alone. Writes of 0 to every
+       other address left it. A write made while the ratio unit's clock gate
+       was closed took effect. No release 1.4 commit touches ``rtl/``,
+       ``tb/`` or the released patches. The released copies equal a fresh
+       application, and both patches apply without offset or fuzz. The
+       released bench's ``regs`` test ran on all four copies (finding a).
 
 The RTL patches of both revisions (``eco/eco2/rtl.patch`` and
 ``eco/pileup/eco2_rtl.patch``) already keep the fixes of T3 and T4 in the
