@@ -16,6 +16,8 @@ include tools/tools.mk
 REVISION ?= base
 PILEUP   := build/pileup
 ECO1     := build/eco1
+ECO2        := build/eco2
+PILEUP_ECO2 := build/pileup_eco2
 
 ifeq ($(REVISION),pileup)
 RTL_DIR           := $(PILEUP)/source/rtl
@@ -63,20 +65,57 @@ export ECO_KEEP_PORT_LOADS := 1
 # Routed stages are extracted as sign-off extracts them (flow/extract.tcl,
 # runs/r20_pileup_grade.rst)
 export EXTRACTOR = $(EXTRACT)
+else ifeq ($(REVISION),eco2)
+RTL_DIR           := $(ECO2)/source/rtl
+FLOW              := $(ECO2)/flow
+START_REVISION    := eco1
+PICTURE_STEM      := runs/ecf_tile_eco2
+SIGNOFF_CONFIG    := signoff/ecf_tile_eco2.toml
+CHECK_UTILIZATION := 50
+ECO_PATCH         := eco/eco2/patch.tcl
+else ifeq ($(REVISION),fast-eco2)
+RTL_DIR           := $(ECO2)/source/rtl
+FLOW              := build/fast_eco2/flow
+START_REVISION    := fast-eco1
+PICTURE_STEM      := runs/ecf_tile_fast_eco2
+SIGNOFF_CONFIG    := signoff/ecf_tile_fast_eco2.toml
+CHECK_UTILIZATION := 50
+ECO_PATCH         := eco/eco2/patch.tcl
+else ifeq ($(REVISION),pileup-eco2)
+RTL_DIR           := $(PILEUP_ECO2)/source/rtl
+FLOW              := $(PILEUP_ECO2)/flow
+START_REVISION    := pileup
+PICTURE_STEM      := runs/ecf_tile_pileup_eco2
+SIGNOFF_CONFIG    := signoff/ecf_tile_pileup_eco2.toml
+CHECK_UTILIZATION := 54
+ECO_PATCH         := eco/pileup/eco2_patch.tcl
+else ifeq ($(REVISION),fast-pileup-eco2)
+RTL_DIR           := $(PILEUP_ECO2)/source/rtl
+FLOW              := build/fast_pileup_eco2/flow
+START_REVISION    := fast-pileup
+PICTURE_STEM      := runs/ecf_tile_fast_pileup_eco2
+SIGNOFF_CONFIG    := signoff/ecf_tile_fast_pileup_eco2.toml
+CHECK_UTILIZATION := 54
+ECO_PATCH         := eco/pileup/eco2_patch.tcl
+export EXTRACTOR = $(EXTRACT)
 else
-$(error REVISION is base, pileup, fast, eco1, fast-eco1 or fast-pileup, not $(REVISION))
+$(error REVISION is base, pileup, fast, eco1, fast-eco1, fast-pileup, eco2, fast-eco2, pileup-eco2 or fast-pileup-eco2, not $(REVISION))
 endif
 
 ifeq ($(filter pileup fast-pileup,$(REVISION)),)
 unexport ECO_KEEP_PORT_LOADS
 endif
-ifneq ($(REVISION),fast-pileup)
+ifeq ($(filter fast-pileup fast-pileup-eco2,$(REVISION)),)
 unexport EXTRACTOR
 endif
 
 # The grade's settings serve its three layouts
-GRADE := $(filter fast fast-eco1 fast-pileup,$(REVISION))
+GRADE := $(filter fast fast-eco1 fast-pileup fast-eco2 fast-pileup-eco2,$(REVISION))
 METAL_ECO := $(filter eco1 fast-eco1,$(REVISION))
+
+# Release 1.4's change keeps every existing wire and routes only the new
+# branches, within M2 to M4 (flow/metal_change.sh)
+METAL_CHANGE := $(filter eco2 fast-eco2 pileup-eco2 fast-pileup-eco2,$(REVISION))
 
 # The 1.2 GHz grade of the base revision: the core period and the port
 # budgets that the constraints read (the specification's section 12). Each
@@ -99,6 +138,10 @@ ifeq ($(REVISION),fast)
 GIVEN_NETLIST ?= build/flow/1_synth.v
 else ifeq ($(REVISION),fast-pileup)
 GIVEN_NETLIST ?= $(PILEUP)/flow/1_synth.v
+else ifeq ($(REVISION),fast-eco2)
+GIVEN_NETLIST ?= $(ECO2)/flow/1_synth.v
+else ifeq ($(REVISION),fast-pileup-eco2)
+GIVEN_NETLIST ?= $(PILEUP_ECO2)/flow/1_synth.v
 else
 GIVEN_NETLIST ?= $(ECO1)/flow/1_synth.v
 endif
@@ -115,8 +158,9 @@ SHIFT_SDC := constraints/ecf_tile_shift.sdc
 FINAL_GDS := $(FLOW)/ecf_tile.gds
 HANDOFF   := $(FLOW)/handoff
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ecf_tile,.lef .v .spef .gds _slow.lib _fast.lib _func.sdc _shift.sdc \
-                   $(if $(METAL_ECO),_eco_report.txt _changed_layers.txt))
-PICTURES  := $(PICTURE_STEM)_layout.png $(if $(METAL_ECO),,$(PICTURE_STEM)_density.png $(PICTURE_STEM)_congestion.png)
+                   $(if $(METAL_ECO)$(METAL_CHANGE),_eco_report.txt _changed_layers.txt))
+PICTURES  := $(PICTURE_STEM)_layout.png $(if $(METAL_ECO)$(METAL_CHANGE),,$(PICTURE_STEM)_density.png $(PICTURE_STEM)_congestion.png) \
+             $(if $(METAL_CHANGE),$(PICTURE_STEM)_change.png)
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS      := 8
@@ -282,6 +326,16 @@ $(ECO1)/flow/1_synth.v: FORCE
 	@$(MAKE) --no-print-directory eco1-source
 	@$(MAKE) --no-print-directory REVISION=eco1 synth
 endif
+ifeq ($(REVISION)/$(GIVEN_NETLIST),fast-eco2/$(ECO2)/flow/1_synth.v)
+$(ECO2)/flow/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory eco2-source
+	@$(MAKE) --no-print-directory REVISION=eco2 synth
+endif
+ifeq ($(REVISION)/$(GIVEN_NETLIST),fast-pileup-eco2/$(PILEUP_ECO2)/flow/1_synth.v)
+$(PILEUP_ECO2)/flow/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory pileup-eco2-source
+	@$(MAKE) --no-print-directory REVISION=pileup-eco2 synth
+endif
 
 $(NETLIST): $(FLOW)/1_synth.stamp
 	cp $(GIVEN_NETLIST) $@
@@ -416,7 +470,29 @@ $(FLOW)/10_fill.odb: $(FLOW)/10_fill.stamp
 	$(call run,fill,$(LAYOUT) flow/fill.tcl)
 	@grep "^fill:" $(LOGS)/fill.log
 
-ifeq ($(METAL_ECO),)
+ifneq ($(METAL_CHANGE),)
+# Release 1.4's change starts from the final layout of a shipping layout of
+# release 1.3, which is built first, and takes the changed netlist as
+# files.synth.
+START_FLOW := $(patsubst %,build/%/flow,$(subst -,_,$(START_REVISION)))
+START_FLOW := $(if $(filter pileup,$(START_REVISION)),$(PILEUP)/flow,$(START_FLOW))
+
+$(START_FLOW)/11_eco.odb $(START_FLOW)/ecf_tile.gds: FORCE
+	@$(MAKE) --no-print-directory REVISION=$(START_REVISION) gds
+
+$(FLOW)/11_eco.stamp: $(START_FLOW)/11_eco.odb $(NETLIST) $(ECO_PATCH) flow/metal_change.sh flow/metal_change.tcl \
+                      flow/spare_patch.tcl flow/wire_pieces.tcl flow/metal_splice.py flow/metal_route.tcl \
+                      flow/metal_merge.tcl flow/metal_change_timing.tcl flow/report.tcl $(SHIFT_SDC) $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp
+	$(call run,metal_change_stage,LAYOUT="$(LAYOUT)" ECO_START=$(START_FLOW)/11_eco.odb START_DEF=$(START_FLOW)/11_eco.def \
+	  ECO_PATCH=$(ECO_PATCH) flow/metal_change.sh)
+	$(call run,metal_change_func,ECO_MODE=func ECO_SDC=$(FUNC_SDC) $(LAYOUT) flow/metal_change_timing.tcl)
+	$(call run,metal_change_shift,ECO_MODE=shift ECO_SDC=$(SHIFT_SDC) $(LAYOUT) flow/metal_change_timing.tcl)
+	@grep -h "^spare patch:\|^metal change:\|^metal route:" $(LOGS)/metal_change_stage.log
+	@grep -h "^metal change: .* WNS" $(LOGS)/metal_change_func.log $(LOGS)/metal_change_shift.log
+else ifeq ($(METAL_ECO),)
 $(FLOW)/11_eco.stamp: $(FLOW)/10_fill.odb flow/eco.tcl flow/eco_check.tcl flow/report.tcl flow/clock_leads.tcl \
                       $(SHIFT_SDC) $(FLOW_SETUP) FORCE
 	$(stamp)
@@ -453,16 +529,33 @@ $(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp
 	@grep -h "^metal eco:" $(LOGS)/metal_eco.log $(LOGS)/metal_eco_func.log $(LOGS)/metal_eco_shift.log
 endif
 
-$(FLOW)/gds.stamp: $(FLOW)/11_eco.odb flow/merge_gds.py $(if $(METAL_ECO),$(START_FLOW)/ecf_tile.gds flow/gds_layers.py) FORCE
+$(FLOW)/gds.stamp: $(FLOW)/11_eco.odb flow/merge_gds.py $(if $(METAL_ECO)$(METAL_CHANGE),$(START_FLOW)/ecf_tile.gds flow/gds_layers.py) FORCE
 	$(stamp)
 
 $(FINAL_GDS): $(FLOW)/gds.stamp
 	$(call run,gds,$(MERGE_GDS) flow/merge_gds.py $(FLOW)/11_eco.def $@)
 	@grep "^merge_gds:" $(LOGS)/gds.log
-ifneq ($(METAL_ECO),)
+ifneq ($(METAL_ECO)$(METAL_CHANGE),)
 	$(call run,gds_layers,$(MERGE_GDS) flow/gds_layers.py $(START_FLOW)/ecf_tile.gds $@ $(REPORTS)/changed_layers.txt)
 	@cat $(REPORTS)/changed_layers.txt
 endif
+
+# Release 1.2's change made again by release 1.4's stage, which keeps the
+# existing wires, from the base layout: a trial that replaces nothing, whose
+# changed layers stand beside release 1.2's eight
+TRIAL := build/metal_trial
+
+.PHONY: metal-trial
+metal-trial:
+	@$(MAKE) --no-print-directory REVISION=base gds
+	@rm -rf $(TRIAL)
+	@mkdir -p $(TRIAL)/reports $(TRIAL)/logs
+	FLOW_DIR=$(TRIAL) REPORT_DIR=$(TRIAL)/reports LAYOUT="$(LAYOUT)" ECO_START=build/flow/11_eco.odb \
+	  START_DEF=build/flow/11_eco.def ECO_PATCH=eco/eco2/trial_eco1.tcl flow/metal_change.sh
+	$(MERGE_GDS) flow/merge_gds.py $(TRIAL)/11_eco.def $(TRIAL)/ecf_tile.gds > $(TRIAL)/logs/gds.log
+	$(MERGE_GDS) flow/gds_layers.py build/flow/ecf_tile.gds $(TRIAL)/ecf_tile.gds $(TRIAL)/reports/changed_layers.txt \
+	  > $(TRIAL)/logs/gds_layers.log
+	@cat $(TRIAL)/reports/metal_change_spares.txt $(TRIAL)/reports/metal_change_branches.txt $(TRIAL)/reports/changed_layers.txt
 
 # Leakage of the final layout's cells at TT and SS, for any revision
 .PHONY: leakage
@@ -500,6 +593,15 @@ ifneq ($(METAL_ECO),)
 	  grep -h "^metal eco: [0-9]* cells" $(LOGS)/metal_eco.log; } > $(HANDOFF)/ecf_tile_eco_report.txt
 	cp $(REPORTS)/changed_layers.txt $(HANDOFF)/ecf_tile_changed_layers.txt
 endif
+ifneq ($(METAL_CHANGE),)
+	{ echo "ecf_tile metal change $(REVISION) from $(START_REVISION): spares taken, connections, slack through the spares, masks"; echo; \
+	  cat $(REPORTS)/metal_change_spares.txt; echo; \
+	  echo "Connections made (joined) and cut, by net"; cat $(REPORTS)/metal_change_nets.txt; echo; \
+	  echo "New routing, by net"; cat $(REPORTS)/metal_change_branches.txt; echo; \
+	  cat $(REPORTS)/metal_change_func_slack.txt; tail -n +2 $(REPORTS)/metal_change_shift_slack.txt; echo; \
+	  cat $(REPORTS)/changed_layers.txt; } > $(HANDOFF)/ecf_tile_eco_report.txt
+	cp $(REPORTS)/changed_layers.txt $(HANDOFF)/ecf_tile_changed_layers.txt
+endif
 	@touch $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS)
 	python3 flow/manifest.py $(HANDOFF) --out $(HANDOFF_MANIFEST) --revision $(REVISION) \
 	  --layout $(FLOW)/11_eco.def --run "make $(strip $(MAKEOVERRIDES) $(MAKECMDGOALS))"
@@ -513,11 +615,13 @@ PILEUP_LEF := $(PILEUP)/flow/handoff/ecf_tile.lef
 FAST_LEF   := build/fast/flow/handoff/ecf_tile.lef
 ECO1_LEFS  := $(ECO1)/flow/handoff/ecf_tile.lef build/fast_eco1/flow/handoff/ecf_tile.lef
 FAST_PILEUP_LEF := build/fast_pileup/flow/handoff/ecf_tile.lef
+ECO2_LEFS  := $(ECO2)/flow/handoff/ecf_tile.lef build/fast_eco2/flow/handoff/ecf_tile.lef \
+              $(PILEUP_ECO2)/flow/handoff/ecf_tile.lef build/fast_pileup_eco2/flow/handoff/ecf_tile.lef
 
 .PHONY: handoff-check handoff-check-fault
 handoff-check:
 	@status=0; \
-	for lef in $(PILEUP_LEF) $(FAST_LEF) $(ECO1_LEFS) $(FAST_PILEUP_LEF); do \
+	for lef in $(PILEUP_LEF) $(FAST_LEF) $(ECO1_LEFS) $(FAST_PILEUP_LEF) $(ECO2_LEFS); do \
 	  echo "handoff-check: $$lef against $(BASE_LEF)"; \
 	  python3 checks/handoff_pins.py $(BASE_LEF) $$lef || status=1; \
 	done; \
@@ -580,20 +684,24 @@ correlation:
 # legal placement and the congestion map the global route.
 # A metal change keeps its start's placement and global routes, so it has
 # the layout picture alone.
-ifeq ($(METAL_ECO),)
+ifeq ($(METAL_ECO)$(METAL_CHANGE),)
 $(FLOW)/pictures.stamp: $(FLOW)/6_detail.odb $(FLOW)/8_grt.odb $(FLOW)/11_eco.odb flow/picture.tcl FORCE
 	$(stamp)
 else
-$(FLOW)/pictures.stamp: $(FLOW)/11_eco.odb flow/picture.tcl FORCE
+$(FLOW)/pictures.stamp: $(FLOW)/11_eco.odb flow/picture.tcl $(if $(METAL_CHANGE),flow/change_picture.tcl) FORCE
 	$(stamp)
 
 $(PICTURES) &: $(FLOW)/pictures.stamp
 	@mkdir -p runs
 	$(call run,picture_layout,PICTURE_DEF=$(FLOW)/11_eco.def \
 	  PICTURE_LAYOUT=$(PICTURE_STEM)_layout.png $(PICTURE) flow/picture.tcl)
+ifneq ($(METAL_CHANGE),)
+	$(call run,picture_change,PICTURE_DEF=$(FLOW)/11_eco.def \
+	  PICTURE_CHANGE=$(PICTURE_STEM)_change.png $(PICTURE) flow/change_picture.tcl)
+endif
 endif
 
-ifeq ($(METAL_ECO),)
+ifeq ($(METAL_ECO)$(METAL_CHANGE),)
 $(PICTURES) &: $(FLOW)/pictures.stamp
 	@mkdir -p runs
 	$(call run,picture_layout,PICTURE_DEF=$(FLOW)/11_eco.def \
@@ -610,6 +718,13 @@ spare-picture: $(FLOW)/11_eco.odb
 	$(call run,picture_spares,PICTURE_DEF=$(FLOW)/11_eco.def \
 	  PICTURE_SPARES=$(PICTURE_STEM)_spares.png $(PICTURE) flow/spare_picture.tcl)
 	@grep "^spare_picture:" $(LOGS)/picture_spares.log
+
+# A metal change's layout with its taken spares and changed nets marked
+.PHONY: change-picture
+change-picture: $(FLOW)/11_eco.odb
+	$(call run,picture_change,PICTURE_DEF=$(FLOW)/11_eco.def \
+	  PICTURE_CHANGE=$(PICTURE_STEM)_change.png $(PICTURE) flow/change_picture.tcl)
+	@grep "^change_picture:" $(LOGS)/picture_change.log
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -643,18 +758,20 @@ signoff-revision: gds handoff $(VIEWS)
 	$(MAKE) --no-print-directory signoff-checks FINAL_STAGE=11_eco || status=1; \
 	exit $$status
 
-# Every layout of release 1.3: the base revision and the 1.2 GHz grade with
-# their spares, the metal change of each (eco1, fast-eco1), the pileup
-# revision and its 1.2 GHz grade (fast-pileup). The base is built first,
-# because every other layout is held to its pins and outline and the grade
-# lays out its netlist, and the changed netlist and the pileup netlist next,
-# since the metal changes and the pileup grade take them. The pileup
-# revision and its grade, the base's metal change, and the grade and its
-# metal change are then built side by side. The pictures are drawn in the
-# background while the sign-off runs go two at a time: the base and the
-# grade, the two metal changes, then the pileup revision and its grade.
+# Every layout of release 1.4: the base revision and the 1.2 GHz grade with
+# their spares, release 1.2's metal change of each (eco1, fast-eco1), the
+# pileup revision and its 1.2 GHz grade (fast-pileup), and release 1.4's
+# metal change of the four that ship (eco2, fast-eco2, pileup-eco2,
+# fast-pileup-eco2). The base is built first, because every other layout is
+# held to its pins and outline and the grade lays out its netlist, and the
+# changed netlists and the pileup netlist next, since the metal changes and
+# the pileup grade take them. Three chains then build side by side, each
+# layout after the one it starts from: the pileup revision, its grade and
+# their tag enables; the base's two metal changes; the grade and its two
+# metal changes. The pictures are drawn in the background while the
+# sign-off runs go two at a time.
 REVISION_JOBS ?= 7
-LAYOUTS       := base fast eco1 fast-eco1 pileup fast-pileup
+LAYOUTS       := base fast eco1 fast-eco1 pileup fast-pileup eco2 fast-eco2 pileup-eco2 fast-pileup-eco2
 
 # $(call build_layouts,LOG,REVISIONS) builds each in turn into one log
 build_layouts = { for revision in $(2); do \
@@ -673,12 +790,14 @@ signoff: $(VIEWS)
 	@status=0; \
 	mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory REVISION=base gds handoff || status=1; \
-	$(MAKE) --no-print-directory pileup-source eco1-source || status=1; \
+	$(MAKE) --no-print-directory pileup-source eco1-source eco2-source pileup-eco2-source || status=1; \
 	$(MAKE) --no-print-directory REVISION=eco1 synth || status=1; \
 	$(MAKE) --no-print-directory REVISION=pileup synth || status=1; \
-	$(call build_layouts,pileup,pileup fast-pileup) & pileup=$$!; \
-	$(call build_layouts,eco1,eco1) & eco1=$$!; \
-	$(call build_layouts,fast,fast fast-eco1) & fast=$$!; \
+	$(MAKE) --no-print-directory REVISION=eco2 synth || status=1; \
+	$(MAKE) --no-print-directory REVISION=pileup-eco2 synth || status=1; \
+	$(call build_layouts,pileup,pileup fast-pileup pileup-eco2 fast-pileup-eco2) & pileup=$$!; \
+	$(call build_layouts,eco1,eco1 eco2) & eco1=$$!; \
+	$(call build_layouts,fast,fast fast-eco1 fast-eco2) & fast=$$!; \
 	wait $$pileup || { tail -30 build/signoff/pileup_build.log; status=1; }; \
 	wait $$eco1 || { tail -30 build/signoff/eco1_build.log; status=1; }; \
 	wait $$fast || { tail -30 build/signoff/fast_build.log; status=1; }; \
@@ -689,6 +808,8 @@ signoff: $(VIEWS)
 	$(call signoff_pair,base,fast); \
 	$(call signoff_pair,eco1,fast-eco1); \
 	$(call signoff_pair,pileup,fast-pileup); \
+	$(call signoff_pair,eco2,fast-eco2); \
+	$(call signoff_pair,pileup-eco2,fast-pileup-eco2); \
 	wait $$pictures || { tail -30 build/signoff/pictures.log; echo "pictures failed"; status=1; }; \
 	for revision in $(LAYOUTS); do \
 	  echo "$$revision:"; \
