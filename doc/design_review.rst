@@ -459,9 +459,9 @@ covers each one.
        the register without its qualification.
      - medium
      - The read-back term passes under the access valid, as the read data
-       of every other register do, so the read-data register changes only
-       when the core performs a read (specification, sections 13.2 and
-       13.5).
+       of every other register do, so the read-data register loads only
+       when the core performs an access, and ``reg_rdata`` changes only at
+       a read's acknowledge (specification, sections 13.2 and 13.5).
      - Addressed by sign-off's equiv and crossings checks on each new
        layout, and by the testbench's read of 0x05 after a ``STATUS`` read
        that leaves bit 0 at 0. Planned, not yet run.

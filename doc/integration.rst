@@ -986,32 +986,22 @@ times the slot at 0.833 ns with the grade's budgets. What else differs:
 
 Release 1.4 lets the chip silence the tags of one tile, for a sector whose
 towers are noisy, while the tile's stream keeps flowing. Both revisions gain
-the register below (ECF Tagger Tile Interface, section 5).
-
-=======  ===========  ======  ==============  ======  =========================
-Address  Register     Bits    Field           Access  Reset
-=======  ===========  ======  ==============  ======  =========================
-0x05     ``CONTROL``  [0]     ``TAG_ENABLE``  RW      1, by a reset of the core
-0x05     ``CONTROL``  [31:1]  none            RO      0, writes ignored
-=======  ===========  ======  ==============  ======  =========================
+the register ``CONTROL`` at address 0x05, whose bit 0 is ``TAG_ENABLE``. Its
+reset value and access are given in the ECF Tagger Tile Interface, section 5,
+and its value after a reset of either domain in sections 9.2 to 9.4.
 
 While ``TAG_ENABLE`` is 0, every result leaves with ``d2_pass`` 0, and with
 ``c2_pass`` 0 in the pileup revision. The tag, d2, c2, ``empty`` and
 ``error``, the result's timing, the counters, the stream and the
 pass-through bus are the same as with ``TAG_ENABLE`` at 1, so the decision
-block sees only that no tag passes. A reset of the core sets ``TAG_ENABLE``
-to 1, and a reset of the register port alone leaves it as it was.
+block sees only that no tag passes.
 
 15.2 Identification
 -------------------
 
-``ID`` keeps its values (0xECF00001 in the base revision, 0xECF00002 in the
-pileup revision). Software tells a release 1.4 part from an earlier one by
-reading ``CONTROL`` after a reset of the core. A release 1.4 part reads 1,
-and an earlier part reads 0, because 0x05 is unlisted there. A reset of the
-register port alone is no test, because it leaves ``CONTROL`` as it was, and
-a release 1.4 part whose ``TAG_ENABLE`` was written 0 then reads 0 like an
-earlier part.
+``ID`` keeps its values in both revisions. Software tells a release 1.4 part
+from an earlier one by the read of ``CONTROL`` that the ECF Tagger Tile
+Interface gives in section 5.
 
 15.3 Results in flight
 ----------------------
@@ -1019,12 +1009,7 @@ earlier part.
 A write takes effect for every result whose word the ratio unit registers
 after the core performs the write. Results already registered, in the ratio
 unit's output register or waiting in the result queue, keep the setting they
-were registered with, and the result credits hold them to four. Of the
-results transferred after the write's ``reg_ack``, at most the first four
-can therefore carry the old setting, and every later one carries the new
-setting (ECF Tagger Tile Specification, section 13.3). Four can be reached
-only when the decision block holds ``result_ready`` low across the access.
-With ``result_ready`` high from the rise of ``reg_req`` to ``reg_ack``, every
-result transferred after ``reg_ack`` carries the new setting. A result that
-is already offered stays constant until it is transferred, whatever is
-written meanwhile.
+were registered with, so the first results transferred after the write's
+``reg_ack`` can still carry a setting from before it. How many can, and the
+conditions on ``result_ready`` and the clocks under which none does, are
+given in the ECF Tagger Tile Interface, section 10.

@@ -134,10 +134,10 @@ Bits     Field       Base revision                   Pileup revision
                      1.4) and d2 is below the D2
                      threshold of its pT bin
 2        c2_pass     reserved, 0                     1 when the jet is not empty,
-                                                     has no error, ``TAG_ENABLE``
-                                                     is 1 (from 1.4) and c2 is
-                                                     below the C2 threshold of
-                                                     its pT bin
+                                                     has no error (from 1.2),
+                                                     ``TAG_ENABLE`` is 1 (from
+                                                     1.4) and c2 is below the C2
+                                                     threshold of its pT bin
 1        empty       1 when E2 or E3 is 0            as base
 0        error       1 when the count was above 16   as base
                      or the jet was closed early by
@@ -222,15 +222,18 @@ at 2^32. Each half of ``ERROR_COUNT`` stops at 65,535. Reads have no side
 effects.
 
 ``CONTROL`` stores only bit 0. Its other bits read 0, and writes to them are
-ignored. A reset of the core sets ``TAG_ENABLE`` to 1, and a reset of the
-register port alone leaves it as it is. While ``TAG_ENABLE`` is 0, every
-result leaves with d2_pass 0, and with c2_pass 0 in the pileup revision.
-Every other field of the result, its latency, the counters and the stream are
-as with ``TAG_ENABLE`` at 1. A write meets the results in flight as given in
-section 10. ``ID`` is the same as in earlier releases, so software tells a
-release 1.4 part from an earlier one by reading ``CONTROL`` after a reset of
-the core, 1 against 0. A read after a reset of the register port alone is no
-such test (ECF Tagger Tile Specification, section 13.4).
+ignored. While ``TAG_ENABLE`` is 0, every result leaves with d2_pass 0, and
+with c2_pass 0 in the pileup revision. Every other field of the result, its
+latency, the counters and the stream are as with ``TAG_ENABLE`` at 1. A write
+meets the results in flight as given in section 10, and the value of
+``TAG_ENABLE`` after each reset is given in section 9.
+
+``ID`` is the same as in earlier releases. Software tells a release 1.4 part
+from an earlier one by reading ``CONTROL`` after a reset of the core. A
+release 1.4 part reads 1, and an earlier part reads 0, because 0x05 is
+unlisted there. A read after a reset of the register port alone is no such
+test, because that reset leaves ``TAG_ENABLE`` as it was (section 9.3), and a
+release 1.4 part on which it was written 0 then reads 0 like an earlier part.
 
 
 6. Register-port protocol
@@ -346,14 +349,14 @@ A malformed jet is counted once, in ``ERROR_COUNT[15:0]``, even when its count
 was above 16 and it was also closed early. A jet closed early with fewer than
 three constituents has both error and empty set. From release 1.2 a jet with
 error set has d2_pass = 0, and c2_pass = 0 in the pileup revision, and keeps
-its d2 and c2 (ECF Tagger Tile Specification, section 3.5). Stray beats are counted in
-``ERROR_COUNT[31:16]`` and are not jets, so ``JET_COUNT`` does not change.
+its d2 and c2 (ECF Tagger Tile Specification, section 3.5). Stray beats are
+counted in ``ERROR_COUNT[31:16]`` and are not jets, so ``JET_COUNT`` does not
+change.
 
-In the pileup revision an empty jet also has c2 = 0 and c2_pass = 0, and a jet
-with error set gets its c2 and c2_pass like any other. Each constituent is
-corrected with the rho of the jet in which it is counted. A jet is also empty
-when the area correction leaves fewer than three constituents with a pT above
-0, or when the dR^2 cut leaves its E2 or E3 at 0.
+In the pileup revision an empty jet also has c2 = 0 and c2_pass = 0. Each
+constituent is corrected with the rho of the jet in which it is counted. A jet
+is also empty when the area correction leaves fewer than three constituents
+with a pT above 0, or when the dR^2 cut leaves its E2 or E3 at 0.
 
 
 9. Resets
@@ -413,8 +416,13 @@ A reset of the core alone (``rst_n``) has the outcomes below.
   the reset, is acknowledged normally, with the data read before the reset. A
   read is never acknowledged with data cleared by the reset.
 * A write that is acknowledged normally in this way is undone by the reset,
-  and the register holds its reset value afterwards. A write that is
-  performed again after the reset is in force when its ``reg_ack`` comes.
+  and the register holds its reset value afterwards. A write that the core
+  performed but whose acknowledge the reset cleared before the register side
+  saw it is performed again after the reset, and it is in force when its
+  ``reg_ack`` comes. The first outcome occurs when a ``reg_clk`` edge comes
+  after the ``clk`` edge that ends the cycle in which the core performs the
+  write and before the ``clk`` edge at which the core enters reset (section
+  9.1), and the second otherwise.
 * The register side is not reset, and the pass-through keeps flowing.
 
 9.3 Register-port reset alone
@@ -483,7 +491,11 @@ The bounds of section 9.1 apply to each of these.
 =======================
 
 Where two requests can meet on one address or resource, the outcome is given
-below, or the statement that the order is free.
+below, or the statement that the order is free. For a register write, a value
+from before the write, or an old value, is one that the register held before
+the core performed the write. It need not be the value that the write
+replaces, since a jet or result still in flight can carry a value from before
+an earlier write. The new value is the one written, or that of a later write.
 
 .. list-table::
    :header-rows: 1
@@ -497,13 +509,13 @@ below, or the statement that the order is free.
    * - A bin-edge or threshold write meets a jet that uses these values.
      - A jet whose last beat is transferred after ``reg_ack`` uses the new
        value. A jet whose result is transferred before ``reg_req`` rises uses
-       the old one. A jet whose result is transferred more than 16 ``clk``
-       cycles after ``reg_ack``, with ``result_ready`` high in every one of
-       those cycles, uses the new value. Every other jet uses the old or the
-       new value, and the order is free. A jet reads all three bin edges and
-       all four thresholds in one cycle.
+       a value from before the write. A jet whose result is transferred more
+       than 16 ``clk`` cycles after ``reg_ack``, with ``result_ready`` high
+       in every one of those cycles, uses the new value. Every other jet
+       uses an old or the new value, and the order is free. A jet reads all
+       three bin edges and all four thresholds in one cycle.
    * - A register access meets a core reset.
-     - The access waits and is performed once after the reset (section 9.2).
+     - Section 9.2.
    * - ``result_ready`` stays low with the result queue full.
      - Back-pressure reaches ``jet_in_ready`` through the store (section 4). No
        jet is dropped, and results keep their order.
@@ -538,12 +550,18 @@ below, or the statement that the order is free.
        performs the write at least two ``reg_clk`` cycles before ``reg_ack``
        rises, and a jet enters the pair unit only after its header.
    * - A ``CONTROL`` write meets results in flight (from release 1.4).
-     - A result transferred before ``reg_req`` rises carries the old
-       ``TAG_ENABLE``. Of the results transferred after ``reg_ack``, the
-       first ones can still carry the old setting, at most as many as the
-       ECF Tagger Tile Specification gives in section 13.3, and every later
-       one carries the new setting. A result transferred in between carries
-       the old or the new setting, and the order is free. A result offered
-       with ``result_valid`` high stays constant until it is transferred,
-       whatever is written meanwhile. Only d2_pass and c2_pass depend on
-       the setting.
+     - A result transferred before ``reg_req`` rises carries a setting from
+       before the write. At most the first 4 results transferred after
+       ``reg_ack`` carry a setting from before the write, and every later
+       one carries the new setting. The 4 is reached when four results wait
+       in the result queue as ``reg_req`` rises and ``result_ready`` stays
+       low until after ``reg_ack``. When ``result_ready`` is high in every
+       ``clk`` cycle from the rise of ``reg_req`` to ``reg_ack`` and the
+       ``clk`` period is no longer than the ``reg_clk`` period, every result
+       transferred after ``reg_ack`` carries the new setting. A result
+       transferred from the rise of ``reg_req`` to ``reg_ack`` carries a
+       setting from before the write or the new one, and the order is free.
+       A result offered with ``result_valid`` high stays constant until it
+       is transferred, whatever is written meanwhile. Only d2_pass and
+       c2_pass depend on the setting. The ECF Tagger Tile Specification
+       derives these rules in section 13.3.

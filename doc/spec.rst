@@ -363,10 +363,11 @@ Lc is signed and fits 16 bits, as it lies between -15,358 and 23,038. The
 result field is c2 = clamp(Lc >>> 3, -512, 511), an arithmetic shift that
 rounds toward minus infinity, giving a 10-bit signed value in units of 1/32 of
 log2. An EMPTY jet has c2 = 0 and c2_pass = 0. Otherwise the jet passes
-(c2_pass = 1) when c2 is below C2_THR[bin] in a signed compare. The ratio unit
+(c2_pass = 1) when c2 is below C2_THR[bin] in a signed compare, unless the
+rules of section 3.5 on ERROR and ``TAG_ENABLE`` clear it. The ratio unit
 reads the three bin edges, the four D2 thresholds and the four C2 thresholds in
-one and the same cycle for a jet. A jet with ERROR set gets its c2 and c2_pass
-like any other.
+one and the same cycle for a jet. A jet with ERROR set gets its c2 like any
+other.
 
 Unlike D2, C2 keeps the unit of one distance (counts squared). Realistic jets
 spread over more than one count, so their c2 is mostly positive, and the C2
@@ -1245,7 +1246,7 @@ Tagger Tile Interface, section 5). While ``TAG_ENABLE`` is 0, every result
 word leaves the ratio unit with d2_pass at 0, and in the pileup revision with
 c2_pass at 0 as well. The tag, d2, c2, empty and error fields, the latency and
 interval of every result, the counters and the pass-through are the same as
-with ``TAG_ENABLE`` at 1. ``ID`` keeps its value in both revisions.
+with ``TAG_ENABLE`` at 1.
 
 Each revision takes the change as a patch that is applied to the copy of its
 release 1.2 sources: ``eco/eco2/rtl.patch`` after ``eco/eco1/rtl.patch`` in
@@ -1268,24 +1269,20 @@ Layout                         Start layout                Revision  ``clk``
 
 ``TAG_ENABLE`` is one register in ``ecf_regs``, in the core domain beside the
 bin edges and thresholds. It is clocked by the ungated ``clk`` and takes the
-same synchronous reset ``rst`` from the core's reset synchronizer. The other
-bits of ``CONTROL`` are not stored. The value of ``TAG_ENABLE`` after each
-event is given below.
-
-==================================================  ==========================
-Event                                               ``TAG_ENABLE`` afterwards
-==================================================  ==========================
-reset of the core alone (``rst_n``)                 1
-reset of the register port alone (``reg_rst_n``)    unchanged
-both resets                                         1
-write of ``CONTROL``                                bit 0 of the write data
-==================================================  ==========================
+same synchronous reset ``rst`` from the core's reset synchronizer. A write of
+``CONTROL`` loads it with bit 0 of the write data, and the other bits of
+``CONTROL`` are not stored. Its value after a reset of either domain is given
+in the ECF Tagger Tile Interface, sections 9.2 to 9.4.
 
 The read multiplexer returns ``TAG_ENABLE`` in bit 0 of the read data for
 address 0x05. Like every other register, it reaches the core read-data
-register only through that register's load enable, the core's access valid,
-so the read-data register changes only in a cycle in which the core performs
-a read.
+register only through that register's load enable, the core's access valid.
+That register therefore loads only in a cycle in which the core performs an
+access. The access valid is high for a write as well, so a write also loads
+the read data of its address (00000001 for a write of ``CONTROL`` with
+``TAG_ENABLE`` at 1), but ``reg_rdata`` takes the register's value only at a
+read's ``reg_ack`` (ECF Tagger Tile Interface, section 6), so no port shows
+the load.
 
 13.3 Writes and results in flight
 ---------------------------------
@@ -1303,45 +1300,50 @@ called the write edge here. A result whose word the ratio unit registers after
 the write edge carries the new setting. A result whose word was registered at
 the write edge or before keeps the setting it was registered with, in
 ``out_result`` and in ``u_result``. A write therefore reaches every jet that
-is in the store, the pair unit, the lanes or ratio stages 1 to 4 at the write
-edge, and it takes effect whether or not the ratio unit's clock runs.
+is in the store, the pair unit, the lanes or ratio stages 1 to 3 in the write
+cycle. A jet in stage 4 in that cycle is registered at the write edge and
+keeps the setting from before the write. The write takes effect whether or
+not the ratio unit's clock runs.
 
-The results that keep the old setting are those registered at or before the
-write edge and not yet transferred. Each of them holds one of the sequencer's
-four result credits, which a jet takes as it enters the pair unit and gives
-back in the cycle after its result is transferred. At most four such results
-exist at the write edge (at most one in ``out_result``, the others in
-``u_result``), and since results leave in order, they leave ahead of every
-result registered later. ``reg_ack`` rises at least two ``reg_clk`` cycles
-after the write edge (ECF Tagger Tile Interface, section 6). Results
-transferred in that time only lower the count, and results registered in it
-carry the new setting. This gives the bound that verification checks.
+The results that keep a setting from before the write are those registered
+at or before the write edge and not yet transferred. Each of them holds one
+of the sequencer's four result credits, which a jet takes as it enters the
+pair unit and gives back in the cycle after its result is transferred, so at
+most four exist at the write edge (at most one in ``out_result``, the others
+in ``u_result``). Results leave in order, so these leave ahead of every
+result registered later. ``reg_ack`` rises more than two ``reg_clk`` periods
+after the write edge, because the acknowledge level passes a two-register
+synchronizer and then the ``reg_ack`` register. Results transferred in that
+time only lower the count, and results registered in it carry the new
+setting.
 
-* At most 4 of the results transferred after the write's ``reg_ack`` carry
-  the old setting, and they are the first results transferred after it.
-  Every later result carries the new setting.
-* The bound is reached when four results wait at the write edge and
-  ``result_ready`` stays low until after ``reg_ack``.
-* With ``result_ready`` high in every ``clk`` cycle from the rise of
-  ``reg_req`` to ``reg_ack``, every result transferred after ``reg_ack``
-  carries the new setting, because the old ones leave within four ``clk``
-  cycles of the write edge. This needs ``clk`` at least twice as fast as
-  ``reg_clk``, and at the rated clocks the ratio is 10.6.
+With ``result_ready`` high, a result that the ratio unit registers at an edge
+is transferred two ``clk`` edges later at the earliest, and the results ahead
+of it leave one at each edge. The request passes the two registers of its
+synchronizer before the core performs it, so at least three ``clk`` edges,
+the write edge included, follow the rise of ``reg_req``. When
+``result_ready`` is high in every ``clk`` cycle from the rise of ``reg_req``,
+four results that wait then have left by the first edge after the write
+edge, and a result registered at the write edge leaves at the second, so
+every result from before the write has left by the second edge. That edge
+comes before ``reg_ack`` whenever the ``clk`` period is no longer than the
+``reg_clk`` period. With a longer ``clk`` period and a ``reg_clk`` edge just
+after the write edge, the result registered at the write edge can be
+transferred after ``reg_ack``. At the rated clocks ``clk`` is 10.6 times as
+fast as ``reg_clk``. These steps give the rules that the ECF Tagger Tile
+Interface states in section 10.
 
-A write that is acknowledged across a core reset is undone by that reset
-(ECF Tagger Tile Interface, section 9.2), so ``TAG_ENABLE`` is then 1 and the
-jets in flight are discarded.
+A core reset that meets a write of ``CONTROL`` has the outcomes that the ECF
+Tagger Tile Interface gives in section 9.2 for every register, which leave
+``TAG_ENABLE`` at 1 or at the written value, and the jets in flight are
+discarded.
 
 13.4 Identification
 -------------------
 
-``ID`` reads 0xECF00001 in the base revision and 0xECF00002 in the pileup
-revision, as before. Software tells a release 1.4 part from an earlier one by
-reading ``CONTROL`` after a reset of the core. A release 1.4 part reads 1. An
-earlier part reads 0, because 0x05 is unlisted there. A read after a reset of
-the register port alone tells nothing, since that reset leaves
-``TAG_ENABLE`` as it was, and a release 1.4 part whose ``TAG_ENABLE`` was
-written 0 then reads 0 like an earlier part.
+``ID`` keeps its values in both revisions, so software tells a release 1.4
+part from an earlier one by the read of ``CONTROL`` that the ECF Tagger Tile
+Interface gives in section 5.
 
 13.5 Metal change
 -----------------
