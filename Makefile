@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/messages.mk
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -482,7 +483,8 @@ $(START_FLOW)/11_eco.odb $(START_FLOW)/ecf_tile.gds: FORCE
 
 $(FLOW)/11_eco.stamp: $(START_FLOW)/11_eco.odb $(NETLIST) $(ECO_PATCH) flow/metal_change.sh flow/metal_change.tcl \
                       flow/spare_patch.tcl flow/wire_pieces.tcl flow/metal_splice.py flow/metal_route.tcl \
-                      flow/metal_merge.tcl flow/metal_change_timing.tcl flow/report.tcl $(SHIFT_SDC) $(FLOW_SETUP) FORCE
+                      flow/metal_merge.tcl flow/metal_change_timing.tcl flow/report.tcl tools/messages.mk \
+                      $(SHIFT_SDC) $(FLOW_SETUP) FORCE
 	$(stamp)
 
 $(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp

@@ -6,6 +6,9 @@
 prune  PATCH_DEF CHANGES OUT_DEF REPORT
     Drop the route pieces that the change file lists for each net that lost
     pins, counted in the order of the net's routing.
+next-try DRC_REPORT SPARES_REPORT ANCHORS SKIP_FILE
+    After a try whose spliced layout kept markers, add to the skip file the
+    branch join or the spare that the next try passes over.
 splice PRUNED_DEF ROUTED_DEF CHANGES OUT_DEF REPORT
     Append the pieces of each routed net from the scratch layout, where its
     existing pieces were held apart, less those that match a piece it has.
@@ -119,6 +122,41 @@ def prune(patch_def, changes_file, out_def, report_file):
     print(f"metal_splice: {len(report)} route pieces cut from {len(cuts)} nets")
 
 
+def via_layers(via):
+    """The two metal layers of a via named VIAnm or VIAnm_..."""
+    match = re.match(r"(?i)via(\d)(\d)", via)
+    return {f"M{match.group(1)}", f"M{match.group(2)}"} if match else set()
+
+
+def split_at_joins(name, piece, branch):
+    """The piece a branch joins, cut where the branch meets it.
+
+    The extractor joins two paths of a net only at a shared point, so the
+    straight piece is cut in two at every branch end or via that lies on it.
+    The drawn shape stays the same.
+    """
+    layer, ends, via = element_points(piece)
+    if via or len(ends) != 2 or "RECT" in piece:
+        raise SystemExit(f"metal_splice: {name} joins at {piece}, not a straight piece")
+    (x1, y1), (x2, y2) = ends
+    joins = set()
+    for element in branch:
+        other, points, other_via = element_points(element)
+        if other_via and layer not in via_layers(other_via) and other != layer:
+            continue
+        if not other_via and other != layer:
+            continue
+        for x, y in points:
+            if min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2):
+                joins.add((x, y))
+    if not joins:
+        raise SystemExit(f"metal_splice: no branch of {name} ends on {piece}")
+    cuts = sorted(joins - {(x1, y1), (x2, y2)}, key=lambda point: abs(point[0] - x1) + abs(point[1] - y1))
+    points = [(x1, y1)] + cuts + [(x2, y2)]
+    prefix = piece[:piece.index("(")]
+    return [f"{prefix}( {a[0]} {a[1]} ) ( {b[0]} {b[1]} )" for a, b in zip(points, points[1:])]
+
+
 def splice(pruned_def, routed_def, changes_file, out_def, report_file):
     changes = json.loads(read(changes_file))["nets"]
     routed = {plain(name) for name, change in changes.items() if change["added"]}
@@ -140,9 +178,11 @@ def splice(pruned_def, routed_def, changes_file, out_def, report_file):
         header, elements = route_parts(entry[1])
         old = set(elements)
         branch = [element for element in scratch[name] if element not in old]
-        entry[1] = route_lines(header, elements + branch) if elements + branch else entry[1]
         if name in anchors:
-            report.append(f"{name}: joined at its piece {elements[min(anchors[name])]}")
+            index = min(anchors[name])
+            report.append(f"{name}: joined at its piece {elements[index]}")
+            elements[index:index + 1] = split_at_joins(name, elements[index], branch)
+        entry[1] = route_lines(header, elements + branch) if elements + branch else entry[1]
         layers = sorted({element_points(element)[0] for element in branch
                          if len(element_points(element)[1]) > 1})
         vias = sorted({element_points(element)[2] for element in branch} - {None})
@@ -155,11 +195,55 @@ def splice(pruned_def, routed_def, changes_file, out_def, report_file):
     print(f"metal_splice: new branches of {len(report)} nets spliced")
 
 
+def next_try(drc_report, spares_report, anchors_file, skip_file):
+    """Choose what the next try passes over, from the first marker left."""
+    markers = re.findall(r"violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)",
+                         read(drc_report))
+    markers = [(kind, [net[4:] for net in sources.split()], float(x), float(y))
+               for kind, sources, x, y in markers if not (kind == "Overlap" and len(sources.split()) == 1)]
+    if not markers:
+        raise SystemExit("metal_splice: no marker to act on")
+    kind, nets, x, y = markers[0]
+    skipped = read(skip_file).split("\n")
+    anchors = {}
+    for line in read(anchors_file).splitlines():
+        name, _, place = line.partition(" ")
+        anchors[plain(name.strip("{}"))] = (name.strip("{}"), place.strip("{} "))
+
+    # A marker on a branch's own net, or between it and a net that the change
+    # left alone, moves the branch's join; one between new nets moves a spare.
+    joined = [net for net in nets if plain(net) in anchors]
+    new = [net for net in nets if plain(net).startswith("eco_")]
+    for net in joined:
+        name, place = anchors[plain(net)]
+        moves = sum(1 for line in skipped if line.startswith(f"anchor {name} "))
+        if not new and moves < 3:
+            with open(skip_file, "a") as handle:
+                handle.write(f"anchor {name} {place}\n")
+            print(f"{kind} on {' '.join(nets)} at {x} {y} um: {plain(name)} joins elsewhere next")
+            return
+    best = None
+    for line in read(spares_report).splitlines()[1:]:
+        fields = line.split()
+        if len(fields) < 6 or not fields[1].startswith("spare_") or f"{fields[1]}/*" in skipped:
+            continue
+        gap = (float(fields[4]) - x) ** 2 + (float(fields[5]) - y) ** 2
+        if best is None or gap < best[0]:
+            best = (gap, fields[1])
+    if best is None:
+        raise SystemExit("metal_splice: no spare left to pass over")
+    with open(skip_file, "a") as handle:
+        handle.write(f"{best[1]}/*\n")
+    print(f"{kind} on {' '.join(nets)} at {x} {y} um: {best[1]} is passed over")
+
+
 def main():
     if len(sys.argv) == 6 and sys.argv[1] == "prune":
         prune(*sys.argv[2:])
     elif len(sys.argv) == 7 and sys.argv[1] == "splice":
         splice(*sys.argv[2:])
+    elif len(sys.argv) == 6 and sys.argv[1] == "next-try":
+        next_try(*sys.argv[2:])
     else:
         raise SystemExit(__doc__)
 

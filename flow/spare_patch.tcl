@@ -230,12 +230,14 @@ proc release {inst} {
 
 # eco_gate NAME KIND {PIN SOURCE ...} {LOAD ...}
 # A source is {state NAME} or {inverse NAME} of a register or port,
-# {gate NAME} or {net CELL/PIN}. The gate drives the loads in place of their
-# nets.
+# {gate NAME}, {net CELL/PIN}, or low for the spare's own tie. The gate
+# drives the loads in place of their nets.
 proc eco_gate {name kind inputs {loads {}}} {
   set spots {}
   foreach {pin source} $inputs {
-    lappend spots [source_spot $source]
+    if {$source ne "low"} {
+      lappend spots [source_spot $source]
+    }
   }
   # A load counts four times, since the gate's output usually ends a path
   # that was timed without it
@@ -249,8 +251,9 @@ proc eco_gate {name kind inputs {loads {}}} {
   set spot [centre $cell]
 
   set nets {}
+  set low [$::block findNet [regsub {_[a-z0-9]+_[0-9]+$} [$cell getName] {_low}]]
   foreach {pin source} $inputs {
-    lappend nets $pin [source_net $source $spot]
+    lappend nets $pin [expr {$source eq "low" ? $low : [source_net $source $spot]}]
   }
   release $cell
   foreach {pin net} $nets {
@@ -434,6 +437,7 @@ proc eco_stitch {name enable} {
   $term connect [[output_of $cell] getNet]
   [$cell findITerm SE] connect [source_net $enable $spot]
   set ::chain_note [list $port [expr {$count + 1}] $lengths]
+  set ::stitched_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
   puts [format "spare patch: %s joins %s ahead of %s, %.1f um away (chains of %s flops before)" \
     $name $port [[$term getInst] getName] $gap [join $lengths /]]
 }

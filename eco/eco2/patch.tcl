@@ -25,6 +25,10 @@ eco_flop tag_enable [list $read_data $acked]
 eco_clock tag_enable {u_regs.*} clk
 eco_stitch tag_enable {state scan_en}
 
+# The flop's QN is weak and the next flop of its chain lies tens of um
+# away, so the chain takes a buffered copy
+eco_gate scan_copy buf {A {gate tag_enable}} [list $stitched_pin]
+
 # ----------------------------------------------------------------------------
 # Decode of 0x05 under the core's access valid
 # ----------------------------------------------------------------------------
@@ -55,12 +59,13 @@ eco_connect tag_enable D {gate next}
 # that the register still loads only while the access is valid. Where the
 # read multiplexer leaves no time at the register, read_back_pin names an
 # input of a product term of bit 0 (bit 0 is the NAND of such terms), which
-# the inverted read-back ANDs into instead.
+# the inverted read-back ANDs into instead. The read-back takes a NOR3 with
+# one input on its tie, since the NOR2s near the register bank are taken.
 if {[info exists read_back_pin]} {
   eco_gate read_back_n or2  {A {gate select_n} B {gate tag_enable}}
   eco_gate read_bit    and2 [list A [list net $read_back_pin] B {gate read_back_n}] [list $read_back_pin]
 } else {
-  eco_gate read_back nor2 {A {gate select_n} B {gate tag_enable}}
+  eco_gate read_back nor3 {A {gate select_n} B {gate tag_enable} C low}
   eco_gate read_bit  or2  [list A [list net $read_data/D] B {gate read_back}] [list $read_data/D]
 }
 
