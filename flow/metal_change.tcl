@@ -90,6 +90,23 @@ proc degree {index pieces alive pins} {
   return $count
 }
 
+# Whether a piece meets a pin or a piece other than the one it hangs on, so
+# that a patch on a dead end does not hold the end
+proc reaches_on {index from pieces alive pins} {
+  foreach pin $pins {
+    if {[meet [lindex $pieces $index] $pin 1]} {
+      return 1
+    }
+  }
+  for {set other 0} {$other < [llength $pieces]} {incr other} {
+    if {$other != $index && $other != $from && [lindex $alive $other] &&
+        [meet [lindex $pieces $index] [lindex $pieces $other] 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Ends of a piece that meet nothing: each end of a wire, as a square of its
 # width, and each metal of a via
 proc free_ends {index pieces alive pins} {
@@ -120,7 +137,8 @@ proc free_ends {index pieces alive pins} {
       }
     }
     for {set other 0} {!$met && $other < [llength $pieces]} {incr other} {
-      if {$other != $index && [lindex $alive $other] && [meet [list $end] [lindex $pieces $other] 1]} {
+      if {$other != $index && [lindex $alive $other] && [meet [list $end] [lindex $pieces $other] 1] &&
+          [reaches_on $other $index $pieces $alive $pins]} {
         set met 1
       }
     }
@@ -210,6 +228,7 @@ proc cut_pieces {net lost} {
 
 set end_pins [net_pins]
 set net_lines {}
+set cut_nets {}
 set anchor_cells [dict create]
 set entries {}
 set routing {}
@@ -315,6 +334,9 @@ dict for {name pins} $end_pins {
   }
   incr added_count [llength $added]
   incr cut_count [llength $removed]
+  if {[llength $removed]} {
+    lappend cut_nets $name
+  }
   set fields {}
   lappend fields "\"added\": \[[join [lmap term $added {json_string [pin_name $term]}] {, }]\]"
   lappend fields "\"removed\": \[[join [lmap path $removed {json_string $path}] {, }]\]"
@@ -334,6 +356,7 @@ close $channel
 # The same for the routing step, as a Tcl list of net, new pins and anchor
 set channel [open $::env(CHANGE_FILE).tcl w]
 puts $channel [list set routing $routing]
+puts $channel [list set cut_nets $cut_nets]
 close $channel
 puts "metal change: [llength $entries] nets changed, $added_count pins joined, $cut_count pins cut"
 

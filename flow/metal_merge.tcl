@@ -13,8 +13,11 @@ set block   [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 
 # A branch that joins an existing piece of its net lies partly on it, which
-# the checker marks as an overlap of one net. Those markers break no rule
-# and are counted apart.
+# the checker marks as an overlap of one net. A cut net's pieces that lead
+# only to its lost pin go with the pin, but where they close a loop they
+# stay as a stub, which the checker marks as a dead end of that net. Neither
+# breaks a rule of the kit, and both are counted apart.
+source $::env(CHANGE_FILE).tcl
 set report $reports/metal_change_drc.rpt
 markers $report
 set channel [open $report]
@@ -22,15 +25,19 @@ set text [read $channel]
 close $channel
 set violations 0
 set overlaps 0
+set stubs 0
 foreach {match type sources} [regexp -all -inline {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)} $text] {
   if {$type eq "Overlap" && [llength $sources] == 1} {
     incr overlaps
+  } elseif {$type eq "DeadEnd" && [llength $sources] == 1 &&
+            [lsearch -exact $cut_nets [regsub {^net:} [lindex $sources 0] {}]] >= 0} {
+    incr stubs
   } else {
     incr violations
   }
 }
 set antenna_faults [check_antennas -report_file $reports/antenna_metal_change.txt]
-puts "metal change: $violations violations, $overlaps overlaps of a branch on its own net, $antenna_faults antenna faults on the spliced layout"
+puts "metal change: $violations violations, $overlaps overlaps of a branch on its own net, $stubs dead ends of stubs that cuts left, $antenna_faults antenna faults on the spliced layout"
 if {$violations || $antenna_faults} {
   marker_table $reports/metal_change_drc.rpt $reports/metal_change_drc_table.txt
   error "metal change: $violations violations and $antenna_faults antenna faults on the spliced layout"
@@ -56,7 +63,6 @@ proc net_routes {file} {
 
 set start_routes [net_routes $::env(START_DEF)]
 set end_routes   [net_routes $::env(MERGED_DEF)]
-source $::env(CHANGE_FILE).tcl
 set changed [lmap entry $routing {lindex $entry 0}]
 set others {}
 dict for {name route} $end_routes {

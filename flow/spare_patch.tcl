@@ -432,6 +432,19 @@ proc eco_stitch {name enable} {
     error "spare patch: no link of a shorter chain to stitch into"
   }
   lassign $best net term gap port count
+
+  # The flop ahead in the chain drives its own logic as well, so where the
+  # spare lies far from it, a spare buffer beside it takes the long wire
+  set previous [[driver_of $net] getInst]
+  if {[distance $spot [centre $previous]] > 20.0} {
+    lassign [nearest_spare buf [list [centre $previous]]] feed wire
+    release $feed
+    [$feed findITerm A] connect $net
+    set net [odb::dbNet_create $::block eco_${name}_scan_feed]
+    [output_of $feed] connect $net
+    lappend ::taken [list ${name}_feed [$feed getName] buf [[$feed getMaster] getName] 0.0 $wire {}]
+    puts [format "spare patch: %s_feed takes %s beside %s" $name [$feed getName] [$previous getName]]
+  }
   [$cell findITerm SI] connect $net
   $term disconnect
   $term connect [[output_of $cell] getNet]
