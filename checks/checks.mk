@@ -241,7 +241,7 @@ signoff-checks: $(FLOW)/$(FINAL_STAGE).odb
 verdict = awk '/^(FAIL|ERROR) /{shown = 1; print; next} /^ /{if (shown) print; next} {shown = 0}' $(1); \
           tail -1 $(1); tail -1 $(1) | grep -qE "^SIGNOFF (PASS|PARTIAL) "
 
-.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-eco1 ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults ci-fast ci-fast-pileup
+.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-eco1 ci-eco2 ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults ci-fast ci-fast-pileup tag-enable-fault
 ci-tools: tools-present
 
 ci-model:
@@ -298,6 +298,58 @@ error-pass-fault: eco1-source
 	@grep -q "with error set, expected" $(ERROR_PASS_FAULT)/frozen.log || \
 	  { grep -E "^(ERROR|BENCH)" $(ERROR_PASS_FAULT)/frozen.log | head -20; echo "error-pass-fault: no error jet was seen to pass"; exit 1; }
 	@echo "error-pass-fault caught: $$(grep -c 'with error set, expected' $(ERROR_PASS_FAULT)/frozen.log) error jets passed on the frozen RTL, $$(grep '^BENCH FAIL' $(ERROR_PASS_FAULT)/frozen.log)"
+
+# ----------------------------------------------------------------------------
+# Release 1.4 change
+# ----------------------------------------------------------------------------
+
+# The lock, design and bench groups of the four tag-enable configurations,
+# on the patched copies, then the bench's control test on each revision's
+# RTL without the change, which must fail
+ci-eco2: eco2-source pileup-eco2-source
+	@mkdir -p $(CI)
+	signoff run signoff/ecf_tile_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI)/eco2 > $(CI)/eco2.log 2>&1 || true
+	@$(call verdict,$(CI)/eco2.log)
+	signoff run signoff/ecf_tile_fast_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI)/fast_eco2 > $(CI)/fast_eco2.log 2>&1 || true
+	@$(call verdict,$(CI)/fast_eco2.log)
+	signoff run signoff/ecf_tile_pileup_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI)/pileup_eco2 > $(CI)/pileup_eco2.log 2>&1 || true
+	@$(call verdict,$(CI)/pileup_eco2.log)
+	signoff run signoff/ecf_tile_fast_pileup_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI)/fast_pileup_eco2 > $(CI)/fast_pileup_eco2.log 2>&1 || true
+	@$(call verdict,$(CI)/fast_pileup_eco2.log)
+	@$(CI_MAKE) tag-enable-fault
+
+# The control test, from each revision's patched bench, must pass on the
+# revision's changed RTL and fail on its RTL without the change, where
+# CONTROL is an unlisted address that reads 0 after the reset
+TAG_ENABLE_FAULT := $(FAULTS)/tag_enable
+tag_enable_tb     = $(addprefix $(1)/source/tb/,ecf_ref_pkg.sv ecf_gate_check_pkg.sv ecf_tile_tb.sv)
+tag_enable_files  = $(1)/ecf_pkg.sv $(filter-out $(1)/ecf_pkg.sv,$(sort $(wildcard $(1)/*.sv))) \
+                    $(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(call tag_enable_tb,$(2))
+
+# $(call tag_enable_run,NAME,CHANGED_RTL,UNCHANGED_RTL,PATCHED_COPY)
+define tag_enable_run
+@printf "%s\n" $(call tag_enable_files,$(2),$(4)) > $(TAG_ENABLE_FAULT)/$(1)_changed.f
+@printf "%s\n" $(call tag_enable_files,$(3),$(4)) > $(TAG_ENABLE_FAULT)/$(1)_unchanged.f
+@$(call simulate,$(TAG_ENABLE_FAULT)/$(1)_changed.f,ecf_tile_tb,+test=control) > $(TAG_ENABLE_FAULT)/$(1)_changed.log 2>&1 || \
+  { tail -20 $(TAG_ENABLE_FAULT)/$(1)_changed.log; echo "tag-enable-fault: the $(1) revision's changed RTL did not run"; exit 1; }
+@grep -q "^BENCH PASS" $(TAG_ENABLE_FAULT)/$(1)_changed.log || \
+  { grep -E "^(ERROR|BENCH)" $(TAG_ENABLE_FAULT)/$(1)_changed.log | head -20; echo "tag-enable-fault: the $(1) revision's changed RTL failed the test"; exit 1; }
+@$(call simulate,$(TAG_ENABLE_FAULT)/$(1)_unchanged.f,ecf_tile_tb,+test=control) > $(TAG_ENABLE_FAULT)/$(1)_unchanged.log 2>&1 || true
+@if grep -q "^BENCH PASS" $(TAG_ENABLE_FAULT)/$(1)_unchanged.log; then \
+  echo "tag-enable-fault: the test passed the $(1) revision's RTL without the change"; exit 1; \
+fi
+@grep -q "^BENCH FAIL" $(TAG_ENABLE_FAULT)/$(1)_unchanged.log || \
+  { tail -20 $(TAG_ENABLE_FAULT)/$(1)_unchanged.log; echo "tag-enable-fault: the $(1) revision's run without the change did not end"; exit 1; }
+@grep -q "CONTROL first read after the reset reads 00000000, expected 00000001" $(TAG_ENABLE_FAULT)/$(1)_unchanged.log || \
+  { grep -E "^(ERROR|BENCH)" $(TAG_ENABLE_FAULT)/$(1)_unchanged.log | head -20; echo "tag-enable-fault: CONTROL was not found missing on the $(1) revision"; exit 1; }
+@echo "tag-enable-fault caught on the $(1) revision: CONTROL reads 0 after the reset, $$(grep -c 'TAG_ENABLE 0)' $(TAG_ENABLE_FAULT)/$(1)_unchanged.log) of the errors shown are results that passed with TAG_ENABLE 0, $$(grep '^BENCH FAIL' $(TAG_ENABLE_FAULT)/$(1)_unchanged.log)"
+endef
+
+tag-enable-fault: eco1-source pileup-source eco2-source pileup-eco2-source
+	@rm -rf $(TAG_ENABLE_FAULT)
+	@mkdir -p $(TAG_ENABLE_FAULT)
+	$(call tag_enable_run,base,$(ECO2)/source/rtl,$(ECO1)/source/rtl,$(ECO2))
+	$(call tag_enable_run,pileup,$(PILEUP_ECO2)/source/rtl,$(PILEUP)/source/rtl,$(PILEUP_ECO2))
 
 ci-flow: global
 

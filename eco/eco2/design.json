@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=model",
-      "+test=error_pass"
+      "+test=error_pass",
+      "+test=control"
     ],
     "timescale": "1ns/1ps",
     "seconds": 3
