@@ -483,12 +483,13 @@ $(START_FLOW)/11_eco.odb $(START_FLOW)/ecf_tile.gds: FORCE
 
 $(FLOW)/11_eco.stamp: $(START_FLOW)/11_eco.odb $(NETLIST) $(ECO_PATCH) flow/metal_change.sh flow/metal_change.tcl \
                       flow/spare_patch.tcl flow/wire_pieces.tcl flow/metal_splice.py flow/metal_route.tcl \
+                      flow/extract.tcl flow/spef_opens.py \
                       flow/metal_merge.tcl flow/metal_change_timing.tcl flow/report.tcl tools/messages.mk \
                       $(SHIFT_SDC) $(FLOW_SETUP) FORCE
 	$(stamp)
 
 $(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp
-	$(call run,metal_change_stage,LAYOUT="$(LAYOUT)" ECO_START=$(START_FLOW)/11_eco.odb START_DEF=$(START_FLOW)/11_eco.def \
+	$(call run,metal_change_stage,LAYOUT="$(LAYOUT)" EXTRACT_COMMAND="$(EXTRACT)" ECO_START=$(START_FLOW)/11_eco.odb START_DEF=$(START_FLOW)/11_eco.def \
 	  ECO_PATCH=$(ECO_PATCH) flow/metal_change.sh)
 	$(call run,metal_change_func,ECO_MODE=func ECO_SDC=$(FUNC_SDC) $(LAYOUT) flow/metal_change_timing.tcl)
 	$(call run,metal_change_shift,ECO_MODE=shift ECO_SDC=$(SHIFT_SDC) $(LAYOUT) flow/metal_change_timing.tcl)
@@ -552,7 +553,7 @@ metal-trial:
 	@$(MAKE) --no-print-directory REVISION=base gds
 	@rm -rf $(TRIAL)
 	@mkdir -p $(TRIAL)/reports $(TRIAL)/logs
-	FLOW_DIR=$(TRIAL) REPORT_DIR=$(TRIAL)/reports LAYOUT="$(LAYOUT)" ECO_START=build/flow/11_eco.odb \
+	FLOW_DIR=$(TRIAL) REPORT_DIR=$(TRIAL)/reports LAYOUT="$(LAYOUT)" EXTRACT_COMMAND="$(EXTRACT)" ECO_START=build/flow/11_eco.odb \
 	  START_DEF=build/flow/11_eco.def ECO_PATCH=eco/eco2/trial_eco1.tcl flow/metal_change.sh
 	$(MERGE_GDS) flow/merge_gds.py $(TRIAL)/11_eco.def $(TRIAL)/ecf_tile.gds > $(TRIAL)/logs/gds.log
 	$(MERGE_GDS) flow/gds_layers.py build/flow/ecf_tile.gds $(TRIAL)/ecf_tile.gds $(TRIAL)/reports/changed_layers.txt \

@@ -3,7 +3,8 @@
 # metal_change.sh  Metal change with the existing wires kept
 # ============================================================================
 
-# Environment: LAYOUT (the layout tool's command), FLOW_DIR, REPORT_DIR,
+# Environment: LAYOUT (the layout tool's command), EXTRACT_COMMAND (the
+# extractor's), FLOW_DIR, REPORT_DIR,
 # ECO_START (routed start database), START_DEF (its DEF), ECO_PATCH, and the
 # flow's settings. The scratch files stay in FLOW_DIR/metal_change.
 set -euo pipefail
@@ -44,6 +45,13 @@ for try in $(seq 1 12); do
   if $LAYOUT flow/metal_merge.tcl > "$logs/metal_merge.log" 2>&1; then
     grep -h "^spare patch:\|^metal change:\|^metal route:" "$logs/metal_change.log" "$logs/metal_route.log" \
       "$logs/metal_merge.log"
+
+    # The extractor that sign-off runs joins two paths of a net only where
+    # it can order them into a tree, so every pin is looked for in its
+    # resistors
+    EXTRACT_DEF=$FLOW_DIR/11_eco.def EXTRACT_SPEF=$work/joins.spef $EXTRACT_COMMAND flow/extract.tcl \
+      > "$logs/metal_joins.log" 2>&1 || { tail -20 "$logs/metal_joins.log"; echo "metal change: extraction failed"; exit 1; }
+    python3 flow/spef_opens.py "$work/joins.spef" | tee "$REPORT_DIR/metal_change_joins.txt"
     exit 0
   fi
   if ! note=$(python3 flow/metal_splice.py next-try "$REPORT_DIR/metal_change_drc.rpt" \

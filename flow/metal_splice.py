@@ -122,6 +122,28 @@ def prune(patch_def, changes_file, out_def, report_file):
     print(f"metal_splice: {len(report)} route pieces cut from {len(cuts)} nets")
 
 
+def element_key(element):
+    """A piece by its layer, ends, via and patch, whatever the notation."""
+    layer, points, via = element_points(element)
+    patch = element[element.index("RECT"):].split() if "RECT" in element else []
+    return layer, tuple(sorted(points)), via, tuple(patch)
+
+
+def lies_on(element, anchor):
+    """A straight wire of the branch that runs along the joined piece.
+
+    The router draws the branch over the pin that stands for that piece, and
+    such a wire adds nothing but a second path along the same metal, which
+    the extractor cannot order into a tree."""
+    layer, points, via = element_points(element)
+    anchor_layer, (a, b), _ = element_points(anchor)
+    if via or "RECT" in element or layer != anchor_layer or len(points) != 2:
+        return False
+    within = lambda p: min(a[0], b[0]) <= p[0] <= max(a[0], b[0]) and min(a[1], b[1]) <= p[1] <= max(a[1], b[1])
+    collinear = all(p[0] == a[0] for p in points) if a[0] == b[0] else all(p[1] == a[1] for p in points)
+    return collinear and all(within(point) for point in points)
+
+
 def via_layers(via):
     """The two metal layers of a via named VIAnm or VIAnm_..."""
     match = re.match(r"(?i)via(\d)(\d)", via)
@@ -181,7 +203,11 @@ def splice(pruned_def, routed_def, changes_file, out_def, report_file):
         if name in anchors:
             index = min(anchors[name])
             report.append(f"{name}: joined at its piece {elements[index]}")
-            elements[index:index + 1] = split_at_joins(name, elements[index], branch)
+            anchor = elements[index]
+            elements[index:index + 1] = split_at_joins(name, anchor, branch)
+            branch = [element for element in branch if not lies_on(element, anchor)]
+        keys = {element_key(element) for element in elements}
+        branch = [element for element in branch if element_key(element) not in keys]
         entry[1] = route_lines(header, elements + branch) if elements + branch else entry[1]
         layers = sorted({element_points(element)[0] for element in branch
                          if len(element_points(element)[1]) > 1})

@@ -232,20 +232,20 @@ proc release {inst} {
 # A source is {state NAME} or {inverse NAME} of a register or port,
 # {gate NAME}, {net CELL/PIN}, or low for the spare's own tie. The gate
 # drives the loads in place of their nets.
-proc eco_gate {name kind inputs {loads {}}} {
+proc eco_gate {name kind inputs {loads {}} {load_weight 4}} {
   set spots {}
   foreach {pin source} $inputs {
     if {$source ne "low"} {
       lappend spots [source_spot $source]
     }
   }
-  # A load counts four times, since the gate's output usually ends a path
-  # that was timed without it
+  # A load counts four times unless told otherwise, since the gate's output
+  # usually ends a path that was timed without it
   set load_terms {}
   foreach path $loads {
     set term [find_pin $path]
     lappend load_terms $term
-    lappend spots {*}[lrepeat 4 [centre [$term getInst]]]
+    lappend spots {*}[lrepeat $load_weight [centre [$term getInst]]]
   }
   lassign [nearest_spare $kind $spots] cell wire
   set spot [centre $cell]

@@ -26,8 +26,8 @@ eco_clock tag_enable {u_regs.*} clk
 eco_stitch tag_enable {state scan_en}
 
 # The flop's QN is weak and the next flop of its chain lies tens of um
-# away, so the chain takes a buffered copy
-eco_gate scan_copy buf {A {gate tag_enable}} [list $stitched_pin]
+# away, so the chain takes a buffered copy from beside the flop
+eco_gate scan_copy buf {A {gate tag_enable}} [list $stitched_pin] 0
 
 # ----------------------------------------------------------------------------
 # Decode of 0x05 under the core's access valid
