@@ -199,6 +199,18 @@ check-reset-fault:
 	  { tail -20 $(RESET_FAULT)/reset.log; echo "check-reset-fault: result_valid was not found unknown"; exit 1; }
 	@grep "^FAIL" $(RESET_FAULT)/reset.log | sed "s/^/check-reset-fault caught: /"
 
+# The metal change's check of joins must find the net of the case whose
+# resistors leave a pin out
+.PHONY: spef-opens-fault
+spef-opens-fault:
+	@mkdir -p $(CI)
+	@if python3 flow/spef_opens.py tests/cases/spef_open.spef > $(CI)/spef_opens_fault.log 2>&1; then \
+	  cat $(CI)/spef_opens_fault.log; echo "spef-opens-fault: the check passed a net with a pin left out"; exit 1; \
+	fi
+	@grep -q "1 with a pin left unjoined: split$$" $(CI)/spef_opens_fault.log || \
+	  { cat $(CI)/spef_opens_fault.log; echo "spef-opens-fault: the split net was not found"; exit 1; }
+	@sed "s/^/spef-opens-fault caught: /" $(CI)/spef_opens_fault.log
+
 # The sign-off faults run in a copy of the project and its build, where
 # each damages the DEF in place: make damage-NAME DAMAGE_DEF=FILE.
 damage-%:
@@ -304,18 +316,18 @@ error-pass-fault: eco1-source
 # ----------------------------------------------------------------------------
 
 # The lock, design and bench groups of the four tag-enable configurations,
-# on the patched copies, then the bench's control test on each revision's
-# RTL without the change, which must fail
+# side by side on the patched copies, then the bench's control test on each
+# revision's RTL without the change, which must fail
 ci-eco2: eco2-source pileup-eco2-source
 	@mkdir -p $(CI)
-	signoff run signoff/ecf_tile_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI)/eco2 > $(CI)/eco2.log 2>&1 || true
-	@$(call verdict,$(CI)/eco2.log)
-	signoff run signoff/ecf_tile_fast_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI)/fast_eco2 > $(CI)/fast_eco2.log 2>&1 || true
-	@$(call verdict,$(CI)/fast_eco2.log)
-	signoff run signoff/ecf_tile_pileup_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI)/pileup_eco2 > $(CI)/pileup_eco2.log 2>&1 || true
-	@$(call verdict,$(CI)/pileup_eco2.log)
-	signoff run signoff/ecf_tile_fast_pileup_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI)/fast_pileup_eco2 > $(CI)/fast_pileup_eco2.log 2>&1 || true
-	@$(call verdict,$(CI)/fast_pileup_eco2.log)
+	@for config in eco2 fast_eco2 pileup_eco2 fast_pileup_eco2; do \
+	  signoff run signoff/ecf_tile_$$config.toml -j 2 --only lock,design,bench --out $(CI)/$$config \
+	    > $(CI)/$$config.log 2>&1 & \
+	done; wait
+	@status=0; \
+	for config in eco2 fast_eco2 pileup_eco2 fast_pileup_eco2; do \
+	  echo "ci-eco2: ecf_tile_$$config"; { $(call verdict,$(CI)/$$config.log); } || status=1; \
+	done; exit $$status
 	@$(CI_MAKE) tag-enable-fault
 
 # The control test, from each revision's patched bench, must pass on the
@@ -368,7 +380,8 @@ ci-slvt: $(FLOW)/5_global.odb check-slvt
 ci-scan: SCAN_DB = $(FLOW)/5_global.odb
 ci-scan: $(FLOW)/5_global.odb check-scan
 
-ci-faults: $(FLOW)/5_global.odb check-faults equivalence-fault check-scan-fault check-reset-fault handoff-check-fault
+ci-faults: $(FLOW)/5_global.odb check-faults equivalence-fault check-scan-fault check-reset-fault handoff-check-fault \
+           spef-opens-fault
 
 # A copy of the final layout whose scan_in[0] drives its first register
 # through the slowest hold cell must fail the functional check that follows
@@ -419,7 +432,7 @@ ci-fast-pileup: views pileup-source
 
 # The steps after the flow read what it placed, so they are left out when
 # the flow fails, to avoid judging a DEF of an earlier run.
-CI_FIRST := tools model signoff pileup eco1 reset flow
+CI_FIRST := tools model signoff pileup eco1 eco2 reset flow
 CI_AFTER := equivalence early floorplan slvt scan faults fast fast-pileup
 
 # Each step is a make call of its own on the makefile that ci was run from
