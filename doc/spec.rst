@@ -1360,7 +1360,10 @@ each pass bit (section 7.7). It keeps the rules below.
 * The read-back term carries the core's access valid, as the read data of
   every other register do (section 13.2).
 * The flop is stitched into one of the shorter scan chains, so the chains
-  stay within one flop of each other.
+  stay within one flop of each other, at the chain's link between two
+  core-clock scan flops nearest to it, and never beside a synchronizer's
+  stage. Where the chain's neighbours lie over 20 um away, spare buffers
+  beside the flop and beside the flop ahead drive the long wires.
 * Delay spares pad any new path that is short at FF.
 * Each metal-changed netlist is proved equal to its changed RTL, synthesized
   again.

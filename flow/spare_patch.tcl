@@ -346,54 +346,54 @@ proc eco_clock {name pattern port} {
     $name [$net getName] $port $gap]
 }
 
-# Each scan chain from its input: the flops in order, each with the net on
-# its SI and the flop ahead of it. Buffers and hold cells are passed, and a
-# lockup latch starts a new run of flops.
+# Each scan chain, traced back from its output, where every net has one
+# driver: its flops, each with the net on its SI and the scan flop ahead of
+# it, past buffers, inverters and hold cells. A lockup latch starts a new
+# run, so the flop after it has none ahead.
 proc scan_chains {} {
   set chains {}
   foreach port [$::block getBTerms] {
-    if {![string match scan_in* [$port getName]]} {
+    if {![string match scan_out* [$port getName]]} {
       continue
     }
     set links {}
     set net [$port getNet]
-    set previous ""
+    set flop ""
     while {1} {
-      set next ""
-      set through ""
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal] || [spare [$term getInst]]} {
-          continue
-        }
-        set pin [[$term getMTerm] getName]
-        if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [[$term getInst] getName]])} {
-          set next $term
-        } elseif {[regexp {^(BUF|HB|INV)} [[[$term getInst] getMaster] getName]]} {
-          set through $term
-        }
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        break
       }
-      if {$next eq ""} {
-        if {$through eq ""} {
-          break
+      set inst [$driver getInst]
+      set cell [[$inst getMaster] getName]
+      if {[string match SDF* $cell]} {
+        if {$flop ne ""} {
+          lappend links [list [[$flop findITerm SI] getNet] [$flop findITerm SI] $inst]
         }
-        set net [[output_of [$through getInst]] getNet]
-        continue
-      }
-      if {[[$next getMTerm] getName] eq "SI"} {
-        lappend links [list $net $next $previous]
-        set previous [$next getInst]
+        set flop $inst
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[string match scan_lockup_* [$inst getName]]} {
+        if {$flop ne ""} {
+          lappend links [list [[$flop findITerm SI] getNet] [$flop findITerm SI] ""]
+        }
+        set flop ""
+        set net [[$inst findITerm D] getNet]
+      } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
+        set net [[$inst findITerm A] getNet]
       } else {
-        set previous ""
+        break
       }
-      set net [[output_of [$next getInst]] getNet]
     }
-    lappend chains [list [$port getName] $links]
+    if {$flop ne ""} {
+      lappend links [list [[$flop findITerm SI] getNet] [$flop findITerm SI] ""]
+    }
+    lappend chains [list [regsub {scan_out} [$port getName] {scan_in}] $links]
   }
   return $chains
 }
 
-# The chains differ in length by hundreds of flops, so the flop joins one of
-# those shorter than the mean, at the link nearest to it, between two scan
+# The flop joins one of the shortest chains, so that the chains stay within
+# one flop of each other, at its link nearest to the flop between two scan
 # flops of the core clock. It never goes beside a synchronizer's stage, which
 # may drive nothing but the next stage. Its QN drives the next flop's SI.
 set chain_note {}
@@ -402,12 +402,12 @@ proc eco_stitch {name enable} {
   set spot [centre $cell]
   set chains [scan_chains]
   set lengths [lmap chain $chains {llength [lindex $chain 1]}]
-  set mean [expr {[tcl::mathop::+ {*}$lengths] / double([llength $lengths])}]
+  set shortest [tcl::mathfunc::min {*}$lengths]
 
   set best ""
   foreach chain $chains {
     lassign $chain port links
-    if {[llength $links] >= $mean} {
+    if {[llength $links] != $shortest} {
       continue
     }
     foreach link $links {
@@ -429,7 +429,7 @@ proc eco_stitch {name enable} {
     }
   }
   if {$best eq ""} {
-    error "spare patch: no link of a shorter chain to stitch into"
+    error "spare patch: no link of a shortest chain to stitch into"
   }
   lassign $best net term gap port count
 
