@@ -20,7 +20,6 @@ export PRUNED_DEF=$work/pruned.def
 export ROUTED_DEF=$work/routed.def
 export MERGED_DEF=$work/merged.def
 export ECO_SKIP=$work/skipped_pins.txt
-export ECO_TOP_LAYER=${ECO_TOP_LAYER:-M4}
 : > "$ECO_SKIP"
 
 # Patch, cut, route, splice and check. A pin that the router finds no

@@ -29,8 +29,6 @@ if {[file exists $::env(ECO_SKIP)]} {
   close $channel
 }
 
-set top_layer    $::env(ECO_TOP_LAYER)
-set bottom_layer M2
 
 # ----------------------------------------------------------------------------
 # Existing wires made special
@@ -168,9 +166,10 @@ puts "metal route: $held_nets nets held with $held_shapes shapes, [llength $rout
 # Routing of the branches
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $bottom_layer-$top_layer
+# M5 and above are held, so the branches keep to M2 to M4
+set_routing_layers -signal M2-M4
 global_route -verbose
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -verbose 1
 mend_routing
 
 # The scratch layout differs from the real one where a branch joins: the
