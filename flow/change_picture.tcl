@@ -15,8 +15,8 @@ gui::fit
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 
-# Taken spares in the first highlight colour, the nets that the change made
-# or joined in the second, over the cells with M1 and the upper layers off
+# Taken spares in the first highlight colour and the nets that the change
+# made or joined in the second, over the cells, with every routing layer off
 set reports $::env(REPORT_DIR)
 set spares 0
 foreach line [lrange [split [string trim [exec cat $reports/metal_change_spares.txt]] \n] 1 end] {
@@ -35,7 +35,7 @@ if {$spares == 0 || $nets == 0} {
 }
 puts "change_picture: $spares spares and $nets nets marked"
 set hidden {}
-foreach layer {M1 M5 M6 M7 M8 M9 Pad} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -area $area -width 1200 {*}$hidden \
