@@ -298,6 +298,32 @@ proc eco_connect {name pin source} {
 # Clock and scan
 # ----------------------------------------------------------------------------
 
+# A buffer's wire to one load longer than 120 um is cut by spare buffers
+# near the points that split it evenly, each span under 120 um, since a
+# BUFx2 over 160 um of M2 to M4 breaks the slew limit at SS
+proc eco_span {name driver path} {
+  set load [find_pin $path]
+  set from [centre $driver]
+  set to [centre [$load getInst]]
+  set count [expr {int(ceil([distance $from $to] / 120.0)) - 1}]
+  set net [$load getNet]
+  for {set index 1} {$index <= $count} {incr index} {
+    set point [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $index / ($count + 1)}] \
+                    [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $index / ($count + 1)}]]
+    lassign [nearest_spare buf [list $point]] repeater wire
+    release $repeater
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $::block eco_${name}_span_$index]
+    [output_of $repeater] connect $net
+    lappend ::taken [list ${name}_span_$index [$repeater getName] buf [[$repeater getMaster] getName] 0.0 $wire {}]
+    puts [format "spare patch: %s_span_%d takes %s" $name $index [$repeater getName]]
+  }
+  if {$count > 0} {
+    $load disconnect
+    $load connect $net
+  }
+}
+
 # The port that a clock net comes from through buffers and inverters, and
 # through clock gates too where gates are allowed
 proc clock_source {net gates} {
@@ -446,6 +472,9 @@ proc eco_stitch {name enable} {
     puts [format "spare patch: %s_feed takes %s beside %s" $name [$feed getName] [$previous getName]]
   }
   [$cell findITerm SI] connect $net
+  if {[info exists feed]} {
+    eco_span ${name}_feed $feed "[$cell getName]/SI"
+  }
   $term disconnect
   $term connect [[output_of $cell] getNet]
   [$cell findITerm SE] connect [source_net $enable $spot]

@@ -28,6 +28,7 @@ eco_stitch tag_enable {state scan_en}
 # The flop's QN is weak and the next flop of its chain lies tens of um
 # away, so the chain takes a buffered copy from beside the flop
 eco_gate scan_copy buf {A {gate tag_enable}} [list $stitched_pin] 0
+eco_span scan_copy [lindex [dict get $gates scan_copy] 0] $stitched_pin
 
 # ----------------------------------------------------------------------------
 # Decode of 0x05 under the core's access valid
