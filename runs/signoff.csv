@@ -29,6 +29,21 @@ ecf_tile-eco1,setup_slack_ns,0.028038
 ecf_tile-eco1,synth_cells,34687
 ecf_tile-eco1,timed_endpoints,28676
 ecf_tile-eco1,wire_length_um,277861
+ecf_tile-eco2,bench_jet_interval_cycles,94
+ecf_tile-eco2,bench_result_latency_cycles,193
+ecf_tile-eco2,cell_area_um2,5758.93
+ecf_tile-eco2,core_area_um2,15048.3
+ecf_tile-eco2,die_area_um2,15597.3
+ecf_tile-eco2,excepted_endpoints,318
+ecf_tile-eco2,exceptions,12
+ecf_tile-eco2,hold_slack_ns,0.00347
+ecf_tile-eco2,max_delays_ns,10.943
+ecf_tile-eco2,period_ns,0.943
+ecf_tile-eco2,power_mw,47.4539
+ecf_tile-eco2,setup_slack_ns,0.028038
+ecf_tile-eco2,synth_cells,34012
+ecf_tile-eco2,timed_endpoints,28680
+ecf_tile-eco2,wire_length_um,278699
 ecf_tile-pileup,bench_jet_interval_cycles,94
 ecf_tile-pileup,bench_result_latency_cycles,193
 ecf_tile-pileup,cell_area_um2,6144.83
@@ -44,6 +59,21 @@ ecf_tile-pileup,setup_slack_ns,0.018217
 ecf_tile-pileup,synth_cells,36903
 ecf_tile-pileup,timed_endpoints,30420
 ecf_tile-pileup,wire_length_um,323196
+ecf_tile-pileup-eco2,bench_jet_interval_cycles,94
+ecf_tile-pileup-eco2,bench_result_latency_cycles,193
+ecf_tile-pileup-eco2,cell_area_um2,6144.83
+ecf_tile-pileup-eco2,core_area_um2,15048.3
+ecf_tile-pileup-eco2,die_area_um2,15597.3
+ecf_tile-pileup-eco2,excepted_endpoints,674
+ecf_tile-pileup-eco2,exceptions,12
+ecf_tile-pileup-eco2,hold_slack_ns,0.002472
+ecf_tile-pileup-eco2,max_delays_ns,10.943
+ecf_tile-pileup-eco2,period_ns,0.943
+ecf_tile-pileup-eco2,power_mw,48.3703
+ecf_tile-pileup-eco2,setup_slack_ns,0.018211
+ecf_tile-pileup-eco2,synth_cells,36769
+ecf_tile-pileup-eco2,timed_endpoints,30424
+ecf_tile-pileup-eco2,wire_length_um,324393
 ecf_tile_fast,bench_jet_interval_cycles,94
 ecf_tile_fast,bench_result_latency_cycles,193
 ecf_tile_fast,cell_area_um2,5904.27
@@ -74,6 +104,21 @@ ecf_tile_fast-eco1,setup_slack_ns,0.045582
 ecf_tile_fast-eco1,synth_cells,34687
 ecf_tile_fast-eco1,timed_endpoints,28676
 ecf_tile_fast-eco1,wire_length_um,293514
+ecf_tile_fast-eco2,bench_jet_interval_cycles,94
+ecf_tile_fast-eco2,bench_result_latency_cycles,193
+ecf_tile_fast-eco2,cell_area_um2,5904.27
+ecf_tile_fast-eco2,core_area_um2,15048.3
+ecf_tile_fast-eco2,die_area_um2,15597.3
+ecf_tile_fast-eco2,excepted_endpoints,318
+ecf_tile_fast-eco2,exceptions,12
+ecf_tile_fast-eco2,hold_slack_ns,0.007659
+ecf_tile_fast-eco2,max_delays_ns,10.833
+ecf_tile_fast-eco2,period_ns,0.833
+ecf_tile_fast-eco2,power_mw,50.3873
+ecf_tile_fast-eco2,setup_slack_ns,0.045582
+ecf_tile_fast-eco2,synth_cells,34012
+ecf_tile_fast-eco2,timed_endpoints,28680
+ecf_tile_fast-eco2,wire_length_um,294360
 ecf_tile_fast-pileup,bench_jet_interval_cycles,94
 ecf_tile_fast-pileup,bench_result_latency_cycles,193
 ecf_tile_fast-pileup,cell_area_um2,6095.46
@@ -89,3 +134,18 @@ ecf_tile_fast-pileup,setup_slack_ns,0.033038
 ecf_tile_fast-pileup,synth_cells,36903
 ecf_tile_fast-pileup,timed_endpoints,30420
 ecf_tile_fast-pileup,wire_length_um,333768
+ecf_tile_fast-pileup-eco2,bench_jet_interval_cycles,94
+ecf_tile_fast-pileup-eco2,bench_result_latency_cycles,193
+ecf_tile_fast-pileup-eco2,cell_area_um2,6095.46
+ecf_tile_fast-pileup-eco2,core_area_um2,15048.3
+ecf_tile_fast-pileup-eco2,die_area_um2,15597.3
+ecf_tile_fast-pileup-eco2,excepted_endpoints,674
+ecf_tile_fast-pileup-eco2,exceptions,12
+ecf_tile_fast-pileup-eco2,hold_slack_ns,0.006634
+ecf_tile_fast-pileup-eco2,max_delays_ns,10.833
+ecf_tile_fast-pileup-eco2,period_ns,0.833
+ecf_tile_fast-pileup-eco2,power_mw,51.4191
+ecf_tile_fast-pileup-eco2,setup_slack_ns,0.034592
+ecf_tile_fast-pileup-eco2,synth_cells,36769
+ecf_tile_fast-pileup-eco2,timed_endpoints,30424
+ecf_tile_fast-pileup-eco2,wire_length_um,334736
