@@ -429,10 +429,11 @@ covers each one.
        connection that cannot be made under M5 is named with its reason,
        and the bound is then release 1.2's eight masks (specification,
        section 13.5).
-     - Addressed by the metal-change trial on release 1.2's change and the
-       per-layer XOR of each new layout (run r22), with M5 and above held by
-       the ``[frozen]`` layers of each new configuration. Planned, not yet
-       run.
+     - Covered by run r22. The trial of release 1.2's change by the new
+       stage changed 6 of 40 GDS layers (M2 to M4, V1 to V3) against that
+       change's 8, and each of the four new layouts changed the same six.
+       Sign-off's ``[frozen]`` check passed on M5 to M9 and V4 to V8 in all
+       four configurations. No connection needed M5.
    * - T2
      - A spare flop on a gated clock leaf loses a write. The register bank
        sits beside the ratio unit, whose registers hang on leaves of a gated
@@ -445,10 +446,12 @@ covers each one.
      - The flop's clock pin joins a leaf net of the ungated ``clk`` tree
        that already clocks registers of ``u_regs``, never a gated leaf or a
        macro tap (specification, section 13.5).
-     - Addressed by the testbench's idle write and read-back in the
-       ``control`` run, which sign-off's gatesim runs on each
-       metal-changed netlist, and by the clock net that the ECO report
-       names for the flop. Planned, not yet run.
+     - Covered by the testbench's idle write and read-back in the
+       ``control`` run (``+test=pileup`` in the pileup revision), which
+       sign-off's gatesim passed on each metal-changed netlist, and by the
+       ECO report, which names the flop's clock net, a leaf of the free
+       ``clk`` tree beside ``u_regs`` in each layout, traced to the port
+       through buffers only (run r22).
    * - T3
      - A read-back wired to the D pin of the core read-data register
        bypasses its load enable. After a read of ``STATUS`` with an even
@@ -462,9 +465,11 @@ covers each one.
        of every other register do, so the read-data register loads only
        when the core performs an access, and ``reg_rdata`` changes only at
        a read's acknowledge (specification, sections 13.2 and 13.5).
-     - Addressed by sign-off's equiv and crossings checks on each new
-       layout, and by the testbench's read of 0x05 after a ``STATUS`` read
-       that leaves bit 0 at 0. Planned, not yet run.
+     - Covered by sign-off's equiv and crossings checks, which passed on
+       each new layout, and by the testbench's read of 0x05 after a
+       ``STATUS`` read that leaves bit 0 at 0 (run r22). The pileup
+       revision's read-back enters a product term of read bit 0, ahead of
+       the register's own hold.
    * - T4
      - Gating the result register changes a stalled result. A result with
        d2_pass 1 waits with ``result_valid`` high and ``result_ready`` low.
@@ -476,10 +481,11 @@ covers each one.
        word (``u_ratio.out_result``), after release 1.2's gate, never in
        ``u_result.out_data_q``. The specification bounds the results
        transferred after the write's ``reg_ack`` that keep the old setting
-       (section 13.3).
-     - Addressed by the testbench's write while a result is stalled, which
+       (ECF Tagger Tile Interface, section 10).
+     - Covered by the testbench's write while a result is stalled, which
        checks that the offered result stays constant, and by its count of
-       old-setting results after ``reg_ack``. Planned, not yet run.
+       old-setting results after ``reg_ack`` (exactly 4 where the bound is
+       reached), on the RTL and in gatesim on each new layout (run r22).
    * - T5
      - Reading ``CONTROL`` after a register-port reset does not identify
        the part. Software writes ``CONTROL`` = 0 and then resets the
@@ -487,10 +493,10 @@ covers each one.
        0x05 reads 0, and the part is taken for an earlier one.
      - low
      - Software identifies the part by reading ``CONTROL`` after a reset of
-       the core (specification, section 13.4).
-     - Addressed by the testbench's cases of each reset alone with
-       ``CONTROL`` at 0, and by the integration notes (section 15). Planned,
-       not yet run.
+       the core (ECF Tagger Tile Interface, section 5).
+     - Covered by the testbench's cases of each reset alone with
+       ``CONTROL`` at 0, on the RTL and in gatesim on each new layout (run
+       r22), and by the integration notes (section 15.2).
    * - T6
      - A second reading, independent of the change, of the specification's
        section 13 and its sentence in 3.5, the interface's sections 4, 5,
@@ -550,7 +556,10 @@ covers each one.
           The RTL has cleared it since release 1.2, as specification 3.5
           says. The results table's c2_pass row lacks "(from 1.2)".
      - medium for a, low for b to h
-     - None of them is fixed here. For a, the new configurations' bench fails
+     - Not fixed by the reading itself. a was closed by the bench patches
+       (``eco/eco2/tb.patch``, ``eco/pileup/eco2_tb.patch``), and b to h by
+       a correction of the specification, the interface and the
+       integration notes that followed. For a, the new configurations' bench failed
        until a bench patch with the tests of T2 to T5 is applied to both
        copies. For b, the rule should stand in one place only. The clock
        condition of 13.3 is safe but more than needed. The request takes at
@@ -584,7 +593,8 @@ covers each one.
        released bench's ``regs`` test ran on all four copies (finding a).
 
 The RTL patches of both revisions (``eco/eco2/rtl.patch`` and
-``eco/pileup/eco2_rtl.patch``) already keep the fixes of T3 and T4 in the
-RTL: the read-back is an arm of the read multiplexer, and the gate is an
-input of the pass bits in the ratio unit's last stage. T1 and T2 rest on the
-metal change, which is not made yet, and none of the layouts is built.
+``eco/pileup/eco2_rtl.patch``) keep the fixes of T3 and T4 in the RTL: the
+read-back is an arm of the read multiplexer, and the gate is an input of the
+pass bits in the ratio unit's last stage. The metal changes keep them in the
+netlists, where sign-off's equivalence proved each layout equal to its
+changed RTL synthesized again (run r22).

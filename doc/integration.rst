@@ -1013,3 +1013,41 @@ were registered with, so the first results transferred after the write's
 ``reg_ack`` can still carry a setting from before it. How many can, and the
 conditions on ``result_ready`` and the clocks under which none does, are
 given in the ECF Tagger Tile Interface, section 10.
+
+15.4 Masks
+----------
+
+Release 1.4's change is made in metal only on each of the four layouts that
+ship in release 1.3, by a stage that keeps every existing wire and routes
+only the new branches, on M2 to M4. The per-layer XOR of each new GDS
+against its start (run r22) changes M2, M3 and M4 and the vias V1, V2 and
+V3 in all four layouts, six masks against release 1.2's eight. No base
+layer, M1 or layer from V4 and M5 up changes, each new configuration holds
+M5 to M9 and V4 to V8 in its ``[frozen]`` table, and no cell is added,
+moved, resized or given another threshold flavour. A chip that holds a
+release 1.3 layout takes the change as new masks of these six layers.
+
+15.5 Layouts and hand-off
+-------------------------
+
+Four layouts ship in release 1.4, each in the slot of release 1.0 with its
+pins and outline:
+
+===========================  ==========  ======================================
+Layout                       Clock       Start (release 1.3 DEF)
+===========================  ==========  ======================================
+ecf_tile-eco2                1.06 GHz    ``ecf_tile-eco1`` (114ab4e9)
+ecf_tile_fast-eco2           1.2 GHz     ``ecf_tile_fast-eco1`` (32df0950)
+ecf_tile-pileup-eco2         1.06 GHz    ``ecf_tile-pileup`` (66185e6d)
+ecf_tile_fast-pileup-eco2    1.2 GHz     ``ecf_tile_fast-pileup`` (e9cebf24)
+===========================  ==========  ======================================
+
+Each hand-off folder holds the views of section 2, a manifest,
+``ecf_tile_eco_report.txt`` and ``ecf_tile_changed_layers.txt``. The ECO
+report lists every spare taken with its place, the distance to its farthest
+load and its loads, the clock leaf of the new register and the chain that
+it joins, every connection made and cut by net, the new routing by net, the
+slack through every spare at SS and FF in both modes, and the layers
+changed. The new register sits beside the register bank and ahead of a lane
+register in a scan chain. No port's timing passes through the new logic, so
+the slack at the ports is that of the start layouts.

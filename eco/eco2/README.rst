@@ -41,10 +41,13 @@ pileup-eco2``
 ports and pins of the start layout, and ``eco/pileup/eco2_patch.tcl`` adds
 the pileup revision's second pass bit and its read-back point. The register
 is a spare scan flop, clocked from the leaf of the free ``clk`` tree nearest
-to it among those that clock registers of ``u_regs``, and stitched into a
-chain shorter than the mean at its nearest link between two core-clock
-flops. The address decode, the write and reset terms, the read-back and the
-gates of the pass bits take spare gates. Each pass bit is gated at the error
+to it among those that clock registers of ``u_regs``, and stitched into one
+of the shortest chains at its nearest link between two core-clock flops, so
+that the chains stay within one flop of each other. That link lies 104 to
+166 um away, so spare buffers drive the scan wires: one beside the flop,
+one beside the flop ahead in the chain, and repeaters on a wire over
+120 um. The address decode, the write and reset terms, the read-back and
+the gates of the pass bits take spare gates. Each pass bit is gated at the error
 term (or the empty term) of the gate that drives its register, so the
 compare's critical path and the wire of the register's input stay as they
 were. In the pileup revision the read-back enters a product term of bit 0
