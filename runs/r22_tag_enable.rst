@@ -26,10 +26,18 @@ b      first layouts of the four changes, one fault    53b3cd6   see section 3
                                                        cee7426
 c      whole sign-off of ``ecf_tile-eco2`` and         a030c66   SIGNOFF PASS for both, own
        ``ecf_tile_fast-eco2`` with ``--record``                  scripts passing
-d      whole sign-off of the two pileup changes        a030c66   electrical failed: slew at the
-                                                                 flop's SI, 432 and 405 ps
-e      ``make signoff SIGNOFF_FLAGS=--record``, ten    cee7426   section 5
-       layouts
+d      whole sign-off of the two pileup changes with   a030c66   electrical failed: slew at the
+       ``--record``, then again                                  flop's SI, 432 and 405 ps
+                                                       cee7426   SIGNOFF PASS for both, own
+                                                                 scripts passing
+e      ``make signoff SIGNOFF_FLAGS=--record``, ten    6e832d5   RECORD_RESULT
+       layouts, on the build folder of run d, at
+       lower priority beside runs f and g
+f      ``make signoff`` from a clean clone beside the  6e832d5   SIGNOFF PASS for all ten
+       locked limits, empty build folder, release                under --release, 107 min
+       bars
+g      ``.ci/run`` in a clean clone beside the locked  f6e6aa0   passed in 1,656 s, beside
+       limits, empty HOME                                        runs e and f
 =====  ==============================================  ========  ==============================
 
 2. The kept-wire stage and the trial (a)
@@ -158,3 +166,89 @@ bank's decode along the south edge and the scan wire north to the lane
 register ahead of the flop in its chain. The other three are
 ``ecf_tile_fast_eco2_change.png``, ``ecf_tile_pileup_eco2_change.png`` and
 ``ecf_tile_fast_pileup_eco2_change.png``.
+
+5. Sign-off
+===========
+
+Runs c and d signed off each new layout whole with ``--record`` and wrote
+its rows of ``runs/signoff.csv`` (0dc0597). Run d's first pass, on layouts
+of a030c66, failed only the electrical group on the pileup layouts (the
+scan wire's slew, section 3); the layouts of cee7426 passed. In every
+whole run the floorplan, SLVT, scan and reset scripts and the spare survey
+passed, and the scan trace found the chains at 774/774/773x6 (base) and
+828/828/827x6 (pileup) flops after the change.
+
+=================================  ============  ============  ============  ============
+Figure (sign-off)                  eco2          fast-eco2     pileup-eco2   fast-pileup-
+                                                                             eco2
+=================================  ============  ============  ============  ============
+setup, worst of both modes         +28.0 ps      +45.6 ps      +18.2 ps      +34.6 ps
+  (start)                          (+28.0)       (+45.6)       (+18.2)       (+33.0)
+hold, worst of both modes          +3.5 ps       +7.7 ps       +2.5 ps       +6.6 ps
+  (start)                          (+3.4)        (+7.6)        (+2.5)        (+6.5)
+port-register skew                 29.4 ps       24.8 ps       24.4 ps       26.5 ps
+static IR drop, worst rail         1.39%         1.23%         1.33%         1.51%
+power on the workload              47.5 mW       50.4 mW       48.4 mW       51.4 mW
+frozen (base layers, pins, M5-M9,  pass          pass          pass          pass
+V4-V8)
+equiv with the changed RTL         pass          pass          pass          pass
+crossings                          pass          pass          pass          pass
+bench and gatesim                  pass          pass          pass          pass
+coverage, lines and branches       100% / 100%   100% / 100%   100% / 100%   100% / 100%
+mutants, all / control             29 / 17       29 / 17       29 / 17       29 / 17
+DRC, LVS                           pass          pass          pass          pass
+verdict                            SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS
+=================================  ============  ============  ============  ============
+
+Setup and hold of each layout are within 0.1 ps of its start's, except
+the pileup grade's setup, which is 1.6 ps better. Which path sets the
+pileup grade's worst setup after the change was not read.
+
+The release run (f), one ``make signoff`` from a clean clone of 6e832d5
+beside the locked limits with an empty build folder, built the ten layouts
+from the RTL to GDS and gave SIGNOFF PASS under ``--release`` for each (30
+checks passed each, the figures within the bar of ``runs/signoff.csv``),
+with the floorplan, SLVT, scan and reset scripts and the spare survey
+passing on every layout and the hand-off pin check at 806 of 806 pins for
+all nine abstracts against the base. It took 107 minutes, beside runs e and
+g. Every final DEF equals that of the working build:
+
+==================  ========  ==================  ========
+Layout              DEF       Layout              DEF
+==================  ========  ==================  ========
+ecf_tile            62074aaf  ecf_tile-eco2       eac3ea3b
+ecf_tile_fast       d0221532  ecf_tile_fast-eco2  eeed451b
+ecf_tile-eco1       114ab4e9  ecf_tile-pileup-    eb97415c
+                              eco2
+ecf_tile_fast-eco1  32df0950  ecf_tile_fast-      7855e1a7
+                              pileup-eco2
+ecf_tile-pileup     66185e6d
+ecf_tile_fast-      e9cebf24
+pileup
+==================  ========  ==================  ========
+
+The six layouts of release 1.3 came out byte for byte. The mutants at the
+release, without the lane clock-gate bench, are 27 of 30 and 17 of 20 on
+each new layout. The hand-off folder of each new layout holds its views,
+its ECO report and changed layers, and a manifest that names commit
+6e832d5 with a clean tree.
+
+6. Not run or open
+==================
+
+- The router's checker counts a branch lying on the piece that it joins as
+  an overlap of one net, and a stub left by a cut that closes a loop as a
+  dead end (7 in the pileup grade). Both are counted apart and not
+  removed. Sign-off's DRC passed on all four layouts.
+- The stage's retries are rules, not a search: a try that leaves markers
+  passes over the spare nearest to the first marker, or joins the branch
+  of that marker's net elsewhere. The pileup revision needed four tries.
+- The pileup revision's read-back names a product term of the read
+  multiplexer by its cell (``u_reg_port._0501_/E``), chosen from release
+  1.3's slack; a netlist synthesized again would need the term found anew.
+- The scan wires of the new registers run 104 to 166 um on M2 to M4 with
+  two to four spare buffers. Shift timing through them meets hold by
+  +28.7 ps at FF at least, at 100 MHz.
+- DRC ran on 36 of the die's 160 windows, as sign-off samples a die of this
+  size, so most of each change's new wiring was checked by the router's
+  checker alone.

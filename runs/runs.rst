@@ -11,7 +11,8 @@ FF for hold, in ``func`` unless marked, and the records beside this file give
 the cause and the outcome of each. (p.) marks the pileup revision, (g.)
 the 1.2 GHz grade, and (e.) and (f.) the metal changes of the base revision
 and of the grade (``ecf_tile-eco1``, ``ecf_tile_fast-eco1``), and (pg.) the
-pileup revision at 1.2 GHz (``ecf_tile_fast-pileup``). r15 gathers the grade's trial runs to global route and
+pileup revision at 1.2 GHz (``ecf_tile_fast-pileup``). (e2.), (f2.), (p2.)
+and (pg2.) mark release 1.4's metal changes of those four layouts. r15 gathers the grade's trial runs to global route and
 its first, failed sign-off; its row gives the sign-off of its final flow,
 from the record run of r16.
 
@@ -65,4 +66,8 @@ r21    5df55b1   release 1.3,     +28.0       0       +3.4        0          0  
                                   +45.6 (f.)          +7.6 (f.)                     5,904 (f.)
                                   +18.2 (p.)          +2.5 (p.)                     6,145 (p.)
                                   +33.0 (pg.)         +6.5 (pg.)                    6,095 (pg.)
+r22    6e832d5   release 1.4,     +28.0 (e2.) 0       +3.5 (e2.)  0          0      5,759 (e2.)   ``r22_tag_enable.rst``
+                 tag enable in    +45.6 (f2.)         +7.7 (f2.)                    5,904 (f2.)
+                 metal, ten       +18.2 (p2.)         +2.5 (p2.)                    6,145 (p2.)
+                 layouts          +34.6 (pg2.)        +6.6 (pg2.)                   6,095 (pg2.)
 =====  ========  ===============  ==========  ======  ==========  =========  =====  ============  ==============================
