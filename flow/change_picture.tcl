@@ -38,7 +38,7 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -area $area -width 1200 {*}$hidden \
+save_image -area $area -width 800 {*}$hidden \
   -display_option {Instances/Physical/Fill\ cell false} \
   $::env(PICTURE_CHANGE)
 

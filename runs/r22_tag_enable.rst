@@ -30,7 +30,7 @@ d      whole sign-off of the two pileup changes with   a030c66   electrical fail
        ``--record``, then again                                  flop's SI, 432 and 405 ps
                                                        cee7426   SIGNOFF PASS for both, own
                                                                  scripts passing
-e      ``make signoff SIGNOFF_FLAGS=--record``, ten    6e832d5   RECORD_RESULT
+e      ``make signoff SIGNOFF_FLAGS=--record``, ten    6e832d5   not finished when this
        layouts, on the build folder of run d, at
        lower priority beside runs f and g
 f      ``make signoff`` from a clean clone beside the  6e832d5   SIGNOFF PASS for all ten
