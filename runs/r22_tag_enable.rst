@@ -30,9 +30,9 @@ d      whole sign-off of the two pileup changes with   a030c66   electrical fail
        ``--record``, then again                                  flop's SI, 432 and 405 ps
                                                        cee7426   SIGNOFF PASS for both, own
                                                                  scripts passing
-e      ``make signoff SIGNOFF_FLAGS=--record``, ten    6e832d5   not finished when this
-       layouts, on the build folder of run d, at
-       lower priority beside runs f and g
+e      ``make signoff SIGNOFF_FLAGS=--record``, ten    6e832d5   SIGNOFF PASS for all ten,
+       layouts, on the build folder of run d, at                 every own script passing,
+       lower priority beside runs f and g                        rows unchanged, 160 min
 f      ``make signoff`` from a clean clone beside the  6e832d5   SIGNOFF PASS for all ten
        locked limits, empty build folder, release                under --release, 107 min
        bars
@@ -227,7 +227,11 @@ ecf_tile_fast-      e9cebf24
 pileup
 ==================  ========  ==================  ========
 
-The six layouts of release 1.3 came out byte for byte. The mutants at the
+The record run (e) gave SIGNOFF PASS for the same ten layouts with every
+own script passing, and rewrote ``runs/signoff.csv`` with rows equal to the
+committed ones, those of runs c and d and of release 1.3. It ran at lower
+priority beside runs f and g, so its 160 minutes are no measure of its
+length alone. The six layouts of release 1.3 came out byte for byte. The mutants at the
 release, without the lane clock-gate bench, are 27 of 30 and 17 of 20 on
 each new layout. The hand-off folder of each new layout holds its views,
 its ECO report and changed layers, and a manifest that names commit
