@@ -206,19 +206,19 @@ u_core_reset      2            clk          2 / 2      1.28 / 1.28  1.45 / 1.45 
 u_reg_reset       2            reg_clk      2 / 2      0.12 / 0.12  0.12 / 0.12  0.12 / 0.12  0.12 / 0.12
 ================  ===========  ===========  =========  ===========  ===========  ===========  ============
 
-Most registers of the register bank (``u_regs``), the store
-(``u_store``), the result unit (``u_result``) and the sequencer (``u_seq``)
-are clocked in every cycle of ``clk`` with their data still (894 registers
-in the base revision, 1,076 in the pileup revision). Each such register
-draws 1.16 to 1.29 uW at 1.06 GHz and 1.32 to 1.48 uW at 1.2 GHz, which is
-the clock pin's own internal power with no output switching beside it.
-The lanes' gates stay open from jet to jet on the sustained workload
-(ECF Tagger Tile Specification, section 2.5), so the lane registers draw more than the
-still ones, since their data toggles. The pair unit's registers draw
-1.06 uW at 1.06 GHz, and only the ratio unit's gate is closed for most
-cycles (0.11 uW a register). Outside the units, 31 spare flops
-(30 free, with their clocks tied) and 1 or 2 scan lockups hold the rest,
-for 6,219 registers in the base revision and 6,649 in the pileup revision.
+Most registers of the register bank (``u_regs``), the store (``u_store``),
+the result unit (``u_result``) and the sequencer (``u_seq``) are clocked in
+every cycle of ``clk`` with their data still (894 registers in the base
+revision, 1,076 in the pileup revision). Each such register draws 1.16 to
+1.29 uW at 1.06 GHz and 1.32 to 1.48 uW at 1.2 GHz, which is the clock
+pin's own internal power with no output switching beside it. The lanes'
+gates stay open from jet to jet on the sustained workload (ECF Tagger Tile
+Specification, section 2.5), so the lane registers draw more than the still
+ones, since their data toggles. The pair unit's registers draw 1.06 uW at
+1.06 GHz, and only the ratio unit's gate is closed for most cycles (0.11 uW
+a register). Outside the units, 31 spare flops (30 free, with their clocks
+tied) and 1 or 2 scan lockups hold the rest, for 6,219 registers in the
+base revision and 6,649 in the pileup revision.
 
 1.3 Register groups that release 2.0 can gate
 ----------------------------------------------
@@ -248,12 +248,13 @@ both, share of the               2.276 (12.3%)    2.568 (12.0%)    2.624 (13.5%)
 cells' power
 ==================  ===========  ===============  ===============  ===============  ===============
 
-A free-running register of these groups costs 1.64 to 1.73 uW with its
-leaf share at 1.06 GHz and 1.89 to 2.16 uW at 1.2 GHz. The pair file already sits behind
-the pair unit's gate and costs 1.28 uW a register at 1.06 GHz. The groups draw 2.3 to 3.0 mW, 12
-to 13.5% of the cells' power, which bounds what gating them can recover.
-A gate keeps its own power, the clock trunk above it and the cycles in
-which its group is written, so the saving will be smaller.
+A free-running register of these groups costs 1.64 to 1.73 uW with its leaf
+share at 1.06 GHz and 1.89 to 2.16 uW at 1.2 GHz. The pair file already
+sits behind the pair unit's gate and costs 1.28 uW a register at 1.06 GHz.
+The groups draw 2.3 to 3.0 mW, 12 to 13.5% of the cells' power, which
+bounds what gating them can recover. A gate keeps its own power, the clock
+trunk above it and the cycles in which its group is written, so the saving
+will be smaller.
 
 Not checked: the workload's activity is sign-off's, taken as it stands, and
 the power of the memories beyond the specification's fixed figure (the
