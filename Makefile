@@ -19,6 +19,8 @@ PILEUP   := build/pileup
 ECO1     := build/eco1
 ECO2        := build/eco2
 PILEUP_ECO2 := build/pileup_eco2
+V2          := build/v2
+PILEUP_V2   := build/pileup_v2
 
 ifeq ($(REVISION),pileup)
 RTL_DIR           := $(PILEUP)/source/rtl
@@ -99,19 +101,59 @@ SIGNOFF_CONFIG    := signoff/ecf_tile_fast_pileup_eco2.toml
 CHECK_UTILIZATION := 54
 ECO_PATCH         := eco/pileup/eco2_patch.tcl
 export EXTRACTOR = $(EXTRACT)
+else ifeq ($(REVISION),v2)
+RTL_DIR           := $(V2)/source/rtl
+FLOW              := $(V2)/flow
+PICTURE_STEM      := runs/ecf_tile_v2
+SIGNOFF_CONFIG    := signoff/ecf_tile_v2.toml
+CHECK_UTILIZATION := 50
+else ifeq ($(REVISION),fast-v2)
+RTL_DIR           := $(V2)/source/rtl
+FLOW              := build/fast_v2/flow
+PICTURE_STEM      := runs/ecf_tile_fast_v2
+SIGNOFF_CONFIG    := signoff/ecf_tile_fast_v2.toml
+CHECK_UTILIZATION := 50
+else ifeq ($(REVISION),pileup-v2)
+RTL_DIR           := $(PILEUP_V2)/source/rtl
+FLOW              := $(PILEUP_V2)/flow
+PICTURE_STEM      := runs/ecf_tile_pileup_v2
+SIGNOFF_CONFIG    := signoff/ecf_tile_pileup_v2.toml
+CHECK_UTILIZATION := 54
+else ifeq ($(REVISION),fast-pileup-v2)
+RTL_DIR           := $(PILEUP_V2)/source/rtl
+FLOW              := build/fast_pileup_v2/flow
+PICTURE_STEM      := runs/ecf_tile_fast_pileup_v2
+SIGNOFF_CONFIG    := signoff/ecf_tile_fast_pileup_v2.toml
+CHECK_UTILIZATION := 54
 else
-$(error REVISION is base, pileup, fast, eco1, fast-eco1, fast-pileup, eco2, fast-eco2, pileup-eco2 or fast-pileup-eco2, not $(REVISION))
+$(error REVISION is base, pileup, fast, eco1, fast-eco1, fast-pileup, eco2, fast-eco2, pileup-eco2, fast-pileup-eco2, v2, fast-v2, pileup-v2 or fast-pileup-v2, not $(REVISION))
 endif
 
-ifeq ($(filter pileup fast-pileup,$(REVISION)),)
+# Release 2.0's four layouts are laid out whole from their power-gated
+# netlists. Every routed stage is extracted as sign-off extracts it, the
+# shift ECO keeps the input ports' loads, one leaf of the ungated clock
+# beside the register bank clocks the spare flops there, and cells on paths
+# with slack to spare are downsized on the routed layout.
+V2_REVISION := $(filter v2 fast-v2 pileup-v2 fast-pileup-v2,$(REVISION))
+ifneq ($(V2_REVISION),)
+export ECO_KEEP_PORT_LOADS := 1
+export EXTRACTOR = $(EXTRACT)
+export SPARE_CLOCK_UNIT := u_regs
+export ROUTE_END_ITER   := 20
+endif
+
+ifeq ($(filter pileup fast-pileup $(V2_REVISION),$(REVISION)),)
 unexport ECO_KEEP_PORT_LOADS
 endif
-ifeq ($(filter fast-pileup fast-pileup-eco2,$(REVISION)),)
+ifeq ($(filter fast-pileup fast-pileup-eco2 $(V2_REVISION),$(REVISION)),)
 unexport EXTRACTOR
 endif
+ifeq ($(V2_REVISION),)
+unexport SPARE_CLOCK_UNIT ROUTE_END_ITER
+endif
 
-# The grade's settings serve its three layouts
-GRADE := $(filter fast fast-eco1 fast-pileup fast-eco2 fast-pileup-eco2,$(REVISION))
+# The grade's settings serve its layouts
+GRADE := $(filter fast fast-eco1 fast-pileup fast-eco2 fast-pileup-eco2 fast-v2 fast-pileup-v2,$(REVISION))
 METAL_ECO := $(filter eco1 fast-eco1,$(REVISION))
 
 # Release 1.4's change keeps every existing wire and routes only the new
@@ -143,6 +185,10 @@ else ifeq ($(REVISION),fast-eco2)
 GIVEN_NETLIST ?= $(ECO2)/flow/1_synth.v
 else ifeq ($(REVISION),fast-pileup-eco2)
 GIVEN_NETLIST ?= $(PILEUP_ECO2)/flow/1_synth.v
+else ifeq ($(REVISION),fast-v2)
+GIVEN_NETLIST ?= $(V2)/flow/1_synth.v
+else ifeq ($(REVISION),fast-pileup-v2)
+GIVEN_NETLIST ?= $(PILEUP_V2)/flow/1_synth.v
 else
 GIVEN_NETLIST ?= $(ECO1)/flow/1_synth.v
 endif
@@ -191,7 +237,7 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQ
 # SLVT as well, since sizing and buffering the logic classes instead took
 # the cells over the floorplan's placed-density limit (runs/r20_pileup_grade.rst).
 ifneq ($(GRADE),)
-ifneq ($(REVISION),fast-pileup)
+ifeq ($(filter fast-pileup fast-pileup-v2,$(REVISION)),)
 DONT_USE   += *_ASAP7_75t_SL
 endif
 VT_MARGIN  := 40
@@ -210,8 +256,20 @@ endif
 # functional bound leaves no room for it (flow/cts.tcl). Its ECO repairs
 # hold at FF up to a margin of ECO_HOLD_MARGIN ps on the extracted wires
 # (flow/eco.tcl).
+# Release 2.0 gates the result unit's waiting entries, so its late group
+# names the registers that stay on the ungated tree, in both grades: the
+# output register, its pointers and the transfer pulse, which capture
+# result_ready.
+ifneq ($(V2_REVISION),)
+V2_LATE_GROUPS := u_result.out_* u_result.head_q* u_result.count_q* u_result.sent*
+ifeq ($(GRADE),)
+export CLOCK_LATE_GROUPS := $(V2_LATE_GROUPS)
+V2_SETTINGS := CLOCK_LATE_GROUPS=$(CLOCK_LATE_GROUPS)
+endif
+endif
+
 ifneq ($(GRADE),)
-export CLOCK_LATE_GROUPS := u_result.* u_ratio.*
+export CLOCK_LATE_GROUPS := $(if $(V2_REVISION),$(V2_LATE_GROUPS) u_ratio.*,u_result.* u_ratio.*)
 export CLOCK_REG_LEAD    := 50
 export ECO_HOLD_MARGIN   := 10
 GRADE_SETTINGS += CLOCK_LATE_GROUPS=$(CLOCK_LATE_GROUPS) CLOCK_REG_LEAD=$(CLOCK_REG_LEAD) \
@@ -226,7 +284,7 @@ ifneq ($(strip $(CORE_SIZE)),)
 export CORE_SIZE
 endif
 
-SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))$(if $(filter pileup fast-pileup,$(REVISION)), ECO_KEEP_PORT_LOADS=$(ECO_KEEP_PORT_LOADS))$(if $(filter fast-pileup,$(REVISION)), EXTRACTOR=$(EXTRACTOR))
+SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))$(if $(filter pileup fast-pileup $(V2_REVISION),$(REVISION)), ECO_KEEP_PORT_LOADS=$(ECO_KEEP_PORT_LOADS))$(if $(filter fast-pileup $(V2_REVISION),$(REVISION)), EXTRACTOR=$(EXTRACTOR))$(if $(V2_REVISION), SPARE_CLOCK_UNIT=$(SPARE_CLOCK_UNIT) ROUTE_END_ITER=$(ROUTE_END_ITER)$(if $(V2_SETTINGS), $(V2_SETTINGS)))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power scan spares global detail cts vt groute droute route fill eco gds handoff pictures clean-flow FORCE
@@ -337,6 +395,16 @@ $(PILEUP_ECO2)/flow/1_synth.v: FORCE
 	@$(MAKE) --no-print-directory pileup-eco2-source
 	@$(MAKE) --no-print-directory REVISION=pileup-eco2 synth
 endif
+ifeq ($(REVISION)/$(GIVEN_NETLIST),fast-v2/$(V2)/flow/1_synth.v)
+$(V2)/flow/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory v2-source
+	@$(MAKE) --no-print-directory REVISION=v2 synth
+endif
+ifeq ($(REVISION)/$(GIVEN_NETLIST),fast-pileup-v2/$(PILEUP_V2)/flow/1_synth.v)
+$(PILEUP_V2)/flow/1_synth.v: FORCE
+	@$(MAKE) --no-print-directory pileup-v2-source
+	@$(MAKE) --no-print-directory REVISION=pileup-v2 synth
+endif
 
 $(NETLIST): $(FLOW)/1_synth.stamp
 	cp $(GIVEN_NETLIST) $@
@@ -390,11 +458,16 @@ $(FLOW)/5_global.odb: $(FLOW)/5_global.stamp
 	@grep -E "^(regions|stitch):" $(LOGS)/global.log
 	@cat $(REPORTS)/regions.txt
 
-$(FLOW)/6_detail.stamp: $(FLOW)/5_global.odb flow/place_detail.tcl flow/report.tcl $(FLOW_SETUP) FORCE
+$(FLOW)/6_detail.stamp: $(FLOW)/5_global.odb flow/place_detail.tcl flow/report.tcl $(if $(V2_REVISION),flow/spare_clock.tcl) \
+                        $(FLOW_SETUP) FORCE
 	$(stamp)
 
 $(FLOW)/6_detail.odb: $(FLOW)/6_detail.stamp
 	$(call run,detail,$(LAYOUT) flow/place_detail.tcl)
+ifneq ($(V2_REVISION),)
+	$(call run,spare_clock,$(LAYOUT) flow/spare_clock.tcl)
+	@grep "^spare_clock:" $(LOGS)/spare_clock.log
+endif
 	@cat $(REPORTS)/detail_timing_summary.txt $(REPORTS)/detail_pass_distance.txt $(REPORTS)/detail_flavours.txt
 
 # ----------------------------------------------------------------------------
@@ -496,7 +569,17 @@ $(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp
 	@grep -h "^spare patch:\|^metal change:\|^metal route:" $(LOGS)/metal_change_stage.log
 	@grep -h "^metal change: .* WNS" $(LOGS)/metal_change_func.log $(LOGS)/metal_change_shift.log
 else ifeq ($(METAL_ECO),)
-$(FLOW)/11_eco.stamp: $(FLOW)/10_fill.odb flow/eco.tcl flow/eco_check.tcl flow/report.tcl flow/clock_leads.tcl \
+# Release 2.0's layouts downsize cells on the routed layout ahead of the ECO
+ECO_FROM := $(if $(V2_REVISION),10_size,10_fill)
+
+$(FLOW)/10_size.stamp: $(FLOW)/10_fill.odb flow/downsize.tcl $(FLOW_SETUP) FORCE
+	$(stamp)
+
+$(FLOW)/10_size.odb: $(FLOW)/10_size.stamp
+	$(call run,size,$(LAYOUT) flow/downsize.tcl)
+	@grep "^size:" $(LOGS)/size.log
+
+$(FLOW)/11_eco.stamp: $(FLOW)/$(ECO_FROM).odb flow/eco.tcl flow/eco_check.tcl flow/report.tcl flow/clock_leads.tcl \
                       $(SHIFT_SDC) $(FLOW_SETUP) FORCE
 	$(stamp)
 
@@ -504,7 +587,7 @@ $(FLOW)/11_eco.stamp: $(FLOW)/10_fill.odb flow/eco.tcl flow/eco_check.tcl flow/r
 # on the final layout, since the shift round does not time the functional
 # mode
 $(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp
-	$(call run,eco_func,ECO_MODE=func ECO_SDC=$(FUNC_SDC) ECO_FROM=10_fill $(LAYOUT) flow/eco.tcl)
+	$(call run,eco_func,ECO_MODE=func ECO_SDC=$(FUNC_SDC) ECO_FROM=$(ECO_FROM) $(LAYOUT) flow/eco.tcl)
 	$(call run,eco_shift,ECO_MODE=shift ECO_SDC=$(SHIFT_SDC) ECO_FROM=11_eco $(LAYOUT) flow/eco.tcl)
 	$(call run,eco_check_func,CHECK_STAGE=11_eco CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) $(LAYOUT) flow/eco_check.tcl)
 	$(call run,eco_check_shift,CHECK_STAGE=11_eco CHECK_MODE=shift CHECK_SDC=$(SHIFT_SDC) $(LAYOUT) flow/eco_check.tcl)
@@ -917,5 +1000,40 @@ $(PILEUP_ECO2)/source/applied: $(PILEUP_ECO2)/source.stamp
 	for patch in $(PILEUP_ECO2_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; done
 	touch $@
 
+# ----------------------------------------------------------------------------
+# Release 2.0
+# ----------------------------------------------------------------------------
+
+# The clock gates of release 2.0, as patched copies of each revision's
+# sources after its release 1.4 change. The copies of the released layouts
+# stay as they are, and the bench is release 1.4's.
+V2_PATCHES        := $(ECO2_PATCHES) eco/v2/rtl.patch
+PILEUP_V2_PATCHES := $(PILEUP_ECO2_PATCHES) eco/pileup/v2_rtl.patch
+
+.PHONY: v2-source pileup-v2-source
+v2-source: $(V2)/source/applied
+pileup-v2-source: $(PILEUP_V2)/source/applied
+
+$(V2)/source.stamp: $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)) $(V2_PATCHES) FORCE
+	$(source_stamp)
+
+$(PILEUP_V2)/source.stamp: $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)) $(PILEUP_V2_PATCHES) FORCE
+	$(source_stamp)
+
+$(V2)/source/applied: $(V2)/source.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)
+	for patch in $(V2_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; done
+	touch $@
+
+$(PILEUP_V2)/source/applied: $(PILEUP_V2)/source.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)
+	for patch in $(PILEUP_V2_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; done
+	touch $@
+
 include tools/verify.mk
 include checks/checks.mk
+include flow/power.mk

@@ -1,0 +1,156 @@
+# ============================================================================
+# downsize.tcl  Smaller cells on paths with slack to spare
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage 10_fill 1
+
+set block   [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+
+# Each cell keeps SIZE_MARGIN ps of setup slack at SS on the extracted
+# wires, which covers the spread between the flow's timing and sign-off's.
+# Threshold flavours stay as they are, so that leakage cannot rise, and
+# clock cells, registers and gates keep their size.
+set margin [expr {[info exists ::env(SIZE_MARGIN)] ? $::env(SIZE_MARGIN) : 20.0}]
+
+proc cell_sizes {} {
+  set sizes [dict create]
+  foreach inst [$::block getInsts] {
+    dict set sizes [$inst getName] [[$inst getMaster] getName]
+  }
+  return $sizes
+}
+
+proc cell_area {} {
+  set area 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match FILLER* [$master getName]] && ![string match TAPCELL* [$master getName]]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  expr {$area / 1e6}
+}
+
+extract_stage 10_size_before
+set setup_before [worst_slack -max -scene slow]
+set hold_before  [worst_slack -min -scene fast]
+set area_before  [cell_area]
+puts [format "size: before, setup %.1f ps, hold %.1f ps, cell area %.1f um2" $setup_before $hold_before $area_before]
+
+# ----------------------------------------------------------------------------
+# Downsizing
+# ----------------------------------------------------------------------------
+
+# Cells of the clock network, traced from the clock ports through every
+# cell that is not a register
+set held {}
+set nets [lmap port {clk reg_clk} { [$block findBTerm $port] getNet }]
+set seen [dict create]
+for {set index 0} {$index < [llength $nets]} {incr index} {
+  foreach term [[lindex $nets $index] getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+      continue
+    }
+    lappend held [sta::db_inst_to_sta $inst]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+    lappend registers [sta::db_inst_to_sta $inst]
+  }
+}
+set_dont_touch $held
+set_dont_touch $registers
+puts "size: [llength $held] clock cells and [llength $registers] registers held"
+
+set before [cell_sizes]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [lsort [lmap term [$net getITerms] {
+    set inst [$term getInst]
+    list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+  }]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $margin -skip_vt_swap
+detailed_placement
+unset_dont_touch $held
+unset_dont_touch $registers
+
+set after [cell_sizes]
+set resized 0
+dict for {name master} $after {
+  if {[dict exists $before $name] && [dict get $before $name] ne $master} {
+    incr resized
+  }
+}
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [lsort [lmap term [$net getITerms] {
+    set inst [$term getInst]
+    list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+  }]]
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "size: $resized cells resized, $touched nets routed again"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+mend_routing
+filler_placement [fillers]
+global_connect
+
+set violations [markers $reports/size_drc.rpt]
+set antenna_faults [check_antennas -report_file $reports/antenna_size.txt]
+puts "size: $violations violations, $antenna_faults antenna faults"
+if {$violations || $antenna_faults} {
+  error "size: $violations violations and $antenna_faults antenna faults left"
+}
+check_placement -verbose
+
+write_stage 10_size
+
+# ----------------------------------------------------------------------------
+# Timing after
+# ----------------------------------------------------------------------------
+
+extract_stage 10_size
+set setup_after [worst_slack -max -scene slow]
+set hold_after  [worst_slack -min -scene fast]
+set area_after  [cell_area]
+puts [format "size: after, setup %.1f ps, hold %.1f ps, cell area %.1f um2" $setup_after $hold_after $area_after]
+
+set summary [open $reports/size_summary.txt w]
+puts $summary [format "%-14s %9s %9s %12s" stage "setup SS" "hold FF" "area um2"]
+puts $summary [format "%-14s %9.1f %9.1f %12.1f" before $setup_before $hold_before $area_before]
+puts $summary [format "%-14s %9.1f %9.1f %12.1f" after $setup_after $hold_after $area_after]
+puts $summary "cells resized $resized, nets routed again $touched, margin $margin ps"
+close $summary
