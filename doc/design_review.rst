@@ -598,3 +598,109 @@ read-back is an arm of the read multiplexer, and the gate is an input of the
 pass bits in the ratio unit's last stage. The metal changes keep them in the
 netlists, where sign-off's equivalence proved each layout equal to its
 changed RTL synthesized again (run r22).
+
+
+4. Release 2.0: clock gates and power
+=====================================
+
+Release 2.0 (ECF Tagger Tile Specification, section 14) lays out both
+revisions anew with clock gates on the registers that hold their value over
+many cycles, to cut the cells' power by at least 8%. Its plan was reviewed
+against the requirements and against release 1.4's measured power by unit
+and register group, its setup slack at SS and its hold at FF. No
+requirement was eased. The findings are listed below with the fix now in
+the specification and the test or run that covers each one. The covering
+runs are those of the release, which has not been run yet, so every row
+stays open until the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A gate on the result unit's held state with ``out_data_q`` in its
+       group would take ``~out_valid_q | result_ready`` as its enable. In
+       release 1.4, ``result_ready`` reaches ``out_data_q/D`` with +44.9 ps
+       of setup slack at SS in the base revision and +57.4 ps in the grade.
+       A gate's enable needs about 60 ps of setup at SS, where a scan
+       flop's D needs 25 to 35 ps, and the gate is clocked 25 to 45 ps
+       ahead of its registers, so the enable path fails setup.
+     - high
+     - Every enable is formed from registers inside the tile, never from
+       an input port. The output register, its valid flag, the pointers
+       and the transfer pulse stay on the ungated ``clk``, and only the
+       waiting entries are gated, on the ratio unit's result valid
+       (specification, section 14.2).
+     - Sign-off's slack check at SS in ``func``, clock-gating checks
+       included, on ``ecf_tile-v2`` and ``ecf_tile_fast-v2``. Open until
+       the release run.
+   * - P2
+     - The first target, 10% below release 1.4's cells' power, was not
+       derived, and it cannot be met. The cells leak 0.011 mW at TT and
+       the hold buffers draw 0.045 mW, so threshold flavours, hold-buffer
+       sizing and operand isolation cannot move the figure. The groups that
+       can be gated hold about 1.7 mW of register clock power, and at their
+       duty on the workload gating saves about 1.6 mW in the base, against
+       the 1.85 mW that 10% needs.
+     - high
+     - The target is 8% below the release 1.4 layout of the same revision
+       and grade (specification, section 14.6). A table built group by
+       group from a power estimate of the first gated netlist must show it
+       within reach before the layouts are judged.
+     - The group table of run r23, and sign-off's power figure of each new
+       layout against release 1.4's. Open until the release run.
+   * - P3
+     - The plan's saving takes the pair unit's register file and the whole
+       register bank at the power of registers clocked in every cycle with
+       still data. The pair unit's gate already closes outside its active
+       phase, so the file's 416 flops draw 0.90 uW each against 1.17 to
+       1.28 uW for such a register, and 96 of the bank's 178 flops are
+       counters that step on every jet and every result. The saving is
+       overstated.
+     - medium
+     - The file is gated entry by entry on its load valid under
+       ``pair_clk``, the counters get gates of their own, and the figures
+       of each group are restated from the measured power of release 1.4
+       (run r23).
+     - The power of the pair file's registers in the power tables of the
+       new layouts. Open until the release run.
+   * - P4
+     - A smaller hold margin saves nothing and puts hold at risk. Release
+       1.4 meets hold at FF by +2.5 to +7.6 ps. The new gates add 25 to
+       45 ps of skew where gated and ungated leaves meet (the store to the
+       pair unit's register file, the sequencer to the result unit, and the
+       scan chains across them in ``shift``), while all hold buffers draw
+       0.24% of the cells' power.
+     - medium
+     - The hold margins of release 1.4 are kept (specification, section
+       14.5).
+     - Sign-off's hold at FF in both modes on all four new layouts, and the
+       hold-buffer count, under 2,000. Open until the release run.
+   * - P5
+     - A gated register bank leaves no leaf for a later register. With every
+       leaf of ``u_regs`` behind the bank's gate or a counter's, a metal
+       change that adds a register at 0x06 would clock its spare flop from
+       a gated leaf. A write made while the tile is idle then gets no clock
+       edge, ``reg_ack`` still rises, and the write is lost. Shift tests
+       open every gate and do not show it.
+     - medium
+     - The bank's gate opens on every write that the core performs, with no
+       address decode, and one leaf of the ungated ``clk`` tree beside the
+       register bank is kept for two spare flops (specification, sections
+       14.2 and 14.3).
+     - The spare survey's kept-leaf item, which names that leaf and traces
+       it to the ``clk`` port through buffers only, and its fault case
+       (``make spare-leaf-fault``), in which the leaf is put behind a gate
+       and the item must fail. Open until the release run.
+   * - P6
+     - A second reading, independent of the change, of both RTL patches
+       (``eco/v2/rtl.patch``, ``eco/pileup/v2_rtl.patch``) and section 14
+       of the specification, against the requirements and the plan.
+     - not yet given
+     - No result yet.
+     - Open until the reading is made.

@@ -1380,3 +1380,218 @@ M6 and above held, never more masks than release 1.2 changed. The ECO report
 lists each taken spare with its distance to its loads, each new or cut
 connection, the slack through the new logic at SS and FF in both modes, and
 the masks changed.
+
+
+14. Release 2.0: clock gates and power
+======================================
+
+14.1 Layouts
+------------
+
+Release 2.0 is the second mask set, with every layer laid out anew. Its
+function is exactly that of release 1.4. Release 1.2's error rule (section
+3.5) and release 1.4's tag enable (section 13) are taken from the RTL, where
+earlier layouts made them with spare cells, and clock gates on the registers
+that hold their value over many cycles recover power. The testbench is
+release 1.4's, with its release 1.2 and 1.4 patches, and is not changed.
+
+Each revision takes the gates as one more patch on the copy of its release
+1.4 sources: ``eco/v2/rtl.patch`` after ``eco/eco1/rtl.patch`` and
+``eco/eco2/rtl.patch`` in the base revision, and ``eco/pileup/v2_rtl.patch``
+after the pileup series. The four layouts are listed below. As in section
+12.2, a grade lays out the netlist of its revision synthesized at 0.943 ns.
+
+=============================  ========  ========  ============================
+Layout                         Revision  ``clk``   Release 1.4 layout replaced
+=============================  ========  ========  ============================
+``ecf_tile-v2``                base      1.06 GHz  ``ecf_tile-eco2``
+``ecf_tile_fast-v2``           base      1.2 GHz   ``ecf_tile_fast-eco2``
+``ecf_tile-pileup-v2``         pileup    1.06 GHz  ``ecf_tile-pileup-eco2``
+``ecf_tile_fast-pileup-v2``    pileup    1.2 GHz   ``ecf_tile_fast-pileup-eco2``
+=============================  ========  ========  ============================
+
+Each layout is placed and routed whole from its netlist in the base
+revision's outline with the base pins. Its sign-off configuration holds the
+ports, pins, pin order and outline frozen against the base layout. The
+outline, pins, clocks, modes, port budgets, limits and every other target
+are those of the release 1.4 layout that it replaces. Each grade keeps the
+threshold-flavour rule and register-port aim of its revision's grade
+(sections 12.2 and 12.4).
+
+The spare stage of section 7.7 runs again on each new floorplan and places
+its 31 clusters afresh. No spare is taken, since both changes are in the
+netlist. The ten layouts of release 1.4 keep their sources and settings, and
+each is rebuilt byte for byte.
+
+14.2 Clock gates
+----------------
+
+Each new gate is an ``ecf_clock_gate`` instance written in the RTL of its
+unit, as the lanes' gates are. The gates and the registers of their groups
+in the synthesized netlists of both revisions are listed below. Each enable
+is given without the ``rst`` term that every gate adds.
+
+==============================  =======================  =====  ======  ====================  ============
+Gate                            Group                    Base   Pileup  Enable                Clock
+==============================  =======================  =====  ======  ====================  ============
+``u_store.u_queue_gate``        store queue, 16 slots    464    464     ``open_valid`` or     ``clk``
+                                                                        ``close_valid``
+``u_store.u_header_gate``       header of the jet being  28     28      ``pop``               ``clk``
+                                loaded
+``u_seq.u_context_gate``        context queue and start  268    292     ``pair_start``,       ``clk``
+                                buffers                                 ``pair_e2_valid`` or
+                                                                        ``lane_e3_valid[0]``
+``u_regs.u_bank_gate``          bin edges, thresholds,   83     263     ``access_valid`` and  ``clk``
+                                ``TAG_ENABLE``, pileup                  ``access_write``
+                                registers
+``u_regs.u_jet_count_gate``     ``JET_COUNT``            32     32      ``jet_accepted``      ``clk``
+``u_regs.u_result_count_gate``  ``RESULT_COUNT``         32     32      ``result_sent``       ``clk``
+``u_regs.u_error_count_gate``   ``ERROR_COUNT``          32     32      ``malformed_jet`` or  ``clk``
+                                                                        ``stray_beat``
+``u_result.u_waiting_gate``     three waiting entries    96     96      ``in_valid``          ``clk``
+``u_pair.u_entry[e].u_gate``    register-file entry e    26     26      ``load_valid`` and    ``pair_clk``
+                                (pT, eta, phi), e = 0    each   each    ``load_index`` = e
+                                to 15
+total, 24 gates                                          1,451  1,655
+==============================  =======================  =====  ======  ====================  ============
+
+The pileup revision adds ``buffer_cut_q`` to the sequencer's group and
+``C2_THR0`` to ``C2_THR3``, ``DR2_CUT`` and ``AREA0`` to ``AREA15`` to the
+bank's group. The pair unit's own gate keeps its 642 other registers (654 in
+the pileup revision), so the file passes two gates in series.
+
+The gates follow the rules below.
+
+* An enable is formed from registers inside the tile and never from an
+  input port.
+* An enable is the OR of every condition that loads a register of its
+  group in that cycle, and of ``rst``, so every gate is held open while
+  its domain's synchronized reset is asserted.
+* The test enable of every gate is ``scan_en``, so every register is
+  clocked in ``shift``.
+* A group of fewer than about 16 registers is not gated, since the gate
+  draws clock power in every cycle itself and would save little on so few
+  registers.
+* The bank's gate opens on every write that the core performs, with no
+  address decode, so a register added later at a free address is clocked
+  on its own write.
+* The result unit's output register ``out_data_q``, its valid flag, the
+  pointers ``head_q`` and ``count_q`` and the transfer pulse ``sent`` stay
+  on the ungated ``clk``. Their load depends on ``result_ready``, which
+  arrives too late for a gate's enable (section 9.3), so only the waiting
+  entries are gated, on the ratio unit's result valid.
+
+Each gate belongs to its unit and is placed within the unit's region beside
+its group. The store's loader and pointers, the sequencer's control flags,
+the input, the pass-through and the register port stay on their ungated
+clocks, as in section 6.1.
+
+14.3 Kept leaf for spare flops
+------------------------------
+
+With the gates above, every register of the register bank sits behind the
+bank's gate or a counter's gate, and no leaf of the ungated tree is left
+beside it. A register that a metal change adds there must never take its
+clock from a gate that its own write does not open. A write made while the
+tile is idle would get no clock edge, ``reg_ack`` would still rise, and the
+write would be lost. Scan shift opens every gate and does not show it.
+
+One leaf of the ungated ``clk`` tree beside the register bank is therefore
+kept for spare flops. After detailed placement a flow stage
+(``flow/spare_clock.tcl``) moves the clock pins of the two spare flops
+nearest the centre of the bank's registers from their cluster's tie net to
+``clk``, before the tree is built, so the tree builder gives them a leaf of
+the ungated tree. Their ``D``, ``SI`` and ``SE`` stay on the tie net, so
+they load a constant 0, draw only their clock pins' power and stay off the
+scan chains. A metal change that adds a register beside the bank takes one
+of these flops as it stands. This replaces, for release 2.0, the leaf of
+section 13.5 that already clocked registers of ``u_regs``. A spare flop
+elsewhere joins an ungated leaf near it, never a gated leaf or a macro tap.
+The spare survey names the kept leaf and traces it to the ``clk`` port
+through buffers only.
+
+14.4 Clock tree
+---------------
+
+The tree is built anew in each layout with the gates as its nodes. The
+ungated tree of ``clk`` drives the gates' clock pins and the ungated
+registers, and each gate drives a tree of its own group. The tree builder's
+bounds are those of the earlier layouts (25 ps of skew, 60 ps of clock
+slew). The macro taps are made as in section 6.2, and every macro clock pin
+must lead its registers by 60 +- 10 ps at SS after the tree.
+
+A gated tree reaches its registers 25 to 45 ps after the ungated tree. The
+registers of the result unit that stay ungated capture ``result_ready``,
+whose budget counts from the core's mean arrival. In all four layouts the
+tree stage therefore treats them as late groups, as the grade does in
+section 12.2 (``CLOCK_LATE_GROUPS`` names ``u_result.out_*``, ``head_q``,
+``count_q`` and ``sent``). A group whose mean arrival lies more than 2 ps before the
+core's mean gets a delay buffer, or a chain of up to three, on each of its
+leaf nets, of the size and count that bring it nearest the core's mean and
+no more than 10 ps after it. A group that every setting would take later
+than that is left as it is, and the stage's log says so. The grades keep the
+ratio unit in their late groups as well.
+
+14.5 Routing, downsizing and hold
+---------------------------------
+
+Every routed stage is extracted by sign-off's rules and extractor, as in the
+pileup grade (section 12.4), so the flow's repair and the downsizing rest on
+sign-off's parasitics. The first detailed route is bounded to 20 iterations,
+and the repair stage then routes the last markers again net by net. The
+shift round of the ECO keeps the cells that input ports drive, as in the
+pileup revision.
+
+After fill, a stage (``flow/downsize.tcl``) downsizes cells on paths with
+slack to spare on the routed and extracted layout. A cell is made smaller
+only where its paths keep 20 ps of setup slack at SS, which covers the
+spread between the flow's timing and sign-off's. Threshold flavours stay as
+they are, so leakage cannot rise, and the cells of the clock network, the
+gates and the registers keep their size. The nets of the resized cells are
+routed again, and the stage fails on any routing or antenna violation that
+is left. Its summary gives setup at SS, hold at FF and the cell area before
+and after.
+
+The hold margins are those of release 1.4: 5 ps at FF in the tree stage's
+repair, and in the ECO none in the 1.06 GHz layouts and 10 ps in the grades.
+A smaller margin would save little, since all hold buffers drew about 0.24%
+of the cells' power in release 1.4, while the gates add skew where gated and
+ungated leaves meet. Hold buffers at FF must stay under 2,000 (section 6.2).
+
+14.6 Power targets
+------------------
+
+The cells' power is sign-off's power figure on the workload less the macros'
+fixed 29.0 mW (section 8.1). In release 1.4 the register groups that can be
+gated drew 2.3 to 3.0 mW with their share of the leaf clock buffers, 12 to
+13.5% of the cells' power (run r23 of the run records). A gate keeps its own
+power, the clock trunk above it and the cycles in which its group is
+written, while leakage (0.011 mW at TT in the base) and the hold buffers are
+too small to matter. The target is therefore 8%. Before the layouts are
+judged, a table built group by group from a power estimate of the first
+gated netlist (run r23) must show it within reach.
+
+The cells' power of each new layout must be at least 8% below that of the
+release 1.4 layout of the same revision and grade, on the same workload,
+corner and views. The macros' views are typical-only, but both releases are
+measured alike, so the difference holds. Each target below is 92% of release
+1.4's figure, rounded down to 0.01 mW.
+
+=============================  ========  ========  ==================  ==============
+Layout                         Revision  ``clk``   Release 1.4 cells'  Target, at
+                                                   power (mW)          most (mW)
+=============================  ========  ========  ==================  ==============
+``ecf_tile-v2``                base      1.06 GHz  18.454              16.97
+``ecf_tile_fast-v2``           base      1.2 GHz   21.387              19.67
+``ecf_tile-pileup-v2``         pileup    1.06 GHz  19.370              17.82
+``ecf_tile_fast-pileup-v2``    pileup    1.2 GHz   22.419              20.62
+=============================  ========  ========  ==================  ==============
+
+The cells' leakage at TT and at SS must not rise above that of the same
+release 1.4 layout, and the SLVT share stays under 32% (section 9.4).
+
+14.7 Figures
+------------
+
+The figures measured on the four layouts are given in the README's table
+of targets and in run r23 of the run records.
