@@ -43,12 +43,49 @@ check-slvt:
 	$(call own_check,slvt,$(call slvt_check,$(CHECK_DEF)))
 
 # The spare ties and flops of the routed layout, and the release 1.2 gate on
-# d2_pass tried in memory on its nearest spare AND2 and timed
-SPARE_FLOW ?= $(FLOW)
+# d2_pass tried in memory on its nearest spare AND2 and timed. In release
+# 2.0 the survey traces the kept clock leaf of the spare flops beside the
+# register bank to the clk port instead, since its RTL holds that gate.
+# Before routing (SURVEY_STAGE=7_cts) the wires are estimated from placement.
+SPARE_FLOW        ?= $(FLOW)
+SURVEY_STAGE      ?= 11_eco
+SURVEY_PARASITICS ?= $(if $(filter 9_route 10_size 11_eco,$(SURVEY_STAGE)),extracted,placement)
+spare_survey       = FLOW_DIR=$(1) SURVEY_STAGE=$(SURVEY_STAGE) SURVEY_PARASITICS=$(SURVEY_PARASITICS) \
+                     $(if $(V2_REVISION),SPARE_CLOCK_UNIT=$(SPARE_CLOCK_UNIT) SURVEY_ERROR_GATE=rtl) \
+                     $(LAYOUT) checks/spare_survey.tcl
 
-.PHONY: check-spares
+.PHONY: check-spares spare-leaf-fault
 check-spares:
-	$(call own_check,spares,FLOW_DIR=$(SPARE_FLOW) SURVEY_STAGE=11_eco $(LAYOUT) checks/spare_survey.tcl)
+	$(call own_check,spares,$(call spare_survey,$(SPARE_FLOW)))
+
+# A copy of the layout at SURVEY_STAGE whose kept leaf hangs below the
+# register bank's gate must fail the survey's trace of that leaf, which
+# passes on the layout itself
+SPARE_LEAF_FAULT := $(CI)/spare_leaf_fault
+SPARE_LEAF_GATE   = $(SPARE_CLOCK_UNIT).u_bank_gate.u_icg
+
+spare-leaf-fault:
+	@test -n "$(V2_REVISION)" || { echo "spare-leaf-fault: REVISION=$(REVISION) keeps no spare clock leaf"; exit 1; }
+	@test -f $(SPARE_FLOW)/$(SURVEY_STAGE).odb || { echo "spare-leaf-fault: no $(SPARE_FLOW)/$(SURVEY_STAGE).odb"; exit 1; }
+	@rm -rf $(SPARE_LEAF_FAULT)
+	@mkdir -p $(SPARE_LEAF_FAULT)
+	@FAULT_IN=$(SPARE_FLOW) FAULT_OUT=$(SPARE_LEAF_FAULT)/flow FAULT_STAGE=$(SURVEY_STAGE) FAULT_GATE=$(SPARE_LEAF_GATE) \
+	  $(LAYOUT) checks/faults/spare_leaf.tcl > $(SPARE_LEAF_FAULT)/damage.log 2>&1 || \
+	  { tail -20 $(SPARE_LEAF_FAULT)/damage.log; echo "spare-leaf-fault: no damaged copy"; exit 1; }
+	@grep "^fault:" $(SPARE_LEAF_FAULT)/damage.log
+	@$(call spare_survey,$(SPARE_FLOW)) > $(SPARE_LEAF_FAULT)/clean.log 2>&1 || true
+	@flop=$$(sed -n "s/^fault: [^ ]* of \([^:]*\):.*/\1/p" $(SPARE_LEAF_FAULT)/damage.log); \
+	grep -q "^PASS  spare clock trace of $$flop:" $(SPARE_LEAF_FAULT)/clean.log || \
+	  { grep -E "^(PASS|FAIL)" $(SPARE_LEAF_FAULT)/clean.log; tail -5 $(SPARE_LEAF_FAULT)/clean.log; \
+	    echo "spare-leaf-fault: the trace of $$flop does not pass on $(SPARE_FLOW)/$(SURVEY_STAGE).odb"; exit 1; }; \
+	grep "^PASS  spare clock trace of $$flop:" $(SPARE_LEAF_FAULT)/clean.log | sed "s/^/spare-leaf-fault clean: /"; \
+	if $(call spare_survey,$(SPARE_LEAF_FAULT)/flow) > $(SPARE_LEAF_FAULT)/damaged.log 2>&1; then \
+	  echo "spare-leaf-fault: the survey passed a leaf behind $(SPARE_LEAF_GATE)"; exit 1; \
+	fi; \
+	grep -q "^FAIL  spare clock trace of $$flop: .* clock gate $(SPARE_LEAF_GATE) " $(SPARE_LEAF_FAULT)/damaged.log || \
+	  { grep -E "^(PASS|FAIL)" $(SPARE_LEAF_FAULT)/damaged.log; tail -5 $(SPARE_LEAF_FAULT)/damaged.log; \
+	    echo "spare-leaf-fault: the trace of $$flop did not fail on $(SPARE_LEAF_GATE)"; exit 1; }; \
+	grep "^FAIL" $(SPARE_LEAF_FAULT)/damaged.log | sed "s/^/spare-leaf-fault caught: /"
 
 # ----------------------------------------------------------------------------
 # Scan shift and reset simulations

@@ -1,5 +1,5 @@
 # ============================================================================
-# spare_survey.tcl  Spare ties, spare flops and the error-gate path
+# spare_survey.tcl  Spare ties, spare flops, clock leaf and error gate
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
@@ -7,7 +7,24 @@ source [file join [file dirname [info script]] spare_cells.tcl]
 
 set stage $::env(SURVEY_STAGE)
 read_stage $stage 1
-read_spef $::flow_dir/$stage.spef
+
+# Before routing there is no SPEF, and the wires are estimated from placement
+set parasitics [expr {[info exists ::env(SURVEY_PARASITICS)] ? $::env(SURVEY_PARASITICS) : "extracted"}]
+switch $parasitics {
+  extracted {
+    read_spef $::flow_dir/$stage.spef
+    set wires routed
+  }
+  placement {
+    estimate_parasitics -placement
+    set wires placed
+    puts "NOTE  $stage read with parasitics estimated from placement (SURVEY_PARASITICS=placement), not extracted"
+  }
+  default {
+    puts "FAIL  SURVEY_PARASITICS is extracted or placement, not $parasitics"
+    exit 1
+  }
+}
 
 set block [ord::get_db_block]
 set failed 0
@@ -101,6 +118,188 @@ foreach inst $spares {
 puts [format "NOTE  %d spare flops, %d with a clock, %d with a scan input or output wired" $flops $clocked $chained]
 
 # ----------------------------------------------------------------------------
+# Kept clock leaf
+# ----------------------------------------------------------------------------
+
+# Kind of a cell on a clock path, from its library view
+proc clock_cell_kind {master} {
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {[string match ICG* $master] || ($cell ne "" && [get_property $cell is_clock_gate])} {
+    return gate
+  }
+  if {$cell ne "" && [get_property $cell is_buffer]} {
+    return buffer
+  }
+  if {$cell ne "" && [get_property $cell is_inverter]} {
+    return inverter
+  }
+  return other
+}
+
+# Follows a clock net back, driver by driver, while the drivers are buffers
+# or inverters. Gives the end (port, gate, other, open or loop), the name
+# of what ends it and the cells passed, each as name, master and kind.
+proc trace_clock {net} {
+  set cells {}
+  for {set level 0} {$level < 64} {incr level} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $cells]
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list open [$net getName] $cells]
+    }
+    set master [[$driver getMaster] getName]
+    set kind [clock_cell_kind $master]
+    lappend cells [list [$driver getName] $master $kind]
+    if {$kind ni {buffer inverter}} {
+      return [list $kind [$driver getName] $cells]
+    }
+    set inputs {}
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+      return [list open [$driver getName] $cells]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [list loop [$net getName] $cells]
+}
+
+# A leaf beside the unit has its driver within 30 um of the centre of the
+# unit's registers. That is the 24 um at which the floorplan check holds
+# every register from a spare, with room for the buffer to stand among the
+# leaf's other registers.
+set unit [expr {[info exists ::env(SPARE_CLOCK_UNIT)] ? $::env(SPARE_CLOCK_UNIT) : ""}]
+if {$unit ne ""} {
+  set leaf_reach 30.0
+
+  # Centre of the unit's registers
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match $unit.* [$inst getName]] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr registers
+    }
+  }
+  if {!$registers} {
+    need "" "registers of $unit"
+  }
+  set unit_x [expr {$sum_x / $registers}]
+  set unit_y [expr {$sum_y / $registers}]
+
+  # Spare flops whose clock left the tie net
+  set kept {}
+  foreach inst $spares {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL" && ![string match spare_r*_low [$clock_net getName]]} {
+      lappend kept $inst
+    }
+  }
+  if {[llength $kept]} {
+    puts [format "PASS  spare clock flops: %d of %d spare flops clocked for %s" [llength $kept] $flops $unit]
+  } else {
+    puts "FAIL  spare clock flops: none of $flops spare flops is clocked, though SPARE_CLOCK_UNIT is $unit"
+    set failed 1
+  }
+
+  foreach inst $kept {
+    set flop  [$inst getName]
+    set leaf  [[$inst findITerm CLK] getNet]
+    lassign [trace_clock $leaf] end end_name cells
+
+    # Leaf and its driver
+    if {[llength $cells]} {
+      set driver [$block findInst [lindex $cells 0 0]]
+      lassign [centre $driver] x y
+      set driver_name "[$driver getName] ([[$driver getMaster] getName])"
+    } elseif {$end eq "port"} {
+      set box [[$block findBTerm $end_name] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set driver_name "port $end_name"
+    } else {
+      puts "FAIL  spare clock reach of $flop: leaf [$leaf getName] has no driver"
+      set failed 1
+    }
+    if {[llength $cells] || $end eq "port"} {
+      set reach [um [expr {abs($x - $unit_x) + abs($y - $unit_y)}]]
+      puts [format "NOTE  %s on leaf %s of %d pins, driven by %s, %.1f um from the centre of %d %s registers" \
+        $flop [$leaf getName] [llength [$leaf getITerms]] $driver_name $reach $registers $unit]
+      set verdict [expr {$reach <= $leaf_reach ? "PASS" : "FAIL"}]
+      puts [format "%s  spare clock reach of %s: leaf driver %.1f um from the %s registers' centre, at most %.0f um" \
+        $verdict $flop $reach $unit $leaf_reach]
+      if {$verdict eq "FAIL"} {
+        set failed 1
+      }
+    }
+
+    # Trace to the clock port
+    set steps {}
+    set inverters 0
+    foreach cell $cells {
+      lassign $cell name master kind
+      lappend steps "$name $master"
+      if {$kind eq "inverter"} {
+        incr inverters
+      }
+    }
+    if {$end eq "port"} {
+      lappend steps "port $end_name"
+    }
+    puts "NOTE  trace of [$leaf getName]: [join $steps {, }]"
+    switch $end {
+      port {
+        if {$end_name ne "clk"} {
+          set problem "reaches port $end_name, not clk"
+        } elseif {$inverters % 2} {
+          set problem "reaches the clk port inverted, through $inverters inverters"
+        } else {
+          set problem ""
+        }
+      }
+      gate {
+        set problem "meets clock gate $end_name ([lindex $cells end 1]) before the clk port"
+      }
+      other {
+        set problem "meets $end_name ([lindex $cells end 1]), neither buffer nor inverter"
+      }
+      open {
+        set problem "ends undriven at $end_name"
+      }
+      default {
+        set problem "does not reach a port within 64 cells"
+      }
+    }
+    if {$problem eq ""} {
+      puts [format "PASS  spare clock trace of %s: %s reaches the clk port through %d buffers and %d inverters" \
+        $flop [$leaf getName] [expr {[llength $cells] - $inverters}] $inverters]
+    } else {
+      puts "FAIL  spare clock trace of $flop: [$leaf getName] $problem"
+      set failed 1
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Error gate on d2_pass
 # ----------------------------------------------------------------------------
 
@@ -120,6 +319,45 @@ foreach term [$pass_net getITerms] {
   }
 }
 need $pass_driver "driver of d2_pass"
+
+# Release 2.0's RTL gates d2_pass with stage_error[4] itself, so a spare AND
+# there would only repeat the gate. The trial is left out once the netlist
+# is seen to hold it, and fails where it does not.
+if {[info exists ::env(SURVEY_ERROR_GATE)] && $::env(SURVEY_ERROR_GATE) eq "rtl"} {
+  set found 0
+  set seen [dict create]
+  set frontier [list $pass_driver]
+  for {set depth 1} {$depth <= 6 && !$found && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach inst $frontier {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach source [$net getITerms] {
+          set cell [$source getInst]
+          if {![$source isOutputSignal] || [dict exists $seen [$cell getName]]} {
+            continue
+          }
+          dict set seen [$cell getName] 1
+          if {$cell eq $error} {
+            set found $depth
+          } elseif {![[$cell getMaster] isSequential]} {
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {!$found} {
+    puts "FAIL  error gate on d2_pass: SURVEY_ERROR_GATE=rtl, but stage_error\[4\] does not reach out_result\[3\] D within 6 levels of logic"
+    exit 1
+  }
+  puts "NOTE  error gate on d2_pass not tried: the RTL of this revision gates d2_pass with stage_error\[4\] (read $found [expr {$found == 1 ? "cell" : "cells"}] before out_result\[3\] D), so a spare AND would repeat it"
+  exit $failed
+}
 
 # A spare that a metal change already took is passed over, so that on such
 # a layout the trial measures the next fix
@@ -151,7 +389,7 @@ proc slack {pin_name kind scene} {
 
 set pin_d2    {u_ratio.out_result\[3\]$_DFF_P_/D}
 set pin_error {u_ratio.out_result\[0\]$_DFF_P_/D}
-puts [format "NOTE  routed: out_result[3] setup SS %.1f ps, hold FF %.1f ps; out_result[0] hold FF %.1f ps" \
+puts [format "NOTE  $wires: out_result[3] setup SS %.1f ps, hold FF %.1f ps; out_result[0] hold FF %.1f ps" \
   [slack $pin_d2 max slow] [slack $pin_d2 min fast] [slack $pin_error min fast]]
 
 # Both sides of the edit are timed with placement parasitics, so that the
@@ -184,4 +422,4 @@ report_checks -to [get_pins $pin_d2] -path_delay max -scene slow -digits 1 -fiel
 
 set verdict [expr {$after_setup >= 0 && $after_hold >= 0}]
 puts "[expr {$verdict ? "PASS" : "FAIL"}]  error gate on d2_pass through [$best getName], setup and hold met with estimated wires"
-exit [expr {$verdict ? 0 : 1}]
+exit [expr {$verdict && !$failed ? 0 : 1}]
