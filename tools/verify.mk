@@ -116,3 +116,7 @@ SIM_LIMIT   := 900
 # time and every register starts unknown.
 simulate = timeout $(SIM_LIMIT) poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) \
              --seed $(SIM_SEED) -f $(1) --top $(2) $(3)
+
+# $(call simulate_dump,FILE_LIST,TOP,PLUSARGS,VCD) runs as simulate and
+# dumps every net of the design, cells' pins included, for a power estimate
+simulate_dump = $(call simulate,$(1),$(2),$(3)) -vcd $(4)
