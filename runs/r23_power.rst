@@ -260,3 +260,193 @@ Not checked: the workload's activity is sign-off's, taken as it stands, and
 the power of the memories beyond the specification's fixed figure (the
 switching on their read data) is counted with the combinational cells. The
 repair cells were not traced to the units that they serve.
+
+2. Estimate of the gated netlists
+=================================
+
+Release 2.0 puts 24 clock gates (``ecf_clock_gate``, an ICGx1 each) on the
+groups of section 1.3. The store queue, the jet header, the sequencer
+context, the register bank and the waiting results have one gate each, the
+counters three and the pair file one on each of its 16 entries. Before the
+new layouts were judged, their saving was estimated group by group from the
+first gated netlists, those of commit e5096c0 (``build/v2/flow/1_synth.v``
+and ``build/pileup_v2/flow/1_synth.v``, whose SHA-256 sums begin 3fad09de
+and 82491adc). The estimate was made after a first trial layout of the base
+revision had been laid out. That layout is not a deliverable.
+
+Each gated netlist and release 1.4's synthesized netlist of the same
+revision (``build/eco2/flow/1_synth.v`` and
+``build/pileup_eco2/flow/1_synth.v``) ran the testbench's workload test at
+0.943 ns and at 0.833 ns in the simulator, with the kit's cell models and
+the macros' models. The kit models only its RVT cells, so the simulation
+read a copy of each netlist in which every LVT cell is named as its RVT
+twin. A dump of every net was then read in the layout tool with the TT
+views of the netlist's own flavours and the SDC of the period, and every
+connected pin took its activity from the dump or the clock. The runs lasted
+3,968.6 ns at 0.943 ns and 3,508.2 ns at 0.833 ns, as sign-off's workload
+runs did, and each instance's power was written in the format of sign-off's
+``instances.tsv``.
+
+The columns of the group tables are defined as follows:
+
+==============  ==============================================================
+Column          Meaning
+==============  ==============================================================
+Registers       registers behind the group's gates, the same count in the
+                gated netlist, release 1.4's netlist and its layout
+Ungated, Gated  the registers' own power (internal, switching and leakage) in
+                the estimate of release 1.4's netlist and of release 2.0's
+Duty            share of ``clk`` cycles in which the group's gates pass the
+                clock, weighted by registers
+Tree share      each register's leaf clock in release 1.4's layout
+                (section 1.3) times one less the share of cycles that its
+                gate passes
+Gate            the gates' own power in the gated estimate
+Saving          Ungated less Gated, plus Tree share, less Gate
+==============  ==============================================================
+
+A gate passes the clock in the cycles in which its ENA is high, and the
+script fails where the two shares differ by more than 0.2%. The pair file's
+entries sit below the pair unit's gate, whose leaf buffers in release 1.4
+ran only with ``pair_clk``, so their tree share takes the share of
+``pair_clk`` cycles that each entry's gate passes (2.31% against 1.76% of
+``clk`` cycles at 0.943 ns). Every gate is open while ``rst`` is asserted,
+so at 0.943 ns the jet header's gate passes about 74 cycles for the 40
+jets, because the reset at the start of the run holds it open for another
+33. The counters' gates pass 1.76% (jet and result counts) and 0.81% (error
+counts) of the cycles.
+
+``make power-estimate REVISION=v2`` (or ``fast-v2``, ``pileup-v2`` and
+``fast-pileup-v2``) makes the estimate of one layout from the existing
+netlists, benches and release 1.4's sign-off run, and ``make
+power-estimates`` makes all four (``flow/power_estimate.mk``,
+``flow/power_estimate.tcl`` and ``flow/power_estimate.py``). They build
+nothing. They fail on a missing input, a workload that does not pass, a pin
+without activity, an unread table, and a gate whose registers are not the
+group of section 1.3 in any of the three netlists. ``make
+power-estimate-fault`` shows three failures on the last estimate, with no
+dump, with a dump of the clock alone and with a gates' activity table that
+lacks the store queue's gate::
+
+    FAIL  activity: no dump in build/power_estimate/v2/fault/missing/workload.vcd
+    FAIL  activity: 1015 of 142742 connected pins from the dump or the clock, 0 open, ...
+    FAIL  build/power_estimate/v2/fault/gate/gates.tsv: no activity for u_store.u_queue_gate.u_icg
+
+2.1 Group tables
+----------------
+
+``ecf_tile-v2`` (base netlist at 0.943 ns) saves the following by group, in
+mW.
+
+==================  =========  =======  =====  =====  ==========  =====  ======
+Group               Registers  Ungated  Gated  Duty   Tree share  Gate   Saving
+==================  =========  =======  =====  =====  ==========  =====  ======
+store queue         464        0.579    0.016  2.71%  0.193       0.004  0.753
+store jet header    28         0.034    0.001  1.76%  0.012       0.001  0.045
+sequencer context   268        0.335    0.014  3.66%  0.115       0.003  0.433
+register bank       83         0.108    0.001  0.86%  0.036       0.001  0.142
+counters            96         0.124    0.002  1.44%  0.042       0.002  0.162
+result waiting      96         0.109    0.002  1.76%  0.042       0.001  0.148
+pair file           416        0.378    0.013  1.76%  0.148       0.007  0.506
+total               1451       1.667    0.049         0.588       0.017  2.189
+==================  =========  =======  =====  =====  ==========  =====  ======
+
+``ecf_tile_fast-v2`` (base netlist at 0.833 ns) saves the following by
+group, in mW.
+
+==================  =========  =======  =====  =====  ==========  =====  ======
+Group               Registers  Ungated  Gated  Duty   Tree share  Gate   Saving
+==================  =========  =======  =====  =====  ==========  =====  ======
+store queue         464        0.656    0.019  2.78%  0.222       0.004  0.855
+store jet header    28         0.038    0.001  1.83%  0.016       0.001  0.053
+sequencer context   268        0.379    0.016  3.73%  0.133       0.003  0.493
+register bank       83         0.122    0.001  0.93%  0.049       0.001  0.169
+counters            96         0.140    0.002  1.51%  0.046       0.002  0.182
+result waiting      96         0.124    0.002  1.83%  0.046       0.001  0.166
+pair file           416        0.429    0.015  1.83%  0.148       0.008  0.553
+total               1451       1.887    0.057         0.659       0.020  2.470
+==================  =========  =======  =====  =====  ==========  =====  ======
+
+``ecf_tile-pileup-v2`` (pileup netlist at 0.943 ns) saves the following by
+group, in mW.
+
+==================  =========  =======  =====  =====  ==========  =====  ======
+Group               Registers  Ungated  Gated  Duty   Tree share  Gate   Saving
+==================  =========  =======  =====  =====  ==========  =====  ======
+store queue         464        0.579    0.016  2.71%  0.195       0.004  0.754
+store jet header    28         0.034    0.001  1.76%  0.012       0.001  0.045
+sequencer context   292        0.366    0.015  3.66%  0.122       0.003  0.470
+register bank       263        0.342    0.003  0.86%  0.117       0.001  0.455
+counters            96         0.123    0.002  1.44%  0.041       0.002  0.161
+result waiting      96         0.108    0.002  1.76%  0.042       0.001  0.147
+pair file           416        0.379    0.013  1.76%  0.148       0.007  0.506
+total               1655       1.931    0.052         0.677       0.018  2.538
+==================  =========  =======  =====  =====  ==========  =====  ======
+
+``ecf_tile_fast-pileup-v2`` (pileup netlist at 0.833 ns) saves the following
+by group, in mW.
+
+==================  =========  =======  =====  =====  ==========  =====  ======
+Group               Registers  Ungated  Gated  Duty   Tree share  Gate   Saving
+==================  =========  =======  =====  =====  ==========  =====  ======
+store queue         464        0.656    0.019  2.78%  0.220       0.004  0.853
+store jet header    28         0.038    0.001  1.83%  0.014       0.001  0.051
+sequencer context   292        0.414    0.017  3.73%  0.149       0.004  0.542
+register bank       263        0.387    0.004  0.93%  0.132       0.001  0.514
+counters            96         0.140    0.002  1.51%  0.047       0.002  0.182
+result waiting      96         0.122    0.003  1.83%  0.068       0.001  0.187
+pair file           416        0.429    0.015  1.83%  0.183       0.008  0.589
+total               1655       2.186    0.061         0.814       0.021  2.919
+==================  =========  =======  =====  =====  ==========  =====  ======
+
+2.2 Against the targets
+-----------------------
+
+The targets are those of the ECF Tagger Tile Specification, section 14.6.
+The table below sets each layout's estimated saving against the saving that
+its target needs, in mW.
+
+===========================  ===========  ======  =======  =========  ======
+Layout                       Release 1.4  Target  Needed   Estimated  Margin
+===========================  ===========  ======  =======  =========  ======
+``ecf_tile-v2``              18.454       16.97   1.484    2.189      +0.705
+``ecf_tile_fast-v2``         21.387       19.67   1.717    2.470      +0.753
+``ecf_tile-pileup-v2``       19.370       17.82   1.550    2.538      +0.988
+``ecf_tile_fast-pileup-v2``  22.419       20.62   1.799    2.919      +1.120
+===========================  ===========  ======  =======  =========  ======
+
+The estimated saving of the groups is 11.5 to 13.1% of release 1.4's cells'
+power, and no layout falls short of its target on this estimate. The store
+queue, the sequencer context and the pair file make 77% of it in the base
+revision, and the register bank adds 0.46 and 0.51 mW in the pileup
+revision, where it holds 263 registers.
+
+2.3 What the estimate leaves out
+--------------------------------
+
+The synthesized netlists have no wires, no clock tree and no repair
+buffers. The gated estimate's cells draw 11.92 mW in the base revision at
+0.943 ns against sign-off's 18.454 mW for release 1.4's layout, so only
+differences between the two netlists are used, and the tree enters only
+through release 1.4's leaf buffers. The following are not counted:
+
+- The clock tree above the gates, which keeps running (the clock trunk drew
+  0.842 mW in ``ecf_tile-eco2``, section 1.1), and the clock gates' new
+  leaf buffers, any buffers that balance gated against ungated leaves, and
+  hold buffers that the gates' skew may need.
+- Repair buffers and wires on the gates' enables, which the layout will add.
+- Differences outside the groups. The gated netlist as a whole draws 1.66 to
+  2.22 mW less than release 1.4's in the estimate, of which the groups'
+  registers and gates make 1.60 to 2.10 mW. The other 0.06 to 0.12 mW comes
+  from the rest of synthesis and is left out of the table.
+
+Two columns lean the other way. The gates' own figure includes the clock
+pins that each gate drives at its duty, which the layout's leaf buffers
+also carry, so the gates' cost is counted twice by at most 0.021 mW. The
+synthesized netlists hold plain flops where the layouts hold scan flops,
+but the ungated estimate of the groups' registers lies within 0.4% of the
+layouts' own figures of section 1.3 (1.667 against 1.673 mW in the base
+revision).
+
+Not checked: the workload runs one seed, as sign-off's does, and the
+estimate has not yet been compared with a gated layout that ships.
