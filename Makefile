@@ -140,6 +140,7 @@ export ECO_KEEP_PORT_LOADS := 1
 export EXTRACTOR = $(EXTRACT)
 export SPARE_CLOCK_UNIT := u_regs
 export ROUTE_END_ITER   := 20
+export CLOCK_MACRO_LEAD := 65
 endif
 
 ifeq ($(filter pileup fast-pileup $(V2_REVISION),$(REVISION)),)
@@ -149,7 +150,7 @@ ifeq ($(filter fast-pileup fast-pileup-eco2 $(V2_REVISION),$(REVISION)),)
 unexport EXTRACTOR
 endif
 ifeq ($(V2_REVISION),)
-unexport SPARE_CLOCK_UNIT ROUTE_END_ITER
+unexport SPARE_CLOCK_UNIT ROUTE_END_ITER CLOCK_MACRO_LEAD
 endif
 
 # The grade's settings serve its layouts
@@ -284,7 +285,7 @@ ifneq ($(strip $(CORE_SIZE)),)
 export CORE_SIZE
 endif
 
-SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))$(if $(filter pileup fast-pileup $(V2_REVISION),$(REVISION)), ECO_KEEP_PORT_LOADS=$(ECO_KEEP_PORT_LOADS))$(if $(filter fast-pileup $(V2_REVISION),$(REVISION)), EXTRACTOR=$(EXTRACTOR))$(if $(V2_REVISION), SPARE_CLOCK_UNIT=$(SPARE_CLOCK_UNIT) ROUTE_END_ITER=$(ROUTE_END_ITER)$(if $(V2_SETTINGS), $(V2_SETTINGS)))
+SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))$(if $(filter pileup fast-pileup $(V2_REVISION),$(REVISION)), ECO_KEEP_PORT_LOADS=$(ECO_KEEP_PORT_LOADS))$(if $(filter fast-pileup $(V2_REVISION),$(REVISION)), EXTRACTOR=$(EXTRACTOR))$(if $(V2_REVISION), SPARE_CLOCK_UNIT=$(SPARE_CLOCK_UNIT) ROUTE_END_ITER=$(ROUTE_END_ITER) CLOCK_MACRO_LEAD=$(CLOCK_MACRO_LEAD)$(if $(V2_SETTINGS), $(V2_SETTINGS)))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power scan spares global detail cts vt groute droute route fill eco gds handoff pictures clean-flow FORCE
@@ -703,11 +704,13 @@ ECO1_LEFS  := $(ECO1)/flow/handoff/ecf_tile.lef build/fast_eco1/flow/handoff/ecf
 FAST_PILEUP_LEF := build/fast_pileup/flow/handoff/ecf_tile.lef
 ECO2_LEFS  := $(ECO2)/flow/handoff/ecf_tile.lef build/fast_eco2/flow/handoff/ecf_tile.lef \
               $(PILEUP_ECO2)/flow/handoff/ecf_tile.lef build/fast_pileup_eco2/flow/handoff/ecf_tile.lef
+V2_LEFS    := $(V2)/flow/handoff/ecf_tile.lef build/fast_v2/flow/handoff/ecf_tile.lef \
+              $(PILEUP_V2)/flow/handoff/ecf_tile.lef build/fast_pileup_v2/flow/handoff/ecf_tile.lef
 
 .PHONY: handoff-check handoff-check-fault
 handoff-check:
 	@status=0; \
-	for lef in $(PILEUP_LEF) $(FAST_LEF) $(ECO1_LEFS) $(FAST_PILEUP_LEF) $(ECO2_LEFS); do \
+	for lef in $(PILEUP_LEF) $(FAST_LEF) $(ECO1_LEFS) $(FAST_PILEUP_LEF) $(ECO2_LEFS) $(V2_LEFS); do \
 	  echo "handoff-check: $$lef against $(BASE_LEF)"; \
 	  python3 checks/handoff_pins.py $(BASE_LEF) $$lef || status=1; \
 	done; \
@@ -842,22 +845,42 @@ signoff-revision: gds handoff $(VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks FINAL_STAGE=11_eco || status=1; \
+	$(if $(V2_REVISION),$(MAKE) --no-print-directory power-view || status=1;) \
 	exit $$status
 
-# Every layout of release 1.4: the base revision and the 1.2 GHz grade with
-# their spares, release 1.2's metal change of each (eco1, fast-eco1), the
-# pileup revision and its 1.2 GHz grade (fast-pileup), and release 1.4's
-# metal change of the four that ship (eco2, fast-eco2, pileup-eco2,
-# fast-pileup-eco2). The base is built first, because every other layout is
-# held to its pins and outline and the grade lays out its netlist, and the
-# changed netlists and the pileup netlist next, since the metal changes and
-# the pileup grade take them. Three chains then build side by side, each
-# layout after the one it starts from: the pileup revision, its grade and
-# their tag enables; the base's two metal changes; the grade and its two
-# metal changes. The pictures are drawn in the background while the
-# sign-off runs go two at a time.
+# The chip team's power view of a release 2.0 layout: the cells' power by
+# unit and class on the workload at TT from the last sign-off run, the
+# macros' figure and the cells' leakage at TT and SS, added to the hand-off
+# folder, whose manifest is written again
+POWER_VIEW := $(HANDOFF)/ecf_tile_power.txt
+
+.PHONY: power-view
+power-view: leakage power-table
+	{ echo "ecf_tile $(REVISION): cells' power on the workload at TT from sign-off's power report ($(SIGNOFF_OUT)),"; \
+	  echo "macros' fixed power, and the cells' leakage at TT and SS of the final layout"; echo; \
+	  cat $(POWER_TABLE); echo; \
+	  echo "Leakage of the cells"; cat $(REPORTS)/final_leakage.txt; } > $(POWER_VIEW)
+	python3 flow/manifest.py $(HANDOFF) --out $(HANDOFF_MANIFEST) --revision $(REVISION) \
+	  --layout $(FLOW)/11_eco.def --run "make $(strip $(MAKEOVERRIDES) $(MAKECMDGOALS))"
+
+# Every layout of releases 1.4 and 2.0: the base revision and the 1.2 GHz
+# grade with their spares, release 1.2's metal change of each (eco1,
+# fast-eco1), the pileup revision and its 1.2 GHz grade (fast-pileup),
+# release 1.4's metal change of the four that shipped (eco2, fast-eco2,
+# pileup-eco2, fast-pileup-eco2), and release 2.0's four gated layouts (v2,
+# fast-v2, pileup-v2, fast-pileup-v2). The base is built first, because
+# every other layout is held to its pins and outline and the grade lays out
+# its netlist, and the changed netlists and the pileup netlist next, since
+# the metal changes and the grades take them. Three chains then build side
+# by side, each layout after the one it starts from: the pileup revision,
+# its grade and their tag enables; the base's two metal changes, then the
+# base revision's gated layout and its grade; the grade and its two metal
+# changes, then the pileup revision's gated layout and its grade. The
+# pictures are drawn in the background while the sign-off runs go two at a
+# time.
 REVISION_JOBS ?= 7
-LAYOUTS       := base fast eco1 fast-eco1 pileup fast-pileup eco2 fast-eco2 pileup-eco2 fast-pileup-eco2
+LAYOUTS       := base fast eco1 fast-eco1 pileup fast-pileup eco2 fast-eco2 pileup-eco2 fast-pileup-eco2 \
+                 v2 fast-v2 pileup-v2 fast-pileup-v2
 
 # $(call build_layouts,LOG,REVISIONS) builds each in turn into one log
 build_layouts = { for revision in $(2); do \
@@ -876,14 +899,16 @@ signoff: $(VIEWS)
 	@status=0; \
 	mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory REVISION=base gds handoff || status=1; \
-	$(MAKE) --no-print-directory pileup-source eco1-source eco2-source pileup-eco2-source || status=1; \
+	$(MAKE) --no-print-directory pileup-source eco1-source eco2-source pileup-eco2-source v2-source pileup-v2-source || status=1; \
 	$(MAKE) --no-print-directory REVISION=eco1 synth || status=1; \
 	$(MAKE) --no-print-directory REVISION=pileup synth || status=1; \
 	$(MAKE) --no-print-directory REVISION=eco2 synth || status=1; \
 	$(MAKE) --no-print-directory REVISION=pileup-eco2 synth || status=1; \
+	$(MAKE) --no-print-directory REVISION=v2 synth || status=1; \
+	$(MAKE) --no-print-directory REVISION=pileup-v2 synth || status=1; \
 	$(call build_layouts,pileup,pileup fast-pileup pileup-eco2 fast-pileup-eco2) & pileup=$$!; \
-	$(call build_layouts,eco1,eco1 eco2) & eco1=$$!; \
-	$(call build_layouts,fast,fast fast-eco1 fast-eco2) & fast=$$!; \
+	$(call build_layouts,eco1,eco1 eco2 v2 fast-v2) & eco1=$$!; \
+	$(call build_layouts,fast,fast fast-eco1 fast-eco2 pileup-v2 fast-pileup-v2) & fast=$$!; \
 	wait $$pileup || { tail -30 build/signoff/pileup_build.log; status=1; }; \
 	wait $$eco1 || { tail -30 build/signoff/eco1_build.log; status=1; }; \
 	wait $$fast || { tail -30 build/signoff/fast_build.log; status=1; }; \
@@ -896,6 +921,8 @@ signoff: $(VIEWS)
 	$(call signoff_pair,pileup,fast-pileup); \
 	$(call signoff_pair,eco2,fast-eco2); \
 	$(call signoff_pair,pileup-eco2,fast-pileup-eco2); \
+	$(call signoff_pair,v2,fast-v2); \
+	$(call signoff_pair,pileup-v2,fast-pileup-v2); \
 	wait $$pictures || { tail -30 build/signoff/pictures.log; echo "pictures failed"; status=1; }; \
 	for revision in $(LAYOUTS); do \
 	  echo "$$revision:"; \
@@ -1037,3 +1064,4 @@ $(PILEUP_V2)/source/applied: $(PILEUP_V2)/source.stamp
 include tools/verify.mk
 include checks/checks.mk
 include flow/power.mk
+include flow/power_estimate.mk

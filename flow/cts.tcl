@@ -100,6 +100,9 @@ proc subtree {net} {
 # Macro clock taps
 # ----------------------------------------------------------------------------
 
+# A layout may aim the lead elsewhere (CLOCK_MACRO_LEAD, ps), where the
+# routed wires take a steady few picoseconds off it.
+#
 # Macro clock pins on one clock net and within 25 um of each other share a
 # tap buffer beside them. The tap is fed from a net of their own register
 # tree, chosen so that the macros are clocked about 60 ps before the mean of
@@ -107,7 +110,7 @@ proc subtree {net} {
 # drive them, and the read path gains as much. A net whose driver is further
 # than 15 um feeds its taps through a feed buffer beside the driver, so that
 # the tree net and a weak clock gate see one small pin and no long wire.
-set lead      60.0
+set lead      [expr {[info exists ::env(CLOCK_MACRO_LEAD)] ? $::env(CLOCK_MACRO_LEAD) : 60.0}]
 set span      [ord::microns_to_dbu 25.0]
 set tap_cell  [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set feed_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
