@@ -290,7 +290,7 @@ signoff-checks: $(FLOW)/$(FINAL_STAGE).odb
 verdict = awk '/^(FAIL|ERROR) /{shown = 1; print; next} /^ /{if (shown) print; next} {shown = 0}' $(1); \
           tail -1 $(1); tail -1 $(1) | grep -qE "^SIGNOFF (PASS|PARTIAL) "
 
-.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-eco1 ci-eco2 ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults ci-fast ci-fast-pileup tag-enable-fault
+.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-eco1 ci-eco2 ci-v2 ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults ci-fast ci-fast-pileup tag-enable-fault
 ci-tools: tools-present
 
 ci-model:
@@ -467,9 +467,36 @@ ci-fast-pileup: views pileup-source
 	  --out $(FAST_PILEUP_CI)/early > $(FAST_PILEUP_CI)/early.log 2>&1 || true
 	@$(call verdict,$(FAST_PILEUP_CI)/early.log)
 
+# Release 2.0: the lock, design and bench groups of the four gated
+# configurations side by side, the base revision's gated layout through
+# global placement with the early sign-off run there, then through the
+# clock tree, where the survey's trace of the kept spare leaf must pass and
+# fail on a copy whose leaf hangs below the register bank's gate, and the
+# power table's fault case
+V2_CI := build/v2/ci
+
+.PHONY: ci-v2
+ci-v2: v2-source pileup-v2-source views
+	@mkdir -p $(V2_CI)
+	@for config in v2 fast_v2 pileup_v2 fast_pileup_v2; do \
+	  signoff run signoff/ecf_tile_$$config.toml -j 2 --only lock,design,bench --out $(V2_CI)/$$config \
+	    > $(V2_CI)/$$config.log 2>&1 & \
+	done; wait
+	@status=0; \
+	for config in v2 fast_v2 pileup_v2 fast_pileup_v2; do \
+	  echo "ci-v2: ecf_tile_$$config"; { $(call verdict,$(V2_CI)/$$config.log); } || status=1; \
+	done; exit $$status
+	@$(CI_MAKE) REVISION=v2 global
+	signoff run signoff/ecf_tile_v2.toml -j $(SIGNOFF_JOBS) --early build/v2/flow/5_global.def \
+	  --out $(V2_CI)/early > $(V2_CI)/early.log 2>&1 || true
+	@$(call verdict,$(V2_CI)/early.log)
+	@$(CI_MAKE) REVISION=v2 cts
+	@$(CI_MAKE) REVISION=v2 spare-leaf-fault SURVEY_STAGE=7_cts
+	@$(CI_MAKE) power-table-fault
+
 # The steps after the flow read what it placed, so they are left out when
 # the flow fails, to avoid judging a DEF of an earlier run.
-CI_FIRST := tools model signoff pileup eco1 eco2 reset flow
+CI_FIRST := tools model signoff pileup eco1 eco2 v2 reset flow
 CI_AFTER := equivalence early floorplan slvt scan faults fast fast-pileup
 
 # Each step is a make call of its own on the makefile that ci was run from
