@@ -11,11 +11,17 @@ proc spare_of {inst} {
 }
 
 # A spare is taken once an input leaves its cluster's tie net or an output
-# drives a load. The TIELO cell drives that tie net and stays free.
+# drives a load. The TIELO cell drives that tie net and stays free. A spare
+# flop whose clock alone is on a clock net is kept on that leaf for a later
+# fix, and is free too.
 proc spare_taken {inst} {
   set tie [lindex [spare_of $inst] 0]_low
   foreach term [$inst getITerms] {
     set net [$term getNet]
+    if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK" && $net ne "NULL"
+        && [$net getSigType] ne "POWER" && [string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
     if {[$term isInputSignal]} {
       if {$net eq "NULL" || [$net getName] ne $tie} {
         return 1

@@ -74,6 +74,36 @@ ecf_tile-pileup-eco2,setup_slack_ns,0.018211
 ecf_tile-pileup-eco2,synth_cells,36769
 ecf_tile-pileup-eco2,timed_endpoints,30424
 ecf_tile-pileup-eco2,wire_length_um,324393
+ecf_tile-pileup-v2,bench_jet_interval_cycles,94
+ecf_tile-pileup-v2,bench_result_latency_cycles,193
+ecf_tile-pileup-v2,cell_area_um2,6028.93
+ecf_tile-pileup-v2,core_area_um2,15048.3
+ecf_tile-pileup-v2,die_area_um2,15597.3
+ecf_tile-pileup-v2,excepted_endpoints,676
+ecf_tile-pileup-v2,exceptions,12
+ecf_tile-pileup-v2,hold_slack_ns,0.006409
+ecf_tile-pileup-v2,max_delays_ns,10.943
+ecf_tile-pileup-v2,period_ns,0.943
+ecf_tile-pileup-v2,power_mw,45.1889
+ecf_tile-pileup-v2,setup_slack_ns,0.020972
+ecf_tile-pileup-v2,synth_cells,36173
+ecf_tile-pileup-v2,timed_endpoints,30472
+ecf_tile-pileup-v2,wire_length_um,297582
+ecf_tile-v2,bench_jet_interval_cycles,94
+ecf_tile-v2,bench_result_latency_cycles,193
+ecf_tile-v2,cell_area_um2,5696.58
+ecf_tile-v2,core_area_um2,15048.3
+ecf_tile-v2,die_area_um2,15597.3
+ecf_tile-v2,excepted_endpoints,316
+ecf_tile-v2,exceptions,12
+ecf_tile-v2,hold_slack_ns,0.00165
+ecf_tile-v2,max_delays_ns,10.943
+ecf_tile-v2,period_ns,0.943
+ecf_tile-v2,power_mw,45.0412
+ecf_tile-v2,setup_slack_ns,0.021079
+ecf_tile-v2,synth_cells,34673
+ecf_tile-v2,timed_endpoints,28726
+ecf_tile-v2,wire_length_um,291856
 ecf_tile_fast,bench_jet_interval_cycles,94
 ecf_tile_fast,bench_result_latency_cycles,193
 ecf_tile_fast,cell_area_um2,5904.27
@@ -149,3 +179,33 @@ ecf_tile_fast-pileup-eco2,setup_slack_ns,0.034592
 ecf_tile_fast-pileup-eco2,synth_cells,36769
 ecf_tile_fast-pileup-eco2,timed_endpoints,30424
 ecf_tile_fast-pileup-eco2,wire_length_um,334736
+ecf_tile_fast-pileup-v2,bench_jet_interval_cycles,94
+ecf_tile_fast-pileup-v2,bench_result_latency_cycles,193
+ecf_tile_fast-pileup-v2,cell_area_um2,6056.77
+ecf_tile_fast-pileup-v2,core_area_um2,15048.3
+ecf_tile_fast-pileup-v2,die_area_um2,15597.3
+ecf_tile_fast-pileup-v2,excepted_endpoints,676
+ecf_tile_fast-pileup-v2,exceptions,12
+ecf_tile_fast-pileup-v2,hold_slack_ns,0.008079
+ecf_tile_fast-pileup-v2,max_delays_ns,10.833
+ecf_tile_fast-pileup-v2,period_ns,0.833
+ecf_tile_fast-pileup-v2,power_mw,48.0285
+ecf_tile_fast-pileup-v2,setup_slack_ns,0.034419
+ecf_tile_fast-pileup-v2,synth_cells,36173
+ecf_tile_fast-pileup-v2,timed_endpoints,30472
+ecf_tile_fast-pileup-v2,wire_length_um,309778
+ecf_tile_fast-v2,bench_jet_interval_cycles,94
+ecf_tile_fast-v2,bench_result_latency_cycles,193
+ecf_tile_fast-v2,cell_area_um2,5952.12
+ecf_tile_fast-v2,core_area_um2,15048.3
+ecf_tile_fast-v2,die_area_um2,15597.3
+ecf_tile_fast-v2,excepted_endpoints,316
+ecf_tile_fast-v2,exceptions,12
+ecf_tile_fast-v2,hold_slack_ns,0.010201
+ecf_tile_fast-v2,max_delays_ns,10.833
+ecf_tile_fast-v2,period_ns,0.833
+ecf_tile_fast-v2,power_mw,48.2025
+ecf_tile_fast-v2,setup_slack_ns,0.02093
+ecf_tile_fast-v2,synth_cells,34673
+ecf_tile_fast-v2,timed_endpoints,28726
+ecf_tile_fast-v2,wire_length_um,296882
