@@ -700,7 +700,197 @@ stays open until the release run.
    * - P6
      - A second reading, independent of the change, of both RTL patches
        (``eco/v2/rtl.patch``, ``eco/pileup/v2_rtl.patch``) and section 14
-       of the specification, against the requirements and the plan.
-     - not yet given
-     - No result yet.
-     - Open until the reading is made.
+       of the specification, against the requirements and the plan. No
+       gated register was found to change with its gate closed, nothing
+       else moved onto a gated clock, and the RTL has no fault. Seven text
+       faults of section 14 and one fault of the flow were found (section
+       4.1).
+     - low
+     - The text faults (4.1, f to l) are corrected in section 14 of the
+       specification. The flow's macro clock leads after the tree (4.1, m)
+       are left open with two proposed fixes.
+     - Simulations, netlist and layout traces outside the repository, not
+       kept (section 4.1). Item m stays open until the flow or the rule is
+       changed and the release run is made.
+
+
+4.1 Reading of the gate patches
+-------------------------------
+
+The reading covered both RTL patches, section 14 of the specification with
+the sections that it rests on (6, 7.7, 8, 12 and 13), the ECF Tagger Tile
+Interface, this review and the flow of release 2.0 at commit 001adc6
+(``flow/spare_clock.tcl``, ``flow/downsize.tcl``, ``flow/cts.tcl``,
+``flow/route_detail.tcl``, ``flow/eco.tcl`` and the Makefile's settings of
+the four layouts). Both patches apply to fresh copies of their series
+without offset or fuzz, and the copies equal those that ``make v2-source``
+and ``make pileup-v2-source`` make. Every branch of every ``always_ff`` that
+a new gated clock drives was read against its gate's enable.
+
+The runs below were made on those copies outside the repository and are
+not kept.
+
+- The testbench's twelve tests, and ``cut_traffic`` as a thirteenth in the
+  pileup revision, pass on both gated copies. So do the four-state reset
+  check from its three starts and the lane gate checker's workload and two
+  random runs.
+- Each gated copy and release 1.4's copy of its revision ran the same tests,
+  with random seeds 1 to 4, and every port was recorded at every edge of
+  ``clk`` and ``reg_clk``. The records are identical in all 14 base and 15
+  pileup runs.
+- In an ungated copy of each revision, in which every new gate passes its
+  clock, a bound assertion required each group to hold its value across
+  every edge at which its gate's enable was low. It held in 16 base and 17
+  pileup runs, over more than 380,000 such edges for each single gate and
+  1.9 million for the file entries. Seven mutants of the enables were each
+  caught: the queue without ``close_valid``, the jet header without its
+  bypass terms, the context without ``pair_e2_valid``, the bank with an
+  address decode that leaves out ``CONTROL``, the error counts without
+  ``stray_beat``, entry 15 never enabled, and the waiting entries enabled
+  only with the queue empty (caught by a random run, not by the workload).
+- In both synthesized netlists (``build/v2/flow/1_synth.v``,
+  ``build/pileup_v2/flow/1_synth.v``) the registers behind each new gate
+  were counted from the gate's output net and compared with release 1.4's
+  netlists register by register. The fan-in of every gate's enable was
+  traced back to registers.
+- In the four routed layouts the gates' places, the spare flops' clock,
+  data and scan pins and the size and tree stages' logs were read, and the
+  spare survey was run on the base and pileup layouts.
+
+The findings are listed below. Items a to e are questions that the reading
+answers, f to l are faults of the text of section 14, now corrected, and m
+is a fault of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 8 12 32
+
+   * - Item
+     - Finding
+     - Severity
+     - Fault of
+     - Fix, or answer
+   * - a
+     - Does every enable cover every condition in which a register of its
+       group can change?
+     - none
+     - nothing
+     - Yes. Each enable is the OR of the load conditions of every branch
+       that its clock drives, with ``rst``, and the bank's and the counts'
+       enables are wider than their loads (every write, and the saturated
+       error counts). The bound assertion and its mutants above confirm it.
+   * - b
+     - Was anything else moved onto a gated clock?
+     - none
+     - nothing
+     - No. Against release 1.4's netlists exactly 1,451 (base) and 1,655
+       (pileup) registers changed their clock, all in the groups and counts
+       of section 14.2, and the pair unit's gate keeps its other 642 and
+       654. The 416 file registers, renamed by the patch, are counted in
+       the file entries' groups. The result unit's output register, flag,
+       pointers and ``sent`` stay on ``clk``.
+   * - c
+     - Does any enable come from an input port?
+     - none
+     - nothing
+     - No. Every enable's fan-in ends at registers. The bank's gate alone
+       reads a register of another domain, ``u_reg_port.request_write``,
+       which is held from the request to its acknowledge and passes only
+       under the synchronized request level, as it did into the bank's
+       load enables in release 1.4. Sign-off's crossing report of
+       ``ecf_tile-v2`` lists that path under the existing qualified entry. All 24 gates take ``scan_en`` at
+       their test enable.
+   * - d
+     - Is the function exactly release 1.4's?
+     - none
+     - nothing
+     - Yes, at every port and edge in every run above.
+   * - e
+     - Does each gate stand beside its group?
+     - none
+     - nothing
+     - Yes. In the four layouts every new gate lies in its unit's band,
+       within 17.1 um of its group's centre. The store queue's gate is the
+       farthest, since its 464 registers span the north band.
+   * - f
+     - Section 14.2 names the jet header's group as the header of the jet
+       being loaded. It loads when the load ends (``pop``) and holds the
+       header of the jet in the pair unit's file until the next pop.
+     - low
+     - text
+     - Corrected.
+   * - g
+     - Sections 6.1 and 13.2 still put the store, the sequencer, the result
+       queue, the register bank and ``TAG_ENABLE`` on the ungated ``clk``,
+       and section 14 did not say which release they describe.
+     - low
+     - text
+     - Section 14.2 says that those sentences describe the releases up to
+       1.4.
+   * - h
+     - Section 14.3 says that the tree builder gives the two spare flops a
+       leaf of the ungated tree. In all four layouts the two flops sit on
+       two different ungated leaves, which also clock the register port's
+       read-data registers, with leaf drivers 6.4 to 23.2 um from the centre
+       of the bank's registers in the layouts surveyed. The survey traces
+       both to the ``clk`` port through six buffers.
+     - low
+     - text
+     - Corrected: a leaf is kept for each of the two flops, and the survey
+       checks each flop's leaf.
+   * - i
+     - Section 14.4 says that the ungated tree drives every gate's clock
+       pin. The 16 gates of the pair file take ``pair_clk``, the pair unit's
+       gated clock, so the file passes two gates in series.
+     - low
+     - text
+     - Corrected.
+   * - j
+     - Section 14.4 says that the macro taps are made as in section 6.2,
+       whose taps aim at 60 ps. The four layouts set ``CLOCK_MACRO_LEAD`` to
+       65 ps.
+     - low
+     - text
+     - Corrected: the taps aim at 65 ps, and the 60 +- 10 ps rule stands.
+   * - k
+     - Section 14.5 describes the size stage as downsizing alone. Its power
+       recovery also made 241, 322 and 280 cells larger in the base, base
+       grade and pileup layouts, and took the pileup layout's worst setup
+       slack from 11.0 to 20.0 ps. In the pileup grade the result would
+       have ended at 19.9 ps, under the 20 ps margin, was taken back, and
+       no cell was resized.
+     - low
+     - text
+     - Corrected: the stage can also make cells larger, and a result that
+       leaves the worst slack under the margin is taken back.
+   * - l
+     - Section 14.7 says that the four layouts' measured figures are given
+       in the README and in run r23. Neither holds them yet, and r23 gives
+       the estimate.
+     - low
+     - text
+     - Corrected to say that the release run has not been made.
+   * - m
+     - The macro clock leads after the tree reach 70.7 ps (base), 70.3 ps
+       (pileup) and 72.0 ps (pileup grade), outside the 60 +- 10 ps at SS
+       that sections 6.2 and 14.4 require once the tree is built, because
+       the taps aim at 65 ps. The routed leads lie within 50.3 to 68.8 ps in
+       all four layouts (ECO step report).
+     - low
+     - flow
+     - Open. Either the taps aim near 63 ps, so that the tree keeps the
+       window, or section 14.4 holds the window on the routed leads, as the
+       grade's figures do in section 12.3. A lead above the window takes
+       setup time from the paths into the macros, which sign-off's slack
+       check at SS covers.
+
+Not checked: the 25 to 45 ps by which the gated trees lag the ungated one,
+the power and leakage targets, and the rebuild of release 1.4's ten
+layouts, whose settings the reading found unchanged but which were not
+built again. The late groups of section 14.4 were read in the tree stage's
+logs. In ``ecf_tile-v2`` every group was left, 11 to 21 ps before the core's
+mean, since one buffer takes each more than 10 ps after it. In the other
+layouts ``u_result.out_*`` was moved (``head_q`` as well in the base
+grade), and the rest were left 11 to 16 ps early, so the registers that
+capture ``result_ready`` stand at two arrivals. Sign-off's slack check of
+P1 covers both.

@@ -1436,8 +1436,8 @@ Gate                            Group                    Base   Pileup  Enable  
 ==============================  =======================  =====  ======  ====================  ============
 ``u_store.u_queue_gate``        store queue, 16 slots    464    464     ``open_valid`` or     ``clk``
                                                                         ``close_valid``
-``u_store.u_header_gate``       header of the jet being  28     28      ``pop``               ``clk``
-                                loaded
+``u_store.u_header_gate``       header of the jet in     28     28      ``pop``               ``clk``
+                                the pair unit's file
 ``u_seq.u_context_gate``        context queue and start  268    292     ``pair_start``,       ``clk``
                                 buffers                                 ``pair_e2_valid`` or
                                                                         ``lane_e3_valid[0]``
@@ -1484,7 +1484,10 @@ The gates follow the rules below.
 Each gate belongs to its unit and is placed within the unit's region beside
 its group. The store's loader and pointers, the sequencer's control flags,
 the input, the pass-through and the register port stay on their ungated
-clocks, as in section 6.1.
+clocks, as in section 6.1. The sentences of sections 6.1 and 13.2 that put
+the store, the sequencer, the result queue and the register bank
+(``TAG_ENABLE`` included) on the ungated ``clk`` describe the releases up to
+1.4.
 
 14.3 Kept leaf for spare flops
 ------------------------------
@@ -1496,41 +1499,48 @@ clock from a gate that its own write does not open. A write made while the
 tile is idle would get no clock edge, ``reg_ack`` would still rise, and the
 write would be lost. Scan shift opens every gate and does not show it.
 
-One leaf of the ungated ``clk`` tree beside the register bank is therefore
-kept for spare flops. After detailed placement a flow stage
+A leaf of the ungated ``clk`` tree beside the register bank is therefore
+kept for each of two spare flops. After detailed placement a flow stage
 (``flow/spare_clock.tcl``) moves the clock pins of the two spare flops
-nearest the centre of the bank's registers from their cluster's tie net to
-``clk``, before the tree is built, so the tree builder gives them a leaf of
-the ungated tree. Their ``D``, ``SI`` and ``SE`` stay on the tie net, so
+nearest the centre of the bank's registers from their clusters' tie nets to
+``clk``, before the tree is built, and the tree builder joins each of them
+to an ungated leaf near it. The two flops may join two different leaves,
+which also clock other ungated registers beside the bank, such as the
+register port's. Their ``D``, ``SI`` and ``SE`` stay on the tie net, so
 they load a constant 0, draw only their clock pins' power and stay off the
 scan chains. A metal change that adds a register beside the bank takes one
 of these flops as it stands. This replaces, for release 2.0, the leaf of
 section 13.5 that already clocked registers of ``u_regs``. A spare flop
 elsewhere joins an ungated leaf near it, never a gated leaf or a macro tap.
-The spare survey names the kept leaf and traces it to the ``clk`` port
-through buffers only.
+The spare survey names the leaf of each of the two flops, holds its driver
+within 30 um of the centre of the bank's registers and traces it to the
+``clk`` port through buffers only.
 
 14.4 Clock tree
 ---------------
 
 The tree is built anew in each layout with the gates as its nodes. The
-ungated tree of ``clk`` drives the gates' clock pins and the ungated
-registers, and each gate drives a tree of its own group. The tree builder's
-bounds are those of the earlier layouts (25 ps of skew, 60 ps of clock
-slew). The macro taps are made as in section 6.2, and every macro clock pin
-must lead its registers by 60 +- 10 ps at SS after the tree.
+ungated tree of ``clk`` drives the ungated registers and the clock pins of
+every gate but those of the pair file, whose 16 gates hang on the pair
+unit's gated tree, and each gate drives a tree of its own group. The tree
+builder's bounds are those of the earlier layouts (25 ps of skew, 60 ps of
+clock slew). The macro taps are made as in section 6.2 but aimed at a lead
+of 65 ps (``CLOCK_MACRO_LEAD``), because the routed wires take a steady few
+picoseconds off it. Every macro clock pin must still lead its registers by
+60 +- 10 ps at SS after the tree.
 
 A gated tree reaches its registers 25 to 45 ps after the ungated tree. The
 registers of the result unit that stay ungated capture ``result_ready``,
 whose budget counts from the core's mean arrival. In all four layouts the
 tree stage therefore treats them as late groups, as the grade does in
 section 12.2 (``CLOCK_LATE_GROUPS`` names ``u_result.out_*``, ``head_q``,
-``count_q`` and ``sent``). A group whose mean arrival lies more than 2 ps before the
-core's mean gets a delay buffer, or a chain of up to three, on each of its
-leaf nets, of the size and count that bring it nearest the core's mean and
-no more than 10 ps after it. A group that every setting would take later
-than that is left as it is, and the stage's log says so. The grades keep the
-ratio unit in their late groups as well.
+``count_q`` and ``sent``, each pattern a group of its own). A group whose
+mean arrival lies more than 2 ps before the core's mean gets a delay
+buffer, or a chain of up to three, on each of its leaf nets, of the size
+and count that bring it nearest the core's mean and no more than 10 ps
+after it. A group that every setting would take later than that is left
+as it is, and the stage's log says so. The grades keep the ratio unit in
+their late groups as well.
 
 14.5 Routing, downsizing and hold
 ---------------------------------
@@ -1545,7 +1555,11 @@ pileup revision.
 After fill, a stage (``flow/downsize.tcl``) downsizes cells on paths with
 slack to spare on the routed and extracted layout. A cell is made smaller
 only where its paths keep 20 ps of setup slack at SS, which covers the
-spread between the flow's timing and sign-off's. Threshold flavours stay as
+spread between the flow's timing and sign-off's. The same power recovery
+also makes cells larger on paths under that margin, a few hundred in a
+layout, so the worst setup slack can rise in the stage. A result that would
+leave the worst setup slack under the margin is taken back whole, and the
+layout then leaves the stage unchanged. Threshold flavours stay as
 they are, so leakage cannot rise, and the cells of the clock network, the
 gates and the registers keep their size. The nets of the resized cells are
 routed again, and the stage fails on any routing or antenna violation that
@@ -1593,5 +1607,7 @@ release 1.4 layout, and the SLVT share stays under 32% (section 9.4).
 14.7 Figures
 ------------
 
-The figures measured on the four layouts are given in the README's table
-of targets and in run r23 of the run records.
+The four layouts have not yet been measured in a release run. Run r23 of
+the run records gives the estimate of section 14.6 group by group, and the
+release run's figures will be given in the README's table of targets and in
+the run records.
