@@ -866,10 +866,11 @@ is a fault of the flow.
    * - l
      - Section 14.7 says that the four layouts' measured figures are given
        in the README and in run r23. Neither holds them yet, and r23 gives
-       the estimate.
+       the estimate. The figures of a record run stand in the table of the
+       runs.
      - low
      - text
-     - Corrected to say that the release run has not been made.
+     - Corrected to say where the figures stand until the release run.
    * - m
      - The macro clock leads after the tree reach 70.7 ps (base), 70.3 ps
        (pileup) and 72.0 ps (pileup grade), outside the 60 +- 10 ps at SS

@@ -1607,7 +1607,7 @@ release 1.4 layout, and the SLVT share stays under 32% (section 9.4).
 14.7 Figures
 ------------
 
-The four layouts have not yet been measured in a release run. Run r23 of
-the run records gives the estimate of section 14.6 group by group, and the
-release run's figures will be given in the README's table of targets and in
-the run records.
+The four layouts' sign-off figures stand in the table of the runs from a
+record run, ahead of the release run. Run r23 of the run records gives the
+estimate of section 14.6 group by group, and the release run's figures will
+be given in the README's table of targets and in the run records.
