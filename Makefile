@@ -150,7 +150,7 @@ ifeq ($(filter fast-pileup fast-pileup-eco2 $(V2_REVISION),$(REVISION)),)
 unexport EXTRACTOR
 endif
 ifeq ($(V2_REVISION),)
-unexport SPARE_CLOCK_UNIT ROUTE_END_ITER CLOCK_MACRO_LEAD
+unexport SPARE_CLOCK_UNIT ROUTE_END_ITER CLOCK_MACRO_LEAD SIZE_VT_SWAP
 endif
 
 # The grade's settings serve its layouts
@@ -266,6 +266,15 @@ V2_LATE_GROUPS := u_result.out_* u_result.head_q* u_result.count_q* u_result.sen
 ifeq ($(GRADE),)
 export CLOCK_LATE_GROUPS := $(V2_LATE_GROUPS)
 V2_SETTINGS := CLOCK_LATE_GROUPS=$(CLOCK_LATE_GROUPS)
+endif
+endif
+
+# A release 2.0 grade's downsizing may also take cells to a less leaky
+# flavour (flow/downsize.tcl)
+ifneq ($(GRADE),)
+ifneq ($(V2_REVISION),)
+export SIZE_VT_SWAP := 1
+V2_SETTINGS := SIZE_VT_SWAP=1
 endif
 endif
 

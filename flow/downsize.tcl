@@ -11,8 +11,8 @@ set reports $::env(REPORT_DIR)
 
 # Each cell keeps SIZE_MARGIN ps of setup slack at SS on the extracted
 # wires, which covers the spread between the flow's timing and sign-off's.
-# Threshold flavours stay as they are, so that leakage cannot rise, and
-# clock cells, registers and gates keep their size.
+# Clock cells, registers and gates keep their size, and threshold flavours
+# stay as they are here (see the flavours below).
 set margin [expr {[info exists ::env(SIZE_MARGIN)] ? $::env(SIZE_MARGIN) : 20.0}]
 
 proc cell_sizes {} {
@@ -139,10 +139,41 @@ check_placement -verbose
 write_stage 10_size
 
 # ----------------------------------------------------------------------------
+# Flavours
+# ----------------------------------------------------------------------------
+
+# A grade's threshold stage puts SLVT cells on whole cones (SIZE_VT_SWAP).
+# Each SLVT cell whose worst path keeps the margin with the LVT twin takes
+# it, in place, so no wire changes and the leakage falls. A later swap on a
+# shared path is checked on that path, so every path through a swapped cell
+# ends within the margin.
+extract_stage 10_size
+set flavour_swaps 0
+if {[info exists ::env(SIZE_VT_SWAP)]} {
+  set slvt 0
+  foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL" *] {
+    set master [get_property $cell ref_name]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {![llength $outputs] || [string match FILLER* $master] || [string match TAP* $master]} {
+      continue
+    }
+    incr slvt
+    replace_cell $cell [get_lib_cells */[string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]]
+    set path [lindex [find_timing_paths -through $outputs -path_delay max -scene slow] 0]
+    if {$path ne "" && [get_property $path slack] < $margin} {
+      replace_cell $cell [get_lib_cells */$master]
+    } else {
+      incr flavour_swaps
+    }
+  }
+  puts "size: $flavour_swaps of $slvt SLVT cells to LVT"
+  write_stage 10_size
+}
+
+# ----------------------------------------------------------------------------
 # Timing after
 # ----------------------------------------------------------------------------
 
-extract_stage 10_size
 set setup_after [worst_slack -max -scene slow]
 set hold_after  [worst_slack -min -scene fast]
 set area_after  [cell_area]
@@ -152,5 +183,5 @@ set summary [open $reports/size_summary.txt w]
 puts $summary [format "%-14s %9s %9s %12s" stage "setup SS" "hold FF" "area um2"]
 puts $summary [format "%-14s %9.1f %9.1f %12.1f" before $setup_before $hold_before $area_before]
 puts $summary [format "%-14s %9.1f %9.1f %12.1f" after $setup_after $hold_after $area_after]
-puts $summary "cells resized $resized, nets routed again $touched, margin $margin ps"
+puts $summary "cells resized $resized, nets routed again $touched, SLVT cells to LVT $flavour_swaps, margin $margin ps"
 close $summary
