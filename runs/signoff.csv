@@ -186,14 +186,14 @@ ecf_tile_fast-pileup-v2,core_area_um2,15048.3
 ecf_tile_fast-pileup-v2,die_area_um2,15597.3
 ecf_tile_fast-pileup-v2,excepted_endpoints,676
 ecf_tile_fast-pileup-v2,exceptions,12
-ecf_tile_fast-pileup-v2,hold_slack_ns,0.008079
+ecf_tile_fast-pileup-v2,hold_slack_ns,0.009517
 ecf_tile_fast-pileup-v2,max_delays_ns,10.833
 ecf_tile_fast-pileup-v2,period_ns,0.833
-ecf_tile_fast-pileup-v2,power_mw,48.0285
-ecf_tile_fast-pileup-v2,setup_slack_ns,0.034419
+ecf_tile_fast-pileup-v2,power_mw,47.7977
+ecf_tile_fast-pileup-v2,setup_slack_ns,0.02011
 ecf_tile_fast-pileup-v2,synth_cells,36173
 ecf_tile_fast-pileup-v2,timed_endpoints,30472
-ecf_tile_fast-pileup-v2,wire_length_um,309778
+ecf_tile_fast-pileup-v2,wire_length_um,309779
 ecf_tile_fast-v2,bench_jet_interval_cycles,94
 ecf_tile_fast-v2,bench_result_latency_cycles,193
 ecf_tile_fast-v2,cell_area_um2,5952.12
@@ -204,8 +204,8 @@ ecf_tile_fast-v2,exceptions,12
 ecf_tile_fast-v2,hold_slack_ns,0.010201
 ecf_tile_fast-v2,max_delays_ns,10.833
 ecf_tile_fast-v2,period_ns,0.833
-ecf_tile_fast-v2,power_mw,48.2025
-ecf_tile_fast-v2,setup_slack_ns,0.02093
+ecf_tile_fast-v2,power_mw,48.1273
+ecf_tile_fast-v2,setup_slack_ns,0.020146
 ecf_tile_fast-v2,synth_cells,34673
 ecf_tile_fast-v2,timed_endpoints,28726
 ecf_tile_fast-v2,wire_length_um,296882
