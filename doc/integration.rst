@@ -1051,3 +1051,77 @@ slack through every spare at SS and FF in both modes, and the layers
 changed. The new register sits beside the register bank and ahead of a lane
 register in a scan chain. No port's timing passes through the new logic, so
 the slack at the ports is that of the start layouts.
+
+16. Release 2.0
+===============
+
+16.1 What it is
+---------------
+
+Release 2.0 is a new mask set of all four shipping layouts,
+``ecf_tile-v2``, ``ecf_tile_fast-v2``, ``ecf_tile-pileup-v2`` and
+``ecf_tile_fast-pileup-v2``, each in the slot of release 1.0 with its pins,
+pin order and outline. Its function is release 1.4's exactly: the ports,
+registers, resets, results and timing at the pins of sections 3 to 7 and
+15 stand as they are, and the bench of release 1.4 passes on both
+revisions unchanged. Release 1.2's and 1.4's changes are made in the RTL,
+not on spares. The new layouts replace release 1.4's four, which remain
+buildable from commit 6e832d5.
+
+16.2 Power per tile
+-------------------
+
+Twenty-four clock gates stop the clocks of registers that hold their data
+in most cycles (ECF Tagger Tile Specification, section 14). On the
+workload at TT the cells of each tile draw the figures below, beside
+release 1.4's, and the macros draw their fixed 29.0 mW in both releases.
+The figures come from sign-off's power report of each layout's whole run
+with ``--record`` (run r24), and are estimates, since the macros have only
+typical views and glitch power is left out.
+
+===========================  =============  ==============  ==========================
+Layout                       Cells, 2.0     Cells, 1.4      Leakage at TT / SS, 2.0
+===========================  =============  ==============  ==========================
+ecf_tile-v2                  16.04 mW       18.45 mW        9.7 / 108.0 uW
+ecf_tile_fast-v2             19.13 mW       21.39 mW        17.4 / 174.6 uW
+ecf_tile-pileup-v2           16.19 mW       19.37 mW        10.7 / 118.5 uW
+ecf_tile_fast-pileup-v2      18.80 mW       22.42 mW        24.9 / 211.5 uW
+===========================  =============  ==============  ==========================
+
+The saving depends on the traffic: a gate opens for a cycle on each load of
+its group, so the store's queue, the sequencer's context and the pair
+file's entries draw more at a higher jet rate, and a tile that sees no
+jets draws less than these figures. Each hand-off folder holds
+``ecf_tile_power.txt``, the cells' power by unit and class on the workload
+at TT, the macros' figure and the leakage at TT and SS.
+
+16.3 Clock reports and scan
+---------------------------
+
+The gates are nodes of the tile's clock tree, so the arrivals in the clock
+reports of section 2.1 change. At SS the mean arrival at the registers is
+274.4 ps in ``ecf_tile-v2`` (release 1.4: 289.4 ps), 282.0 ps in the grade
+(273.9 ps), 270.7 ps in the pileup revision (295.4 ps) and 299.0 ps in the
+pileup grade (308.2 ps), from the hand-off clock reports. The port budgets
+count from that mean as before, and the port registers lie within 31.7 ps
+of it at SS. A chip that balanced its tree to release 1.4's reports must
+take the new ones.
+
+Every gate takes ``scan_en`` as its test enable, so every register is
+clocked in shift as in section 8, and the chains keep their lengths (774
+and 773 flops in the base revision, 828 and 827 in the pileup revision).
+Gated and ungated leaves meet inside the chains, which shift through the
+gates held open, and the shift mode's hold at FF passes on all four
+layouts.
+
+16.4 Spares
+-----------
+
+The spare plan of the specification's section 7.7 is placed afresh, so all
+558 spares are free again, the kinds that release 1.4 took near the
+register bank included. The register bank's gate opens on every write of
+the core, whatever the address. Two spare flops beside the bank are
+clocked from a kept leaf of the ungated ``clk`` tree, so that a register
+added there by a later metal change is clocked on its own write. The spare
+survey of each layout names that leaf and traces it to the ``clk`` port
+through buffers only.

@@ -1559,9 +1559,12 @@ spread between the flow's timing and sign-off's. The same power recovery
 also makes cells larger on paths under that margin, a few hundred in a
 layout, so the worst setup slack can rise in the stage. A result that would
 leave the worst setup slack under the margin is taken back whole, and the
-layout then leaves the stage unchanged. Threshold flavours stay as
-they are, so leakage cannot rise, and the cells of the clock network, the
-gates and the registers keep their size. The nets of the resized cells are
+layout then leaves the stage unchanged. The resizing keeps each cell's
+threshold flavour, and the cells of the clock network, the gates and the
+registers keep their size. In the two grades each SLVT cell whose worst
+path keeps the 20 ps margin with its LVT twin then takes the twin in place,
+with no wire changed, because the threshold stage puts SLVT cells on whole
+cones and the grade's leakage would otherwise rise above release 1.4's. The nets of the resized cells are
 routed again, and the stage fails on any routing or antenna violation that
 is left. Its summary gives setup at SS, hold at FF and the cell area before
 and after.
@@ -1607,7 +1610,15 @@ release 1.4 layout, and the SLVT share stays under 32% (section 9.4).
 14.7 Figures
 ------------
 
-The four layouts' sign-off figures stand in the table of the runs from a
-record run, ahead of the release run. Run r23 of the run records gives the
-estimate of section 14.6 group by group, and the release run's figures will
-be given in the README's table of targets and in the run records.
+The table below gives each layout's cells' power, leakage and SLVT share
+from its whole sign-off run with ``--record`` (run r24 of the run records);
+run r23 gives the power by unit, class and register group.
+
+=============================  ============  ===============  ===========
+Layout                         Cells' power  Leakage TT / SS  SLVT share
+=============================  ============  ===============  ===========
+``ecf_tile-v2``                16.04 mW      9.7 / 108.0 uW   0%
+``ecf_tile_fast-v2``           19.13 mW      17.4 / 174.6 uW  0.5%
+``ecf_tile-pileup-v2``         16.19 mW      10.7 / 118.5 uW  0%
+``ecf_tile_fast-pileup-v2``    18.80 mW      24.9 / 211.5 uW  3.8%
+=============================  ============  ===============  ===========
