@@ -610,8 +610,8 @@ against the requirements and against release 1.4's measured power by unit
 and register group, its setup slack at SS and its hold at FF. No
 requirement was eased. The findings are listed below with the fix now in
 the specification and the test or run that covers each one. The covering
-runs are those of the release, which has not been run yet, so every row
-stays open until the release run.
+runs are those of the release, release run e of run r24 (a clean clone of commit 94bc5e9), and every row
+is closed by them.
 
 .. list-table::
    :header-rows: 1
@@ -637,8 +637,8 @@ stays open until the release run.
        waiting entries are gated, on the ratio unit's result valid
        (specification, section 14.2).
      - Sign-off's slack check at SS in ``func``, clock-gating checks
-       included, on ``ecf_tile-v2`` and ``ecf_tile_fast-v2``. Open until
-       the release run.
+       included, on ``ecf_tile-v2`` and ``ecf_tile_fast-v2``. Closed:
+       +21.1 ps and +20.1 ps at SS, the gates' enable checks included.
    * - P2
      - The first target, 10% below release 1.4's cells' power, was not
        derived, and it cannot be met. The cells leak 0.011 mW at TT and
@@ -653,7 +653,8 @@ stays open until the release run.
        group from a power estimate of the first gated netlist must show it
        within reach before the layouts are judged.
      - The group table of run r23, and sign-off's power figure of each new
-       layout against release 1.4's. Open until the release run.
+       layout against release 1.4's. Closed: 2.19 to 2.92 mW estimated
+       against 1.48 to 1.80 mW needed, and 10.6 to 16.4% measured.
    * - P3
      - The plan's saving takes the pair unit's register file and the whole
        register bank at the power of registers clocked in every cycle with
@@ -668,7 +669,8 @@ stays open until the release run.
        of each group are restated from the measured power of release 1.4
        (run r23).
      - The power of the pair file's registers in the power tables of the
-       new layouts. Open until the release run.
+       new layouts. Closed: 0.034 uW a register in ``ecf_tile-v2``
+       against 0.913 uW in release 1.4 (run r23, section 3).
    * - P4
      - A smaller hold margin saves nothing and puts hold at risk. Release
        1.4 meets hold at FF by +2.5 to +7.6 ps. The new gates add 25 to
@@ -680,7 +682,9 @@ stays open until the release run.
      - The hold margins of release 1.4 are kept (specification, section
        14.5).
      - Sign-off's hold at FF in both modes on all four new layouts, and the
-       hold-buffer count, under 2,000. Open until the release run.
+       hold-buffer count, under 2,000. Closed: +1.6, +10.2, +6.4 and
+       +9.5 ps, with 812, 744, 768 and 782 hold cells. The base layout's
+       +1.6 ps is thinner than release 1.4's +3.5 ps.
    * - P5
      - A gated register bank leaves no leaf for a later register. With every
        leaf of ``u_regs`` behind the bank's gate or a counter's, a metal
@@ -696,7 +700,9 @@ stays open until the release run.
      - The spare survey's kept-leaf item, which names that leaf and traces
        it to the ``clk`` port through buffers only, and its fault case
        (``make spare-leaf-fault``), in which the leaf is put behind a gate
-       and the item must fail. Open until the release run.
+       and the item must fail. Closed: the item passes on all four
+       layouts (six buffers from ``clk`` in the base layout), and the
+       fault case fails it on ``u_regs.u_bank_gate.u_icg`` in CI.
    * - P6
      - A second reading, independent of the change, of both RTL patches
        (``eco/v2/rtl.patch``, ``eco/pileup/v2_rtl.patch``) and section 14

@@ -109,3 +109,49 @@ place after the downsizing, with no wire changed (``flow/downsize.tcl``,
 SLVT cells and 0.0174 mW at TT, 0.1746 mW at SS, and the pileup grade with
 0.0249 and 0.2115 mW against release 1.4's 0.0649 and 0.4397 mW. Both
 grades end with +20.0 ps of setup in the flow, the margin of the stage.
+
+5. Run e: release 2.0
+=====================
+
+One ``make signoff`` from a clean clone of commit 94bc5e9, beside the
+locked limits, with an empty build folder, built all fourteen layouts from
+the RTL to GDS and signed each off under the release bars. It ended with
+exit 0 after 8,635 s (144 minutes). ``.ci/run`` ran beside it at low
+priority in another clean clone with an empty HOME and passed in 1,513 s.
+The run's last lines for each layout:
+
+.. code-block:: text
+
+   base:             SIGNOFF PASS ecf_tile: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   eco2:             SIGNOFF PASS ecf_tile-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   v2:               SIGNOFF PASS ecf_tile-v2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   fast-v2:          SIGNOFF PASS ecf_tile_fast-v2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   pileup-v2:        SIGNOFF PASS ecf_tile-pileup-v2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   fast-pileup-v2:   SIGNOFF PASS ecf_tile_fast-pileup-v2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  spare clock trace of spare_r0c5_flop_0: clknet_leaf_22_clk reaches the clk port through 6 buffers and 0 inverters
+
+The other eight layouts gave SIGNOFF PASS with 30 passed as well, every
+own script (floorplan, SLVT, scan, reset, spare survey) passed on all
+fourteen, and the hand-off pin checks of thirteen abstracts against the
+base passed at 806 of 806 pins. The ten DEFs of release 1.4 were rebuilt
+byte for byte (base 62074aaf, grade d0221532, eco1 114ab4e9, fast-eco1
+32df0950, pileup 66185e6d, fast-pileup e9cebf24, eco2 eac3ea3b, fast-eco2
+eeed451b, pileup-eco2 eb97415c, fast-pileup-eco2 7855e1a7), and the four
+new DEFs equal those of runs c and d:
+
+===========================  ========  ============  =========  ========  ===========
+Layout                       DEF       power_mw      Setup      Hold      Mutants
+===========================  ========  ============  =========  ========  ===========
+ecf_tile-v2                  41af0708  45.041        +21.1 ps   +1.6 ps   27 / 16
+ecf_tile_fast-v2             cc68c8f7  48.127        +20.1 ps   +10.2 ps  27 / 16
+ecf_tile-pileup-v2           e1b39d20  45.189        +21.0 ps   +6.4 ps   27 / 17
+ecf_tile_fast-pileup-v2      7f6bbaab  47.798        +20.1 ps   +9.5 ps   27 / 17
+===========================  ========  ============  =========  ========  ===========
+
+Each release 2.0 hand-off folder holds the views, the clock reports and
+``ecf_tile_power.txt``. Their four manifests name 94bc5e9 as dirty, since
+the power view rewrote them after the run had drawn the four layouts'
+pictures, which were not yet in that commit. The pictures equal the ones
+committed since. A whole ``make signoff SIGNOFF_FLAGS=--record`` run over
+all fourteen layouts was not made, and CI was not timed on an idle
+machine.
