@@ -1,5 +1,5 @@
 .. ============================================================================
-.. r24_release_2_0.rst  Release 2.0 layouts, runs a to f
+.. r24_release_2_0.rst  Release 2.0 layouts, runs a to e
 .. ============================================================================
 
 ==========================================
