@@ -562,9 +562,10 @@ Port                           First transfer
                                most 8 ``clk`` cycles after ``rst_n`` rises
 ``result_*``                   with the first new result, ``result_valid`` staying low
                                until then
-register port                  a request held from the first ``reg_clk`` cycle after
-                               either pin rises is acknowledged at most 16 ``reg_clk``
-                               cycles after that pin rises
+register port                  with both clocks at their rated frequency, a request
+                               held from the first ``reg_clk`` cycle after either pin
+                               rises is acknowledged at most 16 ``reg_clk`` cycles
+                               after that pin rises
 ``pass_in``, ``pass_out``      every cycle, from two cycles after ``clk`` starts
 =============================  ===========================================================
 

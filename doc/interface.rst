@@ -25,7 +25,9 @@ revision keeps them reserved.
 ========
 
 The ports are listed below. The edges hold 320 pins west, 320 east, 34 north
-and 130 south.
+and 130 south. In functional mode either clock may run below its rated
+frequency, at any ratio to the other. A register-side reset needs ``clk`` at
+least 1.5 times as fast as ``reg_clk`` (section 9.3).
 
 =================  ====  =====  =====  ===========  ===========================================
 Port               Dir   Width  Edge   Clock        Function
@@ -97,8 +99,9 @@ the arithmetic. pT order is expected but never checked. A jet with a count of 0
 is complete at its header.
 
 The store holds 16 jets, and a jet takes its slot at its header.
-``jet_in_ready`` is low while the store has no free slot for another jet, and it
-may then also fall between the beats of a jet that is still arriving.
+``jet_in_ready`` is low while the store has no free slot for another jet. With
+one slot free it is low in every other cycle until a header comes, and it may
+also fall between the beats of a jet that is still arriving.
 
 
 4. Results
@@ -151,17 +154,20 @@ empty follow from these. With the pileup registers at their reset values, every
 field but c2 and c2_pass equals that of the base revision.
 
 Latency is counted from the ``clk`` edge that transfers a jet's last beat (its
-last constituent, or its header for a count of 0) to the edge that transfers its
-result, with ``result_ready`` high. The figures that verification checks are
+last constituent, its header for a count of 0, or the header that closes it
+early) to the edge that transfers its result, with ``result_ready`` high. The figures that verification checks are
 given below.
 
 ========================================================  ======================
 Quantity                                                  Value
 ========================================================  ======================
 result interval for sustained 16-constituent jets         94 cycles
-latency of a jet that finds the tile idle                 at most 186 cycles
+latency of a jet that finds no other jet in the tile      at most 186 cycles
 latency of a jet whose header comes at least 94 cycles    at most 202 cycles
-after the previous header
+after the previous header, when every earlier jet since
+the tile was last empty was complete within 16 cycles of
+its header and came at least 94 cycles after the one
+before it
 result queue                                              4 results
 store                                                     16 jets
 jets accepted and not yet returned while                  at most 21
@@ -192,8 +198,12 @@ Address        Name              Access        Reset           Content
 =============  ================  ============  ==============  ==============================================
 0x00           ``ID``            RO            0xECF00001      block and revision (pileup revision
                                                                0xECF00002)
-0x01           ``STATUS``        RO            0               [4:0] jets in the store (0 to 16),
-                                                               [8] busy, set while any jet is in the tile
+0x01           ``STATUS``        RO            0               [4:0] jets in the store, each from two
+                                                               ``clk`` cycles after its header until it
+                                                               has been loaded into the pair unit's
+                                                               register file, [8] busy, set while any
+                                                               jet is in the tile, and for one cycle
+                                                               after each stray beat
 0x02           ``JET_COUNT``     RO            0               headers accepted, wraps
 0x03           ``RESULT_COUNT``  RO            0               results transferred, wraps
 0x04           ``ERROR_COUNT``   RO            0               [15:0] malformed jets, [31:16] stray
@@ -346,7 +356,9 @@ each malformed case is given below.
      - none
 
 A malformed jet is counted once, in ``ERROR_COUNT[15:0]``, even when its count
-was above 16 and it was also closed early. A jet closed early with fewer than
+was above 16 and it was also closed early. It is counted two ``clk`` cycles
+after the beat that closes it is transferred, which is its 16th constituent or
+the header that closes it early. A jet closed early with fewer than
 three constituents has both error and empty set. From release 1.2 a jet with
 error set has d2_pass = 0, and c2_pass = 0 in the pileup revision, and keeps
 its d2 and c2 (ECF Tagger Tile Specification, section 3.5). Stray beats are
@@ -381,10 +393,10 @@ and an acknowledge decided at the edge that asserts that reset is withheld.
 and an access that starts during a core reset is acknowledged only after the
 register side has seen that reset. An access that the core performed before a
 core reset can still be acknowledged during it (section 9.2). After a core reset
-``jet_in_ready`` rises at most 8 ``clk`` cycles after ``rst_n`` rises. After a
-reset of either domain, a request that is held from the first ``reg_clk`` cycle
-after the pin rises is acknowledged at most 16 ``reg_clk`` cycles after the pin
-rises.
+``jet_in_ready`` rises at most 8 ``clk`` cycles after ``rst_n`` rises. With
+both clocks at their rated frequency, a request that is held from the first
+``reg_clk`` cycle after either reset pin rises is acknowledged at most 16
+``reg_clk`` cycles after that pin rises.
 
 9.2 Core reset alone
 --------------------
@@ -484,7 +496,8 @@ below.
    * - stream traffic in the first ``reg_clk`` cycle after ``reg_rst_n`` rises
      - No effect. The stream does not depend on the register side.
 
-The bounds of section 9.1 apply to each of these.
+The bounds of section 9.1 apply to each of these. ``reg_clk`` may stop, or
+never start, while no access is pending. The stream does not need it.
 
 
 10. Where requests meet
@@ -531,12 +544,14 @@ an earlier write. The new value is the one written, or that of a later write.
        made their last read of the jet that was last in it.
    * - A ``C2_THR`` write meets a jet that uses these values (pileup
        revision).
-     - The order is free, and the jet uses the old or the new value. A jet
-       reads all four C2 thresholds in the same cycle as the bin edges and
-       the D2 thresholds.
+     - The rule of the bin-edge and threshold row applies. A jet reads all
+       four C2 thresholds in the same cycle as the bin edges and the D2
+       thresholds.
    * - An ``AREA`` write meets constituents in the input (pileup revision).
      - The order is free, and a constituent is corrected with the old or the
-       new area. To keep every constituent of a jet on one table, write
+       new area. A constituent transferred before ``reg_req`` rises uses the
+       old area, and one transferred after ``reg_ack`` uses the new. To keep
+       every constituent of a jet on one table, write
        ``AREA`` only while ``STATUS[8]`` (busy) is 0.
    * - A ``DR2_CUT`` write meets jets in the tile (pileup revision).
      - Every jet whose header is transferred after ``reg_ack`` rises uses the

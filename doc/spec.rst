@@ -106,8 +106,8 @@ and each read that loses its bank to the input adds a cycle. The register file
 is free again 60 cycles after the jet ahead entered the pair unit, and the next
 jet is due 94 cycles after that entry, so the 94-cycle interval hides the load.
 
-A jet that finds the tile idle, with the store empty and the register file
-free when its header arrives, takes the bypass instead. The input writes each
+A jet that finds the store empty and the register file free when its header
+arrives takes the bypass instead. The input writes each
 of its constituents into the register file in the same cycle as into the
 store, which takes the loader out of the path of that jet (section 4.1).
 
@@ -378,8 +378,8 @@ thresholds are set in the same units.
 =======================
 
 Latency is counted from the ``clk`` edge that transfers a jet's last beat (its
-last constituent, or its header for a count of 0) to the edge that transfers
-its result, with ``result_ready`` high. The interval is the mean number of
+last constituent, its header for a count of 0, or the header that closes it
+early) to the edge that transfers its result, with ``result_ready`` high. The interval is the mean number of
 cycles between the results of sustained 16-constituent jets.
 
 4.1 Cycle budget
@@ -415,8 +415,11 @@ the tile idle and 220 cycles for a jet whose header comes at least 112 cycles
 after the previous header. The bounds at the other counts follow from them.
 The idle bound moves with the slice, so six lanes save the 18 cycles by which
 their slice is shorter. A jet that follows at a spacing of one slice or more
-waits at most 16 cycles for the lanes, because the previous jet's last
-constituent came at most 16 cycles after that jet's header. Jets that come
+waits at most 16 cycles for the lanes when every earlier jet since the tile was
+last empty was complete within 16 cycles of its header and came at least one
+slice after the one before it, because the previous jet's last constituent then
+came at most 16 cycles after that jet's header and the previous jet was not
+itself queued. Jets that come
 closer are queued, and no bound applies to them. The budget of section 4.1
 stays 9 cycles under the idle bound at every count.
 
