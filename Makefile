@@ -1041,10 +1041,13 @@ $(PILEUP_ECO2)/source/applied: $(PILEUP_ECO2)/source.stamp
 # ----------------------------------------------------------------------------
 
 # The clock gates of release 2.0, as patched copies of each revision's
-# sources after its release 1.4 change. The copies of the released layouts
-# stay as they are, and the bench is release 1.4's.
-V2_PATCHES        := $(ECO2_PATCHES) eco/v2/rtl.patch
-PILEUP_V2_PATCHES := $(PILEUP_ECO2_PATCHES) eco/pileup/v2_rtl.patch
+# sources after its release 1.4 change, with the core reset withholding
+# jet_in_ready and result_valid, and the register-side reset reg_rdata, from
+# the edge that asserts it (reset_rtl.patch). The copies of the released
+# layouts stay as they are. The bench is release 1.4's, and only release
+# 2.0's configurations run its reset entry tests.
+V2_PATCHES        := $(ECO2_PATCHES) eco/v2/rtl.patch eco/v2/reset_rtl.patch
+PILEUP_V2_PATCHES := $(PILEUP_ECO2_PATCHES) eco/pileup/v2_rtl.patch eco/pileup/v2_reset_rtl.patch
 
 .PHONY: v2-source pileup-v2-source
 v2-source: $(V2)/source/applied

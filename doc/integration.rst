@@ -499,8 +499,9 @@ to the west pins and 470 ps from the east pins onward to the sorter (section
 6.4 Results and the decision block
 ----------------------------------
 
-``result_valid`` and ``result_data`` come straight from registers through an
-output buffer, and ``result_ready`` drives only the output register's load
+``result_data`` comes straight from registers through an output buffer, and
+``result_valid`` from a register through the gate with which the core's reset
+holds it low. ``result_ready`` drives only the output register's load
 enable, the result queue's pointers and a transfer counter, through one gate
 (ECF Tagger Tile Interface, section 4). The decision block is distant, so
 the result interface has the largest outside delays, 515 ps each way, and the

@@ -65,7 +65,8 @@ Port               Dir   Width  Edge   Clock        Function
 A beat is transferred at a rising ``clk`` edge at which ``jet_in_valid`` and
 ``jet_in_ready`` are both high. Only transferred beats count, so the source may
 lower ``jet_in_valid`` or change ``jet_in_data`` in any cycle without a
-transfer. ``jet_in_ready`` comes straight from a register.
+transfer. ``jet_in_ready`` comes from a register through one gate, with which
+the core's reset holds it low (section 9.1).
 
 A jet is one header beat followed by as many constituent beats as its count,
 one beat each. Bit 31 tells a header from a constituent. The header holds the
@@ -108,8 +109,9 @@ also fall between the beats of a jet that is still arriving.
 ==========
 
 A result is transferred at a rising ``clk`` edge at which ``result_valid`` and
-``result_ready`` are both high. ``result_valid`` and ``result_data`` come
-straight from registers. Once ``result_valid`` is high it stays high, with
+``result_ready`` are both high. ``result_data`` comes straight from registers,
+and ``result_valid`` from a register through one gate, with which the core's
+reset holds it low (section 9.1). Once ``result_valid`` is high it stays high, with
 ``result_data`` constant, until the result is transferred. Every accepted
 header gives exactly one result, and results leave in the order of their
 headers.
@@ -385,10 +387,13 @@ after the pin rises. Each pin must stay low for at least three cycles of its
 own clock, with that clock running.
 
 No port accepts a transfer while the logic behind it is in reset.
-``jet_in_ready`` and ``result_valid`` are low while the core is in reset.
+``jet_in_ready`` and ``result_valid`` are their registers gated by the core's
+synchronized reset, so both are low from the first cycle of a core reset, and
+a transfer decided at the edge that asserts that reset is withheld.
 ``reg_ack`` is the registered acknowledge gated by the register side's
 synchronized reset, so it is low from the first cycle of a register-side reset,
 and an acknowledge decided at the edge that asserts that reset is withheld.
+``reg_rdata`` is gated in the same way and reads 0 from that edge.
 ``reg_ack`` is also low while the register side sees the core's reset state,
 and an access that starts during a core reset is acknowledged only after the
 register side has seen that reset. An access that the core performed before a

@@ -991,10 +991,11 @@ Port budgets count from the mean clock arrival at the registers. Every input
 is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with
 4 fF. Inside the tile an input keeps (943 less the delay, 30 and 35) / 1.05,
 and an output keeps 943 less the delay, 30 and 105, for logic and wire. Both
-streams are registered at the tile's edge, and ``jet_in_ready`` comes straight
-from a register. ``result_ready`` cannot go into a single register, because
-``result_valid`` and ``result_data`` come straight from registers and the
-output register must take the next result at the very edge of a transfer. It
+streams are registered at the tile's edge, and ``jet_in_ready`` comes from a
+register through the gate with which the core's reset holds it low.
+``result_ready`` cannot go into a single register, because the output register
+drives ``result_valid`` and ``result_data`` and must take the next result at
+the very edge of a transfer. It
 drives only the output register's load enable and the result queue's pointers,
 through one gate, and the register that counts transfers. The budgets are
 given below.
