@@ -290,7 +290,7 @@ signoff-checks: $(FLOW)/$(FINAL_STAGE).odb
 verdict = awk '/^(FAIL|ERROR) /{shown = 1; print; next} /^ /{if (shown) print; next} {shown = 0}' $(1); \
           tail -1 $(1); tail -1 $(1) | grep -qE "^SIGNOFF (PASS|PARTIAL) "
 
-.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-eco1 ci-eco2 ci-v2 ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults ci-fast ci-fast-pileup tag-enable-fault
+.PHONY: ci ci-tools ci-model ci-signoff ci-pileup ci-eco1 ci-eco2 ci-v2 ci-reset ci-flow ci-equivalence ci-early ci-floorplan ci-slvt ci-scan ci-faults ci-fast ci-fast-pileup tag-enable-fault reset-edge-fault
 ci-tools: tools-present
 
 ci-model:
@@ -400,6 +400,45 @@ tag-enable-fault: eco1-source pileup-source eco2-source pileup-eco2-source
 	$(call tag_enable_run,base,$(ECO2)/source/rtl,$(ECO1)/source/rtl,$(ECO2))
 	$(call tag_enable_run,pileup,$(PILEUP_ECO2)/source/rtl,$(PILEUP)/source/rtl,$(PILEUP_ECO2))
 
+# ----------------------------------------------------------------------------
+# Reset entry edges
+# ----------------------------------------------------------------------------
+
+# The bench's core_reset_edge and reg_reset_edge tests, from each revision's
+# release 2.0 bench, must pass on its release 2.0 RTL and fail on its release
+# 1.4 RTL, where a header and a waiting result are still transferred at the
+# edge after the core enters reset, and reg_rdata takes a read's data at the
+# edge where a register-side reset withholds its reg_ack
+RESET_EDGE_FAULT := $(FAULTS)/reset_edge
+
+# $(call reset_edge_run,NAME,MENDED_RTL,UNMENDED_RTL,PATCHED_COPY,TEST,MESSAGE)
+define reset_edge_run
+@printf "%s\n" $(call tag_enable_files,$(2),$(4)) > $(RESET_EDGE_FAULT)/$(1)_mended.f
+@printf "%s\n" $(call tag_enable_files,$(3),$(4)) > $(RESET_EDGE_FAULT)/$(1)_unmended.f
+@$(call simulate,$(RESET_EDGE_FAULT)/$(1)_mended.f,ecf_tile_tb,+test=$(5)) > $(RESET_EDGE_FAULT)/$(1)_$(5)_mended.log 2>&1 || \
+  { tail -20 $(RESET_EDGE_FAULT)/$(1)_$(5)_mended.log; echo "reset-edge-fault: $(5) did not run on the $(1) revision's release 2.0 RTL"; exit 1; }
+@grep -q "^BENCH PASS" $(RESET_EDGE_FAULT)/$(1)_$(5)_mended.log || \
+  { grep -E "^(ERROR|BENCH)" $(RESET_EDGE_FAULT)/$(1)_$(5)_mended.log | head -20; echo "reset-edge-fault: $(5) failed on the $(1) revision's release 2.0 RTL"; exit 1; }
+@$(call simulate,$(RESET_EDGE_FAULT)/$(1)_unmended.f,ecf_tile_tb,+test=$(5)) > $(RESET_EDGE_FAULT)/$(1)_$(5)_unmended.log 2>&1 || true
+@if grep -q "^BENCH PASS" $(RESET_EDGE_FAULT)/$(1)_$(5)_unmended.log; then \
+  echo "reset-edge-fault: $(5) passed the $(1) revision's release 1.4 RTL"; exit 1; \
+fi
+@grep -q "^BENCH FAIL" $(RESET_EDGE_FAULT)/$(1)_$(5)_unmended.log || \
+  { tail -20 $(RESET_EDGE_FAULT)/$(1)_$(5)_unmended.log; echo "reset-edge-fault: the run of $(5) on the $(1) revision's release 1.4 RTL did not end"; exit 1; }
+@grep -q "$(6)" $(RESET_EDGE_FAULT)/$(1)_$(5)_unmended.log || \
+  { grep -E "^(ERROR|BENCH)" $(RESET_EDGE_FAULT)/$(1)_$(5)_unmended.log | head -20; echo "reset-edge-fault: $(5) did not find the fault on the $(1) revision"; exit 1; }
+@echo "reset-edge-fault caught by $(5) on the $(1) revision's release 1.4 RTL: $$(grep -c '$(6)' $(RESET_EDGE_FAULT)/$(1)_$(5)_unmended.log) errors shown with '$(6)', $$(grep '^BENCH FAIL' $(RESET_EDGE_FAULT)/$(1)_$(5)_unmended.log)"
+endef
+
+.PHONY: reset-edge-fault
+reset-edge-fault: eco2-source pileup-eco2-source v2-source pileup-v2-source
+	@rm -rf $(RESET_EDGE_FAULT)
+	@mkdir -p $(RESET_EDGE_FAULT)
+	$(call reset_edge_run,base,$(V2)/source/rtl,$(ECO2)/source/rtl,$(V2),core_reset_edge,transferred at clk edge 3 after rst_n fell)
+	$(call reset_edge_run,base,$(V2)/source/rtl,$(ECO2)/source/rtl,$(V2),reg_reset_edge,which are its data)
+	$(call reset_edge_run,pileup,$(PILEUP_V2)/source/rtl,$(PILEUP_ECO2)/source/rtl,$(PILEUP_V2),core_reset_edge,transferred at clk edge 3 after rst_n fell)
+	$(call reset_edge_run,pileup,$(PILEUP_V2)/source/rtl,$(PILEUP_ECO2)/source/rtl,$(PILEUP_V2),reg_reset_edge,which are its data)
+
 ci-flow: global
 
 ci-equivalence: equivalence
@@ -471,8 +510,8 @@ ci-fast-pileup: views pileup-source
 # configurations side by side, the base revision's gated layout through
 # global placement with the early sign-off run there, then through the
 # clock tree, where the survey's trace of the kept spare leaf must pass and
-# fail on a copy whose leaf hangs below the register bank's gate, and the
-# power table's fault case
+# fail on a copy whose leaf hangs below the register bank's gate, the power
+# table's fault case and the reset entry tests on release 1.4's RTL
 V2_CI := build/v2/ci
 
 .PHONY: ci-v2
@@ -493,6 +532,7 @@ ci-v2: v2-source pileup-v2-source views
 	@$(CI_MAKE) REVISION=v2 cts
 	@$(CI_MAKE) REVISION=v2 spare-leaf-fault SURVEY_STAGE=7_cts
 	@$(CI_MAKE) power-table-fault
+	@$(CI_MAKE) reset-edge-fault
 
 # The steps after the flow read what it placed, so they are left out when
 # the flow fails, to avoid judging a DEF of an earlier run.

@@ -1742,6 +1742,266 @@ module ecf_tile_tb;
   endtask
 
   // ==========================================================================
+  // Test: reset entry edges
+  // ==========================================================================
+
+  // The synchronizers of the RTL have no metastability, so each domain
+  // enters reset exactly at the second edge of its clock after its pin falls
+  localparam int RESET_ENTRY_EDGE = 2;
+
+  bit              entry_checks        = 1'b0;
+  int              core_entry_edges    = 0;
+  int unsigned     core_entry_resets   = 0;
+  int unsigned     core_entry_met      = 0;
+  int unsigned     core_entry_leaks    = 0;
+  int unsigned     core_entry_beats    = 0;
+  int unsigned     core_entry_results  = 0;
+  bit              core_entry_setup    = 1'b0;
+  bit              core_entry_leaked   = 1'b0;
+
+  always @(posedge clk) begin : core_entry_monitor
+    bit    leaked;
+    string kind;
+    core_entry_edges = rst_n ? 0 : core_entry_edges + 1;
+    if (entry_checks && !rst_n) begin
+      if (core_entry_edges == 1) begin
+        core_entry_resets++;
+        core_entry_setup  = 1'b1;
+        core_entry_leaked = 1'b0;
+      end
+
+      // a result waiting and a header offered up to the entry edge
+      if (core_entry_edges <= RESET_ENTRY_EDGE)
+        core_entry_setup &= result_valid === 1'b1 && result_ready === 1'b0 && jet_in_valid && jet_in_data[31] &&
+                            jet_in_ready === 1'b1;
+      else if (core_entry_edges == RESET_ENTRY_EDGE + 1 && core_entry_setup && result_ready === 1'b1 &&
+               jet_in_valid && jet_in_data[31])
+        core_entry_met++;
+
+      // nothing transferred after it
+      if (core_entry_edges > RESET_ENTRY_EDGE) begin
+        leaked = 1'b0;
+        if (jet_in_valid && jet_in_ready === 1'b1) begin
+          leaked = 1'b1;
+          core_entry_beats++;
+          kind = jet_in_data[31] ? "header" : "constituent";
+          fail($sformatf("%s %08h transferred at clk edge %0d after rst_n fell", kind, jet_in_data,
+                         core_entry_edges));
+        end else if (jet_in_ready !== 1'b0) begin
+          fail($sformatf("jet_in_ready %b at clk edge %0d after rst_n fell", jet_in_ready, core_entry_edges));
+        end
+        if (result_valid === 1'b1 && result_ready === 1'b1) begin
+          leaked = 1'b1;
+          core_entry_results++;
+          fail($sformatf("result %s transferred at clk edge %0d after rst_n fell", describe_result(result_data),
+                         core_entry_edges));
+        end else if (result_valid !== 1'b0) begin
+          fail($sformatf("result_valid %b at clk edge %0d after rst_n fell", result_valid, core_entry_edges));
+        end
+        if (leaked && !core_entry_leaked) begin
+          core_entry_leaks++;
+          core_entry_leaked = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [31:0]     rdata_earlier       = '0;
+  bit              entry_reading       = 1'b0;
+  logic [7:0]      entry_address       = '0;
+  logic [31:0]     entry_data          = '0;
+  longint unsigned entry_issue_edge    = 0;
+  int unsigned     entry_acks          = 0;
+  longint unsigned entry_ack_edge      = 0;
+  logic [31:0]     entry_ack_data      = '0;
+  int unsigned     rdata_leaks         = 0;
+
+  // Values seen at an edge were set at the edge before, so reg_ack high
+  // here is the reg_ack cycle that the last reg_rdata change started
+  always @(posedge reg_clk) begin : rdata_entry_monitor
+    longint unsigned change_edge;
+    string           place;
+    change_edge = reg_edge_number() - 1;
+    if (entry_checks) begin
+      if (reg_ack === 1'b1) begin
+        entry_acks++;
+        entry_ack_edge = change_edge;
+        entry_ack_data = reg_rdata;
+      end else if (reg_rdata !== rdata_earlier && reg_rdata !== '0) begin
+        rdata_leaks++;
+        place = "";
+        if (entry_reading)
+          place = $sformatf(", at the edge that starts cycle %0d of the read of %02h",
+                            int'(change_edge - entry_issue_edge), entry_address);
+        if (entry_reading && reg_rdata === entry_data)
+          place = {place, ", which are its data"};
+        fail($sformatf("reg_rdata changed from %08h to %08h with reg_ack low%s", rdata_earlier, reg_rdata, place));
+      end
+    end
+    rdata_earlier = reg_rdata;
+  end
+
+  // Number of the latest reg_clk edge at or before a time
+  function automatic longint unsigned reg_edge_at(realtime moment);
+    return longint'($floor((moment - reg_phase_ns) / 10.0 + 0.001));
+  endfunction
+
+  // A result waits with result_ready low and the source offers headers
+  // from a cycle or more before rst_n falls. result_ready rises in the
+  // cycle after the entry edge.
+  task automatic core_entry_round(int round);
+    jet_t   jet;
+    shape_t shape;
+    int     count;
+    int     scale;
+    int     waited = 0;
+
+    ready_hold = 1'b1;
+    count      = random_range(STREAM_JET, 3, 16);
+    shape      = random_shape(STREAM_JET);
+    scale      = random_range(STREAM_JET, 50, 1023);
+    jet        = make_jet(STREAM_JET, count, shape, scale);
+    queue_jet(jet, count, count, 0, 0);
+    while (result_valid !== 1'b1 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(random_range(STREAM_JET, 1, 8));
+
+    for (int index = 0; index < 8; index++)
+      queue_jet(make_jet(STREAM_JET, 0, SHAPE_REALISTIC, 500), 0, 0, 0, 0);
+    wait_cycles(1 + round % 3);
+    fork
+      core_reset_pulse(4 + round % 9);
+      begin
+        @(negedge rst_n);
+        repeat (RESET_ENTRY_EDGE - 1) @(posedge clk);
+        @(negedge clk);
+        ready_hold = 1'b0;
+      end
+    join
+    wait_drained(3000);
+  endtask
+
+  task automatic test_core_reset_edge();
+    int rounds = 30;
+
+    latency_checks = 1'b1;
+    entry_checks   = 1'b1;
+    for (int round = 0; round < rounds; round++)
+      core_entry_round(round);
+
+    note($sformatf("%0d core resets, %0d with a result waiting and a header offered into edge %0d",
+                   core_entry_resets, core_entry_met, RESET_ENTRY_EDGE + 1));
+    note($sformatf("%0d core resets with a transfer in reset: %0d beats, %0d results", core_entry_leaks,
+                   core_entry_beats, core_entry_results));
+    if (core_entry_resets != rounds || core_entry_met != rounds)
+      fail($sformatf("only %0d of %0d core resets had a result waiting and a header offered at edge %0d",
+                     core_entry_met, rounds, RESET_ENTRY_EDGE + 1));
+    if (core_entry_leaks != 0)
+      fail($sformatf("%0d of %0d core resets transferred a beat or a result in reset", core_entry_leaks,
+                     core_entry_resets));
+    check_idle_registers();
+  endtask
+
+  int unsigned entry_outcomes[3] = '{0, 0, 0};
+
+  // A read of a value other than ID, just after a read of ID, with
+  // reg_rst_n falling a given time after the read is issued. The ID read
+  // gives the cycle in which reg_ack is due.
+  task automatic register_entry_read(int step, realtime delay, logic [31:0] identity);
+    logic [31:0]     data;
+    logic [31:0]     value;
+    bit              acked;
+    realtime         fall_time;
+    longint unsigned issue_edge;
+    longint unsigned due_edge;
+    longint unsigned entry_edge;
+    int              ack_cycle;
+
+    value = 32'(600 + 37 * step);
+    reg_write_word(ADDR_BIN_EDGE0 + 2, value);
+    reg_wait(3);
+    issue_edge = reg_edge_number();
+    reg_read(ADDR_ID, data);
+    check_read(ADDR_ID, data, identity);
+    ack_cycle = int'(reg_edge_at(ack_time) - 1 - issue_edge);
+
+    reg_wait(3);
+    issue_edge       = reg_edge_number();
+    due_edge         = issue_edge + ack_cycle;
+    entry_address    = ADDR_BIN_EDGE0 + 2;
+    entry_data       = value;
+    entry_issue_edge = issue_edge;
+    entry_acks       = 0;
+    entry_reading    = 1'b1;
+    fork
+      reg_access(1'b0, ADDR_BIN_EDGE0 + 2, '0, data, acked);
+      begin
+        #(delay);
+        fall_time = $realtime;
+        register_reset_pulse(3 + step % 3);
+      end
+    join
+    reg_wait(2);
+    entry_reading = 1'b0;
+    entry_edge    = reg_edge_at(fall_time) + RESET_ENTRY_EDGE;
+
+    // acknowledged before the entry edge, withheld at it, or dropped earlier
+    if (entry_acks > 1) begin
+      fail($sformatf("step %0d: read of %02h acknowledged %0d times", step, ADDR_BIN_EDGE0 + 2, entry_acks));
+    end else if (entry_acks == 1) begin
+      entry_outcomes[0]++;
+      if (entry_ack_edge != due_edge || entry_edge <= due_edge)
+        fail($sformatf("step %0d: reg_ack in cycle %0d, expected in cycle %0d with the reset entered in cycle %0d",
+                       step, int'(entry_ack_edge - issue_edge), ack_cycle, int'(entry_edge - issue_edge)));
+      if (entry_ack_data !== value)
+        fail($sformatf("step %0d: read of %02h acknowledged with %08h, expected %08h", step, ADDR_BIN_EDGE0 + 2,
+                       entry_ack_data, value));
+    end else if (entry_edge == due_edge) begin
+      entry_outcomes[1]++;
+    end else if (entry_edge < due_edge) begin
+      entry_outcomes[2]++;
+    end else begin
+      fail($sformatf("step %0d: no reg_ack in cycle %0d, though the reset entered only in cycle %0d", step,
+                     ack_cycle, int'(entry_edge - issue_edge)));
+    end
+
+    // register kept
+    reg_wait(8);
+    reg_read(ADDR_BIN_EDGE0 + 2, data);
+    check_read(ADDR_BIN_EDGE0 + 2, data, value);
+  endtask
+
+  // The fall sweeps from cycle 0 to cycle 5 of the read, never on a reg_clk
+  // edge. ID differs between the revisions, so its first read is kept.
+  task automatic test_reg_reset_edge();
+    logic [31:0] identity;
+    int          reads = 36;
+    int          leaks_before;
+    int          leaked_reads = 0;
+
+    entry_checks = 1'b1;
+    reg_read(ADDR_ID, identity);
+    if (identity[31:8] !== 24'hECF000)
+      fail($sformatf("ID reads %08h", identity));
+    for (int step = 0; step < reads; step++) begin
+      leaks_before = rdata_leaks;
+      register_entry_read(step, 2.3 + 1.6 * real'(step), identity);
+      leaked_reads += rdata_leaks != leaks_before;
+    end
+
+    note($sformatf("%0d reads: %0d acknowledged, %0d withheld at the reset entry edge, %0d dropped before it",
+                   reads, entry_outcomes[0], entry_outcomes[1], entry_outcomes[2]));
+    note($sformatf("%0d reads with reg_rdata changed while reg_ack was low", leaked_reads));
+    if (entry_outcomes[1] == 0)
+      fail("no read met the reset entry edge with its reg_ack due");
+    if (leaked_reads != 0)
+      fail($sformatf("%0d of %0d reads changed reg_rdata to other than 0 with reg_ack low", leaked_reads, reads));
+    check_idle_registers();
+  endtask
+
+  // ==========================================================================
   // Test: model vectors
   // ==========================================================================
 
@@ -1814,6 +2074,17 @@ module ecf_tile_tb;
       drive_register_clock();
       watchdog();
     join_none
+
+    // The reset entry tests are selected apart from the tables above, which
+    // the revision patches rewrite, and run under the default watchdog
+    if (test_name == "core_reset_edge" || test_name == "reg_reset_edge") begin
+      release_resets();
+      if (test_name == "core_reset_edge")
+        test_core_reset_edge();
+      else
+        test_reg_reset_edge();
+      finish_test();
+    end
 
     release_resets();
     case (test_name)

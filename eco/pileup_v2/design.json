@@ -71,6 +71,8 @@
       "+test=thresholds",
       "+test=core_reset",
       "+test=reg_reset",
+      "+test=core_reset_edge",
+      "+test=reg_reset_edge",
       "+test=model",
       "+test=pileup",
       "+test=cut_traffic"
