@@ -132,8 +132,9 @@ endif
 # Release 2.0's four layouts are laid out whole from their power-gated
 # netlists. Every routed stage is extracted as sign-off extracts it, the
 # shift ECO keeps the input ports' loads, one leaf of the ungated clock
-# beside the register bank clocks the spare flops there, and cells on paths
-# with slack to spare are downsized on the routed layout.
+# beside the register bank clocks the spare flops there, cells on paths
+# with slack to spare are downsized on the routed layout, and the ECO
+# repairs hold misses at SS as well as at FF.
 V2_REVISION := $(filter v2 fast-v2 pileup-v2 fast-pileup-v2,$(REVISION))
 ifneq ($(V2_REVISION),)
 export ECO_KEEP_PORT_LOADS := 1
@@ -141,6 +142,7 @@ export EXTRACTOR = $(EXTRACT)
 export SPARE_CLOCK_UNIT := u_regs
 export ROUTE_END_ITER   := 20
 export CLOCK_MACRO_LEAD := 65
+export ECO_HOLD_SLOW    := 1
 endif
 
 ifeq ($(filter pileup fast-pileup $(V2_REVISION),$(REVISION)),)
@@ -150,7 +152,7 @@ ifeq ($(filter fast-pileup fast-pileup-eco2 $(V2_REVISION),$(REVISION)),)
 unexport EXTRACTOR
 endif
 ifeq ($(V2_REVISION),)
-unexport SPARE_CLOCK_UNIT ROUTE_END_ITER CLOCK_MACRO_LEAD SIZE_VT_SWAP
+unexport SPARE_CLOCK_UNIT ROUTE_END_ITER CLOCK_MACRO_LEAD SIZE_VT_SWAP ECO_HOLD_SLOW
 endif
 
 # The grade's settings serve its layouts
@@ -294,7 +296,7 @@ ifneq ($(strip $(CORE_SIZE)),)
 export CORE_SIZE
 endif
 
-SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))$(if $(filter pileup fast-pileup $(V2_REVISION),$(REVISION)), ECO_KEEP_PORT_LOADS=$(ECO_KEEP_PORT_LOADS))$(if $(filter fast-pileup $(V2_REVISION),$(REVISION)), EXTRACTOR=$(EXTRACTOR))$(if $(V2_REVISION), SPARE_CLOCK_UNIT=$(SPARE_CLOCK_UNIT) ROUTE_END_ITER=$(ROUTE_END_ITER) CLOCK_MACRO_LEAD=$(CLOCK_MACRO_LEAD)$(if $(V2_SETTINGS), $(V2_SETTINGS)))
+SETTINGS = $(THREADS) $(VT_FLAVOURS) $(CORE_SIZE) $(DONT_USE) $(TOOL_SETTINGS)$(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))$(if $(filter pileup fast-pileup $(V2_REVISION),$(REVISION)), ECO_KEEP_PORT_LOADS=$(ECO_KEEP_PORT_LOADS))$(if $(filter fast-pileup $(V2_REVISION),$(REVISION)), EXTRACTOR=$(EXTRACTOR))$(if $(V2_REVISION), SPARE_CLOCK_UNIT=$(SPARE_CLOCK_UNIT) ROUTE_END_ITER=$(ROUTE_END_ITER) CLOCK_MACRO_LEAD=$(CLOCK_MACRO_LEAD) ECO_HOLD_SLOW=$(ECO_HOLD_SLOW)$(if $(V2_SETTINGS), $(V2_SETTINGS)))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan power scan spares global detail cts vt groute droute route fill eco gds handoff pictures clean-flow FORCE

@@ -128,7 +128,48 @@ mend_routing
 filler_placement [fillers]
 global_connect
 
+# Markers left by the incremental route: only the signal nets that a marker
+# names lose their wires and are routed again, with every other wire held,
+# for up to three rounds
 set violations [markers $reports/size_drc.rpt]
+set round 0
+while {$violations && $round < 3} {
+  incr round
+  set channel [open $reports/size_drc.rpt]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+        lappend names $name
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  if {![llength $names]} {
+    error "size: $violations markers name no signal net"
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "size: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed 0 -verbose 1
+  mend_routing
+  filler_placement [fillers]
+  global_connect
+  set violations [markers $reports/size_drc.rpt]
+  puts "size: round $round, [llength $names] nets routed again, $violations markers left"
+}
+
 set antenna_faults [check_antennas -report_file $reports/antenna_size.txt]
 puts "size: $violations violations, $antenna_faults antenna faults"
 if {$violations || $antenna_faults} {

@@ -29,6 +29,17 @@ set hold_slack  [worst_slack -min -scene fast]
 set limits      [limit_violations]
 puts [format "eco: %s before, setup %.1f ps, hold %.1f ps, %d limit violations" $mode $setup_slack $hold_slack $limits]
 
+# With ECO_HOLD_SLOW set, a hold miss at SS starts the repair too. The
+# register port's clock comes through a chain of delay cells, which scales
+# otherwise than the core's tree, so a scan input into it can meet hold at FF
+# and miss it at SS (runs/r25_reset_edges.rst).
+set slow_hold_miss 0
+if {[info exists ::env(ECO_HOLD_SLOW)]} {
+  set slow_hold [worst_slack -min -scene slow]
+  set slow_hold_miss [expr {$slow_hold < 0}]
+  puts [format "eco: %s hold at SS %.1f ps" $mode $slow_hold]
+}
+
 # ----------------------------------------------------------------------------
 # Repair and incremental route
 # ----------------------------------------------------------------------------
@@ -59,7 +70,7 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
   set hold_margin_options [list -hold_margin $hold_margin]
 }
-if {$setup_slack < 0 || $hold_slack < $hold_margin || $limits} {
+if {$setup_slack < 0 || $hold_slack < $hold_margin || $slow_hold_miss || $limits} {
   set before [net_pins]
   remove_fillers
   global_route -start_incremental

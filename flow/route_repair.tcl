@@ -16,7 +16,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ----------------------------------------------------------------------------
 
 # Only the signal nets that a marker names lose their wires and are routed
-# again, with the first route's seed. Every other wire stays.
+# again, with the first route's seed. Every other wire stays. Where three
+# rounds leave markers, the same nets come back the same way, so up to three
+# more rounds route them with seeds 1 to 3.
 proc marked_nets {file} {
   set channel [open $file]
   set text [read $channel]
@@ -34,7 +36,7 @@ proc marked_nets {file} {
 
 set violations [markers $reports/repair_markers.rpt]
 set round 0
-while {$violations && $round < 3} {
+while {$violations && $round < 6} {
   incr round
   set names [marked_nets $reports/repair_markers.rpt]
   if {![llength $names]} {
@@ -51,10 +53,11 @@ while {$violations && $round < 3} {
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed 0 -verbose 1
+  set seed [expr {$round <= 3 ? 0 : $round - 3}]
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed $seed -verbose 1
   mend_routing
   set violations [markers $reports/repair_markers.rpt]
-  puts "repair: round $round, [llength $names] nets routed again, $violations markers left"
+  puts "repair: round $round, seed $seed, [llength $names] nets routed again, $violations markers left"
 }
 marker_table $reports/repair_markers.rpt $reports/repair_markers.txt
 
