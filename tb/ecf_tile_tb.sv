@@ -160,6 +160,9 @@ module ecf_tile_tb;
   endtask
 
   task automatic watchdog();
+    string follow;
+    if ($value$plusargs("then=%s", follow))
+      watchdog_us += 40.0;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog expired after %0.1f us", watchdog_us));
     $display("BENCH FAIL");
@@ -709,6 +712,10 @@ module ecf_tile_tb;
       end
     end
 
+    // A request that a reset drops is withdrawn at the next falling edge,
+    // since the port may still take it at the edge where the reset is seen
+    if (!acked && !reg_rst_n)
+      @(negedge reg_clk);
     reg_req   <= 1'b0;
     reg_write <= 1'(random_next(STREAM_REGISTER));
     reg_addr  <= 8'(random_next(STREAM_REGISTER));
@@ -1749,6 +1756,8 @@ module ecf_tile_tb;
   // enters reset exactly at the second edge of its clock after its pin falls
   localparam int RESET_ENTRY_EDGE = 2;
 
+  string           follow_name         = "";
+
   bit              entry_checks        = 1'b0;
   int              core_entry_edges    = 0;
   int unsigned     core_entry_resets   = 0;
@@ -2046,6 +2055,20 @@ module ecf_tile_tb;
     ready_hold    = 1'b0;
     ready_percent = 100;
     wait_drained(30000);
+
+    // A run may add a reset entry test after its own (+then=NAME), so that
+    // the tests fit the sign-off's twelve runs of the bench
+    if (follow_name == "" && $value$plusargs("then=%s", follow_name)) begin
+      case (follow_name)
+        "core_reset_edge": test_core_reset_edge();
+        "reg_reset_edge":  test_reg_reset_edge();
+        default:           fail($sformatf("unknown test %s", follow_name));
+      endcase
+      entry_checks  = 1'b0;
+      ready_hold    = 1'b0;
+      ready_percent = 100;
+      wait_drained(30000);
+    end
     wait_cycles(300);
     note($sformatf("%0d jets, %0d results, longest latency %0d cycles", counts.jets, results_seen, latency_max));
     close_lane_gate_check();

@@ -34,7 +34,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
  
    string       test_name   = "workload";
    int unsigned seed        = 1;
-@@ -193,6 +194,8 @@
+@@ -196,6 +197,8 @@
      longint unsigned acked;
      logic            has_ack;
      logic            dropped;
@@ -43,7 +43,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
    } write_record_t;
  
    longint unsigned cycle = 0;
-@@ -212,6 +215,10 @@
+@@ -215,6 +218,10 @@
  
    limits_t         settled_limits     = DEFAULT_LIMITS;
    write_record_t   write_log[$];
@@ -54,7 +54,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
    int unsigned     next_write_id      = 1;
  
    bit              latency_checks     = 1'b0;
-@@ -220,7 +227,10 @@
+@@ -223,7 +230,10 @@
    longint unsigned last_result_cycle  = 0;
    int unsigned     results_seen       = 0;
    int unsigned     ambiguous_results  = 0;
@@ -65,7 +65,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
  
    int              core_low_edges     = 0;
    int              core_high_edges    = 0;
-@@ -249,6 +259,49 @@
+@@ -252,6 +262,49 @@
      end
    endfunction
  
@@ -115,7 +115,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
    function automatic void close_jet(longint unsigned edge_index);
      expected_t entry;
      open_jet.count  = 5'(open_received);
-@@ -320,32 +373,38 @@
+@@ -323,32 +376,38 @@
  
      if (expected_queue.size() == 0) begin
        fail($sformatf("result %s with no complete jet outstanding", describe_result(word)));
@@ -160,7 +160,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
      if (latency > latency_max)
        latency_max = latency;
      if (latency_checks) begin
-@@ -366,9 +425,13 @@
+@@ -369,9 +428,13 @@
      previous_rated = 1'b0;
      counts         = '0;
      settled_limits = DEFAULT_LIMITS;
@@ -174,7 +174,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
    endfunction
  
    // ==========================================================================
-@@ -432,6 +495,8 @@
+@@ -435,6 +498,8 @@
        fail($sformatf("result %08h withdrawn or changed to %08h (valid %b) before its transfer", result_before,
                       result_data, result_valid));
      result_held   = core_reset_seen && rst_n && !core_quiet_window && result_valid === 1'b1 && !result_ready;
@@ -183,7 +183,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
      result_before = result_data;
      if (core_reset_seen && result_valid === 1'b1 && result_ready && !core_quiet_window)
        check_result(result_data, edge_index);
-@@ -616,6 +681,13 @@
+@@ -619,6 +684,13 @@
      return -1;
    endfunction
  
@@ -197,7 +197,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
    // Inputs change right after a reg_clk edge, so the next access may follow
    // in the cycle after reg_ack. With release_after set, reg_req falls and the
    // fields change at the falling edge that many cycles after the request
-@@ -655,7 +727,10 @@
+@@ -658,7 +730,10 @@
        record.address = address;
        record.data    = data;
        record.issued  = cycle;
@@ -209,7 +209,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
      end
  
      acked     = 1'b0;
-@@ -707,6 +782,17 @@
+@@ -710,6 +785,17 @@
            write_log[index].dropped = 1'b1;
          end
        end
@@ -226,8 +226,8 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
 +      end
      end
  
-     reg_req   <= 1'b0;
-@@ -813,6 +899,7 @@
+     // A request that a reset drops is withdrawn at the next falling edge,
+@@ -820,6 +906,7 @@
      for (int address = 0; address < 256; address++)
        register_image[address] = '0;
      register_image[ADDR_ID]            = ID_BASE;
@@ -235,7 +235,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
      register_image[ADDR_BIN_EDGE0]     = 32'd200;
      register_image[ADDR_BIN_EDGE0 + 1] = 32'd400;
      register_image[ADDR_BIN_EDGE0 + 2] = 32'd800;
-@@ -825,6 +912,8 @@
+@@ -832,6 +919,8 @@
        register_image[address] = {18'd0, data[13:0]};
      else if (address >= ADDR_D2_THR0 && address <= ADDR_D2_THR0 + 3)
        register_image[address] = {22'd0, data[9:0]};
@@ -244,7 +244,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
    endfunction
  
    function automatic logic [31:0] counter_value(logic [7:0] address, counts_t snapshot);
-@@ -953,6 +1042,27 @@
+@@ -960,6 +1049,27 @@
    endfunction
  
    // ==========================================================================
@@ -272,7 +272,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
    // Test: workload
    // ==========================================================================
  
-@@ -967,7 +1077,11 @@
+@@ -974,7 +1084,11 @@
        jet = make_jet(STREAM_JET, 16, SHAPE_REALISTIC, random_range(STREAM_JET, 150, 1023));
        queue_jet(jet, 16, 16, 0, 0);
      end
@@ -284,7 +284,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
  
      if (results_seen < 2) begin
        fail("fewer than two results, no interval measured");
-@@ -1050,6 +1164,16 @@
+@@ -1057,6 +1171,16 @@
      ready_percent = 100;
    endtask
  
@@ -301,7 +301,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
    task automatic status_during_stalls();
      logic [31:0] data;
      int unsigned blocked_before;
-@@ -1066,8 +1190,12 @@
+@@ -1073,8 +1197,12 @@
            if (data !== 32'h0000_0110)
              fail($sformatf("STATUS %08h with the store full, expected 00000110", data));
          end
@@ -314,7 +314,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
        end else if (random_chance(STREAM_REGISTER, 3)) begin
          reg_read(ADDR_JET_COUNT, data);
          check_counter_window(ADDR_JET_COUNT, data);
-@@ -1144,6 +1272,8 @@
+@@ -1151,6 +1279,8 @@
      wait_drained(30000);
      if (!ready_fell)
        fail("jet_in_ready never fell");
@@ -323,7 +323,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
      single_triples(12);
      check_idle_registers();
    endtask
-@@ -1399,6 +1529,8 @@
+@@ -1406,6 +1536,8 @@
        reg_write_word(8'(ADDR_D2_THR0 + index), 32'd16);
        image_write(8'(ADDR_D2_THR0 + index), 32'd16);
      end
@@ -332,7 +332,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
      check_idle_registers();
  
      for (int index = 0; index < 30; index++) begin
-@@ -1839,6 +1971,318 @@
+@@ -2108,6 +2240,318 @@
    endtask
  
    // ==========================================================================
@@ -651,7 +651,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
    // Test: model vectors
    // ==========================================================================
  
-@@ -1904,6 +2348,7 @@
+@@ -2187,6 +2631,7 @@
        "malformed":  watchdog_us = 120.0;
        "reg_reset":  watchdog_us = 60.0;
        "model":      watchdog_us = 200.0;
@@ -659,7 +659,7 @@ diff -ruN a/tb/ecf_tile_tb.sv b/tb/ecf_tile_tb.sv
        default:      watchdog_us = 40.0;
      endcase
      fork
-@@ -1924,6 +2369,7 @@
+@@ -2218,6 +2663,7 @@
        "reg_reset":  test_reg_reset();
        "model":      test_model();
        "error_pass": test_error_pass();

@@ -66,10 +66,8 @@
       "+test=malformed",
       "+test=regs",
       "+test=thresholds",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=core_reset_edge",
-      "+test=reg_reset_edge",
+      "+test=core_reset +then=core_reset_edge",
+      "+test=reg_reset +then=reg_reset_edge",
       "+test=model",
       "+test=error_pass",
       "+test=control"
