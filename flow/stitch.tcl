@@ -100,6 +100,12 @@ proc first_stage {inst clock} {
   return 0
 }
 
+# The first stage of a two-register synchronizer (stage1_q of ecf_sync and
+# ecf_reset_sync), which may feed its second stage and nothing else
+proc synchronizer_stage {inst clock} {
+  expr {[string match *.stage1_q* [$inst getName]] && [first_stage $inst $clock]}
+}
+
 # ----------------------------------------------------------------------------
 # Chains of equal length
 # ----------------------------------------------------------------------------
@@ -143,6 +149,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } else {
       set order [concat [lrange $order end-1 end] [lrange $order 0 end-2]]
     }
+  }
+
+  # Nor may a group that a lockup latch follows end on a synchronizer's
+  # first stage, which would feed the latch as well. The last register of
+  # the group that is no such stage takes the end.
+  for {set index 1} {$index < [llength $order] - 2} {incr index 2} {
+    set clock [lindex $order [expr {$index - 1}]]
+    set group [lindex $order $index]
+    if {![synchronizer_stage [lindex $group end] $clock]} {
+      continue
+    }
+    set last [expr {[llength $group] - 2}]
+    while {$last >= 0 && [synchronizer_stage [lindex $group $last] $clock]} {
+      incr last -1
+    }
+    if {$last < 0} {
+      error "stitch: chain $chain has only synchronizer first stages of $clock ahead of its lockup latch"
+    }
+    lset order $index [concat [lreplace $group $last $last] [list [lindex $group $last]]]
+    puts "stitch: chain $chain, [[lindex $group end] getName] kept from the end of the $clock group"
   }
 
   set input [$block findBTerm "scan_in\[$chain\]"]
