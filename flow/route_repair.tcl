@@ -17,8 +17,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Only the signal nets that a marker names lose their wires and are routed
 # again, with the first route's seed. Every other wire stays. Where three
-# rounds leave markers, the same nets come back the same way, so up to three
-# more rounds route them with seeds 1 to 3.
+# rounds leave markers, the same nets come back the same way, mostly where
+# two nets reach adjacent pins through the same access track. Up to three
+# more rounds then also route again the nets of every pin within 0.6, 1.2
+# and 2.4 um of a marker, so that those pins may take other access points.
 proc marked_nets {file} {
   set channel [open $file]
   set text [read $channel]
@@ -34,6 +36,41 @@ proc marked_nets {file} {
   lsort -unique $names
 }
 
+# Signal nets of the pins within a distance (um) of a marker's box
+proc pin_nets {file reach} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set windows {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend windows [lmap value [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]] {
+      expr {round($value * $units)}
+    }]
+  }
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window left bottom right top
+      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+        continue
+      }
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set pin [$term getBBox]
+        if {[$pin xMax] >= $left && [$pin xMin] <= $right && [$pin yMax] >= $bottom && [$pin yMin] <= $top} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  lsort -unique $names
+}
+
 set violations [markers $reports/repair_markers.rpt]
 set round 0
 while {$violations && $round < 6} {
@@ -41,6 +78,10 @@ while {$violations && $round < 6} {
   set names [marked_nets $reports/repair_markers.rpt]
   if {![llength $names]} {
     error "repair: $violations markers name no signal net"
+  }
+  if {$round > 3} {
+    set reach [expr {0.6 * 2 ** ($round - 4)}]
+    set names [lsort -unique [concat $names [pin_nets $reports/repair_markers.rpt $reach]]]
   }
   global_route -start_incremental
   foreach name $names {
@@ -53,11 +94,10 @@ while {$violations && $round < 6} {
     }
   }
   global_route -end_incremental
-  set seed [expr {$round <= 3 ? 0 : $round - 3}]
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed $seed -verbose 1
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed 0 -verbose 1
   mend_routing
   set violations [markers $reports/repair_markers.rpt]
-  puts "repair: round $round, seed $seed, [llength $names] nets routed again, $violations markers left"
+  puts "repair: round $round, [llength $names] nets routed again, $violations markers left"
 }
 marker_table $reports/repair_markers.rpt $reports/repair_markers.txt
 
