@@ -183,23 +183,32 @@ write_stage 10_size
 # Flavours
 # ----------------------------------------------------------------------------
 
-# A grade's threshold stage puts SLVT cells on whole cones (SIZE_VT_SWAP).
-# Each SLVT cell whose worst path keeps the margin with the LVT twin takes
-# it, in place, so no wire changes and the leakage falls. A later swap on a
-# shared path is checked on that path, so every path through a swapped cell
-# ends within the margin.
+# A grade's threshold stage puts SLVT cells on whole cones (SIZE_VT_SWAP),
+# and the repairs of a layout without SLVT put LVT cells wherever they
+# helped once. Each such cell whose worst path keeps the margin with the
+# twin of the next slower flavour (SLVT to LVT in a grade, LVT to RVT
+# otherwise) takes it, in place, so no wire changes and the leakage falls.
+# A later swap on a shared path is checked on that path, so every path
+# through a swapped cell ends within the margin.
 extract_stage 10_size
 set flavour_swaps 0
+set swap {}
 if {[info exists ::env(SIZE_VT_SWAP)]} {
-  set slvt 0
-  foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL" *] {
+  set swap {SL L}
+} elseif {"SL" ni $::env(VT_FLAVOURS)} {
+  set swap {L R}
+}
+if {[llength $swap]} {
+  lassign $swap from to
+  set candidates 0
+  foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_$from" *] {
     set master [get_property $cell ref_name]
     set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
     if {![llength $outputs] || [string match FILLER* $master] || [string match TAP* $master]} {
       continue
     }
-    incr slvt
-    replace_cell $cell [get_lib_cells */[string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]]
+    incr candidates
+    replace_cell $cell [get_lib_cells */[string map [list _ASAP7_75t_$from _ASAP7_75t_$to] $master]]
     set path [lindex [find_timing_paths -through $outputs -path_delay max -scene slow] 0]
     if {$path ne "" && [get_property $path slack] < $margin} {
       replace_cell $cell [get_lib_cells */$master]
@@ -207,7 +216,7 @@ if {[info exists ::env(SIZE_VT_SWAP)]} {
       incr flavour_swaps
     }
   }
-  puts "size: $flavour_swaps of $slvt SLVT cells to LVT"
+  puts "size: $flavour_swaps of $candidates ${from}VT cells to ${to}VT"
   write_stage 10_size
 }
 
@@ -224,5 +233,5 @@ set summary [open $reports/size_summary.txt w]
 puts $summary [format "%-14s %9s %9s %12s" stage "setup SS" "hold FF" "area um2"]
 puts $summary [format "%-14s %9.1f %9.1f %12.1f" before $setup_before $hold_before $area_before]
 puts $summary [format "%-14s %9.1f %9.1f %12.1f" after $setup_after $hold_after $area_after]
-puts $summary "cells resized $resized, nets routed again $touched, SLVT cells to LVT $flavour_swaps, margin $margin ps"
+puts $summary "cells resized $resized, nets routed again $touched, cells to a slower flavour $flavour_swaps, margin $margin ps"
 close $summary
