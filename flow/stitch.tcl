@@ -118,12 +118,68 @@ proc synchronizer_stage {inst clock} {
 # to the core by a qualified scheme (request address and data) would break
 # the scheme there.
 set latch [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
-set record [open $::env(REPORT_DIR)/scan_chains.txt w]
+set stretches {}
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set size [expr {[llength $registers] / $chain_count + ($chain < [llength $registers] % $chain_count)}]
-  set stretch [lrange $registers $first [expr {$first + $size - 1}]]
+  lappend stretches [lrange $registers $first [expr {$first + $size - 1}]]
   incr first $size
+}
+
+# A stretch whose register-port registers are all synchronizer first stages
+# would put one ahead of its lockup latch. It gives them to a neighbouring
+# stretch whose register-port group has another register to end on, and
+# takes as many of that stretch's nearest core-clock registers, so the
+# chains keep their lengths.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set stretch [lindex $stretches $chain]
+  set ported [lsearch -all -inline -not -index 2 $stretch clk]
+  if {![llength $ported]} {
+    continue
+  }
+  set stages [lmap entry $ported {
+    expr {[synchronizer_stage [lindex $entry 3] [lindex $entry 2]] ? $entry : [continue]}
+  }]
+  if {[llength $stages] < [llength $ported]} {
+    continue
+  }
+  set taker -1
+  foreach neighbour [list [expr {$chain + 1}] [expr {$chain - 1}]] {
+    if {$neighbour < 0 || $neighbour >= $chain_count} {
+      continue
+    }
+    set other [lindex $stretches $neighbour]
+    set others [lsearch -all -inline -not -index 2 $other clk]
+    set kept [lmap entry $others {
+      expr {[synchronizer_stage [lindex $entry 3] [lindex $entry 2]] ? [continue] : $entry}
+    }]
+    if {[llength $kept] && [llength [lsearch -all -index 2 $other clk]] >= [llength $stages]} {
+      set taker $neighbour
+      break
+    }
+  }
+  if {$taker < 0} {
+    error "stitch: chain $chain has only synchronizer first stages of its register port, and no neighbour takes them"
+  }
+  set other [lindex $stretches $taker]
+  set cores [lsearch -all -index 2 $other clk]
+  set count [llength $stages]
+  set given [expr {$taker > $chain ? [lrange $cores 0 [expr {$count - 1}]] : [lrange $cores end-[expr {$count - 1}] end]}]
+  set moved [lmap index $given {lindex $other $index}]
+  foreach index [lsort -integer -decreasing $given] {
+    set other [lreplace $other $index $index]
+  }
+  set stretch [lmap entry $stretch {expr {$entry in $stages ? [continue] : $entry}}]
+  lset stretches $taker [concat $stages $other]
+  lset stretches $chain [expr {$taker > $chain ? [concat $stretch $moved] : [concat $moved $stretch]}]
+  foreach entry $stages {
+    puts "stitch: [[lindex $entry 3] getName] moved from chain $chain to chain $taker"
+  }
+}
+
+set record [open $::env(REPORT_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set stretch [lindex $stretches $chain]
 
   set groups [dict create]
   foreach entry $stretch {
