@@ -81,6 +81,16 @@ equivalence: $(EQ_STAGE)
 	    echo "equivalence: eqcheck ended with $$status, see $(EQ_DIR)/out/eqcheck.out"; exit 1; \
 	  fi
 
+# The final layout against its RTL. A grade lays out the 1.06 GHz netlist,
+# whose synthesis the check repeats, so it runs under the revision that
+# synthesized it, with the views of every flavour that the grade uses.
+EQ_SOURCE_REVISION = $(if $(filter fast,$(REVISION)),base,$(patsubst fast-%,%,$(REVISION)))
+
+.PHONY: equivalence-final
+equivalence-final: $(FLOW)/11_eco.odb
+	@$(MAKE) --no-print-directory REVISION=$(EQ_SOURCE_REVISION) equivalence EQ_STAGE=$(FLOW)/11_eco.odb \
+	  EQ_DIR=$(FLOW)/equivalence EQ_LIBERTY="$(strip $(EQ_LIBERTY))"
+
 # ----------------------------------------------------------------------------
 # Fault
 # ----------------------------------------------------------------------------
