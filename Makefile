@@ -133,8 +133,9 @@ endif
 # netlists. Every routed stage is extracted as sign-off extracts it, the
 # shift ECO keeps the input ports' loads, one leaf of the ungated clock
 # beside the register bank clocks the spare flops there, cells on paths
-# with slack to spare are downsized on the routed layout, and the ECO
-# repairs hold misses at SS as well as at FF.
+# with slack to spare are downsized on the routed layout and take a slower
+# flavour (LVT to RVT, or SLVT to LVT in a grade), and the ECO repairs hold
+# misses at SS as well as at FF.
 V2_REVISION := $(filter v2 fast-v2 pileup-v2 fast-pileup-v2,$(REVISION))
 ifneq ($(V2_REVISION),)
 export ECO_KEEP_PORT_LOADS := 1
@@ -271,8 +272,8 @@ V2_SETTINGS := CLOCK_LATE_GROUPS=$(CLOCK_LATE_GROUPS)
 endif
 endif
 
-# A release 2.0 grade's downsizing may also take cells to a less leaky
-# flavour (flow/downsize.tcl)
+# A release 2.0 grade's downsizing takes its SLVT cells to LVT where the
+# slack allows (flow/downsize.tcl), as the 1.06 GHz layouts' takes LVT to RVT
 ifneq ($(GRADE),)
 ifneq ($(V2_REVISION),)
 export SIZE_VT_SWAP := 1
