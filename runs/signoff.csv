@@ -76,34 +76,34 @@ ecf_tile-pileup-eco2,timed_endpoints,30424
 ecf_tile-pileup-eco2,wire_length_um,324393
 ecf_tile-pileup-v2,bench_jet_interval_cycles,94
 ecf_tile-pileup-v2,bench_result_latency_cycles,193
-ecf_tile-pileup-v2,cell_area_um2,6028.93
+ecf_tile-pileup-v2,cell_area_um2,6147.74
 ecf_tile-pileup-v2,core_area_um2,15048.3
 ecf_tile-pileup-v2,die_area_um2,15597.3
 ecf_tile-pileup-v2,excepted_endpoints,676
 ecf_tile-pileup-v2,exceptions,12
-ecf_tile-pileup-v2,hold_slack_ns,0.006409
+ecf_tile-pileup-v2,hold_slack_ns,0.005166
 ecf_tile-pileup-v2,max_delays_ns,10.943
 ecf_tile-pileup-v2,period_ns,0.943
-ecf_tile-pileup-v2,power_mw,45.1889
-ecf_tile-pileup-v2,setup_slack_ns,0.020972
-ecf_tile-pileup-v2,synth_cells,36173
+ecf_tile-pileup-v2,power_mw,45.6201
+ecf_tile-pileup-v2,setup_slack_ns,0.018635
+ecf_tile-pileup-v2,synth_cells,36314
 ecf_tile-pileup-v2,timed_endpoints,30472
-ecf_tile-pileup-v2,wire_length_um,297582
+ecf_tile-pileup-v2,wire_length_um,321744
 ecf_tile-v2,bench_jet_interval_cycles,94
 ecf_tile-v2,bench_result_latency_cycles,193
-ecf_tile-v2,cell_area_um2,5696.58
+ecf_tile-v2,cell_area_um2,5723.04
 ecf_tile-v2,core_area_um2,15048.3
 ecf_tile-v2,die_area_um2,15597.3
 ecf_tile-v2,excepted_endpoints,316
 ecf_tile-v2,exceptions,12
-ecf_tile-v2,hold_slack_ns,0.00165
+ecf_tile-v2,hold_slack_ns,0.002645
 ecf_tile-v2,max_delays_ns,10.943
 ecf_tile-v2,period_ns,0.943
-ecf_tile-v2,power_mw,45.0412
-ecf_tile-v2,setup_slack_ns,0.021079
-ecf_tile-v2,synth_cells,34673
+ecf_tile-v2,power_mw,45.0642
+ecf_tile-v2,setup_slack_ns,0.003228
+ecf_tile-v2,synth_cells,34088
 ecf_tile-v2,timed_endpoints,28726
-ecf_tile-v2,wire_length_um,291856
+ecf_tile-v2,wire_length_um,289131
 ecf_tile_fast,bench_jet_interval_cycles,94
 ecf_tile_fast,bench_result_latency_cycles,193
 ecf_tile_fast,cell_area_um2,5904.27
@@ -181,31 +181,31 @@ ecf_tile_fast-pileup-eco2,timed_endpoints,30424
 ecf_tile_fast-pileup-eco2,wire_length_um,334736
 ecf_tile_fast-pileup-v2,bench_jet_interval_cycles,94
 ecf_tile_fast-pileup-v2,bench_result_latency_cycles,193
-ecf_tile_fast-pileup-v2,cell_area_um2,6056.77
+ecf_tile_fast-pileup-v2,cell_area_um2,6087.76
 ecf_tile_fast-pileup-v2,core_area_um2,15048.3
 ecf_tile_fast-pileup-v2,die_area_um2,15597.3
-ecf_tile_fast-pileup-v2,excepted_endpoints,676
+ecf_tile_fast-pileup-v2,excepted_endpoints,680
 ecf_tile_fast-pileup-v2,exceptions,12
-ecf_tile_fast-pileup-v2,hold_slack_ns,0.009517
+ecf_tile_fast-pileup-v2,hold_slack_ns,0.010151
 ecf_tile_fast-pileup-v2,max_delays_ns,10.833
 ecf_tile_fast-pileup-v2,period_ns,0.833
-ecf_tile_fast-pileup-v2,power_mw,47.7977
-ecf_tile_fast-pileup-v2,setup_slack_ns,0.02011
-ecf_tile_fast-pileup-v2,synth_cells,36173
-ecf_tile_fast-pileup-v2,timed_endpoints,30472
-ecf_tile_fast-pileup-v2,wire_length_um,309779
+ecf_tile_fast-pileup-v2,power_mw,48.104
+ecf_tile_fast-pileup-v2,setup_slack_ns,0.019472
+ecf_tile_fast-pileup-v2,synth_cells,36314
+ecf_tile_fast-pileup-v2,timed_endpoints,30474
+ecf_tile_fast-pileup-v2,wire_length_um,339126
 ecf_tile_fast-v2,bench_jet_interval_cycles,94
 ecf_tile_fast-v2,bench_result_latency_cycles,193
-ecf_tile_fast-v2,cell_area_um2,5952.12
+ecf_tile_fast-v2,cell_area_um2,6027.62
 ecf_tile_fast-v2,core_area_um2,15048.3
 ecf_tile_fast-v2,die_area_um2,15597.3
 ecf_tile_fast-v2,excepted_endpoints,316
 ecf_tile_fast-v2,exceptions,12
-ecf_tile_fast-v2,hold_slack_ns,0.010201
+ecf_tile_fast-v2,hold_slack_ns,0.00793
 ecf_tile_fast-v2,max_delays_ns,10.833
 ecf_tile_fast-v2,period_ns,0.833
-ecf_tile_fast-v2,power_mw,48.1273
-ecf_tile_fast-v2,setup_slack_ns,0.020146
-ecf_tile_fast-v2,synth_cells,34673
+ecf_tile_fast-v2,power_mw,48.3241
+ecf_tile_fast-v2,setup_slack_ns,0.021905
+ecf_tile_fast-v2,synth_cells,34088
 ecf_tile_fast-v2,timed_endpoints,28726
-ecf_tile_fast-v2,wire_length_um,296882
+ecf_tile_fast-v2,wire_length_um,289896
