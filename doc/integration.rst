@@ -1063,11 +1063,17 @@ the slack at the ports is that of the start layouts.
 Release 2.0 is a new mask set of all four shipping layouts,
 ``ecf_tile-v2``, ``ecf_tile_fast-v2``, ``ecf_tile-pileup-v2`` and
 ``ecf_tile_fast-pileup-v2``, each in the slot of release 1.0 with its pins,
-pin order and outline. Its function is release 1.4's exactly: the ports,
+pin order and outline. Its function is release 1.4's: the ports,
 registers, resets, results and timing at the pins of sections 3 to 7 and
 15 stand as they are, and the bench of release 1.4 passes on both
-revisions unchanged. Release 1.2's and 1.4's changes are made in the RTL,
-not on spares. The new layouts replace release 1.4's four, which remain
+revisions. The one difference is at the edge where a domain enters reset.
+Release 2.0 transfers no beat and no result at the first ``clk`` edge after
+the core enters reset, and ``reg_rdata`` reads 0 from the ``reg_clk`` edge
+at which a register-side reset withholds ``reg_ack`` (ECF Tagger Tile
+Interface, sections 6 and 9.1). Release 1.4's layouts and every earlier
+one still transfer a header and a waiting result at that ``clk`` edge, and
+show a withheld read's data on ``reg_rdata`` for one cycle. Release 1.2's
+and 1.4's changes are made in the RTL, not on spares. The new layouts replace release 1.4's four, which remain
 buildable from commit 6e832d5.
 
 16.2 Power per tile
@@ -1078,16 +1084,16 @@ in most cycles (ECF Tagger Tile Specification, section 14). On the
 workload at TT the cells of each tile draw the figures below, beside
 release 1.4's, and the macros draw their fixed 29.0 mW in both releases.
 The figures come from sign-off's power report of each layout's whole run
-with ``--record`` (run r24), and are estimates, since the macros have only
+with ``--record`` (run r25), and are estimates, since the macros have only
 typical views and glitch power is left out.
 
 ===========================  =============  ==============  ==========================
 Layout                       Cells, 2.0     Cells, 1.4      Leakage at TT / SS, 2.0
 ===========================  =============  ==============  ==========================
-ecf_tile-v2                  16.04 mW       18.45 mW        9.7 / 108.0 uW
-ecf_tile_fast-v2             19.13 mW       21.39 mW        17.4 / 174.6 uW
-ecf_tile-pileup-v2           16.19 mW       19.37 mW        10.7 / 118.5 uW
-ecf_tile_fast-pileup-v2      18.80 mW       22.42 mW        24.9 / 211.5 uW
+ecf_tile-v2                  16.06 mW       18.45 mW        7.1 / 84.3 uW
+ecf_tile_fast-v2             19.32 mW       21.39 mW        17.7 / 183.9 uW
+ecf_tile-pileup-v2           16.62 mW       19.37 mW        7.7 / 91.9 uW
+ecf_tile_fast-pileup-v2      19.10 mW       22.42 mW        31.5 / 251.2 uW
 ===========================  =============  ==============  ==========================
 
 The saving depends on the traffic: a gate opens for a cycle on each load of
@@ -1102,10 +1108,10 @@ at TT, the macros' figure and the leakage at TT and SS.
 
 The gates are nodes of the tile's clock tree, so the arrivals in the clock
 reports of section 2.1 change. At SS the mean arrival at the registers is
-274.4 ps in ``ecf_tile-v2`` (release 1.4: 289.4 ps), 282.0 ps in the grade
-(273.9 ps), 270.7 ps in the pileup revision (295.4 ps) and 299.0 ps in the
+300.2 ps in ``ecf_tile-v2`` (release 1.4: 289.4 ps), 297.5 ps in the grade
+(273.9 ps), 296.3 ps in the pileup revision (295.4 ps) and 272.0 ps in the
 pileup grade (308.2 ps), from the hand-off clock reports. The port budgets
-count from that mean as before, and the port registers lie within 31.7 ps
+count from that mean as before, and the port registers lie within 36.9 ps
 of it at SS. A chip that balanced its tree to release 1.4's reports must
 take the new ones.
 

@@ -1615,14 +1615,15 @@ release 1.4 layout, and the SLVT share stays under 32% (section 9.4).
 ------------
 
 The table below gives each layout's cells' power, leakage and SLVT share
-from its whole sign-off run with ``--record`` (run r24 of the run records);
-run r23 gives the power by unit, class and register group.
+from its whole sign-off run with ``--record`` (run r25 of the run records).
+Run r23 gives the power by unit, class and register group of the first
+release 2.0 layouts (run r24).
 
 =============================  ============  ===============  ===========
 Layout                         Cells' power  Leakage TT / SS  SLVT share
 =============================  ============  ===============  ===========
-``ecf_tile-v2``                16.04 mW      9.7 / 108.0 uW   0%
-``ecf_tile_fast-v2``           19.13 mW      17.4 / 174.6 uW  0.5%
-``ecf_tile-pileup-v2``         16.19 mW      10.7 / 118.5 uW  0%
-``ecf_tile_fast-pileup-v2``    18.80 mW      24.9 / 211.5 uW  3.8%
+``ecf_tile-v2``                16.06 mW      7.1 / 84.3 uW    0%
+``ecf_tile_fast-v2``           19.32 mW      17.7 / 183.9 uW  0%
+``ecf_tile-pileup-v2``         16.62 mW      7.7 / 91.9 uW    0%
+``ecf_tile_fast-pileup-v2``    19.10 mW      31.5 / 251.2 uW  5.8%
 =============================  ============  ===============  ===========
