@@ -179,3 +179,20 @@ the reset entry tests.
 On an idle machine, ``.ci/run`` passed in a clean clone of ff3d3d9 with an
 empty HOME in 1,389 s, its ``v2`` step, which runs ``reset-edge-fault``,
 in 311 s.
+
+5. Run c: release bars
+======================
+
+At commit 5573902, with a clean tree, ``make REVISION=... signoff-revision``
+under the release bars (the default flags) ran for the four layouts, two and
+two side by side. Each gave SIGNOFF PASS with 30 checks passed, the record
+check against run b's rows included, every own script passed, and the
+power view rewrote each hand-off manifest, which names 5573902 with a clean
+tree.
+
+.. code-block:: text
+
+   SIGNOFF PASS ecf_tile-v2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ecf_tile_fast-v2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ecf_tile-pileup-v2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ecf_tile_fast-pileup-v2: 30 passed; not applicable: antenna, rebuilt, levels, faults
