@@ -1393,11 +1393,13 @@ the masks changed.
 ------------
 
 Release 2.0 is the second mask set, with every layer laid out anew. Its
-function is exactly that of release 1.4. Release 1.2's error rule (section
-3.5) and release 1.4's tag enable (section 13) are taken from the RTL, where
-earlier layouts made them with spare cells, and clock gates on the registers
-that hold their value over many cycles recover power. The testbench is
-release 1.4's, with its release 1.2 and 1.4 patches, and is not changed.
+function is that of release 1.4, except at the edge where a domain enters
+reset (ECF Tagger Tile Interface, sections 6 and 9.1). Release 1.2's error
+rule (section 3.5) and release 1.4's tag enable (section 13) are taken from
+the RTL, where earlier layouts made them with spare cells, and clock gates on
+the registers that hold their value over many cycles recover power. The
+testbench is release 1.4's, with its release 1.2 and 1.4 patches and the reset
+entry tests, which only release 2.0's configurations run.
 
 Each revision takes the gates as one more patch on the copy of its release
 1.4 sources: ``eco/v2/rtl.patch`` after ``eco/eco1/rtl.patch`` and
